@@ -1,0 +1,400 @@
+Kearney-ICP specification
+=========================
+
+Kearney-ICP tracks the pose of a docking target from flash-lidar depth frames by point-to-point ICP.
+A frame is decimated to at most 512 points, which are held on chip and matched against a precomputed
+model of the target for up to 31 iterations. Each iteration transforms every point with the running pose,
+finds its nearest model point, drops outliers, accumulates a 6x6 normal system and solves it for a pose
+increment. The block is one flat level, ``kearney_icp``, on sky130hd with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, and closes at 80 MHz at the slow corner (ss, 1.60 V, 100 C).
+Ports, registers and tables are given in *Kearney-ICP interface*. The arithmetic below is bit-exact: the
+reference model and the RTL give the same bits for every input.
+
+Data flow
+---------
+
+.. code-block:: none
+
+   depth stream -> intake -> point buffer -> transform -> voxel index -> search -> nearest
+                                                 ^                                     |
+                                                 |                                     v
+                  running pose <- solver <- accumulator <----------------------- gate
+
+A track starts when a frame ends with ``CTRL.TRACK_EN`` set. Each iteration issues the frame's points to
+the transform, one every 5 cycles, and the pairs that pass the gate are summed by the accumulator. When the
+last pair is summed, the solver factors the system, checks the increment and composes it into the running
+pose. The control unit then starts the next iteration or ends the track.
+
+Number formats
+--------------
+
+All arithmetic is on integers. "Exact" means that a formula is evaluated with no rounding before its
+final shift. ``x >> n`` is an arithmetic shift, so it rounds toward minus infinity. ``sat16`` and ``sat32``
+clamp to the signed 16-bit and 32-bit ranges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Quantity
+     - Format
+     - Meaning
+   * - Sensor point x, y, z
+     - signed 16-bit
+     - millimetres, sensor frame
+   * - Rotation ``R``
+     - signed Q2.14
+     - running pose, sensor frame to grid
+   * - Translation ``T``
+     - signed Q24.8
+     - grid units
+   * - Grid point ``g``
+     - integer
+     - target frame, one grid unit is one millimetre; the model grid spans 0 to 1023 on each axis
+   * - Model candidate ``c``
+     - unsigned 10-bit per axis
+     - grid units
+   * - Distance squared ``d2``
+     - unsigned 22-bit
+     - grid units squared
+   * - Residual ``d``
+     - unsigned 11-bit
+     - ``floor(sqrt(d2))``
+   * - Accumulated sums
+     - signed 32-bit
+     - exact, they cannot overflow for 512 points
+   * - Solver matrix ``A``, pivots ``D``, ``W``
+     - signed 32-bit, Q.16
+     - scaled system
+   * - Factor ``L``
+     - signed 32-bit, Q.16
+     -
+   * - Reciprocal pivots ``P``
+     - signed 32-bit, Q.24
+     -
+   * - Right side ``b``, ``z``, ``y``, increment ``x``
+     - signed 32-bit, Q.8
+     - rotation components in units of 2^-17 rad, translation in grid units
+   * - Rotation increment ``dR``
+     - signed 32-bit, Q2.30
+     -
+
+Frame intake
+------------
+
+The intake counts column ``u`` and line ``v`` of each transferred pixel as *Kearney-ICP interface* states.
+A pixel of depth ``d`` is sampled when ``u mod (STEP_U + 1) = 0`` and ``v mod (STEP_V + 1) = 0``, and
+becomes a point when it is valid. Points are back-projected with the pinhole intrinsics:
+
+.. code-block:: none
+
+   a = (u - CX) * KX                 exact, signed
+   b = (v - CY) * KY
+   x = sat16((a * d + 2^21) >> 22)
+   y = sat16((b * d + 2^21) >> 22)
+   z = d
+
+The 513th and later valid points of a frame are dropped and set ``EVENTS.OVERFLOW``. The frame's point
+count ``Np`` (0 to 512) is taken when the frame ends.
+
+Point buffer
+------------
+
+Point ``k`` is stored at address ``k`` of both point buffer macros: {y, x} in the first word and
+{0, z} in the second. The intake writes it while no track runs, and the transform reads it during a track,
+so the two never share a cycle.
+
+Transform
+---------
+
+Each point is mapped to the grid with the running pose:
+
+.. code-block:: none
+
+   s_i = R_i0 * x + R_i1 * y + R_i2 * z + T_i * 2^6      exact, i = 0, 1, 2
+   g_i = (s_i + 2^13) >> 14
+
+A point with any ``g_i`` below 0 or above 1023 is out of the grid. It is carried through the search with an
+out-of-grid flag and has no correspondence. The transform keeps every bit of ``g_i``, so that a point far
+outside the grid can never alias onto it.
+
+Voxel index and search
+----------------------
+
+The voxel of a grid point is ``e = 256 * (g_2 >> 7) + 16 * (g_1 >> 6) + (g_0 >> 6)``, so a voxel is 64 by 64
+by 128 grid units and there are 2,048 of them. Entry ``e`` lies in index macro ``e[10]``, at word ``e[9:1]``,
+in half ``e[0]``. Its ``START`` and ``COUNT`` select up to four rows of four candidates.
+
+For each row ``r`` below ``COUNT`` and each lane ``k``, candidate ``c`` is word ``(START + r) mod 512`` of
+bank ``k``. A candidate takes part when its ``VALID`` bit is set. Its distance is
+
+.. code-block:: none
+
+   d2 = (g_0 - c_0)^2 + (g_1 - c_1)^2 + (g_2 - c_2)^2
+
+The nearest candidate is the one with the smallest ``d2``. Of equal distances, the earlier row wins, and
+within a row the lower lane. A point that is out of the grid, whose entry has ``COUNT`` 0, or whose
+candidates are all invalid, has no correspondence.
+
+Gate
+----
+
+The residual of a pair is ``d = floor(sqrt(d2))``. A pair is accepted when it has a correspondence and
+
+.. code-block:: none
+
+   d <= GATE_FLOOR,  or
+   d <= GATE_FIRST                          in the first iteration of a track
+   16 * d * N_prev <= GATE_MULT * S_prev    in later iterations
+
+where ``S_prev`` and ``N_prev`` are the residual sum and pair count accepted in the previous iteration.
+The test is the requirement's "d greater than K times the mean residual", multiplied out so that no
+divider is needed.
+
+Accumulator
+-----------
+
+Each accepted pair adds to sixteen sums, with ``p = g - 512`` (the point about the grid centre) and
+``e = c - g`` (its residual vector), and to the residual sum:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Sum
+     - Term
+   * - ``N``
+     - 1
+   * - ``S``
+     - ``d``
+   * - ``Sp0``, ``Sp1``, ``Sp2``
+     - ``p0``, ``p1``, ``p2``
+   * - ``S00``, ``S11``, ``S22``, ``S01``, ``S02``, ``S12``
+     - ``p0 p0``, ``p1 p1``, ``p2 p2``, ``p0 p1``, ``p0 p2``, ``p1 p2``
+   * - ``Sc0``, ``Sc1``, ``Sc2``
+     - ``p1 e2 - p2 e1``, ``p2 e0 - p0 e2``, ``p0 e1 - p1 e0`` (the cross product p x e)
+   * - ``Se0``, ``Se1``, ``Se2``
+     - ``e0``, ``e1``, ``e2``
+
+Every sum starts at 0 in each iteration. ``S`` and ``N`` become ``S_prev`` and ``N_prev`` of the next
+iteration.
+
+Solver
+------
+
+The increment is a small rotation ``w`` about the grid centre followed by a translation ``t``. The
+linearized point-to-point residual of a pair is ``p + w x p + t - c``, and its least-squares normal system
+has ``A_ww = sum(|p|^2 I - p p^T)``, ``A_wt = sum([p]x)``, ``A_tt = N I``, ``b_w = sum(p x e)`` and
+``b_t = sum(e)``. The rotation unknowns are scaled by 512 so that all six pivots have similar sizes. The
+unknowns are ordered ``(w0', w1', w2', t0, t1, t2)`` with ``w' = 512 w``, and the scaled system is
+
+.. code-block:: none
+
+   A[0][0] = (S11 + S22) >> 2     A[0][1] = (-S01) >> 2     A[0][2] = (-S02) >> 2
+   A[1][1] = (S00 + S22) >> 2     A[1][2] = (-S12) >> 2     A[2][2] = (S00 + S11) >> 2
+   A[0][3..5] = ( 0,    -Sp2,  Sp1) * 2^7
+   A[1][3..5] = ( Sp2,   0,   -Sp0) * 2^7
+   A[2][3..5] = (-Sp1,   Sp0,  0  ) * 2^7
+   A[3+i][3+j] = N * 2^16 if i = j, else 0
+   A[j][i] = A[i][j]
+   b[i]   = Sc_i >> 1
+   b[3+i] = Se_i * 2^8
+
+The system is factored as ``L D L^T`` with ``W = L D`` kept beside ``L``. For ``j`` from 0 to 5:
+
+.. code-block:: none
+
+   D_j    = sat32((A[j][j] * 2^16 - sum_{k<j} W[j][k] * L[j][k]) >> 16)
+            error "pivot" if D_j < max(PIVOT_FLOOR * N * 2^8, 2^9)
+   P_j    = min(floor(2^40 / D_j), 2^31 - 1)
+   W[i][j] = sat32((A[i][j] * 2^16 - sum_{k<j} W[i][k] * L[j][k]) >> 16)     for i > j
+   L[i][j] = sat32((W[i][j] * P_j) >> 24)                                    for i > j
+
+then solved forward, across the diagonal, and back:
+
+.. code-block:: none
+
+   z_i = sat32((b_i * 2^16 - sum_{k<i} L[i][k] * z_k) >> 16)      i = 0 .. 5
+   y_i = sat32((z_i * P_i) >> 24)
+   x_i = sat32((y_i * 2^16 - sum_{k>i} L[k][i] * x_k) >> 16)      i = 5 .. 0
+
+Each sum is exact, so the order in which the RTL forms its terms does not change the result. The fixed
+floor of 2^9 (1/128 in the scaled units) keeps ``P_j`` within 32 bits.
+
+The increment is refused, with error "step", when ``|x_i| > STEP_MAX.ROT`` for some i < 3 or
+``|x_i| > STEP_MAX.TRANS`` for some i >= 3. Otherwise it is composed into the running pose. With
+``w_i = x_i`` (i < 3), ``t_i = x_{3+i}`` and ``q = w_0^2 + w_1^2 + w_2^2``:
+
+.. code-block:: none
+
+   K       = [[0, -w2, w1], [w2, 0, -w0], [-w1, w0, 0]]
+   dR[i][j] = (2^30 if i = j else 0) + K[i][j] * 2^13 + ((w_i * w_j - (q if i = j else 0)) >> 5)
+   R'[i][j] = sat16((sum_k dR[i][k] * R[k][j] + 2^29) >> 30)
+   T'[i]    = sat32(((sum_k dR[i][k] * (T[k] - 2^17) + 2^29) >> 30) + 2^17 + t_i)
+
+``dR`` is the second-order expansion of the rotation ``exp([w]x)`` with ``w`` in radians equal to
+``w_i / 2^17``. 2^17 is the grid centre (512) in Q24.8, so the increment turns the pose about the centre.
+``R`` is not re-orthonormalized. Its error grows by about 2^-14 per iteration, and firmware that keeps the
+tracker running for long can write an orthonormalized pose between tracks.
+
+Stopping
+--------
+
+After the last pair of an iteration is summed, in this order:
+
+1. ``N < 6``: the track stops with error "few pairs".
+2. A pivot below its floor: the track stops with error "pivot".
+3. An increment above ``STEP_MAX``: the track stops with error "step".
+4. The increment is composed into the running pose.
+5. Every ``|x_i|`` below ``STEP_EPS.ROT`` (i < 3) or ``STEP_EPS.TRANS`` (i >= 3): the track stops, converged.
+6. The iteration's index plus one reaches ``ITER_LIMIT``: the track stops at the limit.
+7. Otherwise the next iteration starts, with ``S_prev = S`` and ``N_prev = N``.
+
+An error leaves the running pose as the previous iteration left it. When a track stops, the running pose,
+the stop cause, the iteration count, ``N`` and ``S`` are copied to the result registers, ``TRACK_COUNT``
+is incremented and ``EVENTS.POSE_DONE`` is set, all in one cycle. A frame with no point ends its first
+iteration with error "few pairs".
+
+Pipeline and throughput
+-----------------------
+
+The design is built with ``LANES`` = 4. The RTL takes 4 to 6 lanes, a voxel then holds ``LANES`` candidates
+a row, and a point is issued every ``1 + ceil(16 / LANES)`` cycles. Cycle 0 is the cycle in which a
+transformed point enters the search.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - 0
+     - voxel address formed and presented to the index macros
+   * - 1
+     - index read, entry registered beside the macro
+   * - 2
+     - row 0 address formed and sent to every bank
+   * - 3
+     - bank read, candidates registered beside each bank (rows 1 to 3 follow in cycles 4 to 6)
+   * - 4, 5
+     - distance: differences, then squares and their sum
+   * - 6 to 9
+     - rows 0 to 3 merged into the running nearest, one row a cycle
+   * - 10
+     - correspondence registered and passed to the gate
+
+A correspondence is due no more than 14 cycles after its point enters the search, and cycles 11 to 14
+are kept spare. The merge of a row closes in one cycle, since a new row arrives every cycle: it compares
+every lane pair and every lane with the running nearest in parallel, then selects one-hot.
+
+An iteration over ``Np`` points takes ``5 Np`` cycles of issue, about 40 cycles of pipeline drain
+(transform, search, square root, gate and accumulator) and the solver, which is held to 380 cycles. For
+512 points that is 2,560 + 40 + 380 = 2,980 cycles, within the requirement's 3,000. Twenty iterations
+then take 59,600 cycles, or 0.745 ms at 80 MHz, within the 0.75 ms that the guidance loop allows. The
+bench measures these figures.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Setup / hold uncertainty
+     - Logic
+   * - ``core_clk``
+     - 12.5 ns
+     - 50 ns
+     - 0.4 / 0.05 ns
+     - tracker, registers, tables, core half of the crossing
+   * - ``fabric_clk``
+     - 20 ns
+     - 50 ns
+     - 0.6 / 0.05 ns
+     - AHB-Lite slave, fabric half of the crossing, interrupt output
+
+The clocks are asynchronous. ``core_rst_n`` is asserted asynchronously and released through a two-stage
+reset synchronizer. ``fabric_rst_n`` is released by the system on a ``fabric_clk`` edge, so the fabric
+logic takes it directly and leaves reset on the same edge as the bus master; it is timed as a clocked
+input. In the ``shift`` mode both clocks run at 20 MHz, ``scan_en`` and ``scan_mode`` are 1, every clock
+gate passes its clock and ``scan_mode`` routes ``core_rst_n`` past the reset synchronizer. In the ``func``
+mode both are 0.
+
+Clock gates stand at unit level for the intake, the transform and search, the accumulator and the solver.
+Each gate's enable is high whenever its unit has work or holds a value that changes, and ``scan_en`` forces
+it open.
+
+Crossing
+--------
+
+Every register and table of the core side is reached through a four-phase request and acknowledge
+crossing. The fabric half holds address, write flag and write data, then raises ``req``. The core half sees
+``req`` through a two-stage synchronizer, performs the access, holds the read data and an error flag, and
+raises ``ack``. The fabric half sees ``ack`` through a two-stage synchronizer, completes the AHB transfer,
+and drops ``req``. The core half drops ``ack`` once it sees ``req`` low. Held address and data are not
+reset, because they are read only while ``req`` is high.
+
+A reset of either half alone must not leave a stale acknowledge. With ``req`` cleared by a fabric reset
+while the core half still serves an earlier access, that access's ``ack`` could otherwise be taken for the
+next request. So the crossing has a second handshake, ``flush``. After its own reset, and after it sees the
+core side leave reset, the fabric half raises ``flush_req`` and holds every bridged access in wait states.
+The core half answers with ``flush_ack`` only once ``req`` is low, any access in progress has finished and
+``ack`` is low. The fabric half then waits until it sees ``flush_ack`` high and ``ack`` low, drops
+``flush_req``, and waits for ``flush_ack`` to fall before it takes a bridged access. After its own reset the
+core half takes no request until a flush has completed.
+
+The core side's readiness reaches the fabric side as a level, set by the core half one cycle after its
+reset ends, through a two-stage synchronizer. While it is low, bridged accesses end with ERROR. The
+``POSE_DONE`` interrupt level also crosses as a level through a two-stage synchronizer and one more
+flip-flop, which drives ``irq_pose_done``.
+
+Every crossing signal is a single bit that is stable while its partner waits, so each is bounded by
+``set_max_delay`` of one core period and needs no other exception.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 30 38
+
+   * - Memory
+     - Macros
+     - Word
+     - Content
+   * - Point buffer
+     - 2
+     - {y, x} and {0, z}
+     - one point per address, 512 points
+   * - Voxel index
+     - 2
+     - two 16-bit entries
+     - 2,048 entries
+   * - Model bank k
+     - 1 per lane
+     - {VALID, 0, Z, Y, X}
+     - candidate k of each of 512 rows
+
+Only port 0 (read and write) of each macro is used, and port 1 is tied inactive. Read data is valid after
+the falling edge of the read cycle, and is registered beside the macro at the next rising edge with no logic
+before the register. While no track runs, firmware owns the index and bank macros through the control port,
+and the intake owns the point buffer. During a track the tracker owns all eight.
+
+Timing budget
+-------------
+
+At the slow corner a core cycle of 12.5 ns leaves about 11 ns of cell and wire delay after 0.4 ns of
+uncertainty, flip-flop overhead and 5% OCV, or about nine full-adder levels. Multipliers of 16 by 16 bits
+and wider are pipelined in two stages. A scan flip-flop costs about 0.18 ns on each path.
+
+SRAM read data arrives about 6.9 ns into the cycle at sign-off: the falling edge at 6.25 ns plus the typical
+view's access time with its 10% derate. Standard cells slow about two times from tt to ss, and the macros
+have only a typical view, so the design is held to read data at about 7.3 ns, with the access time doubled.
+That leaves about 4.5 ns to a capture flip-flop beside the macro, with no logic before it. Figures that rest
+on the typical-only SRAM view are estimates.
+
+The SRAM address, mask and control pins carry a 0.04 ns slew limit that ordinary repair does not meet at
+ss. Each such pin is driven by a strong driver that the flow places at the pin.
