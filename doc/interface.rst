@@ -132,7 +132,7 @@ ends with the ``depth_eol`` of line ``FRAME.LAST_LINE``. Columns past 1023 are d
      - Transferred and dropped
    * - Pixels after a core reset, or after ``CTRL.INTAKE_EN`` is set, before the first ``depth_sof``
      - Transferred and dropped
-   * - More than 512 valid pixels in a frame
+   * - More than 512 points in a frame
      - The first 512 are kept, the rest are dropped, ``EVENTS.OVERFLOW`` is set
    * - A frame ends while ``CTRL.TRACK_EN`` is set
      - Tracking starts. ``depth_ready`` is low from the second rising edge after the transfer that ended the
@@ -225,14 +225,15 @@ others core side).
      - RO
      - 0
      - [0] ``BUSY``: a track is running. [1] ``IN_FRAME``: the intake is inside a frame.
-       [12:8] ``ITERATION``: index of the running iteration. [25:16] ``POINTS``: points of the last frame
+       [12:8] ``ITERATION``: index of the running iteration, or of the last iteration run while no track
+       runs. [25:16] ``POINTS``: points of the last frame
        that ended (0 to 512)
    * - 0x0018
      - ``EVENTS``
      - W1C
      - 0
      - [0] ``POSE_DONE``: a track has ended. [1] ``SHORT_FRAME``: a frame was cut by ``depth_sof``.
-       [2] ``OVERFLOW``: a frame had more than 512 valid pixels
+       [2] ``OVERFLOW``: a frame had more than 512 points
    * - 0x001C
      - ``IRQ_ENABLE``
      - RW

@@ -1,0 +1,129 @@
+Kearney-ICP design review
+=========================
+
+The plan of the block was reviewed against its requirements before design work started, and again when a
+second set of cases was raised against the plan. Each finding below is a failing case worked through the
+plan, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by
+their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With every AHB input registered, a NONSEQ read is first seen in its data phase, so ``ahb_hreadyout``
+       cannot depend on it: the read completes with stale data, an IDLE gets a wait state, and a two-cycle
+       ERROR is impossible.
+     - serious
+     - Control port inputs reach the ``ahb_hreadyout`` and ``ahb_hresp`` flip-flops through the
+       address-phase decode. Outputs stay registered.
+     - ``protocol`` (IDLE zero-wait OKAY, read straight after IDLE, wait states, two-cycle ERROR) and the
+       bench's protocol assertions in every run; port timing in ``func``
+   * - DR-2
+     - ``fabric_rst_n`` released through a synchronizer keeps the slave in reset for two cycles after the
+       master leaves it, so the master's first write completes OKAY and is lost.
+     - serious
+     - The fabric logic takes ``fabric_rst_n`` directly as a clocked input. The integration notes require
+       ``ahb_hsel`` low while it is asserted.
+     - ``fabric_reset`` (reset in mid-traffic, access in the first cycle after release), assertion that no
+       transfer completes in reset
+   * - DR-3
+     - 240 lines programmed and line 200 lost: the next frame's first line is taken as line 239, two frames
+       are spliced and the next frame is lost too.
+     - serious
+     - ``depth_sof`` always restarts the counters. An early ``depth_sof`` discards the partial frame and sets
+       ``EVENTS.SHORT_FRAME``. Lines past the last are dropped until the next ``depth_sof``. After a core
+       reset the intake waits for ``depth_sof``.
+     - ``frames`` (lost line, early ``depth_sof``, long frame), ``core_reset`` (reset mid-frame)
+   * - DR-4
+     - Six pairs along a 100-unit line with 1 unit of scatter give a pivot of about 8 against 7,000. It is
+       positive, the increment is about 0.4 rad, and ``R`` ends about 8% off orthonormal.
+     - serious
+     - Each pivot is compared with ``PIVOT_FLOOR`` times ``N``, and each increment component with
+       ``STEP_MAX``. Either stops the track with an error status and the pose unchanged.
+     - ``pivot`` (near-collinear case, fewer than six pairs), ``gate`` (step case)
+   * - DR-5
+     - A chain ordered by placement changes clock after a synchronizer's first stage, so the lockup latch
+       loads that stage in ``func`` and the crossings check fails.
+     - serious
+     - Synchronizer stages are stitched consecutively. A chain changes clock or ends only after a last stage
+       or an ordinary flip-flop. Lockup latches are allowed latches.
+     - The floorplan and scan check on the stitched netlist, and sign-off crossings in both modes
+   * - DR-6
+     - The plan's gate tested ``d2 N > K sum(d2)``, a multiple of the RMS residual. With residuals
+       {1, 1, 1, 1, 1, 1, 1, 8} and a multiple of 3, the requirement drops d = 6 and 8 (limit 5.6) and the
+       plan kept both (limit 8.9).
+     - serious
+     - A pipelined integer square root gives ``d`` after the merge. ``S`` is the sum of ``d``, and the gate
+       drops ``16 d N > K S`` with ``K`` in Q4.4.
+     - ``gate`` (skewed residual case, against the model)
+   * - DR-7
+     - The kit's cells slow about two times from tt to ss, and the SRAM has only a typical view. The read
+       arrival of 6.9 ns rests on that view with a 10% derate.
+     - serious
+     - Sign-off uses the typical view with its 10% derate. The design is held to read data at about 7.3 ns,
+       captures it beside the macro with no logic, and keeps cycles 11 to 14 of the search spare.
+     - Placed timing of every SRAM capture path, reported as an estimate in the run records
+   * - DR-8
+     - The SRAM address and mask pins allow 0.04 ns of slew. At ss, buf_12 gives 0.043 ns into 7.5 fF, so
+       ordinary repair leaves about 100 pins failing.
+     - serious
+     - A strong driver is placed at each such pin by the flow. Only pins still over the limit are listed as
+       macro pins, each with its measured slew.
+     - Sign-off electrical check at ss
+   * - DR-9
+     - At 5 or 6 lanes a fifth macro column makes the strip about 4.1 mm long at 22 to 26% utilization, and
+       6 lanes need nine transform products in four cycles from two multipliers.
+     - serious
+     - ``LANES`` is 4, giving the eight SRAMs of the requirements. The RTL takes 4 to 6. The first synthesis
+       count corrects the planned size.
+     - First synthesis cell count in the run records
+   * - DR-10
+     - Neighbours lie along both long edges and sky130 has no metal above met5, so the grid is fed only at
+       its west and east ends. Straps of 1.6 um at 150 um pitch drop about 2.3% mid-strip on met5 alone.
+     - serious
+     - The supply pins are the met5 strap ends at the west and east edges, and they are the sources of the
+       drop analysis. Met5 carries at least 50 um per net across the height. The 2% is split as 1% along
+       met5 and 1% below it.
+     - Sign-off IR drop with those sources, and the grid's own report
+   * - DR-11
+     - Equal ``d2`` are common with integer coordinates, and a voxel with ``COUNT`` 0 makes every lane tie.
+       A strict one-hot select then picks nothing and yields a false pair with ``d2`` = 0.
+     - minor
+     - Ties go to the running nearest, then to the lower lane. The running nearest carries a valid bit, and a
+       point with no candidate reaches the gate as no correspondence.
+     - ``ties`` (equidistant candidates, empty voxel, invalid candidates)
+   * - SR-1
+     - The next frame arrives 0.3 ms into a 0.75 ms track. Its ``depth_sof`` restarts the intake, which
+       overwrites the point buffer from address 0, so later iterations match a mixture of two frames, and the
+       writes collide with the tracker's reads. No error is reported.
+     - serious
+     - ``depth_ready`` is low from the end of a tracked frame until the track ends. The one or two pixels
+       taken before it falls are held and processed after the track.
+     - ``workload`` (second frame sent during the first frame's track)
+   * - SR-2
+     - A one-cycle fabric reset while the core serves read A clears ``req``. The master starts read B at
+       once, and the core's late acknowledge of A is taken for B, which returns A's data with OKAY.
+     - serious
+     - The crossing has a flush handshake after either reset. The fabric half holds bridged accesses in wait
+       states until the core half confirms that it has finished the old access and dropped ``ack``.
+     - ``fabric_reset`` (one-cycle reset during a read, read B at once)
+   * - SR-3
+     - Firmware is delayed between the words of a pose, and the next frame's track rewrites the pose in the
+       meantime. Every read returns OKAY, but the assembled pose belongs to no iteration.
+     - serious
+     - The finished pose and status are copied to ``RESULT_*`` registers in one cycle at the end of each
+       track, with ``RESULT_TRACK``. Firmware reads it before and after the words and repeats on a change.
+     - ``protocol`` (result read across a track's end)
+   * - SR-4
+     - A point transforms to x = 1,030, outside the 0 to 1,023 grid. Cut to 10 bits it becomes x = 6, finds
+       a candidate at distance 1 on the far side of the model and pulls the pose.
+     - serious
+     - The transform keeps every integer bit of the grid coordinate and flags a point outside 0 to 1,023,
+       which then has no correspondence.
+     - ``ties`` (points at -1 and 1,024 on each axis)
