@@ -142,7 +142,8 @@ ends with the ``depth_eol`` of line ``FRAME.LAST_LINE``. Columns past 1023 are d
    * - A frame ends while ``CTRL.TRACK_EN`` is clear
      - The frame is kept in the point buffer, and the next frame overwrites it
    * - ``CTRL.INTAKE_EN`` clear
-     - ``depth_ready`` is high and every pixel is dropped
+     - ``depth_ready`` is high and every pixel is dropped. Clearing it abandons a frame in progress with no
+       event, and any pixel held for the next frame
    * - ``core_rst_n`` asserted
      - ``depth_ready`` is low from the assertion until the second ``core_clk`` rising edge after the reset
        synchronizer releases the core logic
@@ -224,7 +225,8 @@ others core side).
      - ``STATUS``
      - RO
      - 0
-     - [0] ``BUSY``: a track is running. [1] ``IN_FRAME``: the intake is inside a frame.
+     - [0] ``BUSY``: a track is running. It is set at most 12 ``core_clk`` cycles after the transfer
+       that ends a tracked frame. [1] ``IN_FRAME``: the intake is inside a frame.
        [12:8] ``ITERATION``: index of the running iteration, or of the last iteration run while no track
        runs. [25:16] ``POINTS``: points of the last frame
        that ended (0 to 512)
@@ -458,7 +460,7 @@ Each domain can be reset alone. No port takes a transfer while the logic behind 
      - Completes with a two-cycle ERROR within 4 ``fabric_clk`` cycles of the assertion
    * - First access after ``core_rst_n`` is released
      - ERROR until ``LINK.CORE_READY`` is set, which takes at most 2 ``core_clk`` cycles for the reset
-       synchronizer and 8 ``fabric_clk`` cycles for the crossing's reset handshake. Then normal
+       synchronizer and then 12 ``fabric_clk`` cycles for the crossing's reset handshake. Then normal
    * - First pixel after ``core_rst_n`` is released
      - ``depth_ready`` rises; the intake waits for ``depth_sof`` (``CTRL.INTAKE_EN`` is clear after reset)
    * - ``fabric_rst_n`` asserted

@@ -276,6 +276,7 @@ class Block:
     def take_pixel(self, word):
         pixel = decode_pixel(word)
         if not self.config["CTRL"] & CTRL_INTAKE_EN:
+            self.in_frame = False
             return None
         if pixel["sof"]:
             if self.in_frame:
@@ -318,6 +319,12 @@ class Block:
         if self.config["CTRL"] & CTRL_TRACK_EN:
             return self.track(list(self.points))
         return None
+
+    def write_ctrl(self, value):
+        # clearing INTAKE_EN abandons the frame in progress, with no event
+        self.config["CTRL"] = word32(value)
+        if not value & CTRL_INTAKE_EN:
+            self.in_frame = False
 
     def feed(self, words):
         records = []

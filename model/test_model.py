@@ -291,7 +291,7 @@ def replay(directory):
 
 def test_case_files_replay():
     cases = Path(__file__).resolve().parent.parent / "tests" / "cases"
-    directories = sorted(path for path in cases.iterdir() if path.is_dir())
+    directories = sorted(path for path in cases.iterdir() if (path / "config.hex").exists())
     assert len(directories) == 8
     problems = [problem for directory in directories for problem in replay(directory)]
     assert problems == [], problems
