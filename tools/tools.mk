@@ -1,0 +1,34 @@
+SYNTH_THREADS ?= 8
+LAYOUT_THREADS ?= 4
+
+# synthesis: tools/synth.tcl reads SYNTH_TOP, SYNTH_FILES, SYNTH_INCLUDES and BUILD
+run_synth = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn --run-record $(BUILD)/logs/$(1).json tools/synth.tcl \
+	> $(BUILD)/logs/$(1).log 2>&1 || (tail -30 $(BUILD)/logs/$(1).log; exit 1)
+
+# layout: a stage script with its log and run record. --no-guess stops at a
+# constraint that matches nothing. STA-9790 is the SRAM Liberty's
+# default_connection_class, which the reader passes by.
+run_layout = LAYOUT_HOOKS=tools/layout_hooks.tcl LAYOUT_STAGE=$(1) laypnr -threads $(LAYOUT_THREADS) -no_splash \
+	--run-record $(BUILD)/logs/$(1).json --no-guess --allow STA-9790 \
+	-log $(BUILD)/logs/$(1).log -exit $(2) > /dev/null || (tail -20 $(BUILD)/logs/$(1).log; exit 1)
+
+# Equivalence with the RTL, in two proofs: the synthesized netlist against
+# the RTL, guided by the synthesis stages, and the layout's netlist against
+# the synthesized one. Both hold scan_en at 0 and start from both resets. The
+# scan outputs, which the RTL ties low, are taken off the second pair.
+EQUIV_LIBS = --lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	--lib $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+equiv_job = sed -e 's|@TOP@|$(SYNTH_TOP)|' -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' $(1) > $(2)
+run_equiv = rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)/rtl/in $(BUILD)/$(1)/layout/in && \
+	gatesyn ref --top $(SYNTH_TOP) $(EQUIV_LIBS) $(addprefix -I ,$(SYNTH_INCLUDES)) \
+		--findings $(BUILD)/$(1)/rtl/in/findings.txt -o $(BUILD)/$(1)/rtl/in/ref.v $(SYNTH_FILES) \
+		> $(BUILD)/$(1)/rtl/ref.log 2>&1 && \
+	cp $(BUILD)/1_synth.v $(BUILD)/$(1)/rtl/in/synth.v && cp -r $(BUILD)/1_synth_stages $(BUILD)/$(1)/rtl/in/stages && \
+	EQUIV_INPUT=$(BUILD)/1_synth.v EQUIV_NETLIST=$(BUILD)/$(1)/layout/in/synth_ports.v \
+		laypnr -exit tools/equiv_netlist.tcl > $(BUILD)/$(1)/layout/synth.log 2>&1 && \
+	EQUIV_INPUT=$(2) EQUIV_NETLIST=$(BUILD)/$(1)/layout/in/layout.v \
+		laypnr -exit tools/equiv_netlist.tcl > $(BUILD)/$(1)/layout/layout.log 2>&1 && \
+	$(call equiv_job,tools/equiv_rtl.yaml,$(BUILD)/$(1)/rtl/job.yaml) && \
+	$(call equiv_job,tools/equiv_layout.yaml,$(BUILD)/$(1)/layout/job.yaml) && \
+	(cd $$(realpath $(BUILD)/$(1)/rtl) && eqcheck --config job.yaml > equiv.log 2>&1 || (tail -3 equiv.log; exit 1)) && \
+	(cd $$(realpath $(BUILD)/$(1)/layout) && eqcheck --config job.yaml > equiv.log 2>&1 || (tail -3 equiv.log; exit 1))
