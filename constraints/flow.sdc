@@ -1,0 +1,6 @@
+# Layout constraints. scan_en and scan_mode stay free, so that repair sees
+# the shift paths as well as the functional ones.
+set core_period 12.5
+set fabric_period 20.0
+set scan_case ""
+source constraints/kearney_icp.sdc

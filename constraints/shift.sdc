@@ -1,0 +1,5 @@
+# the tester drives both clocks at 20 MHz during shift
+set core_period 50.0
+set fabric_period 50.0
+set scan_case 1
+source constraints/kearney_icp.sdc

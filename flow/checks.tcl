@@ -1,0 +1,64 @@
+proc fail {message} {
+    puts "FLOW-FAIL: $message"
+    exit 1
+}
+
+# every endpoint constrained, every constraint matched
+proc check_constraints {} {
+    set text [with_output_to_variable report \
+        {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}]
+    set text [string trim $report]
+    if {$text ne ""} {
+        puts $text
+        fail "constraints are incomplete"
+    }
+}
+
+# macros inside the core, on the grid, apart and fixed
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {![$inst isFixed]} { fail "macro $name is not fixed" }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            fail "macro $name lies outside the core"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} { fail "macro $name is off the manufacturing grid" }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                fail "macros $name and $other overlap"
+            }
+        }
+        lappend boxes $name $box
+    }
+    return [expr {[llength $boxes] / 2}]
+}
+
+# every supply pin on its net, and once cells are legal, both nets whole
+proc check_supplies {{grid legal}} {
+    set block [ord::get_db_block]
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
+                puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                incr open
+            }
+        }
+    }
+    if {$open} { fail "$open supply pins are unconnected" }
+    if {$grid ne "legal"} return
+    foreach net {VPWR VGND} {
+        if {[catch {check_power_grid -net $net} message]} { fail "power grid of $net: $message" }
+    }
+}

@@ -1,0 +1,64 @@
+# synthesis
+# Wires are estimated by fan-out and the clock is ideal, so synthesis keeps
+# 1.0 ns over the uncertainty for placement, the tree and scan (0.18 ns).
+set synth_setup_margin 1.0
+
+# floorplan
+# no timing repair here, so no setup margin of its own
+set target_utilization 0.45
+set strip_aspect 3.0
+# scan, the clock tree, repair and taps grow the synthesized cell area by
+# about a quarter before routing (scan 12%, the rest 10 points of 45)
+set cell_area_growth 1.25
+set core_margin 10.0
+set macro_master sky130_sram_2kbyte_1rw1r_32x512_8
+set macro_halo 10.0
+set macro_channel 60.0
+set macro_columns 4
+set macro_patterns {
+    {{u_point_buffer\W+u_ram_xy\W+u_macro$} north 0}
+    {{u_point_buffer\W+u_ram_z\W+u_macro$} south 0}
+    {{u_voxel_index\W+u_ram_0\W+u_macro$} north 1}
+    {{u_voxel_index\W+u_ram_1\W+u_macro$} south 1}
+    {{u_search\W+g_lane\W*0\W+u_bank\W+u_macro$} north 2}
+    {{u_search\W+g_lane\W*1\W+u_bank\W+u_macro$} north 3}
+    {{u_search\W+g_lane\W*2\W+u_bank\W+u_macro$} south 2}
+    {{u_search\W+g_lane\W*3\W+u_bank\W+u_macro$} south 3}
+}
+set pin_sides {
+    north {core_clk fabric_clk core_rst_n fabric_rst_n ahb_* irq_pose_done}
+    south {depth_*}
+    west {scan_*}
+}
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# power grid
+set rail_width 0.48
+set met4_strap_width 1.6
+set met4_strap_pitch 60.0
+# at least 50 um of met5 per net across the strip height, fed only at the
+# west and east ends
+set met5_strap_width 8.0
+set met5_strap_pitch 80.0
+set supply_pin_length 4.0
+set tap_distance 14
+
+# scan
+set scan_chains 8
+set scan_column_width 60.0
+# synchronizer stages by name, parent and stage number
+set sync_stage_pattern {^(.*)\Wstage_q\\?\[([0-9]+)\\?\]}
+
+# global placement
+# no clock tree yet and wires are estimated, so repair keeps 0.5 ns spare
+set place_setup_margin 0.5
+set place_density 0.55
+
+# detailed placement
+set sram_driven_pins {^(addr0|wmask0)\[|^(csb0|web0)$}
+# legalization and the strong drivers move cells a little; 0.3 ns stays for
+# the tree's skew and the routed wires
+set detail_setup_margin 0.3

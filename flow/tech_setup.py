@@ -1,0 +1,267 @@
+#!/usr/bin/env python3
+"""Cell lists, tracks and per-layer RC for every stage, read from the installed kit."""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+from pathlib import Path
+
+LIBRARY = "sky130_fd_sc_hd"
+PREFIX = LIBRARY + "__"
+SLOW_CORNER = "ss_100C_1v60"
+
+# cells barred from every stage, with the reason for each group
+DONT_USE = [
+    ("probe_p_*", "probe cells carry metal on every layer"),
+    ("probec_p_*", "probe cells carry metal on every layer"),
+    ("lpflow_*", "power-domain cells, and the block has one domain"),
+    ("macro_sparecell", "a spare-cell macro, not a logic cell"),
+    ("einv*", "three-state drivers"),
+    ("ebufn_*", "three-state drivers"),
+    ("edfxtp_*", "enable flops, whose scan twins add 0.39 ns to every path"),
+    ("edfxbp_*", "enable flops, whose scan twins add 0.39 ns to every path"),
+    ("sedfx*", "scan enable flops, as above"),
+]
+
+# cells that only the scan step places; synthesis must not use them
+SCAN_ONLY = ["sdf*", "dlxtn_*"]
+
+CLOCK_BUFFERS = ["clkbuf_4", "clkbuf_8", "clkbuf_16"]
+CLOCK_ROOT = "clkbuf_16"
+LOCKUP_LATCH = "dlxtn_1"
+STRONG_DRIVER = "buf_16"
+PORT_BUFFER = "buf_4"
+TAP_CELL = "tapvpwrvgnd_1"
+FILL_CELLS = ["fill_1", "fill_2", "fill_4", "fill_8"]
+
+# calibre rules number their layers from li1
+RULES_LAYER = {"li1": 1, "met1": 2, "met2": 3, "met3": 4, "met4": 5, "met5": 6}
+VIAS = {"mcon": "li1", "via": "met1", "via2": "met2", "via3": "met3", "via4": "met4"}
+SIGNAL_ESTIMATE_LAYERS = ["met2", "met3"]
+CLOCK_ESTIMATE_LAYERS = ["met3", "met4"]
+
+
+def read_liberty_cells(path):
+    names = []
+    with open(path) as text:
+        for line in text:
+            found = re.match(r'\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)', line)
+            if found:
+                names.append(found.group(1))
+    if not names:
+        sys.exit(f"tech_setup: no cells in {path}")
+    return names
+
+
+def read_lef_macros(path):
+    with open(path) as text:
+        return re.findall(r"^MACRO\s+(\S+)", text.read(), re.M)
+
+
+def read_tech_lef(path):
+    layers = {}
+    current = None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "LAYER" and len(words) == 2 and current is None:
+                current = {"name": words[1]}
+                continue
+            if current is None:
+                continue
+            if words[0] == "END" and len(words) == 2 and words[1] == current["name"]:
+                layers[current["name"]] = current
+                current = None
+            elif words[0] in ("TYPE", "DIRECTION"):
+                current[words[0].lower()] = words[1]
+            elif words[0] in ("PITCH", "OFFSET"):
+                values = [float(word) for word in words[1:] if word != ";"]
+                current[words[0].lower()] = values if len(values) == 2 else values * 2
+            elif words[0] == "WIDTH" and "width" not in current:
+                current["width"] = float(words[1])
+            elif words[0] == "RESISTANCE" and len(words) >= 2 and words[1] != "RPERSQ":
+                current["via_ohms"] = float(words[1])
+    return layers
+
+
+def read_rules(path):
+    """Tables of the OpenRCX rules, keyed by their heading ('3 OVER 2 UNDER 4')."""
+    tables = {}
+    heading = None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "Metal" and "WIDTH" not in line:
+                heading = " ".join(words[1:])
+                tables[heading] = []
+            elif heading and len(words) == 4 and re.match(r"^[0-9.eE+-]+$", words[0]):
+                tables[heading].append(tuple(float(word) for word in words))
+    if not tables:
+        sys.exit(f"tech_setup: no tables in {path}")
+    return tables
+
+
+def interpolate(rows, distance):
+    rows = [row for row in rows if row[1] > 0]
+    if not rows:
+        raise ValueError("empty table")
+    if distance <= rows[0][0]:
+        return rows[0]
+    for low, high in zip(rows, rows[1:]):
+        if low[0] <= distance <= high[0]:
+            share = (distance - low[0]) / (high[0] - low[0])
+            return tuple(a + share * (b - a) for a, b in zip(low, high))
+    return rows[-1]
+
+
+def layer_rc(tables, layer, pitch, width):
+    """Capacitance (pF/um) and resistance (kohm/um) of a minimum-width wire.
+
+    The wire lies between the layers below and above it, with its neighbours
+    one free track away (half the tracks in use), which is how a placed block
+    of this density routes on average.
+    """
+    number = RULES_LAYER[layer]
+    candidates = [
+        f"{number} OVER {number - 1} UNDER {number + 1}",
+        f"{number} OVER {number - 1}",
+        f"{number} OVER 0",
+    ]
+    heading = next((name for name in candidates if tables.get(name)), None)
+    if heading is None:
+        sys.exit(f"tech_setup: no rules table for {layer}")
+    spacing = 2 * pitch - width
+    _, coupling, fringe, resistance = interpolate(tables[heading], spacing)
+    return 2 * coupling + fringe, resistance, heading, spacing
+
+
+def expand(patterns, cells, what):
+    chosen = []
+    for pattern in patterns:
+        matched = [cell for cell in cells if fnmatch.fnmatchcase(cell, pattern)]
+        if not matched:
+            sys.exit(f"tech_setup: {what} pattern {pattern} matches no cell of the kit")
+        chosen.extend(cell for cell in matched if cell not in chosen)
+    return chosen
+
+
+def scan_pairs(cells, barred):
+    pairs = []
+    for cell in cells:
+        if re.match(r"^df[a-z]+_\d+$", cell) and cell not in barred:
+            twin = "s" + cell
+            if twin not in cells:
+                sys.exit(f"tech_setup: flop {cell} has no scan twin")
+            pairs.append((cell, twin))
+    if not pairs:
+        sys.exit("tech_setup: no scan flops found")
+    return pairs
+
+
+def tcl_list(names):
+    return "{" + " ".join(names) + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out", type=Path)
+    args = parser.parse_args()
+
+    pdk = Path(os.environ["PDK_ROOT"]) / "sky130A"
+    platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "sky130hd"
+    library = pdk / "libs.ref" / LIBRARY
+    slow_lib = library / "lib" / f"{LIBRARY}__{SLOW_CORNER}.lib"
+    tech_lef = platform / "lef" / "sky130_fd_sc_hd.tlef"
+    cell_lef = platform / "lef" / "sky130_fd_sc_hd_merged.lef"
+    rules = {corner: pdk / "libs.tech" / "openlane" / f"rules.openrcx.sky130A.{corner}.calibre"
+             for corner in ("min", "nom", "max")}
+    via_lefs = {corner: library / "techlef" / f"{LIBRARY}__{corner}.tlef" for corner in ("min", "nom", "max")}
+    for path in [slow_lib, tech_lef, cell_lef, *rules.values(), *via_lefs.values()]:
+        if not path.is_file():
+            sys.exit(f"tech_setup: missing {path}")
+
+    liberty_cells = [name[len(PREFIX):] for name in read_liberty_cells(slow_lib) if name.startswith(PREFIX)]
+    lef_cells = {name[len(PREFIX):] for name in read_lef_macros(cell_lef) if name.startswith(PREFIX)}
+    cells = [cell for cell in liberty_cells if cell in lef_cells]
+    for cell in [TAP_CELL] + FILL_CELLS:
+        if cell not in lef_cells:
+            sys.exit(f"tech_setup: physical cell {cell} is missing from {cell_lef}")
+
+    dont_use = expand([pattern for pattern, _ in DONT_USE], cells, "don't-use")
+    scan_only = expand(SCAN_ONLY, cells, "scan-only")
+    usable = [cell for cell in cells if cell not in dont_use]
+    for cell in CLOCK_BUFFERS + [CLOCK_ROOT, LOCKUP_LATCH, STRONG_DRIVER, PORT_BUFFER]:
+        if cell not in cells or cell in dont_use:
+            sys.exit(f"tech_setup: {cell} is missing from the kit or barred")
+    pairs = scan_pairs(usable, dont_use)
+
+    layers = read_tech_lef(tech_lef)
+    routing = [name for name, layer in layers.items() if layer.get("type") == "ROUTING"]
+    for name in RULES_LAYER:
+        if name not in routing or "pitch" not in layers[name] or "direction" not in layers[name]:
+            sys.exit(f"tech_setup: layer {name} incomplete in {tech_lef}")
+
+    args.out.mkdir(parents=True, exist_ok=True)
+    full = lambda names: [PREFIX + name for name in names]
+    (args.out / "dont_use.txt").write_text("\n".join(full(dont_use)) + "\n")
+    (args.out / "scan_only.txt").write_text("\n".join(full(scan_only)) + "\n")
+    (args.out / "clock_cells.txt").write_text("\n".join(full(CLOCK_BUFFERS)) + "\n")
+
+    lines = [
+        f"set tech_site unithd",
+        f"set tech_dont_use {tcl_list(full(dont_use))}",
+        f"set tech_scan_only {tcl_list(full(scan_only))}",
+        f"set tech_clock_buffers {tcl_list(full(CLOCK_BUFFERS))}",
+        f"set tech_clock_root {PREFIX}{CLOCK_ROOT}",
+        f"set tech_lockup_latch {PREFIX}{LOCKUP_LATCH}",
+        f"set tech_strong_driver {PREFIX}{STRONG_DRIVER}",
+        f"set tech_port_buffer {PREFIX}{PORT_BUFFER}",
+        f"set tech_tap_cell {PREFIX}{TAP_CELL}",
+        f"set tech_fill_cells {tcl_list(full(FILL_CELLS))}",
+        f"set tech_tie_cell {PREFIX}conb_1",
+        "set tech_scan_pairs {" + " ".join(f"{PREFIX}{a} {PREFIX}{b}" for a, b in pairs) + "}",
+        "set tech_horizontal_layers " + tcl_list(
+            [name for name in RULES_LAYER if layers[name]["direction"] == "HORIZONTAL"]),
+        "set tech_vertical_layers " + tcl_list(
+            [name for name in RULES_LAYER if layers[name]["direction"] == "VERTICAL"]),
+        "",
+        "proc tech_make_tracks {} {",
+    ]
+    for name in RULES_LAYER:
+        (x_pitch, y_pitch), (x_offset, y_offset) = layers[name]["pitch"], layers[name]["offset"]
+        lines.append(f"    make_tracks {name} -x_offset {x_offset} -x_pitch {x_pitch}"
+                     f" -y_offset {y_offset} -y_pitch {y_pitch}")
+    lines.append("}")
+    (args.out / "tech.tcl").write_text("\n".join(lines) + "\n")
+
+    for corner, rules_path in rules.items():
+        tables = read_rules(rules_path)
+        via_layers = read_tech_lef(via_lefs[corner])
+        text = [f"# {corner} corner, from {rules_path.name} and {via_lefs[corner].name}"]
+        for name in RULES_LAYER:
+            layer = layers[name]
+            pitch = min(layer["pitch"]) if name == "li1" else layer["pitch"][0]
+            capacitance, resistance, heading, spacing = layer_rc(tables, name, pitch, layer["width"])
+            text.append(f"# {name}: table '{heading}' at {spacing:.3f} um spacing")
+            text.append(f"set_layer_rc -layer {name} -capacitance {capacitance:.5e} -resistance {resistance:.5e}")
+        for via, below in VIAS.items():
+            ohms = via_layers.get(via, {}).get("via_ohms")
+            if ohms is None:
+                sys.exit(f"tech_setup: no resistance for {via} in {via_lefs[corner]}")
+            text.append(f"set_layer_rc -via {via} -resistance {ohms / 1000:.5e}")
+        text.append(f"set_wire_rc -signal -layers {tcl_list(SIGNAL_ESTIMATE_LAYERS)}")
+        text.append(f"set_wire_rc -clock -layers {tcl_list(CLOCK_ESTIMATE_LAYERS)}")
+        (args.out / f"rc_{corner}.tcl").write_text("\n".join(text) + "\n")
+
+    print(f"tech_setup: {len(cells)} cells, {len(dont_use)} barred, {len(pairs)} scan pairs, "
+          f"{len(routing)} routing layers, written to {args.out}")
+
+
+if __name__ == "__main__":
+    main()

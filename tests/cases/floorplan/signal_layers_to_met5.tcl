@@ -1,0 +1,2 @@
+source flow/settings.tcl
+set signal_layers met1-met5
