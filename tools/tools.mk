@@ -32,3 +32,10 @@ run_equiv = rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)/rtl/in $(BUILD)/$(1)/
 	$(call equiv_job,tools/equiv_layout.yaml,$(BUILD)/$(1)/layout/job.yaml) && \
 	(cd $$(realpath $(BUILD)/$(1)/rtl) && eqcheck --config job.yaml > equiv.log 2>&1 || (tail -3 equiv.log; exit 1)) && \
 	(cd $$(realpath $(BUILD)/$(1)/layout) && eqcheck --config job.yaml > equiv.log 2>&1 || (tail -3 equiv.log; exit 1))
+
+# Simulation: a bench compiled and run at once, in four states, on RTL or a
+# netlist, with the kit's functional models of cells and macros. $error or a
+# failed assertion ends it with exit 1.
+SIM_THREADS ?= 4
+run_sim = poppy sim --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS) -nospecify -DFUNCTIONAL -DUNIT_DELAY= \
+	$(addprefix -v ,$(CELL_MODELS) $(SRAM_MODEL)) --top $(1) $(2) > $(3) 2>&1 || (grep BENCH $(3) | tail -5; exit 1)
