@@ -18,6 +18,10 @@ FLOW_SCRIPTS = flow/load.tcl flow/checks.tcl flow/settings.tcl tools/layout_hook
 CONSTRAINTS = constraints/flow.sdc constraints/kearney_icp.sdc
 TECH = $(BUILD)/tech/tech.tcl
 
+KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CELL_MODELS = $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
+SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
 TECH_INPUTS = flow/tech_setup.py
 SYNTH_INPUTS = tools/synth.tcl flow/settings.tcl $(CONSTRAINTS) $(TECH) $(DESIGN_JSON) $(SYNTH_FILES)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) \
@@ -31,7 +35,8 @@ DETAIL_INPUTS = flow/detail_place.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(B
 digest = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all tech synth floorplan place detail ci equiv check-floorplan check-floorplan-cases clean FORCE
+.PHONY: all tech synth floorplan place detail ci equiv check-floorplan check-floorplan-cases clean \
+	model-check function early picture xcheck xcheck-cases scan-shift scan-shift-cases FORCE
 .DELETE_ON_ERROR:
 
 all: detail
@@ -87,7 +92,63 @@ check-floorplan-cases: $(BUILD)/3_place.odb
 equiv: $(BUILD)/3_place.odb
 	$(call run_equiv,3_place_equiv,$(BUILD)/3_place.odb)
 
-ci: check-floorplan check-floorplan-cases equiv
+# layout picture for the README, from the detailed placement
+picture: $(BUILD)/4_detail.odb
+	QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) STAGE=4_detail PICTURE=doc/images/placement.png \
+		openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+# reference model self-checks, and the committed cases equal a fresh generation
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/make_cases.py --check
+
+# sign-off of the sources: lock, design, bench and mutants
+function:
+	signoff run signoff/kearney_icp.toml --only lock,design,bench,mutants
+
+# sign-off of the constraints and taps on the placed design
+early: $(BUILD)/3_place.odb
+	signoff run signoff/kearney_icp.toml --early $(BUILD)/3_place.def
+
+# four-state run of the RTL: no control output is unknown once reset has acted
+xcheck:
+	mkdir -p $(BUILD)/reports
+	$(call run_sim,tb_xcheck,$(SYNTH_FILES) tb/tb_xcheck.sv,$(BUILD)/reports/xcheck.log)
+	grep -qx 'BENCH PASS' $(BUILD)/reports/xcheck.log
+
+# a flop that feeds depth_ready, left out of reset, must fail it
+xcheck-cases:
+	mkdir -p $(BUILD)/reports $(BUILD)/cases
+	sed -f tests/cases/xcheck/started_not_reset.sed rtl/intake.sv > $(BUILD)/cases/intake.sv
+	$(call run_sim,tb_xcheck,$(patsubst rtl/intake.sv,$(BUILD)/cases/intake.sv,$(SYNTH_FILES)) tb/tb_xcheck.sv,\
+		$(BUILD)/reports/xcheck_started_not_reset.log); test $$? = 1
+	grep -q 'BENCH FAIL .*depth_ready=x' $(BUILD)/reports/xcheck_started_not_reset.log
+
+# a pattern through every scan chain of the stitched netlist, out after exactly its reported length
+SCAN_NETLIST ?= $(BUILD)/3_place.v
+SCAN_CHAINS = $(BUILD)/reports/3_scan_chains.rpt
+
+scan-shift: $(BUILD)/3_place.odb
+	mkdir -p $(BUILD)/scan_shift
+	$(PYTHON) scripts/scan_chain_lengths.py $(SCAN_CHAINS) > $(BUILD)/scan_shift/lengths.f
+	$(call run_sim,tb_scan_shift,$(SCAN_NETLIST) tb/tb_scan_shift.sv $$(cat $(BUILD)/scan_shift/lengths.f),\
+		$(BUILD)/reports/scan_shift.log)
+	grep '^chain ' $(BUILD)/reports/scan_shift.log
+	grep -qx 'BENCH PASS' $(BUILD)/reports/scan_shift.log
+
+# one chain link that jumps over a flop must fail chain 3 alone
+scan-shift-cases: $(BUILD)/3_place.odb
+	mkdir -p $(BUILD)/cases
+	$(PYTHON) tests/cases/scan_shift/skip_flop.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+		--chain 3 --position 200 > $(BUILD)/cases/skip_flop.v
+	$(PYTHON) scripts/scan_chain_lengths.py $(SCAN_CHAINS) > $(BUILD)/cases/lengths.f
+	$(call run_sim,tb_scan_shift,$(BUILD)/cases/skip_flop.v tb/tb_scan_shift.sv $$(cat $(BUILD)/cases/lengths.f),\
+		$(BUILD)/reports/scan_shift_skip_flop.log); test $$? = 1
+	grep -Eq '^chain 3: .*, [1-9][0-9]* mismatches' $(BUILD)/reports/scan_shift_skip_flop.log
+	test $$(grep -c ', 0 mismatches' $(BUILD)/reports/scan_shift_skip_flop.log) = 7
+
+ci: model-check function xcheck xcheck-cases check-floorplan check-floorplan-cases scan-shift scan-shift-cases \
+	equiv early
 
 clean:
-	rm -rf $(BUILD)/tech $(BUILD)/logs $(BUILD)/reports $(BUILD)/digests $(BUILD)/[0-9]_*
+	rm -rf $(BUILD)/tech $(BUILD)/logs $(BUILD)/reports $(BUILD)/digests $(BUILD)/[0-9]_* $(BUILD)/cases $(BUILD)/scan_shift

@@ -1,0 +1,1 @@
+/started_q <= 1'b0;/d
