@@ -383,6 +383,61 @@ the falling edge of the read cycle, and is registered beside the macro at the ne
 before the register. While no track runs, firmware owns the index and bank macros through the control port,
 and the intake owns the point buffer. During a track the tracker owns all eight.
 
+Size
+----
+
+The first synthesis of the full design at 12.5 ns gave 32,342 cells and 312,497 um2 of standard cells, with
+5,850 registers (run *Synthesis cell count*). The first estimate was 38,000 cells, so 32,342 replaces it as the
+planned size. The unit trial syntheses put the solver at about 11,200 cells, twice its estimate, because
+its register file holds 46 words of 32 bits, and put the search, nearest, accumulator and gate at about 9,600
+together, against 20,000 estimated, since the distance lanes need only 11-bit differences.
+
+Floorplan
+---------
+
+The outline is a 3:1 strip with its long edges north and south. Utilization is standard-cell area (logic,
+scan, clock tree, repair buffers and taps, without fill or decap) over the core area left once the macros
+and their 10 um halos are taken out, and it is 45% on the routed database.
+
+Scan, the clock tree, repair and taps grow the synthesized cell area by about a quarter, so the core is
+planned for 1.25 x 312,497 = 390,622 um2 of cells. At 45% that needs 868,049 um2 of rows. Each macro with
+its halo takes 703.1 x 436.54 um = 306,931 um2, so the core is 3,323,500 um2, or 3,157.4 x 1,052.6 um at
+3:1. The four macro columns, three 60 um channels and the two end halos take 2,932.4 um of the length, which
+leaves a logic column of 225.0 um at the west end. The two macro rows take 833.1 um of the height and leave a
+central band of 219.5 um. The outline is fixed at RTL freeze from the cell area then measured.
+
+.. code-block:: none
+
+    north: ahb_*, irq_pose_done, clocks, resets
+    +--------+--------+--+--------+--+--------+--+--------+
+    | ahb    | point  |  | index  |  | bank 0 |  | bank 1 |
+    | regs   | buf xy |  | 0      |  |        |  |        |
+    | bridge +--------+--+--------+--+--------+--+--------+
+    | solver | transform  voxel   search lanes  nearest   |
+    | intake | accumulator, gate  (central band)          |
+    |        +--------+--+--------+--+--------+--+--------+
+    | scan   | point  |  | index  |  | bank 2 |  | bank 3 |
+    | west   | buf z  |  | 1      |  |        |  |        |
+    +--------+--------+--+--------+--+--------+--+--------+
+    south: depth_* at the logic column
+
+The columns follow the data flow from west to east. Each holds two macros flush with the north and south core
+edges, the north one in R0 and the south one in MX, so that both port-0 edges face the band. The four banks
+form a 2 x 2 cluster, so the merge spans at most one column pitch and the band. Soft blockages keep cells out
+of the channels between the columns. Signals route on met1 to met4 and cannot cross a macro.
+
+The grid has met1 rails, met4 vertical straps and met5 horizontal straps on ``VPWR`` and ``VGND``. The met5
+straps cross the macros and join each macro's met4 ring. The chip feeds the block only at the west and east
+ends of the met5 straps, which are the block's supply pins. Static drop is held within 2% per rail, 1% along
+met5 and 1% through met4, the vias and the rails. About 52 mA per rail fed from both ends of the strip needs
+at least 50 um of met5 per net across the height for the first 1%, and the grid has 104 um.
+
+Both clocks enter at the north edge of the logic column. ``core_clk`` has one tree over the whole strip,
+with the SRAM clock pins on the register tree. Full scan uses 8 chains of balanced length, stitched by
+location, with a lockup latch wherever a chain changes clock. The stages of each synchronizer are stitched one
+after another, and a chain changes clock or ends only after a synchronizer's last stage or an ordinary
+flip-flop.
+
 Timing budget
 -------------
 

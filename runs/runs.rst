@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one build of the full design. Setup figures are worst negative slack (positive when met) and
+total negative slack in ns, at the slow corner with ideal clocks before the clock tree. Hold before the clock
+tree is not repaired and is shown for reference. Area is the synthesized standard-cell area, or the utilization as the specification defines it once placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 16 10 10 8 14 12
+
+   * - Run
+     - Stage
+     - Setup WNS core / fabric
+     - TNS core / fabric
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area um2
+     - Commit
+   * - `Synthesis cell count`_
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 312,497
+     - fb29173
+   * - `Placement at the estimated outline`_
+     - detailed placement
+     - +1.211 / +5.249
+     - 0 / 0
+     - -0.317
+     - not run
+     - not run
+     - utilization 28.9%
+     - before fb29173
+   * - `Placement at the measured outline`_
+     - detailed placement
+     - +1.888 / +5.274
+     - 0 / 0
+     - -0.165
+     - not run
+     - not run
+     - utilization 41.8%
+     - fb29173
+
+.. _Synthesis cell count: synthesis-cell-count.rst
+.. _Placement at the estimated outline: placement-estimated-outline.rst
+.. _Placement at the measured outline: placement-measured-outline.rst
