@@ -48,3 +48,40 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, lockup latches and the chains are inserted by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite: a BUSY transfer gets the same zero-wait OKAY as IDLE, so only htrans[1] is decoded"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage_q"]
+reason = "the core reset is asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.req_q", "u_ahb_slave.flush_req_q", "u_bridge.ack_q", "u_bridge.flush_ack_q", "u_regs.irq_level_q"]
+reason = "request, flush and acknowledge levels of the four-phase crossing, and the interrupt level; each is one bit that holds until its partner answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_bridge.ready_q"]
+reason = "core readiness rises one core cycle after the core reset ends, so it carries that reset to the fabric side, through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.br_addr_q", "u_ahb_slave.br_write_q", "u_ahb_slave.br_wdata_q"]
+reason = "held address, write flag and data of a request; the core half takes them only once it sees the synchronized request, and they do not change until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.rdata_q", "u_bridge.err_q"]
+reason = "held read data and error flag of an answer; the fabric half takes them only once it sees the synchronized acknowledge, and they do not change until the request falls"
