@@ -45,7 +45,17 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - not run
      - utilization 41.8%
      - fb29173
+   * - `Function and logic sign-off on the placed netlist`_
+     - detailed placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ad7eeda
 
 .. _Synthesis cell count: synthesis-cell-count.rst
 .. _Placement at the estimated outline: placement-estimated-outline.rst
 .. _Placement at the measured outline: placement-measured-outline.rst
+.. _Function and logic sign-off on the placed netlist: function-logic-placed.rst

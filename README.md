@@ -28,7 +28,8 @@ SRAM macros, and the central band between the macro rows.
 | Outline | 3:1 strip, 45% utilization routed | core 3,157.4 x 1,052.6 um, 41.8% at placement | Placement at the measured outline, fb29173 |
 | Scan | 8 chains, balanced | 8 x 711 flip-flops, 1 lockup latch, shift simulation passes | `make scan-shift`, 4e96a87 |
 | Port budgets, exceptions | specification's limits | early sign-off passes lock, sdc, constrained, exceptions, taps | `signoff run --early`, fb29173 |
-| Bench, coverage, mutants | 90% lines and branches; 85% and 70% mutants | 9 runs pass; 100% lines, 99.3% branches; 26 of 30 and 20 of 20 mutants | `signoff run --only design,bench,coverage,mutants`, 4e96a87 |
+| Bench, coverage, mutants | 90% lines and branches; 85% and 70% mutants | 9 runs pass; 100% lines, 99.3% branches; 26 of 30 and 20 of 20 mutants | Function and logic sign-off on the placed netlist, ad7eeda |
+| Gate-level simulation, structure, crossings | pass | pass on the synthesized and placed netlists | Function and logic sign-off on the placed netlist, ad7eeda |
 | Static IR drop | 2% per rail | not measured | |
 | RC correlation after global route | 10% median, 25% 95th percentile, 0.3 ns WNS | not measured: not routed | |
 | Stage margins against extraction | no loss above each stage's margin | margins written in `flow/settings.tcl`, not measured | |
