@@ -6,6 +6,7 @@ export BUILD CELL_AREA
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 
 include tools/tools.mk
 
@@ -26,8 +27,17 @@ TECH_INPUTS = flow/tech_setup.py
 SYNTH_INPUTS = tools/synth.tcl flow/settings.tcl $(CONSTRAINTS) $(TECH) $(DESIGN_JSON) $(SYNTH_FILES)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) \
 	$(TECH) $(BUILD)/1_synth.v
-PLACE_INPUTS = flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/2_floorplan.odb
+PLACE_INPUTS = flow/global_place.tcl flow/sram_capture.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/2_floorplan.odb
 DETAIL_INPUTS = flow/detail_place.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/3_place.odb
+CTS_INPUTS = flow/clock_tree.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/4_detail.odb
+GROUTE_INPUTS = flow/global_route.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/5_cts.odb
+ROUTE_INPUTS = flow/detail_route.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/6_groute.odb
+FINAL_INPUTS = flow/final.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/7_route.odb
+GDS_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(BUILD)/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+GDS_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+GDS_INPUTS = flow/gds.py $(BUILD)/8_final.def $(GDS_LEFS) $(GDS_CELLS)
 
 # A stage is redone when the content of its inputs or its command changes,
 # not their dates. Each stage's digest of these is rewritten only when it
@@ -35,7 +45,7 @@ DETAIL_INPUTS = flow/detail_place.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(B
 digest = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all tech synth floorplan place detail ci equiv check-floorplan check-floorplan-cases clean \
+.PHONY: all tech synth floorplan place detail cts groute route final gds ci equiv check-floorplan check-floorplan-cases clean \
 	model-check function early picture xcheck xcheck-cases scan-shift scan-shift-cases FORCE
 .DELETE_ON_ERROR:
 
@@ -46,6 +56,11 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 detail: $(BUILD)/4_detail.odb
+cts: $(BUILD)/5_cts.odb
+groute: $(BUILD)/6_groute.odb
+route: $(BUILD)/7_route.odb
+final: $(BUILD)/8_final.odb
+gds: $(BUILD)/8_final.gds
 
 $(BUILD)/digests/0_tech: $(TECH_INPUTS) FORCE
 	@$(call digest,$(TECH_INPUTS),PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME))
@@ -57,6 +72,16 @@ $(BUILD)/digests/3_place: $(PLACE_INPUTS) FORCE
 	@$(call digest,$(PLACE_INPUTS),$(value run_layout))
 $(BUILD)/digests/4_detail: $(DETAIL_INPUTS) FORCE
 	@$(call digest,$(DETAIL_INPUTS),$(value run_layout))
+$(BUILD)/digests/5_cts: $(CTS_INPUTS) FORCE
+	@$(call digest,$(CTS_INPUTS),$(value run_layout))
+$(BUILD)/digests/6_groute: $(GROUTE_INPUTS) FORCE
+	@$(call digest,$(GROUTE_INPUTS),$(value run_layout))
+$(BUILD)/digests/7_route: $(ROUTE_INPUTS) FORCE
+	@$(call digest,$(ROUTE_INPUTS),$(value run_layout))
+$(BUILD)/digests/8_final: $(FINAL_INPUTS) FORCE
+	@$(call digest,$(FINAL_INPUTS),$(value run_layout))
+$(BUILD)/digests/9_gds: $(GDS_INPUTS) FORCE
+	@$(call digest,$(GDS_INPUTS),PYTHON_EXE=$(PYTHON_EXE))
 
 $(TECH): $(BUILD)/digests/0_tech
 	mkdir -p $(BUILD)/logs
@@ -75,6 +100,25 @@ $(BUILD)/3_place.odb: $(BUILD)/digests/3_place
 
 $(BUILD)/4_detail.odb: $(BUILD)/digests/4_detail
 	$(call run_layout,4_detail,flow/detail_place.tcl)
+
+$(BUILD)/5_cts.odb: $(BUILD)/digests/5_cts
+	$(call run_layout,5_cts,flow/clock_tree.tcl)
+
+$(BUILD)/6_groute.odb: $(BUILD)/digests/6_groute
+	$(call run_layout,6_groute,flow/global_route.tcl)
+
+$(BUILD)/7_route.odb: $(BUILD)/digests/7_route
+	$(call run_layout,7_route,flow/detail_route.tcl)
+
+$(BUILD)/8_final.odb: $(BUILD)/digests/8_final
+	$(call run_layout,8_final,flow/final.tcl)
+
+# the final DEF streamed with the cells' layouts by KLayout's own Python
+$(BUILD)/8_final.def: $(BUILD)/8_final.odb
+$(BUILD)/8_final.gds: $(BUILD)/digests/9_gds
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/8_final.def $(addprefix --lef ,$(GDS_LEFS)) \
+		$(addprefix --gds ,$(GDS_CELLS)) --top $(SYNTH_TOP) --map $(BUILD)/tech/gds_layers.map $@ \
+		> $(BUILD)/logs/9_gds.log 2>&1 || (tail -5 $(BUILD)/logs/9_gds.log; exit 1)
 
 check-floorplan: $(BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD)
@@ -152,3 +196,78 @@ ci: model-check function xcheck xcheck-cases check-floorplan check-floorplan-cas
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/logs $(BUILD)/reports $(BUILD)/digests $(BUILD)/[0-9]_* $(BUILD)/cases $(BUILD)/scan_shift
+
+# parasitics: the global-route estimate against extraction, and each
+# stage's setup margin against the extracted final
+RC = $(BUILD)/rc
+RC_SETTINGS = flow/settings.tcl
+RC_FIT = $(RC)/fitted
+RC_DUMP_INPUTS = flow/rc_dump.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
+rc_dump = RC_STAGE=$(1) RC_OUT=$(RC)/$(2) RC_LAYERS=$(3) $(call run_layout,$(2),flow/rc_dump.tcl)
+rc_report = $(1) > $(2); status=$$?; cat $(2); exit $$status
+
+.PHONY: rc-correlation rc-fit stage-margins rc-cases
+
+$(RC)/6_groute_flow_nets.tsv $(RC)/6_groute_flow_slack.tsv &: $(RC_DUMP_INPUTS) $(BUILD)/6_groute.odb
+	$(call rc_dump,6_groute,6_groute_flow,)
+$(RC)/6_groute_layers_nets.tsv: $(RC_DUMP_INPUTS) $(BUILD)/6_groute.odb
+	$(call rc_dump,6_groute,6_groute_layers,$(BUILD)/tech)
+$(RC)/6_groute_fitted_nets.tsv: $(RC_DUMP_INPUTS) $(BUILD)/6_groute.odb $(RC_FIT)/scale.tsv
+	$(call rc_dump,6_groute,6_groute_fitted,$(RC_FIT))
+$(RC)/8_final_extracted_nets.tsv $(RC)/8_final_extracted_slack.tsv &: $(RC_DUMP_INPUTS) $(BUILD)/8_final.odb
+	$(call rc_dump,8_final,8_final_extracted,)
+$(RC)/%_flow_slack.tsv: $(RC_DUMP_INPUTS) $(BUILD)/%.odb
+	$(call rc_dump,$*,$*_flow,)
+
+rc_compare = $(PYTHON) scripts/rc_correlation.py --estimate $(RC)/6_groute_$(1) --extracted $(RC)/8_final_extracted
+
+# the flow's own estimate decides; per-layer RC alone is shown beside it
+rc-correlation: $(RC)/6_groute_flow_nets.tsv $(RC)/6_groute_layers_nets.tsv $(RC)/8_final_extracted_nets.tsv
+	-$(call rc_report,$(call rc_compare,layers) --label "layer RC",$(RC)/correlation_layers.rpt)
+	$(call rc_report,$(call rc_compare,flow) --label flow,$(RC)/correlation_flow.rpt)
+
+# The fit times the estimate at the technology's values and with each
+# factor raised alone, solves for the factors, and times the result.
+RC_TRIALS = base c_met1 c_met2 c_met3 c_met4 r_met1 r_met2 r_met3 r_met4 r_cut
+RC_TRIAL_DUMPS = $(foreach trial,$(RC_TRIALS),$(RC)/trial_$(trial)_nets.tsv)
+
+$(RC_FIT)/trials/start.tsv: scripts/rc_fit.py $(TECH)
+	$(PYTHON) scripts/rc_fit.py trials --tech $(BUILD)/tech --out $(RC_FIT)/trials
+$(RC)/trial_%_nets.tsv: $(RC_DUMP_INPUTS) $(BUILD)/6_groute.odb $(RC_FIT)/trials/start.tsv
+	$(call rc_dump,6_groute,trial_$*,$(RC_FIT)/trials/$*)
+$(RC_FIT)/scale.tsv: scripts/rc_fit.py $(RC_TRIAL_DUMPS) $(RC)/8_final_extracted_nets.tsv
+	$(PYTHON) scripts/rc_fit.py solve --tech $(BUILD)/tech --trials $(RC_FIT)/trials --trials-dump $(RC)/trial_ \
+		--extracted $(RC)/8_final_extracted --out $(RC_FIT)
+
+rc-fit: $(RC)/6_groute_fitted_nets.tsv $(RC)/8_final_extracted_nets.tsv
+	cat $(RC_FIT)/scale.tsv
+	$(call rc_report,$(call rc_compare,fitted) --label fitted,$(RC)/correlation_fitted.rpt)
+
+STAGE_DUMPS = $(foreach stage,3_place 4_detail 5_cts 6_groute 7_route,$(RC)/$(stage)_flow_slack.tsv)
+
+stage-margins: $(STAGE_DUMPS) $(RC)/8_final_extracted_slack.tsv
+	$(call rc_report,$(PYTHON) scripts/stage_margins.py --settings $(RC_SETTINGS) \
+		--final $(RC)/8_final_extracted_slack.tsv $(STAGE_DUMPS),$(RC)/stage_margins.rpt)
+
+# each bad input must be caught by its own message
+RC_CASES = $(RC)/cases
+
+rc-cases: $(RC)/8_final_extracted_nets.tsv $(RC)/6_groute_flow_nets.tsv $(STAGE_DUMPS)
+	mkdir -p $(RC_CASES)
+	sed -f tests/cases/rc_correlation/unreadable_delay.sed $(RC)/8_final_extracted_nets.tsv \
+		> $(RC_CASES)/unreadable_delay_nets.tsv
+	cp $(RC)/8_final_extracted_slack.tsv $(RC_CASES)/unreadable_delay_slack.tsv
+	cp $(RC)/8_final_extracted_lengths.txt $(RC_CASES)/unreadable_delay_lengths.txt
+	$(PYTHON) scripts/rc_correlation.py --estimate $(RC)/6_groute_flow --extracted $(RC_CASES)/unreadable_delay \
+		> $(RC_CASES)/unreadable_delay.rpt; test $$? = 1
+	grep -q 'unreadable_delay_nets.tsv:5: unparsed line' $(RC_CASES)/unreadable_delay.rpt
+	sed -f tests/cases/stage_margins/no_route_margin.sed $(RC_SETTINGS) > $(RC_CASES)/no_route_margin.tcl
+	$(PYTHON) scripts/stage_margins.py --settings $(RC_CASES)/no_route_margin.tcl \
+		--final $(RC)/8_final_extracted_slack.tsv $(STAGE_DUMPS) > $(RC_CASES)/no_route_margin.rpt; test $$? = 1
+	grep -q '^6_groute .* none  FAIL' $(RC_CASES)/no_route_margin.rpt
+	mkdir -p $(RC_CASES)/misspelled_option
+	cp $(BUILD)/tech/rc_min.tcl $(RC_CASES)/misspelled_option/
+	sed -f tests/cases/rc_fit/misspelled_option.sed $(BUILD)/tech/rc_max.tcl > $(RC_CASES)/misspelled_option/rc_max.tcl
+	$(PYTHON) scripts/rc_fit.py trials --tech $(RC_CASES)/misspelled_option --out $(RC_CASES)/misspelled_option/trials \
+		> $(RC_CASES)/misspelled_option.rpt; test $$? = 1
+	grep -q 'rc_max.tcl:[0-9]*: unparsed line: set_layer_rc -layer met2 -capacitence' $(RC_CASES)/misspelled_option.rpt

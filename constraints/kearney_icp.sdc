@@ -54,17 +54,26 @@ set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 
 # scan ports
 # A chain may start or end in either domain, so each scan port is timed
-# against both clocks, at a fifth of the core period.
+# against both clocks, at a fifth of the core period. The layout
+# constraints name the shift period as scan_period, and the chain ports then
+# carry the shift budget, so that repair keeps it within the crossing bound.
 set scan_budget [expr {0.2 * $core_period}]
-set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+set chain_budget $scan_budget
+if {[info exists scan_period]} { set chain_budget [expr {0.2 * $scan_period}] }
+set scan_controls [get_ports {scan_en scan_mode}]
+set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_outside -max $scan_budget $scan_inputs
+set_input_delay {*}$core_outside -max $scan_budget $scan_controls
+set_input_delay {*}$core_outside -min 0.0 $scan_controls
+set_input_delay {*}$fabric_outside -add_delay -max $scan_budget $scan_controls
+set_input_delay {*}$fabric_outside -add_delay -min 0.0 $scan_controls
+set_input_delay {*}$core_outside -max $chain_budget $scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $scan_inputs
-set_input_delay {*}$fabric_outside -add_delay -max $scan_budget $scan_inputs
+set_input_delay {*}$fabric_outside -add_delay -max $chain_budget $scan_inputs
 set_input_delay {*}$fabric_outside -add_delay -min 0.0 $scan_inputs
-set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
+set_output_delay {*}$core_outside -max $chain_budget $scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_outputs
-set_output_delay {*}$fabric_outside -add_delay -max $scan_budget $scan_outputs
+set_output_delay {*}$fabric_outside -add_delay -max $chain_budget $scan_outputs
 set_output_delay {*}$fabric_outside -add_delay -min 0.0 $scan_outputs
 
 # core reset

@@ -4,10 +4,22 @@ proc fail {message} {
 }
 
 # every endpoint constrained, every constraint matched
+# An input port that drives nothing has no path to constrain, but the timer
+# lists it as an unconstrained endpoint once its delay has a reference pin.
 proc check_constraints {} {
-    set text [with_output_to_variable report \
-        {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}]
+    with_output_to_variable report {check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks}
     set text [string trim $report]
+    lassign [unconstrained_endpoints] count names
+    set open $count
+    foreach name $names {
+        set term [[ord::get_db_block] findBTerm $name]
+        if {$term ne "NULL" && [$term getIoType] eq "INPUT" && [llength [[$term getNet] getITerms]] == 0} {
+            incr open -1
+        } else {
+            append text "\nunconstrained endpoint $name"
+        }
+    }
+    if {$open && $text eq ""} { set text "$count unconstrained endpoints" }
     if {$text ne ""} {
         puts $text
         fail "constraints are incomplete"

@@ -9,9 +9,9 @@ set dbu [$block getDbUnitsPerMicron]
 # ordinary repair does not reach at the slow corner. Each switching one gets
 # its own strong driver in the first free row slot outside the halo, facing
 # the pin. The drivers are fixed before legalization and kept from repair.
-set driver_master [[ord::get_db] findMaster $tech_strong_driver]
-set driver_width [$driver_master getWidth]
-set row_height [$driver_master getHeight]
+set strong_master [[ord::get_db] findMaster $tech_strong_driver]
+set data_master [[ord::get_db] findMaster $tech_port_buffer]
+set row_height [$strong_master getHeight]
 set halo [expr {round($macro_halo * $dbu)}]
 set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSpacing]
@@ -63,7 +63,14 @@ foreach macro [$block getInsts] {
     set box [$macro getBBox]
     foreach iterm [$macro getITerms] {
         set pin [[$iterm getMTerm] getName]
-        if {![regexp $sram_driven_pins $pin]} continue
+        if {[regexp $sram_driven_pins $pin]} {
+            set driver_master $strong_master
+        } elseif {[regexp $sram_data_pins $pin]} {
+            set driver_master $data_master
+        } else {
+            continue
+        }
+        set driver_width [$driver_master getWidth]
         set net [$iterm getNet]
         if {$net eq "NULL"} { fail "[$macro getName]/$pin is open" }
         set constant 0

@@ -3,7 +3,7 @@ source flow/load.tcl
 read_verilog $build/1_synth.v
 link_design kearney_icp
 read_sdc constraints/flow.sdc
-source $build/tech/rc_max.tcl
+set_corner_rc
 set_dont_use $tech_dont_use
 check_constraints
 

@@ -1,6 +1,7 @@
 source flow/load.tcl
 load_stage 2_floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/sram_capture.tcl
 
 global_placement -density $place_density -timing_driven
 

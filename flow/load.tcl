@@ -9,15 +9,57 @@ file mkdir $build/reports
 
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+read_lef $tech_sram_lef
 
+# corners
+# Placement repairs setup at the slow corner alone. Stages from the clock
+# tree on set corners to {slow fast} before this file, for hold. The SRAM
+# has a typical view only, which serves both.
+if {![info exists corners]} { set corners slow }
+set corner_libraries [dict create \
+    slow [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+               $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib] \
+    fast [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+               $build/tech/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_fast.lib]]
+set corner_rc {slow max fast min}
+define_corners {*}$corners
+foreach corner $corners {
+    foreach library [dict get $corner_libraries $corner] { read_liberty -corner $corner $library }
+}
+
+# The technology files set layer RC for every corner at once, so each
+# command is repeated here with its own corner. A layout tool that can
+# estimate from the extraction rules does so after these, in its hook.
+proc set_corner_rc {} {
+    foreach corner $::corners {
+        set file [open $::build/tech/rc_[dict get $::corner_rc $corner].tcl]
+        foreach command [split [read $file] "\n"] {
+            if {[regexp {^set_(layer|wire)_rc } $command]} { {*}$command -corner $corner }
+        }
+        close $file
+    }
+    if {[info commands estimate_by_rules] ne ""} { estimate_by_rules }
+}
+
+# extraction with the PDK's rules of each corner's own RC, and timing with
+# those parasitics alone
+proc extract_corners {name} {
+    foreach corner $::corners {
+        set rules $::kit/../libs.tech/openlane/rules.openrcx.sky130A.[dict get $::corner_rc $corner].calibre
+        extract_parasitics -ext_model_file $rules
+        write_spef $::build/${name}_$corner.spef
+        read_spef -corner $corner $::build/${name}_$corner.spef
+    }
+}
+
+# A tie cell beside some cells breaks the PDK's npc.2 spacing, so every
+# legalization keeps a site free on either side of it.
 proc load_stage {name} {
     read_db $::build/$name.odb
     read_sdc constraints/flow.sdc
-    source $::build/tech/rc_max.tcl
+    set_corner_rc
     set_dont_use $::tech_dont_use
+    set_placement_padding -masters $::tech_tie_cell -left 1 -right 1
 }
 
 proc save_stage {name} {
@@ -49,6 +91,16 @@ proc report_stage_timing {name} {
     set line [format "worst hold slack %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     puts $report $line
     puts "$name: $line"
+    if {[llength $::corners] > 1} {
+        foreach corner $::corners {
+            set setup [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack] 0]
+            set hold [lindex [find_timing_paths -path_delay min -corner $corner -sort_by_slack] 0]
+            set line [format "%-10s worst setup %8.3f ns  worst hold %8.3f ns" $corner \
+                [sta::time_sta_ui [$setup slack]] [sta::time_sta_ui [$hold slack]]]
+            puts $report $line
+            puts "$name: $line"
+        }
+    }
     close $report
     report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 \
         >> $::build/reports/${name}_timing.rpt

@@ -65,24 +65,70 @@ dict for {parent stages} $synchronizers {
 }
 
 # order
-# Within a domain units run in a serpentine over columns of the strip. The
-# falling-edge flops of a clock come before its rising-edge ones, so that a
-# chain never hands data from a rising to a falling edge of one clock.
-set slice [expr {round($scan_column_width * $dbu)}]
-set sequence {}
+# Every chain starts and ends at the west edge, beside its scan ports. The
+# flops of the clock with the most of them are cut by height into twice as
+# many slices as there are chains, of equal count, and chain k runs east
+# along slice 2k and back west along slice 2k + 1. The few units of the
+# other clocks, all in the logic column, follow the first flop of a chain.
+# A scan port is timed against both clocks, and only a flop of the main
+# clock meets the crossing bound at either end of a chain. Falling-edge
+# flops of a clock come before its rising-edge ones, so that a chain never
+# hands data from a rising to a falling edge of one clock.
+proc flops_in {units} {
+    set count 0
+    foreach unit $units { incr count [expr {[llength $unit] - 1}] }
+    return $count
+}
+set main ""
+foreach domain [dict keys $units] {
+    if {$main eq "" || [llength [dict get $units $domain]] > [llength [dict get $units $main]]} { set main $domain }
+}
+set chains [lrepeat $scan_chains {}]
 foreach domain [lsort -index 1 [lsort -index 0 [dict keys $units]]] {
-    set keyed {}
-    foreach unit [dict get $units $domain] {
-        lassign $unit x y
-        set column [expr {$x / $slice}]
-        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $domain {*}[lrange $unit 2 end]]
-    }
-    foreach unit [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend sequence [lrange $unit 2 end]
+    if {$domain eq $main} continue
+    foreach unit [lsort -integer -index 1 [lsort -integer -index 0 [dict get $units $domain]]] {
+        set shortest 0
+        for {set chain 1} {$chain < $scan_chains} {incr chain} {
+            if {[flops_in [lindex $chains $chain]] < [flops_in [lindex $chains $shortest]]} { set shortest $chain }
+        }
+        lset chains $shortest [linsert [lindex $chains $shortest] end [list $domain {*}[lrange $unit 2 end]]]
     }
 }
+set lanes [expr {2 * $scan_chains}]
+set slices [lrepeat $lanes {}]
+set main_flops 0
+foreach unit [dict get $units $main] { incr main_flops [expr {[llength $unit] - 2}] }
+set count 0
+foreach unit [lsort -integer -index 1 [dict get $units $main]] {
+    set slice [expr {min($lanes - 1, $count * $lanes / $main_flops)}]
+    lset slices $slice [linsert [lindex $slices $slice] end $unit]
+    incr count [expr {[llength $unit] - 2}]
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set east [lsort -integer -index 0 [lindex $slices [expr {2 * $chain}]]]
+    set west [lsort -integer -decreasing -index 0 [lindex $slices [expr {2 * $chain + 1}]]]
+    set others [lindex $chains $chain]
+    set sequence {}
+    foreach unit [concat $east $west] { lappend sequence [list $main {*}[lrange $unit 2 end]] }
+    lset chains $chain [concat [lrange $sequence 0 0] $others [lrange $sequence 1 end]]
+}
+
+# Chains end up to a few flops apart, from the other clocks' units and the
+# synchronizers. A lone flop from the end of the longest chain, near the west
+# edge, moves to the end of the shortest until they differ by one at most.
+for {set round 0} {$round < 1000} {incr round} {
+    set lengths [lmap chain $chains { flops_in $chain }]
+    set longest [lsearch -exact $lengths [tcl::mathfunc::max {*}$lengths]]
+    set shortest [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
+    if {[lindex $lengths $longest] - [lindex $lengths $shortest] <= 1} break
+    set donor [lindex $chains $longest]
+    set last [lindex $donor end]
+    if {[llength $last] != 2 || [lindex $last 0] ne $main} { fail "chain $longest cannot be shortened" }
+    lset chains $longest [lrange $donor 0 end-1]
+    lset chains $shortest [linsert [lindex $chains $shortest] end $last]
+}
 set total 0
-foreach unit $sequence { incr total [expr {[llength $unit] - 1}] }
+foreach chain $chains { incr total [flops_in $chain] }
 
 # stitch
 set lockup_master [[ord::get_db] findMaster $tech_lockup_latch]
@@ -93,41 +139,43 @@ set lengths {}
 set lockups 0
 set previous ""
 set report [open $build/reports/3_scan_chains.rpt w]
-foreach unit $sequence {
-    set domain [lindex $unit 0]
-    if {$previous eq ""} {
-        set term [$block findBTerm "scan_in\[$chain\]"]
-        if {$term eq "NULL"} { fail "no port scan_in\[$chain\]" }
-        set net [$term getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-            $term connect $net
+foreach sequence $chains {
+    foreach unit $sequence {
+        set domain [lindex $unit 0]
+        if {$previous eq ""} {
+            set term [$block findBTerm "scan_in\[$chain\]"]
+            if {$term eq "NULL"} { fail "no port scan_in\[$chain\]" }
+            set net [$term getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+                $term connect $net
+            }
+            set previous_domain $domain
+            puts $report "chain $chain"
+        }
+        if {[lindex $domain 0] ne [lindex $previous_domain 0]} {
+            if {[lindex $previous_domain 1] ne "rise"} { fail "chain $chain changes clock behind a falling-edge flop" }
+            set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$lockups"]
+            [$latch findITerm D] connect $net
+            [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+            set net [net_of [$latch findITerm Q] "scan_lockup_${lockups}_q"]
+            lassign [$previous getLocation] x y
+            $latch setLocation $x $y
+            $latch setPlacementStatus PLACED
+            puts $report "  lockup [$latch getName] [lindex $domain 0]"
+            incr lockups
+        }
+        foreach flop [lrange $unit 1 end] {
+            [$flop findITerm SCD] connect $net
+            set net [net_of [$flop findITerm Q] "[$flop getName]_q"]
+            set previous $flop
+            puts $report "  [$flop getName]"
+            incr count
+            incr length
         }
         set previous_domain $domain
-        puts $report "chain $chain"
     }
-    if {[lindex $domain 0] ne [lindex $previous_domain 0]} {
-        if {[lindex $previous_domain 1] ne "rise"} { fail "chain $chain changes clock behind a falling-edge flop" }
-        set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$lockups"]
-        [$latch findITerm D] connect $net
-        [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
-        set net [net_of [$latch findITerm Q] "scan_lockup_${lockups}_q"]
-        lassign [$previous getLocation] x y
-        $latch setLocation $x $y
-        $latch setPlacementStatus PLACED
-        puts $report "  lockup [$latch getName] [lindex $domain 0]"
-        incr lockups
-    }
-    foreach flop [lrange $unit 1 end] {
-        [$flop findITerm SCD] connect $net
-        set net [net_of [$flop findITerm Q] "[$flop getName]_q"]
-        set previous $flop
-        puts $report "  [$flop getName]"
-        incr count
-        incr length
-    }
-    set previous_domain $domain
-    if {$count >= round(($chain + 1) * $total / double($scan_chains))} {
+    if {$previous ne ""} {
         set term [$block findBTerm "scan_out\[$chain\]"]
         if {$term eq "NULL" || [$term getNet] eq "NULL"} { fail "no net on scan_out\[$chain\]" }
         set port_net [$term getNet]

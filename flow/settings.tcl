@@ -56,9 +56,45 @@ set sync_stage_pattern {^(.*)\Wstage_q\\?\[([0-9]+)\\?\]}
 # no clock tree yet and wires are estimated, so repair keeps 0.5 ns spare
 set place_setup_margin 0.5
 set place_density 0.55
+set sram_capture_pins {^dout0\[}
+set capture_reach 6.0
 
 # detailed placement
 set sram_driven_pins {^(addr0|wmask0)\[|^(csb0|web0)$}
+# Write data gets drivers of its own too, smaller ones since its pins have
+# no tight slew limit: a write-data bit runs to six macros from one bridge
+# register, and repair leaves nets into the macros unbuffered.
+set sram_data_pins {^din0\[}
 # legalization and the strong drivers move cells a little; 0.3 ns stays for
 # the tree's skew and the routed wires
 set detail_setup_margin 0.3
+
+# clock tree
+# routed wires and extraction are still to come, so repair keeps 0.2 ns
+# spare; hold gets 0.1 ns over the derates for the same reason
+set clock_max_skew 0.15
+set clock_setup_margin 0.2
+set clock_hold_margin 0.1
+set clock_gate_cells {dlclkp}
+# clocks, the asynchronous reset and the test controls that every mode holds
+# constant are no port paths
+set port_register_ignore {core_clk fabric_clk core_rst_n scan_en scan_mode}
+set port_register_window 0.375
+
+# global route
+set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set antenna_ratio_margin 30
+# detailed routes run longer than their guides, and the antenna diodes add
+# load, so slew and load keep half and a fifth of their limits spare
+set route_slew_margin 50
+set route_cap_margin 20
+# routed wires are estimated from the guides now, so 0.1 ns stays for
+# detailed routing and extraction
+set route_setup_margin 0.1
+set route_hold_margin 0.05
+
+# detailed route
+# sign-off extracts again with its own settings, which read up to 0.45 ns
+# worse than this flow's extraction on one run, so repair keeps 0.2 ns
+set routed_setup_margin 0.2
+set routed_hold_margin 0.05

@@ -35,6 +35,12 @@ STRONG_DRIVER = "buf_16"
 PORT_BUFFER = "buf_4"
 TAP_CELL = "tapvpwrvgnd_1"
 FILL_CELLS = ["fill_1", "fill_2", "fill_4", "fill_8"]
+SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+SRAM_VIEW = SRAM + "_TT_1p8V_25C"
+# gate area given to each SRAM input pin, whose LEF states none, so that
+# antenna repair protects the nets into the macro
+SRAM_GATE_AREA = 0.06
+DIODE_CELL = "diode_2"
 
 # calibre rules number their layers from li1
 RULES_LAYER = {"li1": 1, "met1": 2, "met2": 3, "met3": 4, "met4": 5, "met5": 6}
@@ -196,7 +202,7 @@ def main():
     dont_use = expand([pattern for pattern, _ in DONT_USE], cells, "don't-use")
     scan_only = expand(SCAN_ONLY, cells, "scan-only")
     usable = [cell for cell in cells if cell not in dont_use]
-    for cell in CLOCK_BUFFERS + [CLOCK_ROOT, LOCKUP_LATCH, STRONG_DRIVER, PORT_BUFFER]:
+    for cell in CLOCK_BUFFERS + [CLOCK_ROOT, LOCKUP_LATCH, STRONG_DRIVER, PORT_BUFFER, DIODE_CELL]:
         if cell not in cells or cell in dont_use:
             sys.exit(f"tech_setup: {cell} is missing from the kit or barred")
     pairs = scan_pairs(usable, dont_use)
@@ -225,6 +231,8 @@ def main():
         f"set tech_tap_cell {PREFIX}{TAP_CELL}",
         f"set tech_fill_cells {tcl_list(full(FILL_CELLS))}",
         f"set tech_tie_cell {PREFIX}conb_1",
+        f"set tech_diode_cell {PREFIX}{DIODE_CELL}",
+        f"set tech_sram_lef {args.out / (SRAM + '.lef')}",
         "set tech_scan_pairs {" + " ".join(f"{PREFIX}{a} {PREFIX}{b}" for a, b in pairs) + "}",
         "set tech_horizontal_layers " + tcl_list(
             [name for name in RULES_LAYER if layers[name]["direction"] == "HORIZONTAL"]),
@@ -258,6 +266,27 @@ def main():
         text.append(f"set_wire_rc -signal -layers {tcl_list(SIGNAL_ESTIMATE_LAYERS)}")
         text.append(f"set_wire_rc -clock -layers {tcl_list(CLOCK_ESTIMATE_LAYERS)}")
         (args.out / f"rc_{corner}.tcl").write_text("\n".join(text) + "\n")
+
+    # The SRAM has a typical view only, which every corner reads. The timer
+    # refuses a second library of the same name, so the fast corner reads a
+    # copy under its own.
+    sram_lib = pdk / "libs.ref" / "sky130_sram_macros" / "lib" / f"{SRAM_VIEW}.lib"
+    if not sram_lib.is_file():
+        sys.exit(f"tech_setup: missing {sram_lib}")
+    text, count = re.subn(rf"^library\s*\(\s*{SRAM_VIEW}_lib\s*\)", f"library ({SRAM_VIEW}_fast_lib)",
+                          sram_lib.read_text(), count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"tech_setup: no library {SRAM_VIEW}_lib in {sram_lib}")
+    (args.out / f"{SRAM_VIEW}_fast.lib").write_text(text)
+
+    sram_lef = pdk / "libs.ref" / "sky130_sram_macros" / "lef" / f"{SRAM}.lef"
+    if not sram_lef.is_file():
+        sys.exit(f"tech_setup: missing {sram_lef}")
+    text, count = re.subn(r"^(\s*)DIRECTION INPUT ;\n", rf"\g<0>\1ANTENNAGATEAREA {SRAM_GATE_AREA} ;\n",
+                          sram_lef.read_text(), flags=re.M)
+    if not count:
+        sys.exit(f"tech_setup: no input pin in {sram_lef}")
+    (args.out / f"{SRAM}.lef").write_text(text)
 
     print(f"tech_setup: {len(cells)} cells, {len(dont_use)} barred, {len(pairs)} scan pairs, "
           f"{len(routing)} routing layers, written to {args.out}")

@@ -4,10 +4,13 @@ patience = 3
 
 [files]
 synth = "build/1_synth.v"
-def = "build/4_detail.def"
+def = "build/8_final.def"
+gds = "build/8_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# run-time copy of the kit's LEF with an antenna gate area on each input pin, so that the router protects them
+lef = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[mode]]
 name = "func"

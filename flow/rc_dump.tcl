@@ -1,0 +1,127 @@
+set stage $::env(RC_STAGE)
+set out $::env(RC_OUT)
+if {$stage ni {3_place 4_detail}} {
+    set corners {slow fast}
+    set clock_tree_built 1
+}
+source flow/load.tcl
+load_stage $stage
+file mkdir [file dirname $out]
+
+# Layer values read again after loading replace any estimate by the
+# extraction rules, so a fitted set can be timed without the flow's files.
+if {[info exists ::env(RC_LAYERS)] && $::env(RC_LAYERS) ne ""} {
+    foreach corner $corners {
+        set file [open $::env(RC_LAYERS)/rc_[dict get $corner_rc $corner].tcl]
+        foreach command [split [read $file] "\n"] {
+            if {[regexp {^set_(layer|wire)_rc } $command]} { {*}$command -corner $corner }
+        }
+        close $file
+    }
+}
+
+# parasitics as the stage sees them
+switch $stage {
+    3_place - 4_detail - 5_cts { estimate_parasitics -placement }
+    6_groute { estimate_parasitics -global_routing }
+    7_route - 8_final {
+        # The platform's technology LEF gives cuts no resistance. The routed
+        # stage is extracted so, as the flow's last step does, and the final
+        # database with the kit's nominal cut resistance, as sign-off does.
+        if {$stage eq "8_final"} {
+            set file [open $build/tech/rc_nom.tcl]
+            foreach command [split [read $file] "\n"] {
+                if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)$} $command -> cut resistance]} {
+                    [[ord::get_db_tech] findLayer $cut] setResistance [expr {$resistance * 1000.0}]
+                }
+            }
+            close $file
+        }
+        foreach corner $corners {
+            set rc [dict get $corner_rc $corner]
+            extract_parasitics -ext_model_file $kit/../libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+            write_spef ${out}_$corner.spef
+            read_spef -corner $corner ${out}_$corner.spef
+        }
+    }
+    default { error "rc_dump: no parasitics for stage $stage" }
+}
+
+# setup slack of every endpoint at the slow corner
+set slacks [dict create]
+set ends [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 -endpoint_path_count 1]
+foreach end $ends {
+    if {[$end check_role] ne "setup"} { continue }
+    set name [get_full_name [$end pin]]
+    set slack [sta::time_sta_ui [$end slack]]
+    if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} { dict set slacks $name $slack }
+}
+if {[dict size $slacks] == 0} { error "rc_dump: no setup endpoints at $stage" }
+set file [open ${out}_slack.tsv w]
+puts $file "endpoint\tslack_ns"
+dict for {name slack} $slacks { puts $file [format "%s\t%.4f" $name $slack] }
+close $file
+puts "rc_dump: $stage, [dict size $slacks] setup endpoints"
+
+# wire delays from the routes
+if {$stage in {6_groute 7_route 8_final}} {
+    set block [ord::get_db_block]
+    set routed {}
+    set kinds [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} { continue }
+        dict set kinds [string map {\\ ""} [$net getName]] [string tolower [$net getSigType]]
+        if {$stage eq "6_groute" ? [llength [$net getGuides]] == 0 : [$net getWire] eq "NULL"} { continue }
+        lappend routed [$net getName]
+    }
+    if {$stage ne "6_groute"} {
+        report_wire_length -net $routed -detailed_route -verbose -file ${out}_lengths.txt
+    } else {
+        report_wire_length -net $routed -global_route -verbose -file ${out}_lengths.txt
+    }
+
+    # Wire delay of a net is its worst rise or fall from a driver to a load,
+    # taken as the difference of their latest arrivals. Nets with no arrival,
+    # such as ties, are listed as untimed.
+    set file [open ${out}_nets.tsv w]
+    puts $file "net\ttype\tloads\tdelay_ns\tcapacitance_pf\tload"
+    set count 0
+    set untimed 0
+    foreach net [get_nets *] {
+        set name [get_full_name $net]
+        if {![dict exists $kinds $name]} { continue }
+        set drivers [concat [get_pins -quiet -of_objects $net -filter "direction == output"] \
+            [get_ports -quiet -of_objects $net -filter "direction == input"]]
+        set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+            [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        if {[llength $drivers] != 1 || [llength $loads] == 0} { continue }
+        set driver [lindex $drivers 0]
+        set worst ""
+        set worst_load ""
+        foreach load $loads {
+            foreach edge {rise fall} {
+                set from [get_property $driver arrival_max_$edge]
+                set to [get_property $load arrival_max_$edge]
+                if {![string is double -strict $from] || ![string is double -strict $to]} { continue }
+                if {abs($from) > 1e6 || abs($to) > 1e6} { continue }
+                set delay [expr {$to - $from}]
+                if {$worst eq "" || $delay > $worst} {
+                    set worst $delay
+                    set worst_load $load
+                }
+            }
+        }
+        set capacitance [sta::capacitance_sta_ui [sta::Net_wire_capacitance $net [sta::find_corner slow] max]]
+        if {$worst eq ""} {
+            puts $file [format "%s\t%s\t%d\tuntimed\t%.6f\t-" $name [dict get $kinds $name] [llength $loads] \
+                $capacitance]
+            incr untimed
+            continue
+        }
+        puts $file [format "%s\t%s\t%d\t%.5f\t%.6f\t%s" $name [dict get $kinds $name] [llength $loads] $worst \
+            $capacitance [get_full_name $worst_load]]
+        incr count
+    }
+    close $file
+    puts "rc_dump: $stage, wire delays of $count nets, $untimed untimed"
+}

@@ -1,0 +1,1 @@
+/-layer met2 /s/-capacitance/-capacitence/

@@ -1,0 +1,1 @@
+/^set route_setup_margin /d
