@@ -136,10 +136,12 @@ check-floorplan-cases: $(BUILD)/3_place.odb
 equiv: $(BUILD)/3_place.odb
 	$(call run_equiv,3_place_equiv,$(BUILD)/3_place.odb)
 
-# layout picture for the README, from the detailed placement
-picture: $(BUILD)/4_detail.odb
-	QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) STAGE=4_detail PICTURE=doc/images/placement.png \
+# layout picture for the README, from the final routed database
+picture: $(BUILD)/8_final.odb
+	rm -f doc/images/layout.png
+	QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) STAGE=8_final PICTURE=doc/images/layout.png \
 		openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	test -s doc/images/layout.png
 
 # reference model self-checks, and the committed cases equal a fresh generation
 model-check:

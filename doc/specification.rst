@@ -452,4 +452,39 @@ That leaves about 4.5 ns to a capture flip-flop beside the macro, with no logic 
 on the typical-only SRAM view are estimates.
 
 The SRAM address, mask and control pins carry a 0.04 ns slew limit that ordinary repair does not meet at
-ss. Each such pin is driven by a strong driver that the flow places at the pin.
+ss. Each such pin is driven by a strong driver that the flow places at the pin. The write-data pins, whose
+nets run up to 1.5 mm along the strip, each get a buf_4 at the pin as well, so that repair does not leave them
+unbuffered. The read-data capture flip-flops are fixed in the first free row beside each macro's data pins,
+and their nets are kept out of repair.
+
+Each stage of the flow keeps its own setup margin over the uncertainty, for what the later stages will cost:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 63
+
+   * - Stage
+     - Margin
+     - Reason
+   * - Synthesis
+     - 1.0 ns
+     - wires estimated by fan-out and ideal clocks; scan adds about 0.18 ns a path
+   * - Global placement
+     - 0.5 ns
+     - no clock tree yet; wires estimated from placement
+   * - Detailed placement
+     - 0.3 ns
+     - legalization and the SRAM pin drivers move cells
+   * - Clock tree
+     - 0.2 ns
+     - global routing detours around the macro columns
+   * - Global route
+     - 0.1 ns
+     - detailed routing and extraction
+   * - Detailed route
+     - 0.2 ns
+     - the flow's own extraction against sign-off's
+
+The values stand in the flow's stage settings with their reasons. Requirement 7 is checked against them by the
+stage margin script, which on the last run found the clock tree and global route stages losing more than
+their margins (see the run records).

@@ -6,4 +6,4 @@ read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 read_def $::env(BUILD)/$::env(STAGE).def
 
-save_image -resolution 3.0 $::env(PICTURE)
+save_image -resolution 4.0 $::env(PICTURE)

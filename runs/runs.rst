@@ -54,8 +54,28 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - n/a
      - n/a
      - ad7eeda
+   * - `Routed layout`_
+     - GDS
+     - -0.041 / +4.3 (sign-off, ss)
+     - -0.041 / 0
+     - +0.078
+     - none against real capacity
+     - 4 (npc.2)
+     - 396,940 (44.6%)
+     - 5a413e9
+   * - `RC correlation`_
+     - GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5a413e9
 
 .. _Synthesis cell count: synthesis-cell-count.rst
 .. _Placement at the estimated outline: placement-estimated-outline.rst
 .. _Placement at the measured outline: placement-measured-outline.rst
 .. _Function and logic sign-off on the placed netlist: function-logic-placed.rst
+.. _Routed layout: routed-layout.rst
+.. _RC correlation: rc-correlation.rst

@@ -7,43 +7,49 @@ one flat block, `kearney_icp`, in SystemVerilog on sky130hd with eight `sky130_s
 macros, built for 80 MHz at the slow corner (ss, 1.60 V, 100 C), with an AHB-Lite control port on a 50 MHz
 fabric clock.
 
-![Placed layout](doc/images/placement.png)
+![Routed layout](doc/images/layout.png)
 
-Detailed placement at commit 376e9dc (`make picture`): the logic column at the west end, four columns of two
+The routed layout of commit 5a413e9 (`make picture`): the logic column at the west end, four columns of two
 SRAM macros, and the central band between the macro rows.
 
-**Status: not signed off.** The design is placed, not routed. No full sign-off run has been made.
+**Status: not signed off.** The whole sign-off run on the rebuilt design fails on one setup endpoint, the SRAM
+address pin slews and four npc.2 DRC markers, and requirements 6 and 7 are not met (signoff/pending).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at ss | 12.5 ns, 0.4 ns uncertainty, 5% OCV | +1.888 ns WNS, TNS 0, ideal clocks, after detailed placement | Placement at the measured outline, fb29173 |
-| Fabric clock, setup at ss | 20 ns, 0.6 ns uncertainty | +5.274 ns WNS, TNS 0, ideal clocks | Placement at the measured outline, fb29173 |
-| Hold at ss and ff | met, 0.05 ns uncertainty | not measured: no clock tree yet (-0.165 ns before the tree) | Placement at the measured outline, fb29173 |
+| Core clock, setup | 12.5 ns at ss, tt, ff, 0.4 ns uncertainty, 5% OCV | -0.041 ns at ss on one endpoint, met at tt and ff, extracted | Whole sign-off, 5a413e9 |
+| Fabric clock, setup | 20 ns, 0.6 ns uncertainty | met at every corner (+4.3 ns in the flow at ss) | Whole sign-off, 5a413e9 |
+| Hold at ss and ff | met, 0.05 ns uncertainty | +0.078 ns worst, every mode and corner | Whole sign-off, 5a413e9 |
+| Shift mode (20 MHz) | met | setup and hold met at every corner | Whole sign-off, 5a413e9 |
 | Point interval | at most 5 cycles | 5 | bench `workload`, 4e96a87 |
 | Iteration of 512 points | at most 3,000 cycles | 2,841 | bench `workload`, 4e96a87 |
 | 20 iterations after frame end | at most 60,000 cycles (0.75 ms) | 56,833 cycles (0.711 ms) | bench `workload`, 4e96a87 |
-| Size | 76,000 cells at most | 32,342 cells, 312,497 um2 | Synthesis cell count, fb29173 |
-| Outline | 3:1 strip, 45% utilization routed | core 3,157.4 x 1,052.6 um, 41.8% at placement | Placement at the measured outline, fb29173 |
-| Scan | 8 chains, balanced | 8 x 711 flip-flops, 1 lockup latch, shift simulation passes | `make scan-shift`, 4e96a87 |
-| Port budgets, exceptions | specification's limits | early sign-off passes lock, sdc, constrained, exceptions, taps | `signoff run --early`, fb29173 |
-| Bench, coverage, mutants | 90% lines and branches; 85% and 70% mutants | 9 runs pass; 100% lines, 99.3% branches; 26 of 30 and 20 of 20 mutants | Function and logic sign-off on the placed netlist, ad7eeda |
-| Gate-level simulation, structure, crossings | pass | pass on the synthesized and placed netlists | Function and logic sign-off on the placed netlist, ad7eeda |
-| Static IR drop | 2% per rail | not measured | |
-| RC correlation after global route | 10% median, 25% 95th percentile, 0.3 ns WNS | not measured: not routed | |
-| Stage margins against extraction | no loss above each stage's margin | margins written in `flow/settings.tcl`, not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| Size | 76,000 cells at most | 32,324 cells synthesized, 396,940 um2 of cells routed | Whole sign-off, 5a413e9 |
+| Outline | 3:1 strip, 45% utilization routed | core 3,157.4 x 1,052.6 um, 44.6% routed | Routed layout, 5a413e9 |
+| Scan | 8 chains, balanced | 8 x 711 flip-flops, 16 lockup latches, shift simulation passes | CI, 5a413e9 |
+| Clock tree | port registers near the mean arrival | 4.02 ns mean insertion, 0.33 ns skew at ss; clocks check passes | Whole sign-off, 5a413e9 |
+| Electrical | Liberty's and the SDC's limits | 76 SRAM address pins over the macro's 0.04 ns slew limit | Whole sign-off, 5a413e9 |
+| Bench, coverage, mutants | 90% lines and branches; 85% and 70% mutants | 9 runs pass; 100% lines, 99.3% branches; 26 of 30 and 20 of 20 | Whole sign-off, 5a413e9 |
+| Gate-level simulation, equivalence, structure, crossings | pass | pass | Whole sign-off, 5a413e9 |
+| RC correlation after global route | 10% median, 25% 95th percentile, 0.3 ns WNS | 36%, 202%, -0.91 ns (fitted: 31%, 116%, -0.20 ns) | RC correlation, 5a413e9 |
+| Stage margins against extraction | no loss above each stage's margin | clock tree 0.60 to 0.70 ns against 0.2, global route 0.18 to 0.26 against 0.1 | RC correlation, 5a413e9 |
+| Static IR drop | 2% per rail | see the whole sign-off record | Whole sign-off, 5a413e9 |
+| Routing, antennas, LVS | clean | clean | Whole sign-off, 5a413e9 |
+| DRC | clean | 4 npc.2 markers | Whole sign-off, 5a413e9 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the full RTL of every unit, the testbench with
-its throughput figures, the constraints of both modes, and the flow from synthesis to detailed placement on
-the designed floorplan with scan, all met at 12.5 ns and 20 ns with ideal clocks.
+its throughput figures, coverage, mutants, gate-level simulation and equivalence, the constraints of both
+modes, and the flow from synthesis to GDS on the designed floorplan with scan, clock trees and routing. Hold,
+the shift mode, routing, antennas, LVS, the grid and static IR drop pass at sign-off.
 
-Open: the clock tree, routing, extraction, GDS and the full sign-off run; hold; the 72 SRAM address pins whose
-slew (0.074 to 0.080 ns) exceeds the macro's 0.04 ns limit; the SRAM read-data capture flip-flops, which are not
-yet placed beside their macros; coverage in CI, which joins at RTL freeze. The RTL is not frozen.
+Open: one setup endpoint at ss (-0.041 ns), the SRAM address pin slews, four npc.2 DRC markers, the RC
+correlation of requirement 6 and the stage margins of requirement 7, an ECO stage, and the hand-off views
+(LEF abstract, Liberty, SPEF, SDC). Each miss stands in `signoff/pending`. Coverage joins CI at RTL freeze; the
+RTL is not frozen.
 
 ## Layout of the repository
 
@@ -68,7 +74,8 @@ platform in `$FLOW_HOME` (its LEF files are read), the synthesis, layout, simula
 that `tools/README.rst` lists, OpenROAD, KLayout, Verilator, Python 3 with NumPy, and the `signoff` command,
 which is the project's sign-off.
 
-    make detail        # synthesis to detailed placement, in build/
+    make gds           # synthesis to the routed GDS, in build/
+    signoff run signoff/kearney_icp.toml   # the whole sign-off
     make ci            # the CI checks
 
 `make ci` is the test command. CI (`.ci/run`) runs it on a clean checkout: the model's self-checks, the
