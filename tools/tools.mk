@@ -39,3 +39,10 @@ run_equiv = rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)/rtl/in $(BUILD)/$(1)/
 SIM_THREADS ?= 4
 run_sim = poppy sim --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS) -nospecify -DFUNCTIONAL -DUNIT_DELAY= \
 	$(addprefix -v ,$(CELL_MODELS) $(SRAM_MODEL)) --top $(1) $(2) > $(3) 2>&1 || (grep BENCH $(3) | tail -5; exit 1)
+
+# Timing models: the timer leaves exceptions with -through or -to out of a
+# model (LPN-0006). Here they are the crossings between the two clock
+# domains, which no arc from or to a port passes.
+run_timing_model = LAYOUT_HOOKS=tools/layout_hooks.tcl LAYOUT_STAGE=$(1) laypnr -threads $(LAYOUT_THREADS) -no_splash \
+	--run-record $(BUILD)/logs/$(1).json --no-guess --allow STA-9790,LPN-0006 \
+	-log $(BUILD)/logs/$(1).log -exit $(2) > /dev/null || (tail -20 $(BUILD)/logs/$(1).log; exit 1)
