@@ -197,7 +197,8 @@ ci: model-check function xcheck xcheck-cases check-floorplan check-floorplan-cas
 	equiv early
 
 clean:
-	rm -rf $(BUILD)/tech $(BUILD)/logs $(BUILD)/reports $(BUILD)/digests $(BUILD)/[0-9]_* $(BUILD)/cases $(BUILD)/scan_shift
+	rm -rf $(BUILD)/tech $(BUILD)/logs $(BUILD)/reports $(BUILD)/digests $(BUILD)/[0-9]_* $(BUILD)/cases $(BUILD)/scan_shift \
+		$(BUILD)/views
 
 # parasitics: the global-route estimate against extraction, and each
 # stage's setup margin against the extracted final
@@ -273,3 +274,60 @@ rc-cases: $(RC)/8_final_extracted_nets.tsv $(RC)/6_groute_flow_nets.tsv $(STAGE_
 	$(PYTHON) scripts/rc_fit.py trials --tech $(RC_CASES)/misspelled_option --out $(RC_CASES)/misspelled_option/trials \
 		> $(RC_CASES)/misspelled_option.rpt; test $$? = 1
 	grep -q 'rc_max.tcl:[0-9]*: unparsed line: set_layer_rc -layer met2 -capacitence' $(RC_CASES)/misspelled_option.rpt
+
+# hand-off views from the final database, each corner's timing in a
+# session of its own
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = ss tt ff
+VIEW_MODES = func shift layout
+VIEW_LOAD = flow/views_load.tcl flow/checks.tcl tools/layout_hooks.tcl $(TECH) $(BUILD)/8_final.odb
+VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kearney_icp_$(corner).lib)
+VIEW_FILES = $(VIEWS)/kearney_icp.gds $(VIEWS)/kearney_icp.lef $(VIEWS)/kearney_icp.v $(VIEW_LIBERTY) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kearney_icp_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/kearney_icp_$(mode).sdc)
+view_sdc = VIEW_CORNER=ss VIEW_MODE=$(1) VIEW_SDC=$@ VIEW_DRIVERS=$(2) $(call run_layout,views_sdc_$(1),flow/views_sdc.tcl)
+check_views = $(PYTHON) scripts/check_views.py --netlist $(1) --lef $(2) $(addprefix --liberty ,$(3))
+
+.PHONY: views views-cases
+
+$(BUILD)/8_final.v: $(BUILD)/8_final.odb
+$(VIEWS)/kearney_icp.gds: $(BUILD)/8_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/kearney_icp.v: $(BUILD)/8_final.v
+	mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/kearney_icp.lef: flow/views_abstract.tcl $(VIEW_LOAD) $(CONSTRAINTS)
+	VIEW_CORNER=ss $(call run_layout,views_abstract,flow/views_abstract.tcl)
+$(VIEWS)/kearney_icp_%.spef: flow/views_spef.tcl $(VIEW_LOAD) $(CONSTRAINTS)
+	VIEW_CORNER=$* $(call run_layout,views_spef_$*,flow/views_spef.tcl)
+$(VIEWS)/kearney_icp_%.lib: flow/views_liberty.tcl $(VIEW_LOAD) $(VIEWS)/kearney_icp_%.spef $(VIEWS)/kearney_icp_layout.sdc
+	VIEW_CORNER=$* $(call run_timing_model,views_liberty_$*,flow/views_liberty.tcl)
+
+VIEW_SDC_INPUTS = flow/views_sdc.tcl $(VIEW_LOAD) constraints/kearney_icp.sdc $(VIEWS)/kearney_icp_ss.spef
+$(VIEWS)/kearney_icp_func.sdc: $(VIEW_SDC_INPUTS) constraints/func.sdc
+	$(call view_sdc,func,keep)
+$(VIEWS)/kearney_icp_shift.sdc: $(VIEW_SDC_INPUTS) constraints/shift.sdc
+	$(call view_sdc,shift,keep)
+$(VIEWS)/kearney_icp_layout.sdc: $(VIEW_SDC_INPUTS) constraints/flow.sdc
+	$(call view_sdc,flow,drop)
+
+views: $(VIEW_FILES)
+	@for file in $(VIEW_FILES); do test -s $$file || { echo "missing or empty view: $$file"; exit 1; }; done
+	ls -l $(VIEW_FILES)
+	$(call check_views,$(VIEWS)/kearney_icp.v,$(VIEWS)/kearney_icp.lef,$(VIEW_LIBERTY))
+
+# a renamed pin in the abstract and an output turned input in one timing
+# model must each fail on their own port
+views-cases: $(VIEW_FILES)
+	mkdir -p $(VIEWS)/cases
+	sed -f tests/cases/views/renamed_pin.sed $(VIEWS)/kearney_icp.lef > $(VIEWS)/cases/renamed_pin.lef
+	$(call check_views,$(VIEWS)/kearney_icp.v,$(VIEWS)/cases/renamed_pin.lef,$(VIEW_LIBERTY)) \
+		> $(VIEWS)/cases/renamed_pin.rpt; test $$? = 1
+	grep -q 'netlist port depth_sof is missing' $(VIEWS)/cases/renamed_pin.rpt
+	grep -q 'pin depth_s0f is no netlist port' $(VIEWS)/cases/renamed_pin.rpt
+	sed -f tests/cases/views/output_as_input.sed $(VIEWS)/kearney_icp_ff.lib > $(VIEWS)/cases/output_as_input.lib
+	$(call check_views,$(VIEWS)/kearney_icp.v,$(VIEWS)/kearney_icp.lef,$(VIEWS)/cases/output_as_input.lib) \
+		> $(VIEWS)/cases/output_as_input.rpt; test $$? = 1
+	grep -q 'pin irq_pose_done is input, the netlist port is output' $(VIEWS)/cases/output_as_input.rpt
+	test $$(grep -c 'is input, the netlist port' $(VIEWS)/cases/output_as_input.rpt) = 1

@@ -46,9 +46,89 @@ row. Rows may be shared by voxels. Tables can be changed only while no track run
 The running pose is kept from track to track. Its rotation is not re-orthonormalized by the block, so
 firmware that tracks for long periods can write an orthonormalized estimate between tracks.
 
-Timing views
-------------
+Hand-off views
+--------------
 
-The SRAM macros have a typical timing view only. Every slack that involves an SRAM pin is an estimate. The
+The views are written from the final layout by ``make views`` into ``build/views``. The layout is placed
+and routed once, and the views of every corner are taken from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - View
+     - Files
+     - Content
+   * - Layout
+     - ``kearney_icp.gds``
+     - the routed block merged with the layouts of its cells and SRAM macros
+   * - Abstract
+     - ``kearney_icp.lef``
+     - outline, signal pins, the ``VPWR`` and ``VGND`` pins at the met5 strap ends, and obstructions on
+       every layer up to met5
+   * - Netlist
+     - ``kearney_icp.v``
+     - the routed netlist without supply connections
+   * - Timing models
+     - ``kearney_icp_ss.lib``, ``kearney_icp_tt.lib``, ``kearney_icp_ff.lib``
+     - one cell ``kearney_icp`` with setup, hold and clock-to-output arcs at the ports, the clock tree
+       delays and each clock's minimum period
+   * - Parasitics
+     - ``kearney_icp_ss.spef``, ``kearney_icp_tt.spef``, ``kearney_icp_ff.spef``
+     - the routed wires, extracted
+   * - Constraints
+     - ``kearney_icp_func.sdc``, ``kearney_icp_shift.sdc``, ``kearney_icp_layout.sdc``
+     - the function and shift modes, and the layout constraints from which the timing models are written
+
+Each corner's timing model and parasitics come from a layout session in which only that corner is loaded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Corner
+     - Cell library
+     - SRAM view
+     - Extraction rules and cut resistance
+   * - ss
+     - ``ss_100C_1v60``
+     - ``TT_1p8V_25C``
+     - max
+   * - tt
+     - ``tt_025C_1v80``
+     - ``TT_1p8V_25C``
+     - nom
+   * - ff
+     - ``ff_n40C_1v95``
+     - ``TT_1p8V_25C``
+     - min
+
+The SRAM macros have a typical timing view only, which every corner reads. The constraints derate the
+macro's own delays by 10% each way, against 5% for the cells and wires. Every slack that involves an SRAM pin
+is an estimate, and so is each model's minimum period, which includes the paths through the macros. The
 design is held to the macro's read data at about 7.3 ns into the 12.5 ns cycle, which allows for a slow
 corner access time twice the typical one.
+
+The parasitics are the flow's own extraction with the PDK's OpenRCX rules and the kit's cut resistance of
+each corner. The sign-off extraction reads somewhat worse. At ss the ss model gives ``core_clk`` a minimum
+period of 12.31 ns, where the whole sign-off finds one endpoint 0.041 ns short of 12.5 ns.
+
+The mode constraints are written as the timer resolved them on the ss parasitics. Each port delay is
+referenced to the clock pin of the register nearest to the mean clock arrival of this layout, so they apply
+to this netlist only. The layout constraints leave ``scan_en`` and ``scan_mode`` free, so the models hold the
+functional and the scan arcs together. They have no driving cells on the inputs, because a driver's delay
+would otherwise be counted into every arc of the model and again by the driver at the top.
+
+The setup and hold arcs include the block's on-chip variation derates and no clock uncertainty. The
+clock-to-output arcs are written without derates, so that the top's own derating of cell delays applies to
+them. The output delay tables are indexed by the total load, which includes the pin capacitance that the
+model gives to each output. On these terms the arcs of the sampled ports (``depth_data[0]``,
+``depth_valid``, ``depth_ready``, ``ahb_hwdata[0]``, ``ahb_haddr[0]``, ``ahb_hrdata[0]``,
+``irq_pose_done``) agree with the netlist's own timing within 6 ps at every corner. The hold arcs are up
+to 4 ps less demanding than the netlist.
+
+The inputs need hold times of about 3.0 ns on ``core_clk`` at ss and 1.1 ns at ff, because the block's clock
+tree inserts about 4.0 ns and 1.5 ns. The top's tree must allow for the latencies that the models give.
+The bounds and hold exceptions of the crossings between ``core_clk`` and ``fabric_clk`` are left out of the
+models, and no port arc passes them. ``core_rst_n``, which the block bounds only by a maximum delay, appears
+as a setup arc to ``core_clk`` of about 4.2 ns at ss. The top must bound that port itself.

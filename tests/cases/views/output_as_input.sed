@@ -1,0 +1,1 @@
+/pin("irq_pose_done")/,/direction/s/direction : output;/direction : input;/
