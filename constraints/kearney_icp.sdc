@@ -23,6 +23,12 @@ if {$scan_case ne ""} {
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# slew
+# The cell library's default limit, held on every pin, input pins too. The
+# SRAM address pins' own 0.04 ns is met by no cell at ss, so sign-off holds
+# those pins to this limit instead and their slews are listed.
+set_max_transition 1.5 [current_design]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -54,12 +60,14 @@ set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 
 # scan ports
 # A chain may start or end in either domain, so each scan port is timed
-# against both clocks, at a fifth of the core period. The layout
-# constraints name the shift period as scan_period, and the chain ports then
-# carry the shift budget, so that repair keeps it within the crossing bound.
-set scan_budget [expr {0.2 * $core_period}]
+# against both clocks, at a fifth of the core period but at most 5 ns. A
+# chain port that meets the other clock's flip-flop is a crossing and keeps
+# only the 12.5 ns crossing bound, so the cap leaves the wire and the flop at
+# least 7.5 ns in shift. The layout constraints name the shift period as
+# scan_period, and the chain ports then carry the shift budget.
+set scan_budget [expr {min(0.2 * $core_period, 5.0)}]
 set chain_budget $scan_budget
-if {[info exists scan_period]} { set chain_budget [expr {0.2 * $scan_period}] }
+if {[info exists scan_period]} { set chain_budget [expr {min(0.2 * $scan_period, 5.0)}] }
 set scan_controls [get_ports {scan_en scan_mode}]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]

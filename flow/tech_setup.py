@@ -23,6 +23,8 @@ DONT_USE = [
     ("edfxtp_*", "enable flops, whose scan twins add 0.39 ns to every path"),
     ("edfxbp_*", "enable flops, whose scan twins add 0.39 ns to every path"),
     ("sedfx*", "scan enable flops, as above"),
+    ("and2_0", "its poly contact shape leaves a gap under 0.27 um against the west neighbour (o21ai_0, "
+               "a21boi_0, buf_1 and others), which breaks npc.2"),
 ]
 
 # cells that only the scan step places; synthesis must not use them

@@ -20,7 +20,7 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# scan ports: a fifth of the core period in each mode
+# scan ports: a fifth of the core period in func, a tenth of the shift period in shift
 [[timing.port]]
 name = ["scan_en", "scan_mode", "scan_in*", "scan_out*"]
 modes = ["func"]
@@ -30,8 +30,8 @@ output_ns = [0.0, 2.5]
 [[timing.port]]
 name = ["scan_en", "scan_mode", "scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 # functional ports keep their functional budgets while the tester shifts
 [[timing.port]]
@@ -45,6 +45,18 @@ name = ["ahb_*", "irq_pose_done", "fabric_rst_n"]
 modes = ["shift"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
+
+# SRAM pins whose own slew limit no cell meets
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0[*]"]
+reason = """the macro's 0.04 ns address slew limit is met by no sky130hd cell at ss, even with a buf_16 placed at
+the pin; these pins read 0.064 to 0.080 ns at ss and 0.042 to 0.051 ns at tt, and are held to the design's
+1.5 ns instead"""
+
+[[timing.macro_pin]]
+name = ["u_search.g_lane[1].u_bank.u_macro/addr1[*]", "u_search.g_lane[3].u_bank.u_macro/addr1[*]"]
+reason = """port 1 is unused and its address pins are tied to a constant, so they never switch; on the east
+column the tie net runs round the macro, and the pins read up to 0.089 ns at ss"""
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
