@@ -32,12 +32,13 @@ DETAIL_INPUTS = flow/detail_place.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(B
 CTS_INPUTS = flow/clock_tree.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/4_detail.odb
 GROUTE_INPUTS = flow/global_route.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/5_cts.odb
 ROUTE_INPUTS = flow/detail_route.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/6_groute.odb
-FINAL_INPUTS = flow/final.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/7_route.odb
+ECO_INPUTS = flow/eco.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/7_route.odb
+FINAL_INPUTS = flow/final.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/8_eco.odb
 GDS_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(BUILD)/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 GDS_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
-GDS_INPUTS = flow/gds.py $(BUILD)/8_final.def $(GDS_LEFS) $(GDS_CELLS)
+GDS_INPUTS = flow/gds.py $(BUILD)/9_final.def $(GDS_LEFS) $(GDS_CELLS)
 
 # A stage is redone when the content of its inputs or its command changes,
 # not their dates. Each stage's digest of these is rewritten only when it
@@ -45,7 +46,8 @@ GDS_INPUTS = flow/gds.py $(BUILD)/8_final.def $(GDS_LEFS) $(GDS_CELLS)
 digest = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all tech synth floorplan place detail cts groute route final gds ci equiv check-floorplan check-floorplan-cases clean \
+.PHONY: all tech synth floorplan place detail cts groute route eco final gds ci equiv check-floorplan check-floorplan-cases clean \
+	clocks clock-cases scan-shift-final check-floorplan-routed signoff \
 	model-check function early picture xcheck xcheck-cases scan-shift scan-shift-cases FORCE
 .DELETE_ON_ERROR:
 
@@ -59,8 +61,9 @@ detail: $(BUILD)/4_detail.odb
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_groute.odb
 route: $(BUILD)/7_route.odb
-final: $(BUILD)/8_final.odb
-gds: $(BUILD)/8_final.gds
+eco: $(BUILD)/8_eco.odb
+final: $(BUILD)/9_final.odb
+gds: $(BUILD)/9_final.gds
 
 $(BUILD)/digests/0_tech: $(TECH_INPUTS) FORCE
 	@$(call digest,$(TECH_INPUTS),PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME))
@@ -78,9 +81,11 @@ $(BUILD)/digests/6_groute: $(GROUTE_INPUTS) FORCE
 	@$(call digest,$(GROUTE_INPUTS),$(value run_layout))
 $(BUILD)/digests/7_route: $(ROUTE_INPUTS) FORCE
 	@$(call digest,$(ROUTE_INPUTS),$(value run_layout))
-$(BUILD)/digests/8_final: $(FINAL_INPUTS) FORCE
+$(BUILD)/digests/8_eco: $(ECO_INPUTS) FORCE
+	@$(call digest,$(ECO_INPUTS),$(value run_layout))
+$(BUILD)/digests/9_final: $(FINAL_INPUTS) FORCE
 	@$(call digest,$(FINAL_INPUTS),$(value run_layout))
-$(BUILD)/digests/9_gds: $(GDS_INPUTS) FORCE
+$(BUILD)/digests/10_gds: $(GDS_INPUTS) FORCE
 	@$(call digest,$(GDS_INPUTS),PYTHON_EXE=$(PYTHON_EXE))
 
 $(TECH): $(BUILD)/digests/0_tech
@@ -110,18 +115,26 @@ $(BUILD)/6_groute.odb: $(BUILD)/digests/6_groute
 $(BUILD)/7_route.odb: $(BUILD)/digests/7_route
 	$(call run_layout,7_route,flow/detail_route.tcl)
 
-$(BUILD)/8_final.odb: $(BUILD)/digests/8_final
-	$(call run_layout,8_final,flow/final.tcl)
+$(BUILD)/8_eco.odb: $(BUILD)/digests/8_eco
+	$(call run_layout,8_eco,flow/eco.tcl)
+
+$(BUILD)/9_final.odb: $(BUILD)/digests/9_final
+	$(call run_layout,9_final,flow/final.tcl)
 
 # the final DEF streamed with the cells' layouts by KLayout's own Python
-$(BUILD)/8_final.def: $(BUILD)/8_final.odb
-$(BUILD)/8_final.gds: $(BUILD)/digests/9_gds
-	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/8_final.def $(addprefix --lef ,$(GDS_LEFS)) \
+$(BUILD)/9_final.def: $(BUILD)/9_final.odb
+$(BUILD)/9_final.gds: $(BUILD)/digests/10_gds
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/9_final.def $(addprefix --lef ,$(GDS_LEFS)) \
 		$(addprefix --gds ,$(GDS_CELLS)) --top $(SYNTH_TOP) --map $(BUILD)/tech/gds_layers.map $@ \
-		> $(BUILD)/logs/9_gds.log 2>&1 || (tail -5 $(BUILD)/logs/9_gds.log; exit 1)
+		> $(BUILD)/logs/10_gds.log 2>&1 || (tail -5 $(BUILD)/logs/10_gds.log; exit 1)
 
 check-floorplan: $(BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD)
+
+# the routed design against the target utilization, and the outline that
+# would hold its cell area at the target
+check-floorplan-routed: $(BUILD)/9_final.odb
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --def $(BUILD)/9_final.def --routed
 
 # each bad case must fail the check on its own finding
 check-floorplan-cases: $(BUILD)/3_place.odb
@@ -137,9 +150,9 @@ equiv: $(BUILD)/3_place.odb
 	$(call run_equiv,3_place_equiv,$(BUILD)/3_place.odb)
 
 # layout picture for the README, from the final routed database
-picture: $(BUILD)/8_final.odb
+picture: $(BUILD)/9_final.odb
 	rm -f doc/images/layout.png
-	QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) STAGE=8_final PICTURE=doc/images/layout.png \
+	QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) STAGE=9_final PICTURE=doc/images/layout.png \
 		openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	test -s doc/images/layout.png
 
@@ -148,9 +161,9 @@ model-check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/make_cases.py --check
 
-# sign-off of the sources: lock, design, bench and mutants
+# sign-off of the sources: lock, design, bench, mutants and coverage
 function:
-	signoff run signoff/kearney_icp.toml --only lock,design,bench,mutants
+	signoff run signoff/kearney_icp.toml --only lock,design,bench,mutants,coverage
 
 # sign-off of the constraints and taps on the placed design
 early: $(BUILD)/3_place.odb
@@ -193,8 +206,38 @@ scan-shift-cases: $(BUILD)/3_place.odb
 	grep -Eq '^chain 3: .*, [1-9][0-9]* mismatches' $(BUILD)/reports/scan_shift_skip_flop.log
 	test $$(grep -c ', 0 mismatches' $(BUILD)/reports/scan_shift_skip_flop.log) = 7
 
-ci: model-check function xcheck xcheck-cases check-floorplan check-floorplan-cases scan-shift scan-shift-cases \
+ci: model-check function xcheck xcheck-cases check-floorplan check-floorplan-cases scan-shift scan-shift-cases clock-cases \
 	equiv early
+
+# skew, insertion delay and the port registers' distance from the mean
+# arrival, on the final database
+clocks: $(BUILD)/9_final.odb
+	CLOCK_STAGE=9_final $(call run_layout,clocks_9_final,flow/clocks.tcl)
+	grep -v '^    [bgm]' $(BUILD)/reports/9_final_clocks.rpt
+
+# the placed database has no tree yet, so the report must refuse it
+clock-cases: $(BUILD)/4_detail.odb
+	CLOCK_STAGE=4_detail $(call run_layout,clocks_4_detail,flow/clocks.tcl) > $(BUILD)/reports/clocks_4_detail.out 2>&1; \
+		test $$? = 1
+	grep -q 'FLOW-FAIL: clock core_clk has no tree' $(BUILD)/logs/clocks_4_detail.log
+
+# The whole sign-off: the build from synthesis to GDS, the command on it,
+# and the project's own checks on the same build. Every part runs, and any
+# failure fails the target at the end. SIGNOFF_FLAGS=--record records the
+# run's figures.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS = xcheck scan-shift-final check-floorplan check-floorplan-routed clocks rc-correlation stage-margins views
+
+scan-shift-final: $(BUILD)/9_final.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/9_final.v
+
+signoff: gds
+	@status=0; \
+	signoff run signoff/kearney_icp.toml $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/logs $(BUILD)/reports $(BUILD)/digests $(BUILD)/[0-9]_* $(BUILD)/cases $(BUILD)/scan_shift \
@@ -217,15 +260,15 @@ $(RC)/6_groute_layers_nets.tsv: $(RC_DUMP_INPUTS) $(BUILD)/6_groute.odb
 	$(call rc_dump,6_groute,6_groute_layers,$(BUILD)/tech)
 $(RC)/6_groute_fitted_nets.tsv: $(RC_DUMP_INPUTS) $(BUILD)/6_groute.odb $(RC_FIT)/scale.tsv
 	$(call rc_dump,6_groute,6_groute_fitted,$(RC_FIT))
-$(RC)/8_final_extracted_nets.tsv $(RC)/8_final_extracted_slack.tsv &: $(RC_DUMP_INPUTS) $(BUILD)/8_final.odb
-	$(call rc_dump,8_final,8_final_extracted,)
+$(RC)/9_final_extracted_nets.tsv $(RC)/9_final_extracted_slack.tsv &: $(RC_DUMP_INPUTS) $(BUILD)/9_final.odb
+	$(call rc_dump,9_final,9_final_extracted,)
 $(RC)/%_flow_slack.tsv: $(RC_DUMP_INPUTS) $(BUILD)/%.odb
 	$(call rc_dump,$*,$*_flow,)
 
-rc_compare = $(PYTHON) scripts/rc_correlation.py --estimate $(RC)/6_groute_$(1) --extracted $(RC)/8_final_extracted
+rc_compare = $(PYTHON) scripts/rc_correlation.py --estimate $(RC)/6_groute_$(1) --extracted $(RC)/9_final_extracted
 
 # the flow's own estimate decides; per-layer RC alone is shown beside it
-rc-correlation: $(RC)/6_groute_flow_nets.tsv $(RC)/6_groute_layers_nets.tsv $(RC)/8_final_extracted_nets.tsv
+rc-correlation: $(RC)/6_groute_flow_nets.tsv $(RC)/6_groute_layers_nets.tsv $(RC)/9_final_extracted_nets.tsv
 	-$(call rc_report,$(call rc_compare,layers) --label "layer RC",$(RC)/correlation_layers.rpt)
 	$(call rc_report,$(call rc_compare,flow) --label flow,$(RC)/correlation_flow.rpt)
 
@@ -238,35 +281,35 @@ $(RC_FIT)/trials/start.tsv: scripts/rc_fit.py $(TECH)
 	$(PYTHON) scripts/rc_fit.py trials --tech $(BUILD)/tech --out $(RC_FIT)/trials
 $(RC)/trial_%_nets.tsv: $(RC_DUMP_INPUTS) $(BUILD)/6_groute.odb $(RC_FIT)/trials/start.tsv
 	$(call rc_dump,6_groute,trial_$*,$(RC_FIT)/trials/$*)
-$(RC_FIT)/scale.tsv: scripts/rc_fit.py $(RC_TRIAL_DUMPS) $(RC)/8_final_extracted_nets.tsv
+$(RC_FIT)/scale.tsv: scripts/rc_fit.py $(RC_TRIAL_DUMPS) $(RC)/9_final_extracted_nets.tsv
 	$(PYTHON) scripts/rc_fit.py solve --tech $(BUILD)/tech --trials $(RC_FIT)/trials --trials-dump $(RC)/trial_ \
-		--extracted $(RC)/8_final_extracted --out $(RC_FIT)
+		--extracted $(RC)/9_final_extracted --out $(RC_FIT)
 
-rc-fit: $(RC)/6_groute_fitted_nets.tsv $(RC)/8_final_extracted_nets.tsv
+rc-fit: $(RC)/6_groute_fitted_nets.tsv $(RC)/9_final_extracted_nets.tsv
 	cat $(RC_FIT)/scale.tsv
 	$(call rc_report,$(call rc_compare,fitted) --label fitted,$(RC)/correlation_fitted.rpt)
 
 STAGE_DUMPS = $(foreach stage,3_place 4_detail 5_cts 6_groute 7_route,$(RC)/$(stage)_flow_slack.tsv)
 
-stage-margins: $(STAGE_DUMPS) $(RC)/8_final_extracted_slack.tsv
+stage-margins: $(STAGE_DUMPS) $(RC)/9_final_extracted_slack.tsv
 	$(call rc_report,$(PYTHON) scripts/stage_margins.py --settings $(RC_SETTINGS) \
-		--final $(RC)/8_final_extracted_slack.tsv $(STAGE_DUMPS),$(RC)/stage_margins.rpt)
+		--final $(RC)/9_final_extracted_slack.tsv $(STAGE_DUMPS),$(RC)/stage_margins.rpt)
 
 # each bad input must be caught by its own message
 RC_CASES = $(RC)/cases
 
-rc-cases: $(RC)/8_final_extracted_nets.tsv $(RC)/6_groute_flow_nets.tsv $(STAGE_DUMPS)
+rc-cases: $(RC)/9_final_extracted_nets.tsv $(RC)/6_groute_flow_nets.tsv $(STAGE_DUMPS)
 	mkdir -p $(RC_CASES)
-	sed -f tests/cases/rc_correlation/unreadable_delay.sed $(RC)/8_final_extracted_nets.tsv \
+	sed -f tests/cases/rc_correlation/unreadable_delay.sed $(RC)/9_final_extracted_nets.tsv \
 		> $(RC_CASES)/unreadable_delay_nets.tsv
-	cp $(RC)/8_final_extracted_slack.tsv $(RC_CASES)/unreadable_delay_slack.tsv
-	cp $(RC)/8_final_extracted_lengths.txt $(RC_CASES)/unreadable_delay_lengths.txt
+	cp $(RC)/9_final_extracted_slack.tsv $(RC_CASES)/unreadable_delay_slack.tsv
+	cp $(RC)/9_final_extracted_lengths.txt $(RC_CASES)/unreadable_delay_lengths.txt
 	$(PYTHON) scripts/rc_correlation.py --estimate $(RC)/6_groute_flow --extracted $(RC_CASES)/unreadable_delay \
 		> $(RC_CASES)/unreadable_delay.rpt; test $$? = 1
 	grep -q 'unreadable_delay_nets.tsv:5: unparsed line' $(RC_CASES)/unreadable_delay.rpt
 	sed -f tests/cases/stage_margins/no_route_margin.sed $(RC_SETTINGS) > $(RC_CASES)/no_route_margin.tcl
 	$(PYTHON) scripts/stage_margins.py --settings $(RC_CASES)/no_route_margin.tcl \
-		--final $(RC)/8_final_extracted_slack.tsv $(STAGE_DUMPS) > $(RC_CASES)/no_route_margin.rpt; test $$? = 1
+		--final $(RC)/9_final_extracted_slack.tsv $(STAGE_DUMPS) > $(RC_CASES)/no_route_margin.rpt; test $$? = 1
 	grep -q '^6_groute .* none  FAIL' $(RC_CASES)/no_route_margin.rpt
 	mkdir -p $(RC_CASES)/misspelled_option
 	cp $(BUILD)/tech/rc_min.tcl $(RC_CASES)/misspelled_option/
@@ -280,7 +323,7 @@ rc-cases: $(RC)/8_final_extracted_nets.tsv $(RC)/6_groute_flow_nets.tsv $(STAGE_
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift layout
-VIEW_LOAD = flow/views_load.tcl flow/checks.tcl tools/layout_hooks.tcl $(TECH) $(BUILD)/8_final.odb
+VIEW_LOAD = flow/views_load.tcl flow/checks.tcl tools/layout_hooks.tcl $(TECH) $(BUILD)/9_final.odb
 VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kearney_icp_$(corner).lib)
 VIEW_FILES = $(VIEWS)/kearney_icp.gds $(VIEWS)/kearney_icp.lef $(VIEWS)/kearney_icp.v $(VIEW_LIBERTY) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kearney_icp_$(corner).spef) \
@@ -290,11 +333,11 @@ check_views = $(PYTHON) scripts/check_views.py --netlist $(1) --lef $(2) $(addpr
 
 .PHONY: views views-cases
 
-$(BUILD)/8_final.v: $(BUILD)/8_final.odb
-$(VIEWS)/kearney_icp.gds: $(BUILD)/8_final.gds
+$(BUILD)/9_final.v: $(BUILD)/9_final.odb
+$(VIEWS)/kearney_icp.gds: $(BUILD)/9_final.gds
 	mkdir -p $(@D)
 	cp $< $@
-$(VIEWS)/kearney_icp.v: $(BUILD)/8_final.v
+$(VIEWS)/kearney_icp.v: $(BUILD)/9_final.v
 	mkdir -p $(@D)
 	cp $< $@
 $(VIEWS)/kearney_icp.lef: flow/views_abstract.tcl $(VIEW_LOAD) $(CONSTRAINTS)

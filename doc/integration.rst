@@ -22,6 +22,17 @@ must release ``fabric_rst_n`` on a rising edge of ``fabric_clk`` with the bus ma
 while it is asserted. ``core_rst_n`` may be asserted and released at any time. Each domain can be reset alone
 while the other runs, with the outcomes given in *Kearney-ICP interface*, section Resets.
 
+Port timing
+-----------
+
+Port delays count from the mean clock arrival at the block's registers. The depth stream has 5.0 ns in and
+out on ``core_clk``, and the control port, interrupt and ``fabric_rst_n`` have 9.0 ns on ``fabric_clk``, for a
+``sky130_fd_sc_hd__buf_2`` driver and a 10 fF load. In functional mode the scan ports are held or unused. In
+shift mode both clock ports take one 20 MHz tester clock, ``scan_en`` and ``scan_mode`` are 1, and the tester
+drives ``scan_in`` and samples ``scan_out`` within 5 ns of the shift edge. A chain may start or end in either
+clock domain, and the block's constraints time a chain port into the other domain only within the 12.5 ns
+crossing bound, so a later tester edge is not covered.
+
 Depth stream
 ------------
 
@@ -110,8 +121,8 @@ design is held to the macro's read data at about 7.3 ns into the 12.5 ns cycle, 
 corner access time twice the typical one.
 
 The parasitics are the flow's own extraction with the PDK's OpenRCX rules and the kit's cut resistance of
-each corner. The sign-off extraction reads somewhat worse. At ss the ss model gives ``core_clk`` a minimum
-period of 12.31 ns, where the whole sign-off finds one endpoint 0.041 ns short of 12.5 ns.
+each corner. Sign-off extracts with the nominal cut resistance at every corner. On the build of the run
+*Sign-off closure* (B5), the flow's worst setup slack at ss was +0.065 ns and sign-off's +0.049 ns.
 
 The mode constraints are written as the timer resolved them on the ss parasitics. Each port delay is
 referenced to the clock pin of the register nearest to the mean clock arrival of this layout, so they apply

@@ -10,6 +10,18 @@ proc clock_arrival {pin corner clock} {
     return ""
 }
 
+# A register on the clock port's own net means there is no tree to measure.
+proc check_tree {clock_name} {
+    set term [[ord::get_db_block] findBTerm $clock_name]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} { fail "clock $clock_name has no port net" }
+    set direct 0
+    foreach iterm [[$term getNet] getITerms] {
+        if {[$iterm isClocked] || [[[$iterm getInst] getMaster] isBlock]} { incr direct }
+    }
+    if {$direct} { fail "clock $clock_name has no tree: $direct clock pins on the port's net" }
+    if {![get_property [get_clocks $clock_name] is_propagated]} { fail "clock $clock_name is ideal" }
+}
+
 # instances below a clock net, through buffers and inverters
 proc clock_sinks {net} {
     set sinks {}
@@ -67,13 +79,15 @@ proc report_clocks {stage} {
 
     foreach clock [all_clocks] {
         set clock_name [get_name $clock]
+        check_tree $clock_name
         foreach corner $::corners {
             set registers {}
             foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
                 set cell [get_cells -of_objects $pin]
                 if {[get_property $cell is_macro]} continue
                 set time [clock_arrival $pin $corner $clock_name]
-                if {$time ne ""} { dict set registers [get_full_name $cell] $time }
+                if {$time eq ""} { fail "no arrival of $clock_name read at [get_full_name $pin], $corner" }
+                dict set registers [get_full_name $cell] $time
             }
             set macros {}
             set gates {}
@@ -94,10 +108,7 @@ proc report_clocks {stage} {
                     if {$time ne ""} { lappend $list [get_full_name $pin] $time }
                 }
             }
-            if {![dict size $registers]} {
-                puts $report "$clock_name $corner: no register has a propagated arrival"
-                continue
-            }
+            if {![dict size $registers]} { fail "$clock_name $corner: no register has an arrival" }
             set times [dict values $registers]
             set average [mean $times]
             set early [tcl::mathfunc::min {*}$times]

@@ -37,6 +37,9 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set core_height [expr {$row_height * round(sqrt($core_area / $strip_aspect) / $row_height)}]
 set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_height
+}
 set column_span [expr {$macro_columns * $macro_width + ($macro_columns - 1) * $macro_channel + 2 * $macro_halo}]
 set logic_width [expr {$core_width - $column_span}]
 set band_height [expr {$core_height - 2 * $macro_height}]

@@ -43,9 +43,19 @@ proc set_corner_rc {} {
 
 # extraction with the PDK's rules of each corner's own RC, and timing with
 # those parasitics alone
+# The platform's technology LEF gives cuts no resistance, so each corner's
+# cut values from the kit are set on the layers before its extraction.
 proc extract_corners {name} {
     foreach corner $::corners {
-        set rules $::kit/../libs.tech/openlane/rules.openrcx.sky130A.[dict get $::corner_rc $corner].calibre
+        set rc [dict get $::corner_rc $corner]
+        set file [open $::build/tech/rc_$rc.tcl]
+        foreach command [split [read $file] "\n"] {
+            if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)$} $command -> cut resistance]} {
+                [[ord::get_db_tech] findLayer $cut] setResistance [expr {$resistance * 1000.0}]
+            }
+        }
+        close $file
+        set rules $::kit/../libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
         extract_parasitics -ext_model_file $rules
         write_spef $::build/${name}_$corner.spef
         read_spef -corner $corner $::build/${name}_$corner.spef

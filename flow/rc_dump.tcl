@@ -24,11 +24,11 @@ if {[info exists ::env(RC_LAYERS)] && $::env(RC_LAYERS) ne ""} {
 switch $stage {
     3_place - 4_detail - 5_cts { estimate_parasitics -placement }
     6_groute { estimate_parasitics -global_routing }
-    7_route - 8_final {
+    7_route - 9_final {
         # The platform's technology LEF gives cuts no resistance. The routed
         # stage is extracted so, as the flow's last step does, and the final
         # database with the kit's nominal cut resistance, as sign-off does.
-        if {$stage eq "8_final"} {
+        if {$stage eq "9_final"} {
             set file [open $build/tech/rc_nom.tcl]
             foreach command [split [read $file] "\n"] {
                 if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)$} $command -> cut resistance]} {
@@ -64,7 +64,7 @@ close $file
 puts "rc_dump: $stage, [dict size $slacks] setup endpoints"
 
 # wire delays from the routes
-if {$stage in {6_groute 7_route 8_final}} {
+if {$stage in {6_groute 7_route 9_final}} {
     set block [ord::get_db_block]
     set routed {}
     set kinds [dict create]

@@ -11,6 +11,10 @@ set strip_aspect 3.0
 # about a quarter before routing (scan 12%, the rest 10 points of 45)
 set cell_area_growth 1.25
 set core_margin 10.0
+# The outline is fixed at RTL freeze, for 45% of the routed cell area then
+# measured (419,753 um2, 45.4% of the estimated outline of 3,157.4 x 1,052.6
+# um) in the 3:1 strip. It replaces the estimate from the synthesized area.
+set frozen_core {3165.26 1052.64}
 set macro_master sky130_sram_2kbyte_1rw1r_32x512_8
 set macro_halo 10.0
 set macro_channel 60.0
@@ -98,3 +102,10 @@ set route_hold_margin 0.05
 # worse than this flow's extraction on one run, so repair keeps 0.2 ns
 set routed_setup_margin 0.2
 set routed_hold_margin 0.05
+
+# eco
+# The last misses are repaired against the flow's extraction, whose cut
+# resistance is the corner's own (higher at ss, lower at ff than sign-off's
+# nominal), so no further margin is kept.
+set eco_setup_margin 0.0
+set eco_hold_margin 0.0

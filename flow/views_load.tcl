@@ -28,4 +28,4 @@ define_corners $corner
 foreach library [dict get $corner_libraries $corner] { read_liberty $library }
 
 set clock_tree_built 1
-read_db $build/8_final.odb
+read_db $build/9_final.odb

@@ -96,6 +96,8 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--routed", action="store_true",
+                        help="the final routed design, held to the target utilization within a point")
     args = parser.parse_args()
 
     build = Path(args.build)
@@ -214,10 +216,18 @@ def main():
                     for item in components.values()
                     if not cells[item["master"]]["block"] and not any(word in item["master"] for word in excluded))
     free_area = (core[2] - core[0]) * (core[3] - core[1]) - sum(area(box) for box in halo_boxes)
+    figures["cell_area_um2"] = cell_area / dbu ** 2
     figures["utilization_pct"] = 100.0 * cell_area / free_area
     figures["core_um"] = f"{(core[2] - core[0]) / dbu:.1f} x {(core[3] - core[1]) / dbu:.1f}"
-    failures.check(figures["utilization_pct"] <= 100.0 * float(settings["target_utilization"]),
-                   f"utilization {figures['utilization_pct']:.1f}% is over the target")
+    target = float(settings["target_utilization"])
+    if args.routed:
+        failures.check(abs(figures["utilization_pct"] - 100.0 * target) <= 1.0,
+                       f"utilization {figures['utilization_pct']:.1f}% is more than a point off the target")
+        figures["outline_at_target"] = outline(settings, cells, cell_area, sum(area(box) for box in halo_boxes),
+                                               core, header["die"], dbu)
+    else:
+        failures.check(figures["utilization_pct"] <= 100.0 * target,
+                       f"utilization {figures['utilization_pct']:.1f}% is over the target")
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     failures.check(abs(aspect / float(settings["strip_aspect"]) - 1) < 0.05, f"core aspect is {aspect:.2f}")
 
@@ -424,6 +434,21 @@ def overlap(first, second):
 
 def area(box):
     return (box[2] - box[0]) * (box[3] - box[1])
+
+
+# The core that holds this cell area at the target utilization, in the
+# strip's aspect, on whole rows and sites, with the present die margins.
+def outline(settings, cells, cell_area, halo_area, core, die, dbu):
+    site_width, row_height = cells[settings["tech_tap_cell"]]["size"]
+    core_area = (cell_area / float(settings["target_utilization"]) + halo_area) / dbu ** 2
+    height = row_height * round((core_area / float(settings["strip_aspect"])) ** 0.5 / row_height)
+    width = site_width * round(core_area / height / site_width)
+    margin_x = (core[0] - die[0]) / dbu
+    margin_y = (core[1] - die[1]) / dbu
+    die_width = width + 2 * margin_x
+    die_height = height + 2 * margin_y
+    return (f"core {width:.2f} x {height:.2f} um, die {die_width:.2f} x {die_height:.2f} um, "
+            f"die area {die_width * die_height:.0f} um2")
 
 
 def report(failures, figures):

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/1_synth.v"
-def = "build/8_final.def"
-gds = "build/8_final.gds"
+def = "build/9_final.def"
+gds = "build/9_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
