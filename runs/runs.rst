@@ -72,6 +72,42 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - n/a
      - n/a
      - 5a413e9
+   * - `Sign-off closure`_ B2
+     - GDS
+     - -0.187 (shift, sign-off)
+     - -0.437 / 0
+     - +0.082
+     - not read
+     - 0
+     - n/a
+     - before 92b42b1
+   * - `Sign-off closure`_ B3
+     - GDS
+     - +0.189 (sign-off, ss)
+     - 0 / 0
+     - +0.103
+     - not read
+     - 0
+     - n/a
+     - 92b42b1
+   * - `Sign-off closure`_ B4
+     - GDS
+     - +0.477 (sign-off, ss)
+     - 0 / 0
+     - +0.103
+     - not read
+     - not run
+     - 419,753 (45.4%)
+     - before f7beda9
+   * - `Sign-off closure`_ B5
+     - GDS, whole sign-off
+     - +0.049 / +3.89 (sign-off ss / flow)
+     - 0 / 0
+     - +0.094
+     - 7,753 gcell edges over the adjusted capacity
+     - 0
+     - 417,113 (44.7%)
+     - f7beda9
 
 .. _Synthesis cell count: synthesis-cell-count.rst
 .. _Placement at the estimated outline: placement-estimated-outline.rst
@@ -79,3 +115,4 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
 .. _Function and logic sign-off on the placed netlist: function-logic-placed.rst
 .. _Routed layout: routed-layout.rst
 .. _RC correlation: rc-correlation.rst
+.. _Sign-off closure: signoff-closure.rst
