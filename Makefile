@@ -15,15 +15,16 @@ export SYNTH_TOP = $(call design,top)
 export SYNTH_FILES = $(call design,files)
 export SYNTH_INCLUDES = $(call design,inc)
 
-FLOW_SCRIPTS = flow/load.tcl flow/checks.tcl flow/settings.tcl tools/layout_hooks.tcl
-CONSTRAINTS = constraints/flow.sdc constraints/kearney_icp.sdc
 TECH = $(BUILD)/tech/tech.tcl
+TECH_RC = $(addprefix $(BUILD)/tech/,cuts.tcl rc_min.tcl rc_nom.tcl rc_max.tcl)
+FLOW_SCRIPTS = flow/load.tcl flow/checks.tcl flow/settings.tcl tools/layout_hooks.tcl $(TECH_RC)
+CONSTRAINTS = constraints/flow.sdc constraints/kearney_icp.sdc
 
 KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_MODELS = $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
-TECH_INPUTS = flow/tech_setup.py
+TECH_INPUTS = flow/tech_setup.py flow/rc_scale.tsv
 SYNTH_INPUTS = tools/synth.tcl flow/settings.tcl $(CONSTRAINTS) $(TECH) $(DESIGN_JSON) $(SYNTH_FILES)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) \
 	$(TECH) $(BUILD)/1_synth.v
@@ -90,7 +91,8 @@ $(BUILD)/digests/10_gds: $(GDS_INPUTS) FORCE
 
 $(TECH): $(BUILD)/digests/0_tech
 	mkdir -p $(BUILD)/logs
-	$(PYTHON) flow/tech_setup.py $(BUILD)/tech > $(BUILD)/logs/0_tech.log
+	$(PYTHON) flow/tech_setup.py $(BUILD)/tech --scale flow/rc_scale.tsv > $(BUILD)/logs/0_tech.log
+$(TECH_RC): $(TECH)
 
 $(BUILD)/1_synth.v: $(BUILD)/digests/1_synth
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -256,8 +258,8 @@ rc_report = $(1) > $(2); status=$$?; cat $(2); exit $$status
 
 $(RC)/6_groute_flow_nets.tsv $(RC)/6_groute_flow_slack.tsv &: $(RC_DUMP_INPUTS) $(BUILD)/6_groute.odb
 	$(call rc_dump,6_groute,6_groute_flow,)
-$(RC)/6_groute_layers_nets.tsv: $(RC_DUMP_INPUTS) $(BUILD)/6_groute.odb
-	$(call rc_dump,6_groute,6_groute_layers,$(BUILD)/tech)
+$(RC)/6_groute_kit_nets.tsv: $(RC_DUMP_INPUTS) $(BUILD)/6_groute.odb
+	$(call rc_dump,6_groute,6_groute_kit,$(BUILD)/tech/kit)
 $(RC)/6_groute_fitted_nets.tsv: $(RC_DUMP_INPUTS) $(BUILD)/6_groute.odb $(RC_FIT)/scale.tsv
 	$(call rc_dump,6_groute,6_groute_fitted,$(RC_FIT))
 $(RC)/9_final_extracted_nets.tsv $(RC)/9_final_extracted_slack.tsv &: $(RC_DUMP_INPUTS) $(BUILD)/9_final.odb
@@ -267,22 +269,24 @@ $(RC)/%_flow_slack.tsv: $(RC_DUMP_INPUTS) $(BUILD)/%.odb
 
 rc_compare = $(PYTHON) scripts/rc_correlation.py --estimate $(RC)/6_groute_$(1) --extracted $(RC)/9_final_extracted
 
-# the flow's own estimate decides; per-layer RC alone is shown beside it
-rc-correlation: $(RC)/6_groute_flow_nets.tsv $(RC)/6_groute_layers_nets.tsv $(RC)/9_final_extracted_nets.tsv
-	-$(call rc_report,$(call rc_compare,layers) --label "layer RC",$(RC)/correlation_layers.rpt)
+# the flow's own estimate, with the committed fit, decides; the kit's
+# values before the fit are shown beside it
+rc-correlation: $(RC)/6_groute_flow_nets.tsv $(RC)/6_groute_kit_nets.tsv $(RC)/9_final_extracted_nets.tsv
+	-$(call rc_report,$(call rc_compare,kit) --label "kit RC",$(RC)/correlation_kit.rpt)
 	$(call rc_report,$(call rc_compare,flow) --label flow,$(RC)/correlation_flow.rpt)
 
-# The fit times the estimate at the technology's values and with each
-# factor raised alone, solves for the factors, and times the result.
+# The fit times the estimate at the committed factors and with each one
+# raised alone, solves for the factors, and times the result. Its scale.tsv
+# becomes flow/rc_scale.tsv once the result is accepted.
 RC_TRIALS = base c_met1 c_met2 c_met3 c_met4 r_met1 r_met2 r_met3 r_met4 r_cut
 RC_TRIAL_DUMPS = $(foreach trial,$(RC_TRIALS),$(RC)/trial_$(trial)_nets.tsv)
 
-$(RC_FIT)/trials/start.tsv: scripts/rc_fit.py $(TECH)
-	$(PYTHON) scripts/rc_fit.py trials --tech $(BUILD)/tech --out $(RC_FIT)/trials
+$(RC_FIT)/trials/start.tsv: scripts/rc_fit.py flow/rc_scale.tsv $(TECH)
+	$(PYTHON) scripts/rc_fit.py trials --tech $(BUILD)/tech/kit --start flow/rc_scale.tsv --out $(RC_FIT)/trials
 $(RC)/trial_%_nets.tsv: $(RC_DUMP_INPUTS) $(BUILD)/6_groute.odb $(RC_FIT)/trials/start.tsv
 	$(call rc_dump,6_groute,trial_$*,$(RC_FIT)/trials/$*)
 $(RC_FIT)/scale.tsv: scripts/rc_fit.py $(RC_TRIAL_DUMPS) $(RC)/9_final_extracted_nets.tsv
-	$(PYTHON) scripts/rc_fit.py solve --tech $(BUILD)/tech --trials $(RC_FIT)/trials --trials-dump $(RC)/trial_ \
+	$(PYTHON) scripts/rc_fit.py solve --tech $(BUILD)/tech/kit --trials $(RC_FIT)/trials --trials-dump $(RC)/trial_ \
 		--extracted $(RC)/9_final_extracted --out $(RC_FIT)
 
 rc-fit: $(RC)/6_groute_fitted_nets.tsv $(RC)/9_final_extracted_nets.tsv

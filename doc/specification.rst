@@ -481,25 +481,31 @@ Each stage of the flow keeps its own setup margin over the uncertainty, for what
      - 1.0 ns
      - wires estimated by fan-out and ideal clocks; scan adds about 0.18 ns a path
    * - Global placement
-     - 0.5 ns
-     - no clock tree yet; wires estimated from placement
+     - 1.0 ns
+     - no clock tree yet; once it is built, port budgets count from the registers' mean arrival, and the
+       first flip-flops of the intake chains sit up to 0.9 ns off it
    * - Detailed placement
-     - 0.3 ns
-     - legalization and the SRAM pin drivers move cells
+     - 1.0 ns
+     - still no clock tree
    * - Clock tree
      - 0.2 ns
-     - global routing detours around the macro columns
+     - global and detailed routing and extraction are still to come
    * - Global route
-     - 0.1 ns
-     - detailed routing and extraction
+     - 0.2 ns
+     - the router picks each net's layers itself, and met1 and met2 have seven times the resistance of met3
+       and met4
    * - Detailed route
      - 0.2 ns
-     - the flow's own extraction against sign-off's
+     - repair on the extracted wires routes the nets that it touches again
    * - ECO
      - 0
-     - repairs only what still misses on the extracted wires, whose cut resistance is the corner's own,
-       higher at ss and lower at ff than the nominal value that sign-off takes
+     - repairs only what still misses on the extracted wires, whose extraction takes sign-off's rules and
+       cut resistance
 
-The values stand in the flow's stage settings with their reasons. Requirement 7 is checked against them by the
-stage margin script, which on the last run found the clock tree and global route stages losing more than
-their margins (see the run records).
+The values stand in the flow's stage settings with their reasons. Requirement 7 is checked against them by
+the stage margin script on the final extraction.
+
+Wires are estimated with per-layer resistance and capacitance from the PDK's extraction rules, scaled by
+factors fitted to extraction on this block (run *RC fit and stage margins*). The resistance comes from the
+rules' resistance tables and the capacitance assumes a neighbour on the next track. Cuts take the kit's
+nominal resistance in every stage.

@@ -10,7 +10,7 @@ detailed_route -output_drc $build/reports/7_route_drc.rpt -verbose 1
 # Estimates from the global routes came out up to 1.4 ns off the extracted
 # slack, either way, so the last repair works on the routed wires, and only
 # the nets that it touches are routed again.
-extract_corners 7_route
+extract_corners $build/7_route
 global_route -start_incremental
 repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin

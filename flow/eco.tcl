@@ -10,7 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # on the routed wires. Cells that the repair leaves alone are locked, so
 # only new and resized cells move, and only the nets that it touches are
 # routed again.
-extract_corners 8_eco_routed
+extract_corners $build/8_eco_routed
 remove_fillers
 set block [ord::get_db_block]
 set unchanged {}

@@ -8,7 +8,7 @@ load_stage 8_eco
 # router's patches from the wires it reads.
 save_stage 9_final
 
-extract_corners 9_final
+extract_corners $build/9_final
 
 report_stage_timing 9_final
 report_clocks 9_final

@@ -26,7 +26,11 @@ repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/reports/6_groute_congestion.rpt
+global_route -end_incremental
+
+# Nets that repair added were routed around those already in place, some at
+# three times their length, so the whole design is routed again.
+global_route -congestion_report_file $build/reports/6_groute_congestion.rpt
 estimate_parasitics -global_routing
 check_antennas -report_file $build/reports/6_groute_antennas.rpt
 

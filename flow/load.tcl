@@ -11,6 +11,11 @@ read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $tech_sram_lef
 
+# The platform's technology LEF gives cuts no resistance, so extraction
+# takes the kit's own values from the database.
+source $build/tech/cuts.tcl
+dict for {cut ohms} $tech_cut_resistance { [[ord::get_db_tech] findLayer $cut] setResistance $ohms }
+
 # corners
 # Placement repairs setup at the slow corner alone. Stages from the clock
 # tree on set corners to {slow fast} before this file, for hold. The SRAM
@@ -27,38 +32,28 @@ foreach corner $corners {
     foreach library [dict get $corner_libraries $corner] { read_liberty -corner $corner $library }
 }
 
-# The technology files set layer RC for every corner at once, so each
-# command is repeated here with its own corner. A layout tool that can
-# estimate from the extraction rules does so after these, in its hook.
-proc set_corner_rc {} {
+# Estimates take the layer RC fitted to extraction of this block. The
+# technology files set it for every corner at once, so each command is
+# repeated here with its own corner.
+proc set_corner_rc {{folder ""}} {
+    if {$folder eq ""} { set folder $::build/tech }
     foreach corner $::corners {
-        set file [open $::build/tech/rc_[dict get $::corner_rc $corner].tcl]
+        set file [open $folder/rc_[dict get $::corner_rc $corner].tcl]
         foreach command [split [read $file] "\n"] {
             if {[regexp {^set_(layer|wire)_rc } $command]} { {*}$command -corner $corner }
         }
         close $file
     }
-    if {[info commands estimate_by_rules] ne ""} { estimate_by_rules }
 }
 
 # extraction with the PDK's rules of each corner's own RC, and timing with
 # those parasitics alone
-# The platform's technology LEF gives cuts no resistance, so each corner's
-# cut values from the kit are set on the layers before its extraction.
-proc extract_corners {name} {
+proc extract_corners {prefix} {
     foreach corner $::corners {
-        set rc [dict get $::corner_rc $corner]
-        set file [open $::build/tech/rc_$rc.tcl]
-        foreach command [split [read $file] "\n"] {
-            if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)$} $command -> cut resistance]} {
-                [[ord::get_db_tech] findLayer $cut] setResistance [expr {$resistance * 1000.0}]
-            }
-        }
-        close $file
-        set rules $::kit/../libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+        set rules $::kit/../libs.tech/openlane/rules.openrcx.sky130A.[dict get $::corner_rc $corner].calibre
         extract_parasitics -ext_model_file $rules
-        write_spef $::build/${name}_$corner.spef
-        read_spef -corner $corner $::build/${name}_$corner.spef
+        write_spef ${prefix}_$corner.spef
+        read_spef -corner $corner ${prefix}_$corner.spef
     }
 }
 

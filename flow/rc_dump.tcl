@@ -8,42 +8,14 @@ source flow/load.tcl
 load_stage $stage
 file mkdir [file dirname $out]
 
-# Layer values read again after loading replace any estimate by the
-# extraction rules, so a fitted set can be timed without the flow's files.
-if {[info exists ::env(RC_LAYERS)] && $::env(RC_LAYERS) ne ""} {
-    foreach corner $corners {
-        set file [open $::env(RC_LAYERS)/rc_[dict get $corner_rc $corner].tcl]
-        foreach command [split [read $file] "\n"] {
-            if {[regexp {^set_(layer|wire)_rc } $command]} { {*}$command -corner $corner }
-        }
-        close $file
-    }
-}
+# a set of layer values other than the flow's, such as the kit's or a fit's trial
+if {[info exists ::env(RC_LAYERS)] && $::env(RC_LAYERS) ne ""} { set_corner_rc $::env(RC_LAYERS) }
 
 # parasitics as the stage sees them
 switch $stage {
     3_place - 4_detail - 5_cts { estimate_parasitics -placement }
     6_groute { estimate_parasitics -global_routing }
-    7_route - 9_final {
-        # The platform's technology LEF gives cuts no resistance. The routed
-        # stage is extracted so, as the flow's last step does, and the final
-        # database with the kit's nominal cut resistance, as sign-off does.
-        if {$stage eq "9_final"} {
-            set file [open $build/tech/rc_nom.tcl]
-            foreach command [split [read $file] "\n"] {
-                if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)$} $command -> cut resistance]} {
-                    [[ord::get_db_tech] findLayer $cut] setResistance [expr {$resistance * 1000.0}]
-                }
-            }
-            close $file
-        }
-        foreach corner $corners {
-            set rc [dict get $corner_rc $corner]
-            extract_parasitics -ext_model_file $kit/../libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
-            write_spef ${out}_$corner.spef
-            read_spef -corner $corner ${out}_$corner.spef
-        }
-    }
+    7_route - 9_final { extract_corners $out }
     default { error "rc_dump: no parasitics for stage $stage" }
 }
 

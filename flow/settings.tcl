@@ -57,8 +57,11 @@ set scan_column_width 60.0
 set sync_stage_pattern {^(.*)\Wstage_q\\?\[([0-9]+)\\?\]}
 
 # global placement
-# no clock tree yet and wires are estimated, so repair keeps 0.5 ns spare
-set place_setup_margin 0.5
+# No clock tree yet. Once it is built, port budgets count from the
+# registers' mean arrival, and a register off the mean loses its distance
+# from it, up to 0.9 ns from scan_in to the first flip-flops of the intake
+# chains. Repair keeps 1.0 ns spare, as synthesis does.
+set place_setup_margin 1.0
 set place_density 0.55
 set sram_capture_pins {^dout0\[}
 set capture_reach 6.0
@@ -69,9 +72,8 @@ set sram_driven_pins {^(addr0|wmask0)\[|^(csb0|web0)$}
 # no tight slew limit: a write-data bit runs to six macros from one bridge
 # register, and repair leaves nets into the macros unbuffered.
 set sram_data_pins {^din0\[}
-# legalization and the strong drivers move cells a little; 0.3 ns stays for
-# the tree's skew and the routed wires
-set detail_setup_margin 0.3
+# still no clock tree, so the margin of global placement stays
+set detail_setup_margin 1.0
 
 # clock tree
 # routed wires and extraction are still to come, so repair keeps 0.2 ns
@@ -92,20 +94,21 @@ set antenna_ratio_margin 30
 # load, so slew and load keep half and a fifth of their limits spare
 set route_slew_margin 50
 set route_cap_margin 20
-# routed wires are estimated from the guides now, so 0.1 ns stays for
-# detailed routing and extraction
-set route_setup_margin 0.1
+# The router picks each net's layers itself, and met1 and met2 have seven
+# times the resistance of met3 and met4, so a long net can route several
+# times faster or slower than its guides. Repair keeps 0.2 ns for that.
+set route_setup_margin 0.2
 set route_hold_margin 0.05
 
 # detailed route
-# sign-off extracts again with its own settings, which read up to 0.45 ns
-# worse than this flow's extraction on one run, so repair keeps 0.2 ns
+# repair on the extracted wires routes the nets that it touches again, and
+# those can come out longer, so it keeps 0.2 ns
 set routed_setup_margin 0.2
 set routed_hold_margin 0.05
 
 # eco
-# The last misses are repaired against the flow's extraction, whose cut
-# resistance is the corner's own (higher at ss, lower at ff than sign-off's
-# nominal), so no further margin is kept.
+# The last misses are repaired against the flow's extraction, which takes
+# the same rules and cut resistance as sign-off, so no further margin is
+# kept.
 set eco_setup_margin 0.0
 set eco_hold_margin 0.0

@@ -46,7 +46,7 @@ DIODE_CELL = "diode_2"
 
 # calibre rules number their layers from li1
 RULES_LAYER = {"li1": 1, "met1": 2, "met2": 3, "met3": 4, "met4": 5, "met5": 6}
-VIAS = {"mcon": "li1", "via": "met1", "via2": "met2", "via3": "met3", "via4": "met4"}
+VIAS = ["mcon", "via", "via2", "via3", "via4"]
 SIGNAL_ESTIMATE_LAYERS = ["met2", "met3"]
 CLOCK_ESTIMATE_LAYERS = ["met3", "met4"]
 
@@ -131,9 +131,9 @@ def interpolate(rows, distance):
 def layer_rc(tables, layer, pitch, width):
     """Capacitance (pF/um) and resistance (kohm/um) of a minimum-width wire.
 
-    The wire lies between the layers below and above it, with its neighbours
-    one free track away (half the tracks in use), which is how a placed block
-    of this density routes on average.
+    The wire lies between the layers below and above it, with a neighbour on
+    the next track on either side. Resistance comes from the rules' own
+    resistance table; the one in each capacitance table holds half of it.
     """
     number = RULES_LAYER[layer]
     candidates = [
@@ -142,11 +142,12 @@ def layer_rc(tables, layer, pitch, width):
         f"{number} OVER 0",
     ]
     heading = next((name for name in candidates if tables.get(name)), None)
-    if heading is None:
+    resistance_rows = tables.get(f"{number} RESOVER 0")
+    if heading is None or not resistance_rows:
         sys.exit(f"tech_setup: no rules table for {layer}")
-    spacing = 2 * pitch - width
-    _, coupling, fringe, resistance = interpolate(tables[heading], spacing)
-    return 2 * coupling + fringe, resistance, heading, spacing
+    spacing = pitch - width
+    _, coupling, fringe, _ = interpolate(tables[heading], spacing)
+    return 2 * coupling + fringe, resistance_rows[0][3], heading, spacing
 
 
 def expand(patterns, cells, what):
@@ -172,6 +173,53 @@ def scan_pairs(cells, barred):
     return pairs
 
 
+def read_scale(path):
+    """Resistance and capacitance factors by layer or cut, from rc_fit's scale file."""
+    factors = {}
+    for number, line in enumerate(path.read_text().splitlines(), start=1):
+        if line.startswith("#") or line == "layer\tresistance\tcapacitance":
+            continue
+        found = re.match(r"^(\w+)\t([0-9.]+)\t([0-9.]+|-)$", line)
+        if not found or found.group(1) not in list(RULES_LAYER) + list(VIAS):
+            sys.exit(f"tech_setup: {path}:{number}: unparsed line: {line}")
+        resistance, capacitance = found.group(2), found.group(3)
+        factors[found.group(1)] = (float(resistance), 1.0 if capacitance == "-" else float(capacitance))
+    return factors
+
+
+def write_rc(out, rules, layers, cuts, scale, source):
+    out.mkdir(parents=True, exist_ok=True)
+    for corner, rules_path in rules.items():
+        tables = read_rules(rules_path)
+        text = [f"# {corner} corner, from {rules_path.name} and {source}"]
+        kit = {}
+        for name in RULES_LAYER:
+            layer = layers[name]
+            pitch = min(layer["pitch"]) if name == "li1" else layer["pitch"][0]
+            capacitance, resistance, heading, spacing = layer_rc(tables, name, pitch, layer["width"])
+            kit[name] = (capacitance, resistance)
+            resistance_factor, capacitance_factor = scale.get(name, (1.0, 1.0))
+            text.append(f"# {name}: table '{heading}' at {spacing:.3f} um spacing")
+            text.append(f"set_layer_rc -layer {name} -capacitance {capacitance * capacitance_factor:.5e} "
+                        f"-resistance {resistance * resistance_factor:.5e}")
+        for via, ohms in cuts.items():
+            text.append(f"set_layer_rc -via {via} -resistance {ohms * scale.get(via, (1.0, 1.0))[0] / 1000:.5e}")
+        # The factors correct the global route's own choice of layers, so
+        # estimates from placement keep the kit's values.
+        text.append(wire_rc("signal", SIGNAL_ESTIMATE_LAYERS, kit, layers))
+        text.append(wire_rc("clock", CLOCK_ESTIMATE_LAYERS, kit, layers))
+        (out / f"rc_{corner}.tcl").write_text("\n".join(text) + "\n")
+
+
+def wire_rc(kind, names, values, layers):
+    options = []
+    for name in names:
+        axis = "h" if layers[name]["direction"] == "HORIZONTAL" else "v"
+        capacitance, resistance = values[name]
+        options.append(f"-{axis}_resistance {resistance:.5e} -{axis}_capacitance {capacitance:.5e}")
+    return f"set_wire_rc -{kind} " + " ".join(options)
+
+
 def tcl_list(names):
     return "{" + " ".join(names) + "}"
 
@@ -179,6 +227,7 @@ def tcl_list(names):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out", type=Path)
+    parser.add_argument("--scale", type=Path, required=True, help="fitted RC factors of each layer and cut")
     args = parser.parse_args()
 
     pdk = Path(os.environ["PDK_ROOT"]) / "sky130A"
@@ -189,8 +238,8 @@ def main():
     cell_lef = platform / "lef" / "sky130_fd_sc_hd_merged.lef"
     rules = {corner: pdk / "libs.tech" / "openlane" / f"rules.openrcx.sky130A.{corner}.calibre"
              for corner in ("min", "nom", "max")}
-    via_lefs = {corner: library / "techlef" / f"{LIBRARY}__{corner}.tlef" for corner in ("min", "nom", "max")}
-    for path in [slow_lib, tech_lef, cell_lef, *rules.values(), *via_lefs.values()]:
+    via_lef = library / "techlef" / f"{LIBRARY}__nom.tlef"
+    for path in [slow_lib, tech_lef, cell_lef, *rules.values(), via_lef, args.scale]:
         if not path.is_file():
             sys.exit(f"tech_setup: missing {path}")
 
@@ -214,6 +263,15 @@ def main():
     for name in RULES_LAYER:
         if name not in routing or "pitch" not in layers[name] or "direction" not in layers[name]:
             sys.exit(f"tech_setup: layer {name} incomplete in {tech_lef}")
+
+    # The platform's technology LEF gives cuts no resistance. Every corner
+    # takes the kit's nominal values, as the sign-off extraction does.
+    via_layers = read_tech_lef(via_lef)
+    cuts = {}
+    for via in VIAS:
+        if "via_ohms" not in via_layers.get(via, {}):
+            sys.exit(f"tech_setup: no resistance for {via} in {via_lef}")
+        cuts[via] = via_layers[via]["via_ohms"]
 
     args.out.mkdir(parents=True, exist_ok=True)
     full = lambda names: [PREFIX + name for name in names]
@@ -250,24 +308,12 @@ def main():
     lines.append("}")
     (args.out / "tech.tcl").write_text("\n".join(lines) + "\n")
 
-    for corner, rules_path in rules.items():
-        tables = read_rules(rules_path)
-        via_layers = read_tech_lef(via_lefs[corner])
-        text = [f"# {corner} corner, from {rules_path.name} and {via_lefs[corner].name}"]
-        for name in RULES_LAYER:
-            layer = layers[name]
-            pitch = min(layer["pitch"]) if name == "li1" else layer["pitch"][0]
-            capacitance, resistance, heading, spacing = layer_rc(tables, name, pitch, layer["width"])
-            text.append(f"# {name}: table '{heading}' at {spacing:.3f} um spacing")
-            text.append(f"set_layer_rc -layer {name} -capacitance {capacitance:.5e} -resistance {resistance:.5e}")
-        for via, below in VIAS.items():
-            ohms = via_layers.get(via, {}).get("via_ohms")
-            if ohms is None:
-                sys.exit(f"tech_setup: no resistance for {via} in {via_lefs[corner]}")
-            text.append(f"set_layer_rc -via {via} -resistance {ohms / 1000:.5e}")
-        text.append(f"set_wire_rc -signal -layers {tcl_list(SIGNAL_ESTIMATE_LAYERS)}")
-        text.append(f"set_wire_rc -clock -layers {tcl_list(CLOCK_ESTIMATE_LAYERS)}")
-        (args.out / f"rc_{corner}.tcl").write_text("\n".join(text) + "\n")
+    # the kit's values for the fit, and the fitted ones for the flow
+    (args.out / "cuts.tcl").write_text(
+        "set tech_cut_resistance {" + " ".join(f"{via} {ohms}" for via, ohms in cuts.items()) + "}\n")
+    scale = read_scale(args.scale)
+    write_rc(args.out / "kit", rules, layers, cuts, {}, via_lef.name)
+    write_rc(args.out, rules, layers, cuts, scale, f"{via_lef.name}, factors of {args.scale.name}")
 
     # The SRAM has a typical view only, which every corner reads. The timer
     # refuses a second library of the same name, so the fast corner reads a

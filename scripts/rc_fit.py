@@ -10,6 +10,7 @@ from pathlib import Path
 import numpy as np
 
 from rc_correlation import LONG_NET_UM, MEDIAN_LIMIT, TAIL_LIMIT, TAIL_PERCENTILE, WNS_LIMIT_NS, ParseError, read_dump
+from stage_margins import NEAR_CRITICAL_NS
 
 LAYERS = ["met1", "met2", "met3", "met4"]
 CUTS = ["mcon", "via", "via2", "via3", "via4"]
@@ -30,27 +31,28 @@ def read_scale(path):
         raise ParseError(f"missing {path}")
     cut_factors = set()
     with open(path) as text:
-        header = text.readline().split()
-        if header != ["layer", "resistance", "capacitance"]:
-            raise ParseError(f"{path}:1: unexpected header {header}")
-        for number, line in enumerate(text, start=2):
-            found = re.match(r"^(\S+)\t([0-9.]+)\t([0-9.]+|-)$", line.rstrip("\n"))
-            if not found or found.group(1) not in LAYERS + CUTS:
-                raise ParseError(f"{path}:{number}: unparsed line: {line.rstrip()}")
-            layer, resistance, capacitance = found.groups()
-            if layer in CUTS:
-                cut_factors.add(float(resistance))
-                continue
-            factors[f"r_{layer}"] = float(resistance)
-            factors[f"c_{layer}"] = float(capacitance)
+        lines = [(number, line) for number, line in enumerate(text, start=1) if not line.startswith("#")]
+    if not lines or lines[0][1].split() != ["layer", "resistance", "capacitance"]:
+        raise ParseError(f"{path}:{lines[0][0] if lines else 1}: no header 'layer resistance capacitance'")
+    for number, line in lines[1:]:
+        found = re.match(r"^(\S+)\t([0-9.]+)\t([0-9.]+|-)$", line.rstrip("\n"))
+        if not found or found.group(1) not in LAYERS + CUTS:
+            raise ParseError(f"{path}:{number}: unparsed line: {line.rstrip()}")
+        layer, resistance, capacitance = found.groups()
+        if layer in CUTS:
+            cut_factors.add(float(resistance))
+            continue
+        factors[f"r_{layer}"] = float(resistance)
+        factors[f"c_{layer}"] = float(capacitance)
     if len(cut_factors) > 1:
         raise ParseError(f"{path}: cuts have different factors")
     factors["r_cut"] = cut_factors.pop() if cut_factors else 1.0
     return factors
 
 
-def write_scale(path, factors):
-    lines = ["layer\tresistance\tcapacitance"]
+def write_scale(path, factors, note=None):
+    lines = [f"# {note}"] if note else []
+    lines += ["layer\tresistance\tcapacitance"]
     lines += [f"{layer}\t{factors[f'r_{layer}']:.4f}\t{factors[f'c_{layer}']:.4f}" for layer in LAYERS]
     lines += [f"{cut}\t{factors['r_cut']:.4f}\t-" for cut in CUTS]
     path.write_text("\n".join(lines) + "\n")
@@ -111,16 +113,19 @@ def figures(delay_log_error, wns_gap):
     return np.median(errors), np.median(np.abs(errors)), np.percentile(np.abs(errors), TAIL_PERCENTILE), wns_gap
 
 
-def cost(delay_log_error, wns_gap, change):
+def cost(delay_log_error, wns_gap, worst_loss, change):
     bias, median, tail, gap = figures(delay_log_error, wns_gap)
     return ((bias / MEDIAN_LIMIT) ** 2 + (median / MEDIAN_LIMIT) ** 2 + (tail / TAIL_LIMIT) ** 2
-            + (gap / WNS_LIMIT_NS) ** 2 + RIDGE * float(change @ change))
+            + (gap / WNS_LIMIT_NS) ** 2 + (max(worst_loss, 0.0) / WNS_LIMIT_NS) ** 2
+            + RIDGE * float(change @ change))
 
 
 def solve(args):
     start = read_scale(args.trials / "start.tsv")
     extracted_nets, extracted_slacks, routed = read_dump(args.extracted)
-    names = sorted(name for name, length in routed.items() if length > LONG_NET_UM)
+    # nets that repair added after global routing have no estimate
+    estimated, _, _ = read_dump(f"{args.trials_dump}base")
+    names = sorted(name for name, length in routed.items() if length > LONG_NET_UM and name in estimated)
     endpoints = sorted(extracted_slacks)
     extracted = [extracted_nets[name]["delay_ns"] if name in extracted_nets else None for name in names]
     base, base_slacks = timing(f"{args.trials_dump}base", names, endpoints)
@@ -138,17 +143,25 @@ def solve(args):
     delay_slope = np.column_stack([(pick(trial[name][0]) - pick(base)) / math.log(STEP) for name in PARAMETERS])
     slack_slope = np.column_stack([(trial[name][1] - base_slacks) / math.log(STEP) for name in PARAMETERS])
     delay_error = pick(current) - pick(extracted)
-    extracted_wns = float(np.min(np.array([extracted_slacks[name] for name in endpoints])))
+    extracted_end_slacks = np.array([extracted_slacks[name] for name in endpoints])
+    extracted_wns = float(np.min(extracted_end_slacks))
+    near = (current_slacks < NEAR_CRITICAL_NS) | (extracted_end_slacks < NEAR_CRITICAL_NS)
     offset = np.array([math.log(current_factors[name] / start[name]) for name in PARAMETERS])
 
     # Each net's log wire delay and each endpoint's slack are taken as linear
     # in the log factors, with slopes from the trials. The check's figures,
     # each over its limit, are then brought down together by a pattern search
-    # within a bounded step. The ridge keeps factors that the nets barely
-    # tell apart near where they were.
+    # within a bounded step. The slack that a near-critical endpoint loses to
+    # extraction counts as well, since the stage after global routing keeps
+    # a margin for it. The ridge keeps factors that the nets barely tell
+    # apart near where they were.
+    def slack_figures(change):
+        slacks = current_slacks + slack_slope @ change
+        return float(np.min(slacks)) - extracted_wns, float(np.max((slacks - extracted_end_slacks)[near]))
+
     def evaluate(change):
-        wns = float(np.min(current_slacks + slack_slope @ change))
-        return cost(delay_error + delay_slope @ change, wns - extracted_wns, offset + change)
+        gap, loss = slack_figures(change)
+        return cost(delay_error + delay_slope @ change, gap, loss, offset + change)
 
     change = np.zeros(len(PARAMETERS))
     best = evaluate(change)
@@ -165,17 +178,17 @@ def solve(args):
                         change, best, improved = trial_change, value, True
     fitted = {name: round(current_factors[name] * math.exp(step), 4) for name, step in zip(PARAMETERS, change)}
 
-    wns_now = float(np.min(current_slacks)) - extracted_wns
-    wns_then = float(np.min(current_slacks + slack_slope @ change)) - extracted_wns
-    for label, log_error, gap in [("now", delay_error, wns_now),
-                                  ("foretold", delay_error + delay_slope @ change, wns_then)]:
-        bias, median, tail, gap = figures(log_error, gap)
+    for label, step in [("now", np.zeros(len(PARAMETERS))), ("foretold", change)]:
+        gap, loss = slack_figures(step)
+        bias, median, tail, gap = figures(delay_error + delay_slope @ step, gap)
         print(f"rc_fit: {label:<8} error median {100 * bias:+6.1f} %, |error| median {100 * median:5.1f} %, "
-              f"{TAIL_PERCENTILE}th percentile {100 * tail:6.1f} %, WNS gap {gap:+.3f} ns over {len(keep)} long nets")
+              f"{TAIL_PERCENTILE}th percentile {100 * tail:6.1f} %, WNS gap {gap:+.3f} ns over {len(keep)} long nets, "
+              f"worst near-critical loss {loss:.3f} ns")
     for name in PARAMETERS:
         print(f"  {name:<8} {current_factors[name]:.3f} -> {fitted[name]:.3f}")
     args.out.mkdir(parents=True, exist_ok=True)
-    write_scale(args.out / "scale.tsv", fitted)
+    write_scale(args.out / "scale.tsv", fitted,
+                f"written by scripts/rc_fit.py solve, fitted to {Path(args.extracted).name} on {len(keep)} long nets")
     write_layers(args.tech, args.out, fitted)
 
 
