@@ -29,10 +29,3 @@ proc unconstrained_endpoints {} {
     foreach line [lrange [split [string trim $report] "\n"] 1 end] { lappend names [string trim $line] }
     return [list [llength $names] $names]
 }
-
-# Estimates follow the PDK's extraction rules of the slow corner. With
-# set_layer_rc alone, the worst routed path read 1.7 ns better at global
-# route than after extraction; by the rules, 0.5 ns worse.
-proc estimate_by_rules {} {
-    set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-}
