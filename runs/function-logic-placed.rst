@@ -28,9 +28,9 @@ The first mutants run caught 24 of 30 mutants, below the bar of 26. The survivor
 not check the performance counters against each other, that an access during the crossing's reset
 handshake gets ERROR, or the ``scan_mode`` reset bypass. With those checks it catches 26 of 30 and 20 of 20
 in control logic. The four survivors are two inside the solver's sequencing, bit 3 of the ``PERF_ITER``
-maximum comparison, and a lost reset on the crossing's ``ack_q``. They stand as known weaknesses of the
-bench: no run yet makes the solver's stalls or the counter's bit 3 differ at the ports, and a lost reset
-on ``ack_q`` shows only when the flop powers up high.
+maximum comparison, and a lost reset on the crossing's ``ack_q``. They were first taken as weaknesses of
+the bench. A later study (run *Sign-off closure*, section Surviving mutants) found that three of them change
+no port, and that the fourth adds 37 cycles to each solve, within the specification's limit.
 
 Not run: equivalence (the flow's own proof passes, see CI), timing, layout and decks, which need the routed
 design.

@@ -127,6 +127,41 @@ latency 4.26 ns and skew 0.29 ns at ss, port skew 0.04 ns, clock slew 135 ps at 
 conditions, bit 3 of the iteration limit compare in ``control``, and a lost reset of the bridge's
 ``ack_q``.
 
+Surviving mutants
+-----------------
+
+The four mutants that survive the bench were studied against the specification, with no change to the
+bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Finding
+   * - ``solver.sv:709``, ``!solve_start`` stuck at 1 in ``advance && !solve_start``
+     - Changes no port. A proof (sby, abc pdr, on the control unit and the solver with the solver's
+       decisions cut to free inputs) shows that ``solve_start`` and ``advance`` are never high together.
+       A cover that the solver can be idle when ``solve_start`` arrives was reached, so the proof is not empty.
+   * - ``bridge.sv:69``, ``ack_q`` never reset
+     - Changes no port. The acknowledge clears on the first core edge of the reset, since the synchronized
+       request is held low, and the core-ready level falls at the same moment through a synchronizer of the
+       same depth, so the fabric side answers ERROR first. A sweep of 1,400 core reset assertions in 0.7 ns
+       steps across a table read, a register read and a register write gave identical port traces.
+   * - ``control.sv:168``, bit 3 of the iteration limit stuck at 0 in the ``PERF_ITER`` compare
+     - Changes no port in this design: every iteration of a track but the last has the same length (2,841
+       cycles in the workload), and the last is 11 cycles shorter, so the compare never sees a shorter
+       iteration after a longer one with bit 3 set.
+   * - ``solver.sv:527``, a stall on every write in stage 2
+     - Adds 37 cycles to each solve (250 to 287): ``PERF_ITER`` 2,878 and pose latency 57,572 cycles in the
+       workload, still within the specification's 380 solver cycles and the 3,000 and 60,000 cycle goals. Only
+       an exact solver cycle count, which the specification leaves open, would catch it.
+
+The proof, the sweep bench and the probe were run outside the project and are not kept. The sweep also
+showed a core reset in about the last 30 ns of a bridged read completing with OKAY and the read data, after
+the core half had answered. The interface specification now states that outcome; the bench tests the core
+reset only at two earlier points of an access.
+
 Global routing of B5 leaves 7,753 gcell edges over the capacity that the layer adjustments leave, and
 detailed routing then finishes with no violation. Overflow against the full capacity was not read. Not
 checked here: requirements 6 and 7, which this run's build was not measured against.
