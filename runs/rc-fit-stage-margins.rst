@@ -142,3 +142,34 @@ figures. Three approaches were tried for its wire delay parts (the corrected tab
 global route after repair, and an estimate that prices the layers of one direction alike), and a fourth,
 holding long nets to met3 and met4, did not route. The cause is the router's own layer choice, which the
 global route cannot foresee.
+
+The global route of B6 still leaves about 12,000 gcell edges over the adjusted capacity, all within the real
+tracks, and warns that it routes upper layers off their tracks as a last resort. Two more builds from B6's
+flow tested whether that packing moves long nets to other layers in detailed routing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 12 12 14
+
+   * - Change
+     - Edges over
+     - Median
+     - 95th
+     - WNS gap
+   * - none (B6)
+     - 11,754
+     - 31.3%
+     - 100.9%
+     - -0.460 ns
+   * - upper layers kept to their tracks
+     - 11,248
+     - 32.1%
+     - 95.2%
+     - -0.985 ns
+   * - adjustments of 0.3, 0.25, 0 and 0 on met1 to met4
+     - 2,584
+     - 32.0%
+     - 114.7%
+     - -0.600 ns
+
+Neither moved the median, so neither was kept. Both routed with no violation.

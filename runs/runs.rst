@@ -108,6 +108,24 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - 0
      - 417,113 (44.7%)
      - f7beda9
+   * - `RC fit and stage margins`_ R10
+     - GDS
+     - +0.078 (sign-off ss)
+     - 0 / 0
+     - +0.103
+     - about 12,000 gcell edges over the adjusted capacity
+     - not run
+     - n/a
+     - before 9bc10c7
+   * - `Sign-off closure`_ B6
+     - GDS, SIGNOFF PASS
+     - +0.754 / +3.64 (sign-off ss / flow)
+     - 0 / 0
+     - +0.103
+     - 11,754 gcell edges over the adjusted capacity, none over the tracks
+     - 0
+     - 427,394 (45.8%)
+     - edf938a
 
 .. _Synthesis cell count: synthesis-cell-count.rst
 .. _Placement at the estimated outline: placement-estimated-outline.rst
@@ -116,3 +134,4 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
 .. _Routed layout: routed-layout.rst
 .. _RC correlation: rc-correlation.rst
 .. _Sign-off closure: signoff-closure.rst
+.. _RC fit and stage margins: rc-fit-stage-margins.rst
