@@ -147,6 +147,9 @@ check-floorplan-cases: $(BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --settings tests/cases/floorplan/signal_layers_to_met5.tcl \
 		> $(BUILD)/reports/signal_layers_to_met5.rpt; test $$? = 1
 	grep -q "signal layers are met1-met5" $(BUILD)/reports/signal_layers_to_met5.rpt
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --routed --settings tests/cases/floorplan/target_forty_percent.tcl \
+		> $(BUILD)/reports/target_forty_percent.rpt; test $$? = 1
+	grep -q "is more than a point off the target" $(BUILD)/reports/target_forty_percent.rpt
 
 equiv: $(BUILD)/3_place.odb
 	$(call run_equiv,3_place_equiv,$(BUILD)/3_place.odb)
