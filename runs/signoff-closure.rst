@@ -201,3 +201,12 @@ signed off.
 
 ``runs/signoff.csv`` was written by this run's ``--record`` and is committed as written. Later whole runs
 compare their main figures with it.
+
+Clean rebuild
+-------------
+
+``make signoff`` on a fresh clone of commit d7831f4, with an empty build folder, rebuilt the block from the
+technology set-up to GDS in about 3.5 minutes and ran the whole sign-off and the own checks. Sign-off gave
+``SIGNOFF PASS kearney_icp: 30 passed``, with the record check comparing all 18 figures to
+``runs/signoff.csv`` and finding them equal. The own checks gave the same results as on B6, the RC
+correlation failing with 31.3%, 100.9% and -0.46 ns, so the target ended with an error.
