@@ -171,5 +171,18 @@ flow tested whether that packing moves long nets to other layers in detailed rou
      - 32.0%
      - 114.7%
      - -0.600 ns
+   * - adjustments of 0.8, 0.35, 0 and 0
+     - 12,676
+     - 32.8%
+     - 87.3%
+     - -0.263 ns
+   * - adjustments of 0.8, 0.6, 0 and 0
+     - 17,331
+     - 30.6%
+     - 82.4%
+     - -0.439 ns
 
-Neither moved the median, so neither was kept. Both routed with no violation.
+The last two followed from the guides of the worst nets: the global route of B6 lays ``net3669`` (1,604 um
+routed) with 1,374 um of met1 guides, and estimates 0.418 ns where the routed net, mostly on met3, extracts
+at 0.068 ns. Closing met1 to long routes shortened the tail of the errors but not the median, which stays
+about 20% under extraction (signed). None of these was kept. All routed with no violation.
