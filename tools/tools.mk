@@ -46,3 +46,6 @@ run_sim = poppy sim --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS) -nospe
 run_timing_model = LAYOUT_HOOKS=tools/layout_hooks.tcl LAYOUT_STAGE=$(1) laypnr -threads $(LAYOUT_THREADS) -no_splash \
 	--run-record $(BUILD)/logs/$(1).json --no-guess --allow STA-9790,LPN-0006 \
 	-log $(BUILD)/logs/$(1).log -exit $(2) > /dev/null || (tail -20 $(BUILD)/logs/$(1).log; exit 1)
+
+# the tools' own commands, which CI looks for before it runs
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
