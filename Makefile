@@ -48,7 +48,7 @@ digest = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: all tech synth floorplan place detail cts groute route eco final gds ci equiv check-floorplan check-floorplan-cases clean \
-	clocks clock-cases scan-shift-final check-floorplan-routed signoff \
+	clocks clock-cases scan-shift-final check-floorplan-routed signoff check-tools \
 	model-check function early picture xcheck xcheck-cases scan-shift scan-shift-cases FORCE
 .DELETE_ON_ERROR:
 
@@ -210,6 +210,12 @@ scan-shift-cases: $(BUILD)/3_place.odb
 		$(BUILD)/reports/scan_shift_skip_flop.log); test $$? = 1
 	grep -Eq '^chain 3: .*, [1-9][0-9]* mismatches' $(BUILD)/reports/scan_shift_skip_flop.log
 	test $$(grep -c ', 0 mismatches' $(BUILD)/reports/scan_shift_skip_flop.log) = 7
+
+# every command that the build and its checks call
+check-tools:
+	@for tool in signoff openroad yosys verilator klayout $(TOOL_COMMANDS); do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
 
 ci: model-check function xcheck xcheck-cases check-floorplan check-floorplan-cases scan-shift scan-shift-cases clock-cases \
 	equiv early

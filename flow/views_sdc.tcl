@@ -2,8 +2,8 @@ source flow/views_load.tcl
 read_spef $views/kearney_icp_$corner.spef
 
 # The constraints are written as the timer resolved them, so that port
-# delays name the register at the mean clock arrival of this layout and no
-# helper script is needed to read them.
+# delays name the register at the mean clock arrival of this layout and the
+# sign-off's own SDC procedures are not needed to read them.
 set mode $::env(VIEW_MODE)
 set output $::env(VIEW_SDC)
 read_sdc constraints/$mode.sdc
