@@ -164,8 +164,14 @@ bench:
 
 The proof, the sweep bench and the probe were run outside the project and are not kept. The sweep also
 showed a core reset in about the last 30 ns of a bridged read completing with OKAY and the read data, after
-the core half had answered. The interface specification now states that outcome; the bench tests the core
-reset only at two earlier points of an access.
+the core half had answered. The interface specification now states that outcome, and the ``core_reset`` run
+now sweeps the reset over a whole bridged read (24 points) and write (22 points), each aligned to the same
+clock phases, and checks every outcome: ERROR ended by the fifth fabric edge, or OKAY with the right data,
+and a write answered with OKAY read back after the reset. The read gave ERROR at 19 points and OKAY at the
+last 5 (about 35 ns), the write ERROR at 16 and OKAY at the last 6, in Verilator and in the simulator's
+four-state run alike. The run fails unless both outcomes are reached. It was seen to fail on a flipped bit of
+the expected data and on a sweep cut short. An OKAY before the core could have answered is not flagged,
+since the ports do not show that moment, and only one clock phase is swept.
 
 Global routing of B5 leaves 7,753 gcell edges over the capacity that the layer adjustments leave, and
 detailed routing then finishes with no violation. Overflow against the full capacity was not read. Not

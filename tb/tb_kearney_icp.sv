@@ -729,13 +729,9 @@ module tb_kearney_icp;
   endtask
 
   // held until the fabric side has seen the reset, so that a stale LINK.CORE_READY is never taken
-  task automatic core_reset_pulse();
+  task automatic core_reset_recover();
     logic [31:0] link;
     int polls;
-    @(posedge core_clk);
-    #(core_period_ns * 0.61);
-    core_reset_assert();
-    core_cycles(4);
     polls = 0;
     do begin
       read_ok(ADDR_LINK, link);
@@ -746,6 +742,14 @@ module tb_kearney_icp;
     wait_limit_on = 1'b0;
     wait_core_ready(100);
     wait_limit_on = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse();
+    @(posedge core_clk);
+    #(core_period_ns * 0.61);
+    core_reset_assert();
+    core_cycles(4);
+    core_reset_recover();
   endtask
 
   task automatic power_on_reset();
@@ -1018,6 +1022,18 @@ module tb_kearney_icp;
     join_none
   endtask
 
+  task automatic core_reset_at(input real delay_ns);
+    background_done = 1'b0;
+    fork
+      begin
+        #(delay_ns);
+        core_reset_assert();
+        reset_cycle = fabric_cycle;
+        background_done = 1'b1;
+      end
+    join_none
+  endtask
+
   task automatic irq_expected_after(input int edges, input logic level, input string message);
     background_done = 1'b0;
     fork
@@ -1270,6 +1286,153 @@ module tb_kearney_icp;
           "LINK.CORE_READY set later than 2 core cycles and 12 fabric cycles after the release");
   endtask
 
+  // core reset swept over bridged table accesses
+  int sweep_errors_early;
+  int sweep_errors_late;
+  int sweep_okays_early;
+  int sweep_okays_late;
+
+  // fabric cycles after which both clocks repeat their phases
+  function automatic int clock_pattern_cycles();
+    longint core_ps;
+    longint fabric_ps;
+    core_ps = longint'(core_period_ns * 1000.0);
+    fabric_ps = longint'(fabric_period_ns * 1000.0);
+    for (int n = 1; n < 1000; n++) begin
+      if ((fabric_ps * n) % core_ps == 0) begin
+        return n;
+      end
+    end
+    return 1;
+  endfunction
+
+  // every access of a sweep starts at the same phase of both clocks, so only the reset point moves
+  task automatic sweep_align();
+    fabric_align();
+    while (fabric_cycle % clock_pattern_cycles() != 0) begin
+      fabric_step();
+    end
+  endtask
+
+  // an access the core half had answered may end with OKAY and its data, any other ends with ERROR by the
+  // fifth fabric edge after the assertion
+  task automatic core_reset_point(input int word, input logic write, input logic [31:0] value, input real delay_ns,
+                                  input real span_ns);
+    string kind;
+    string outcome;
+    logic resp;
+    bit late;
+    kind = write ? "write" : "read";
+    late = (delay_ns >= span_ns / 2.0);
+    sweep_align();
+    core_reset_at(delay_ns);
+    xfer_clear();
+    if (write) begin
+      xfer_write(table_address(word), value);
+    end else begin
+      xfer_read(table_address(word));
+    end
+    ahb_run();
+    wait (background_done);
+    resp = x_resp[0];
+
+    if (!x_done[0] || reset_cycle >= x_end_cycle[0]) begin
+      fail($sformatf("core reset %0.1f ns into a bridged %s came after its end", delay_ns, kind));
+      outcome = "not in flight";
+    end else if (resp) begin
+      check(x_end_cycle[0] - reset_cycle <= 5,
+            $sformatf("core reset %0.1f ns into a bridged %s: ERROR completed at the %0d-th fabric edge", delay_ns,
+                      kind, x_end_cycle[0] - reset_cycle));
+      outcome = $sformatf("ERROR at fabric edge %0d", x_end_cycle[0] - reset_cycle);
+      if (late) begin
+        sweep_errors_late++;
+      end else begin
+        sweep_errors_early++;
+      end
+    end else begin
+      if (!write) begin
+        check(((x_rdata[0] ^ value) & table_mask(word)) == 0,
+              $sformatf("core reset %0.1f ns into a bridged read of 0x%04h: OKAY with 0x%h, expected 0x%h", delay_ns,
+                        table_address(word), x_rdata[0], value));
+      end
+      outcome = write ? "OKAY" : $sformatf("OKAY with 0x%h", x_rdata[0]);
+      if (late) begin
+        sweep_okays_late++;
+      end else begin
+        sweep_okays_early++;
+      end
+    end
+    $display("core reset %0.1f ns into a bridged %s of 0x%04h: %s", delay_ns, kind, table_address(word), outcome);
+    core_reset_recover();
+
+    // a write answered before the reset has taken effect; one ended with ERROR leaves only its own word undefined
+    if (write) begin
+      xfer_clear();
+      xfer_read(table_address(word));
+      if (resp) begin
+        xfer_expect(CHECK_OKAY, 32'h0, 32'h0, "word of a write ended by the core reset");
+      end else begin
+        xfer_expect(CHECK_VALUE, value, table_mask(word), "write answered before the core reset");
+      end
+      xfer_read(table_address(word + 1));
+      xfer_expect(CHECK_VALUE, table_word(word + 1), table_mask(word + 1), "word beside a write at the core reset");
+      ahb_run();
+      write_ok(table_address(word), table_word(word));
+    end
+  endtask
+
+  // The first point falls in the address phase and the last in the final wait state of an undisturbed access.
+  // The step divides neither clock period, so the points meet both clocks at many phases, and none of the first 43
+  // lands on a clock edge.
+  task automatic core_reset_sweep(input int first, input logic write);
+    string kind;
+    real span_ns;
+    real delay_ns;
+    real step_ns;
+    int points;
+    kind = write ? "write" : "read";
+    sweep_errors_early = 0;
+    sweep_errors_late = 0;
+    sweep_okays_early = 0;
+    sweep_okays_late = 0;
+
+    sweep_align();
+    xfer_clear();
+    if (write) begin
+      xfer_write(table_address(first), table_word(first));
+      xfer_expect(CHECK_OKAY, 32'h0, 32'h0, "bridged write before the sweep");
+    end else begin
+      xfer_read(table_address(first));
+      xfer_expect(CHECK_VALUE, table_word(first), table_mask(first), "bridged read before the sweep");
+    end
+    ahb_run();
+    span_ns = fabric_period_ns * (real'(x_waits[0]) + 1.75);
+
+    step_ns = 7.3;
+    delay_ns = 1.1;
+    points = 0;
+    while (delay_ns < span_ns) begin
+      core_reset_point(first + points, write, write ? ~table_word(first + points) : table_word(first + points),
+                       delay_ns, span_ns);
+      delay_ns += step_ns;
+      points++;
+    end
+
+    // tables keep their contents through every reset
+    for (int i = first; i <= first + points; i++) begin
+      xfer_clear();
+      xfer_read(table_address(i));
+      xfer_expect(CHECK_VALUE, table_word(i), table_mask(i), "table word after the core reset sweep");
+      ahb_run();
+    end
+
+    $display("INFO core reset swept over a bridged %s of %0.1f ns in %0d points: ERROR at %0d early and %0d late, %s",
+             kind, span_ns, points, sweep_errors_early, sweep_errors_late,
+             $sformatf("OKAY at %0d early and %0d late", sweep_okays_early, sweep_okays_late));
+    check(sweep_errors_early >= 1, $sformatf("no early core reset ended the bridged %s with ERROR", kind));
+    check(sweep_okays_late >= 1, $sformatf("no late core reset let the bridged %s end with OKAY", kind));
+  endtask
+
   task automatic test_core_reset();
     int split;
     logic [31:0] data;
@@ -1343,6 +1506,10 @@ module tb_kearney_icp;
     scan_mode = 1'b0;
     wait_core_ready(100);
     check_reset_values();
+
+    // core reset at every point of a bridged read and of a bridged write
+    core_reset_sweep(INDEX_WORDS + 64, 1'b0);
+    core_reset_sweep(INDEX_WORDS + 576, 1'b1);
   endtask
 
   // a one-cycle fabric reset some cycles into access A, then read B at once; the idle cycles before A
