@@ -216,3 +216,7 @@ technology set-up to GDS in about 3.5 minutes and ran the whole sign-off and the
 ``SIGNOFF PASS kearney_icp: 30 passed``, with the record check comparing all 18 figures to
 ``runs/signoff.csv`` and finding them equal. The own checks gave the same results as on B6, the RC
 correlation failing with 31.3%, 100.9% and -0.46 ns, so the target ended with an error.
+
+After the ``core_reset`` sweep joined the bench, the whole sign-off was run again on B6 with the files of
+commit 0136089 (about 15 minutes): ``SIGNOFF PASS kearney_icp: 30 passed``, gatesim and mutants included,
+and the record check equal on all 18 figures.

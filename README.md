@@ -15,7 +15,8 @@ two SRAM macros, and the central band between the macro rows.
 **Status: not signed off.** The sign-off command gives SIGNOFF PASS on the build of commit edf938a (`make
 signoff`, build B6 of the run record *Sign-off closure*). Of the project's own checks, the RC correlation of
 requirement 6 fails, so the block is not signed off. It stands in `signoff/pending` with its figures. A
-clean rebuild from a fresh clone of commit d7831f4 reproduced every recorded figure.
+clean rebuild from a fresh clone of commit d7831f4 reproduced every recorded figure, and the whole sign-off
+passed again on commit 0136089 with the extended bench.
 
 ## Targets and results
 
