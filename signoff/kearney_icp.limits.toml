@@ -75,3 +75,9 @@ max = 3000
 [[goal]]
 figure = "bench_pose_latency_cycles"
 max = 60000
+
+# outline, fixed at RTL freeze: 3:1 strip at 45% utilization, die 3,185.50 x 1,074.40 um
+[[goal]]
+figure = "die_area_um2"
+min = 3419000
+max = 3426000
