@@ -12,13 +12,14 @@ include tools/tools.mk
 
 design = $(shell $(PYTHON) -c 'import json,sys; d=json.load(open("$(DESIGN_JSON)")); print(" ".join(d[sys.argv[1]] if isinstance(d[sys.argv[1]], list) else [d[sys.argv[1]]]))' $(1))
 export SYNTH_TOP = $(call design,top)
+export DESIGN_TOP = $(SYNTH_TOP)
 export SYNTH_FILES = $(call design,files)
 export SYNTH_INCLUDES = $(call design,inc)
 
 TECH = $(BUILD)/tech/tech.tcl
 TECH_RC = $(addprefix $(BUILD)/tech/,cuts.tcl rc_min.tcl rc_nom.tcl rc_max.tcl)
 FLOW_SCRIPTS = flow/load.tcl flow/checks.tcl flow/settings.tcl tools/layout_hooks.tcl $(TECH_RC)
-CONSTRAINTS = constraints/flow.sdc constraints/kearney_icp.sdc
+CONSTRAINTS = constraints/flow.sdc constraints/$(DESIGN_TOP).sdc
 
 KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_MODELS = $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
@@ -168,11 +169,11 @@ model-check:
 
 # sign-off of the sources: lock, design, bench, mutants and coverage
 function:
-	signoff run signoff/kearney_icp.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage
 
 # sign-off of the constraints and taps on the placed design
 early: $(BUILD)/3_place.odb
-	signoff run signoff/kearney_icp.toml --early $(BUILD)/3_place.def
+	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/3_place.def
 
 # four-state run of the RTL: no control output is unknown once reset has acted
 xcheck:
@@ -244,7 +245,7 @@ scan-shift-final: $(BUILD)/9_final.odb
 
 signoff: gds
 	@status=0; \
-	signoff run signoff/kearney_icp.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
@@ -334,56 +335,88 @@ rc-cases: $(RC)/9_final_extracted_nets.tsv $(RC)/6_groute_flow_nets.tsv $(STAGE_
 # hand-off views from the final database, each corner's timing in a
 # session of its own
 VIEWS = $(BUILD)/views
+VIEW_NAME = $(VIEWS)/$(DESIGN_TOP)
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift layout
 VIEW_LOAD = flow/views_load.tcl flow/checks.tcl tools/layout_hooks.tcl $(TECH) $(BUILD)/9_final.odb
-VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kearney_icp_$(corner).lib)
-VIEW_FILES = $(VIEWS)/kearney_icp.gds $(VIEWS)/kearney_icp.lef $(VIEWS)/kearney_icp.v $(VIEW_LIBERTY) \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kearney_icp_$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),$(VIEWS)/kearney_icp_$(mode).sdc)
+VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).lib)
+VIEW_FILES = $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_LIBERTY) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEW_NAME)_$(mode).sdc)
+VIEW_PORTS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/checks/ports_$(corner).tsv)
 view_sdc = VIEW_CORNER=ss VIEW_MODE=$(1) VIEW_SDC=$@ VIEW_DRIVERS=$(2) $(call run_layout,views_sdc_$(1),flow/views_sdc.tcl)
-check_views = $(PYTHON) scripts/check_views.py --netlist $(1) --lef $(2) $(addprefix --liberty ,$(3))
+check_views = $(PYTHON) scripts/check_views.py --top $(DESIGN_TOP) --netlist $(1) --lef $(2) $(addprefix --liberty ,$(3))
+
+check_model = $(PYTHON) scripts/check_timing_model.py --top $(DESIGN_TOP) --liberty $(1) --ports $(2)
+check_abstract = $(PYTHON_EXE) scripts/check_abstract.py --top $(DESIGN_TOP) --settings flow/settings.tcl \
+	--lef $(1) --gds $(2)
 
 .PHONY: views views-cases
 
 $(BUILD)/9_final.v: $(BUILD)/9_final.odb
-$(VIEWS)/kearney_icp.gds: $(BUILD)/9_final.gds
+$(VIEW_NAME).gds: $(BUILD)/9_final.gds
 	mkdir -p $(@D)
 	cp $< $@
-$(VIEWS)/kearney_icp.v: $(BUILD)/9_final.v
+$(VIEW_NAME).v: $(BUILD)/9_final.v
 	mkdir -p $(@D)
 	cp $< $@
-$(VIEWS)/kearney_icp.lef: flow/views_abstract.tcl $(VIEW_LOAD) $(CONSTRAINTS)
+$(VIEW_NAME).lef: flow/views_abstract.tcl $(VIEW_LOAD) $(CONSTRAINTS)
 	VIEW_CORNER=ss $(call run_layout,views_abstract,flow/views_abstract.tcl)
-$(VIEWS)/kearney_icp_%.spef: flow/views_spef.tcl $(VIEW_LOAD) $(CONSTRAINTS)
+$(VIEW_NAME)_%.spef: flow/views_spef.tcl $(VIEW_LOAD) $(CONSTRAINTS)
 	VIEW_CORNER=$* $(call run_layout,views_spef_$*,flow/views_spef.tcl)
-$(VIEWS)/kearney_icp_%.lib: flow/views_liberty.tcl $(VIEW_LOAD) $(VIEWS)/kearney_icp_%.spef $(VIEWS)/kearney_icp_layout.sdc
+$(VIEW_NAME)_%.lib: flow/views_liberty.tcl $(VIEW_LOAD) $(VIEW_NAME)_%.spef $(VIEW_NAME)_layout.sdc
 	VIEW_CORNER=$* $(call run_timing_model,views_liberty_$*,flow/views_liberty.tcl)
 
-VIEW_SDC_INPUTS = flow/views_sdc.tcl $(VIEW_LOAD) constraints/kearney_icp.sdc $(VIEWS)/kearney_icp_ss.spef
-$(VIEWS)/kearney_icp_func.sdc: $(VIEW_SDC_INPUTS) constraints/func.sdc
+VIEW_SDC_INPUTS = flow/views_sdc.tcl $(VIEW_LOAD) constraints/$(DESIGN_TOP).sdc $(VIEW_NAME)_ss.spef
+$(VIEW_NAME)_func.sdc: $(VIEW_SDC_INPUTS) constraints/func.sdc
 	$(call view_sdc,func,keep)
-$(VIEWS)/kearney_icp_shift.sdc: $(VIEW_SDC_INPUTS) constraints/shift.sdc
+$(VIEW_NAME)_shift.sdc: $(VIEW_SDC_INPUTS) constraints/shift.sdc
 	$(call view_sdc,shift,keep)
-$(VIEWS)/kearney_icp_layout.sdc: $(VIEW_SDC_INPUTS) constraints/flow.sdc
+$(VIEW_NAME)_layout.sdc: $(VIEW_SDC_INPUTS) constraints/flow.sdc
 	$(call view_sdc,flow,drop)
 
-views: $(VIEW_FILES)
+# the block's own port figures at each corner, against which its model is read
+$(VIEWS)/checks/ports_%.tsv: flow/views_ports.tcl $(VIEW_LOAD) $(VIEW_NAME)_%.spef $(VIEW_NAME)_layout.sdc
+	VIEW_CORNER=$* $(call run_layout,views_ports_$*,flow/views_ports.tcl)
+
+views: $(VIEW_FILES) $(VIEW_PORTS)
 	@for file in $(VIEW_FILES); do test -s $$file || { echo "missing or empty view: $$file"; exit 1; }; done
 	ls -l $(VIEW_FILES)
-	$(call check_views,$(VIEWS)/kearney_icp.v,$(VIEWS)/kearney_icp.lef,$(VIEW_LIBERTY))
+	$(call check_views,$(VIEW_NAME).v,$(VIEW_NAME).lef,$(VIEW_LIBERTY))
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+		$(call check_model,$(VIEW_NAME)_$$corner.lib,$(VIEWS)/checks/ports_$$corner.tsv) \
+			> $(VIEWS)/checks/model_$$corner.rpt || status=1; \
+		cat $(VIEWS)/checks/model_$$corner.rpt; \
+	done; \
+	$(call check_abstract,$(VIEW_NAME).lef,$(VIEW_NAME).gds) > $(VIEWS)/checks/abstract.rpt || status=1; \
+	cat $(VIEWS)/checks/abstract.rpt; \
+	exit $$status
 
-# a renamed pin in the abstract and an output turned input in one timing
-# model must each fail on their own port
-views-cases: $(VIEW_FILES)
-	mkdir -p $(VIEWS)/cases
-	sed -f tests/cases/views/renamed_pin.sed $(VIEWS)/kearney_icp.lef > $(VIEWS)/cases/renamed_pin.lef
-	$(call check_views,$(VIEWS)/kearney_icp.v,$(VIEWS)/cases/renamed_pin.lef,$(VIEW_LIBERTY)) \
-		> $(VIEWS)/cases/renamed_pin.rpt; test $$? = 1
-	grep -q 'netlist port depth_sof is missing' $(VIEWS)/cases/renamed_pin.rpt
-	grep -q 'pin depth_s0f is no netlist port' $(VIEWS)/cases/renamed_pin.rpt
-	sed -f tests/cases/views/output_as_input.sed $(VIEWS)/kearney_icp_ff.lib > $(VIEWS)/cases/output_as_input.lib
-	$(call check_views,$(VIEWS)/kearney_icp.v,$(VIEWS)/kearney_icp.lef,$(VIEWS)/cases/output_as_input.lib) \
-		> $(VIEWS)/cases/output_as_input.rpt; test $$? = 1
-	grep -q 'pin irq_pose_done is input, the netlist port is output' $(VIEWS)/cases/output_as_input.rpt
-	test $$(grep -c 'is input, the netlist port' $(VIEWS)/cases/output_as_input.rpt) = 1
+# Each bad view must fail on its own finding: a renamed pin in the abstract,
+# an output turned input in one timing model, one clock-to-output arc moved
+# later, and a pin moved to another side in the abstract.
+VIEW_CASES = $(VIEWS)/cases
+
+views-cases: $(VIEW_FILES) $(VIEW_PORTS)
+	mkdir -p $(VIEW_CASES)
+	sed -f tests/cases/views/renamed_pin.sed $(VIEW_NAME).lef > $(VIEW_CASES)/renamed_pin.lef
+	$(call check_views,$(VIEW_NAME).v,$(VIEW_CASES)/renamed_pin.lef,$(VIEW_LIBERTY)) \
+		> $(VIEW_CASES)/renamed_pin.rpt; test $$? = 1
+	grep -q 'netlist port depth_sof is missing' $(VIEW_CASES)/renamed_pin.rpt
+	grep -q 'pin depth_s0f is no netlist port' $(VIEW_CASES)/renamed_pin.rpt
+	sed -f tests/cases/views/output_as_input.sed $(VIEW_NAME)_ff.lib > $(VIEW_CASES)/output_as_input.lib
+	$(call check_views,$(VIEW_NAME).v,$(VIEW_NAME).lef,$(VIEW_CASES)/output_as_input.lib) \
+		> $(VIEW_CASES)/output_as_input.rpt; test $$? = 1
+	grep -q 'pin irq_pose_done is input, the netlist port is output' $(VIEW_CASES)/output_as_input.rpt
+	test $$(grep -c 'is input, the netlist port' $(VIEW_CASES)/output_as_input.rpt) = 1
+	sed -f tests/cases/views/late_output_arc.sed $(VIEW_NAME)_ff.lib > $(VIEW_CASES)/late_output_arc.lib
+	$(call check_model,$(VIEW_CASES)/late_output_arc.lib,$(VIEWS)/checks/ports_ff.tsv) \
+		> $(VIEW_CASES)/late_output_arc.rpt; test $$? = 1
+	grep -Eq '^depth_ready +core_clk +rise +late +rise .* FAIL$$' $(VIEW_CASES)/late_output_arc.rpt
+	test $$(grep -c 'FAIL$$' $(VIEW_CASES)/late_output_arc.rpt) = 1
+	sed -f tests/cases/views/pin_on_east_side.sed $(VIEW_NAME).lef > $(VIEW_CASES)/pin_on_east_side.lef
+	$(call check_abstract,$(VIEW_CASES)/pin_on_east_side.lef,$(VIEW_NAME).gds) \
+		> $(VIEW_CASES)/pin_on_east_side.rpt; test $$? = 1
+	grep -q 'pin irq_pose_done: met2 on the east side in the abstract, met2 on the north side in the layout' \
+		$(VIEW_CASES)/pin_on_east_side.rpt

@@ -1,7 +1,7 @@
 source flow/load.tcl
 
 read_verilog $build/1_synth.v
-link_design kearney_icp
+link_design $::env(DESIGN_TOP)
 read_sdc constraints/flow.sdc
 set_corner_rc
 set_dont_use $tech_dont_use

@@ -1,4 +1,5 @@
 set build $::env(BUILD)
+set top $::env(DESIGN_TOP)
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set views $build/views

@@ -1,5 +1,5 @@
 source flow/views_load.tcl
-read_spef $views/kearney_icp_$corner.spef
+read_spef $views/${top}_$corner.spef
 
 # The constraints are written as the timer resolved them, so that port
 # delays name the register at the mean clock arrival of this layout and the

@@ -12,8 +12,8 @@ close $file
 
 extract_parasitics -ext_model_file \
     $kit/../libs.tech/openlane/rules.openrcx.sky130A.[dict get $corner_rc $corner].calibre
-write_spef $views/kearney_icp_$corner.spef
+write_spef $views/${top}_$corner.spef
 
 # the run's own checks want clocks
-read_spef $views/kearney_icp_$corner.spef
+read_spef $views/${top}_$corner.spef
 read_sdc constraints/flow.sdc

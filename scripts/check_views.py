@@ -135,7 +135,7 @@ def compare(ports, pins, view):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top", default="kearney_icp")
+    parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--liberty", action="append", default=[])
