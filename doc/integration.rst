@@ -2,60 +2,279 @@ Kearney-ICP integration notes
 =============================
 
 Kearney-ICP sits in the strip between the lidar receiver and the control subsystem. The chip has one of it.
-These notes give what the chip around it must provide and what firmware must do.
+These notes give what the chip around it must provide and what firmware must do. Ports and registers are
+given in *Kearney-ICP interface*, and the layout flow in *Kearney-ICP layout flow*. Figures come from the
+sign-off build B6 of the run record *Sign-off closure* (commit edf938a) unless another build is named.
 
-Physical
---------
+Outline and pins
+----------------
 
-The block is a 3:1 strip whose long edges abut its two neighbours. Depth stream pins lie on the south edge,
-the control port, interrupt, clocks and resets on the north edge, and the scan ports on the west edge.
-Signals use met1 to met4 only. The block's supply pins are the ends of its met5 straps at the west and east
-edges, on ``VPWR`` and ``VGND``. The chip's grid joins them there, since nothing can reach the block from
-above met5 or across its long edges. The block's share of the static IR-drop budget is 2% per rail, with
-8 mW taken for each SRAM macro. The chip's own drop up to those pins comes on top.
+The block is a 3:1 strip of 3,185.50 x 1,074.40 um with its origin at the south-west corner. Its long edges
+abut the neighbours to the north and south. Signal pins lie within the logic column at the west end: the
+control port, the interrupt, clocks and resets on the north edge, the depth stream on the south edge, and the
+scan ports on the west edge. North and south pins are met2 rectangles of 0.14 x 0.485 um at the die edge,
+west pins met3 rectangles of 0.8 x 0.3 um. Positions are the pin centres, read from the routed DEF of B6. The
+flow places pins by order of connection, so bits of a bus are not in order along the edge. Bus positions are
+listed from bit 0 upwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 8 8 61
+
+   * - Port
+     - Dir
+     - Edge
+     - Layer
+     - Position (x on north and south, y on west), um
+   * - ``core_clk``
+     - in
+     - north
+     - met2
+     - 152.49
+   * - ``core_rst_n``
+     - in
+     - north
+     - met2
+     - 151.57
+   * - ``fabric_clk``
+     - in
+     - north
+     - met2
+     - 158.01
+   * - ``fabric_rst_n``
+     - in
+     - north
+     - met2
+     - 157.09
+   * - ``ahb_hsel``
+     - in
+     - north
+     - met2
+     - 154.33
+   * - ``ahb_haddr[15:0]``
+     - in
+     - north
+     - met2
+     - 150.65, 149.73, 194.81, 182.85, 166.29, 165.37, 174.57, 173.65, 172.73, 178.25, 177.33, 168.13,
+       176.41, 175.49, 181.93, 167.21
+   * - ``ahb_htrans[1:0]``
+     - in
+     - north
+     - met2
+     - 20.93, 153.41 (bit 0 is not read)
+   * - ``ahb_hwrite``
+     - in
+     - north
+     - met2
+     - 158.93
+   * - ``ahb_hsize[2:0]``
+     - in
+     - north
+     - met2
+     - 148.81, 156.17, 147.89
+   * - ``ahb_hready``
+     - in
+     - north
+     - met2
+     - 155.25
+   * - ``ahb_hwdata[31:0]``
+     - in
+     - north
+     - met2
+     - 181.01, 188.37, 192.97, 164.45, 163.53, 162.61, 183.77, 161.69, 160.77, 159.85, 201.25, 200.33,
+       199.41, 198.49, 197.57, 196.65, 180.09, 171.81, 184.69, 195.73, 190.21, 170.89, 169.97, 169.05,
+       193.89, 179.17, 192.05, 191.13, 189.29, 187.45, 186.53, 185.61
+   * - ``ahb_hreadyout``
+     - out
+     - north
+     - met2
+     - 203.09
+   * - ``ahb_hresp``
+     - out
+     - north
+     - met2
+     - 202.17
+   * - ``ahb_hrdata[31:0]``
+     - out
+     - north
+     - met2
+     - 219.65, 211.37, 207.69, 215.97, 206.77, 215.05, 214.13, 205.85, 204.93, 204.01, 223.33, 218.73,
+       213.21, 216.89, 210.45, 232.53, 226.09, 225.17, 212.29, 217.81, 222.41, 231.61, 224.25, 221.49,
+       208.61, 220.57, 228.85, 209.53, 230.69, 229.77, 227.93, 227.01
+   * - ``irq_pose_done``
+     - out
+     - north
+     - met2
+     - 146.97
+   * - ``depth_valid``
+     - in
+     - south
+     - met2
+     - 190.21
+   * - ``depth_data[15:0]``
+     - in
+     - south
+     - met2
+     - 181.01, 183.77, 175.49, 188.37, 192.97, 198.49, 205.85, 200.33, 210.45, 189.29, 182.85, 211.37,
+       212.29, 209.53, 201.25, 194.81
+   * - ``depth_flags[1:0]``
+     - in
+     - south
+     - met2
+     - 171.81, 173.65
+   * - ``depth_sof``
+     - in
+     - south
+     - met2
+     - 174.57
+   * - ``depth_eol``
+     - in
+     - south
+     - met2
+     - 172.73
+   * - ``depth_ready``
+     - out
+     - south
+     - met2
+     - 187.45
+   * - ``scan_en``
+     - in
+     - west
+     - met3
+     - 458.66
+   * - ``scan_mode``
+     - in
+     - west
+     - met3
+     - 970.02
+   * - ``scan_in[7:0]``
+     - in
+     - west
+     - met3
+     - 11.22, 9.86, 8.50, 7.14, 5.78, 4.42, 3.06, 1.70
+   * - ``scan_out[7:0]``
+     - out
+     - west
+     - met3
+     - 536.18, 530.74, 540.26, 538.90, 533.46, 541.62, 532.10, 534.82
+
+The LEF abstract is the reference for pin shapes. A change of outline or pin placement changes this table.
+
+Supplies and IR drop
+--------------------
+
+``VPWR`` and ``VGND`` are the only supplies. Their pins are the ends of the block's met5 straps at the west and
+east edges, each 4 um long and 8 um wide, 26 on each net:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Net
+     - x
+     - Strap centres y, um
+   * - ``VPWR``
+     - 0 to 4, 3,181.5 to 3,185.5
+     - 30.88 + 80 k, for k = 0 to 12 (30.88 to 990.88)
+   * - ``VGND``
+     - 0 to 4, 3,181.5 to 3,185.5
+     - 70.88 + 80 k, for k = 0 to 12 (70.88 to 1,030.88)
+
+Nothing can reach the block from above met5 or across its long edges, so the chip's grid must join every
+strap end at both the west and the east edge, with met5 of at least the strap's 8 um width. A strap fed at one
+end only drops four times as much at its far end as one fed at both does at its middle. The straps run the
+whole length over the macros, so the block needs no other connection.
+
+The block's share of the static IR-drop budget is 2% per rail, counted from these pins, with 8 mW taken for
+each SRAM macro. Sign-off measured 0.47% (8.49 mV) at 128.5 mW on B6. The chip's own drop up to the pins comes
+on top of the block's.
+
+Keep-outs
+---------
+
+The block uses every routing layer. Signals route on met1 to met4, and met5 carries the supply straps. The
+abstract obstructs met1 to met4 over the whole block except at the signal pins, and met5 from y = 26.88 um to
+1,034.88 um over the whole length. Top-level wires and cells must therefore stay off the block and go round
+it. There is no feedthrough.
 
 Clocks and resets
 -----------------
 
-``core_clk`` (80 MHz) and ``fabric_clk`` (50 MHz) are asynchronous and need no phase relation. The system
-must release ``fabric_rst_n`` on a rising edge of ``fabric_clk`` with the bus master, and keep ``ahb_hsel`` low
-while it is asserted. ``core_rst_n`` may be asserted and released at any time. Each domain can be reset alone
-while the other runs, with the outcomes given in *Kearney-ICP interface*, section Resets.
+``core_clk`` (80 MHz) and ``fabric_clk`` (50 MHz) are asynchronous and need no phase relation. Both enter at
+the north edge of the logic column, and each has its own tree in the block. The core tree spans the strip. Its
+insertion delay is 4.63 ns at ss at the registers' mean, with 0.24 ns of skew, and 1.69 ns at ff (the flow's
+clock report), and sign-off reads 4.76 ns with 0.35 ns of skew at ss. The fabric tree inserts 0.94 ns at ss
+and 0.36 ns at ff. The timing models give these latencies, and the top's tree must allow for them.
+
+``core_rst_n`` may be asserted and released at any time. It is asserted asynchronously and released through
+the block's two-stage reset synchronizer. The block bounds it only by a maximum delay of 12.5 ns from the
+pin, so the top must bound its own path to the pin.
+
+``fabric_rst_n`` is a clocked input on ``fabric_clk``. The system must release it on a rising edge of
+``fabric_clk`` together with the bus master, within the port's 9.0 ns budget, and must keep ``ahb_hsel`` low
+while it is asserted. It is asserted asynchronously.
+
+Each domain can be reset alone while the other runs. The outcomes are given in *Kearney-ICP interface*,
+section Resets.
 
 Port timing
 -----------
 
-Port delays count from the mean clock arrival at the block's registers. The depth stream has 5.0 ns in and
-out on ``core_clk``, and the control port, interrupt and ``fabric_rst_n`` have 9.0 ns on ``fabric_clk``, for a
-``sky130_fd_sc_hd__buf_2`` driver and a 10 fF load. In functional mode the scan ports are held or unused. In
-shift mode both clock ports take one 20 MHz tester clock, ``scan_en`` and ``scan_mode`` are 1, and the tester
-drives ``scan_in`` and samples ``scan_out`` within 5 ns of the shift edge. A chain may start or end in either
-clock domain, and the block's constraints time a chain port into the other domain only within the 12.5 ns
-crossing bound, so a later tester edge is not covered.
+Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. An
+input budget of 5.0 ns lets the signal arrive at the pin up to 5.0 ns after that arrival, and it must not
+change before it (0 ns minimum). An output budget of 5.0 ns leaves the chip 5.0 ns from the pin to the next
+edge at its own registers, with the same reference. Inputs are timed for a ``sky130_fd_sc_hd__buf_2`` driver
+and outputs for a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 16 16
+
+   * - Ports
+     - Clock
+     - Mode
+     - Input max / min
+     - Output max / min
+   * - ``depth_*``
+     - ``core_clk``
+     - func, shift
+     - 5.0 / 0 ns
+     - 5.0 / 0 ns
+   * - ``ahb_*``, ``irq_pose_done``, ``fabric_rst_n``
+     - ``fabric_clk``
+     - func, shift
+     - 9.0 / 0 ns
+     - 9.0 / 0 ns
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - both
+     - func
+     - 2.5 / 0 ns
+     - 2.5 / 0 ns
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - both
+     - shift
+     - 5.0 / 0 ns
+     - 5.0 / 0 ns
+   * - ``core_rst_n``
+     -
+     - every mode
+     - 12.5 ns maximum delay, no hold
+     -
+
+In the func mode ``scan_en`` and ``scan_mode`` are held at 0 and the scan inputs are unused. In the shift mode
+both clock ports take one 20 MHz tester clock, ``scan_en`` and ``scan_mode`` are 1, and both resets must be
+held high, since ``scan_mode`` takes ``core_rst_n`` past the reset synchronizer straight to the core
+flip-flops. The tester drives ``scan_in`` and samples ``scan_out`` within 5 ns of the shift edge. Each of the
+8 chains holds 711 flip-flops, with 16 lockup latches where the chains change clock. A chain may start or end
+in either clock domain, and the block's constraints time a chain port into the other domain only within the
+12.5 ns crossing bound, so a later tester edge is not covered.
 
 Depth stream
 ------------
 
 The receiver must tolerate ``depth_ready`` low for the length of a track (up to 0.75 ms with 20 iterations
-of 512 points) after each frame that is tracked, and for the core reset. The block loses no pixel that it has
-taken. A receiver that cannot stall should send frames no faster than the tracker runs.
-
-Firmware
---------
-
-1. After reset, wait until ``LINK.CORE_READY`` is set.
-2. With ``CTRL`` clear, load the voxel index and model banks, and program the intrinsics, frame size,
-   stride, depth range, gate and solver parameters, and an initial pose.
-3. Set ``IRQ_ENABLE.POSE_DONE``, then ``CTRL.INTAKE_EN`` and ``CTRL.TRACK_EN``.
-4. On each interrupt, read ``RESULT_TRACK``, the result words, and ``RESULT_TRACK`` again, and repeat if the
-   two differ. Clear ``EVENTS.POSE_DONE`` by writing 1.
-
-The model tables are prepared off line. For each voxel, firmware lists up to 16 model points nearest to the
-voxel, nearest first, packed four to a row in banks 0 to 3, and points the voxel's index entry at its first
-row. Rows may be shared by voxels. Tables can be changed only while no track runs.
-
-The running pose is kept from track to track. Its rotation is not re-orthonormalized by the block, so
-firmware that tracks for long periods can write an orthonormalized estimate between tracks.
+of 512 points) after each frame that is tracked, and during a core reset. The block loses no pixel that it
+has taken. A receiver that cannot stall should send frames no faster than the tracker runs.
 
 Hand-off views
 --------------
@@ -89,7 +308,7 @@ and routed once, and the views of every corner are taken from it.
      - the routed wires, extracted
    * - Constraints
      - ``kearney_icp_func.sdc``, ``kearney_icp_shift.sdc``, ``kearney_icp_layout.sdc``
-     - the function and shift modes, and the layout constraints from which the timing models are written
+     - the func and shift modes, and the layout constraints from which the timing models are written
 
 Each corner's timing model and parasitics come from a layout session in which only that corner is loaded.
 
@@ -115,14 +334,14 @@ Each corner's timing model and parasitics come from a layout session in which on
      - min
 
 The SRAM macros have a typical timing view only, which every corner reads. The constraints derate the
-macro's own delays by 10% each way, against 5% for the cells and wires. Every slack that involves an SRAM pin
-is an estimate, and so is each model's minimum period, which includes the paths through the macros. The
-design is held to the macro's read data at about 7.3 ns into the 12.5 ns cycle, which allows for a slow
-corner access time twice the typical one.
+macro's own delays by 10% each way, against 5% for the cells and wires. Every figure that involves an SRAM pin
+is an estimate, and so is each model's minimum period, which includes the paths through the macros (11.81 ns
+for ``core_clk`` at ss). The design is held to the macro's read data at about 7.3 ns into the 12.5 ns cycle,
+which allows for a slow corner access time twice the typical one.
 
 The parasitics are the flow's own extraction with the PDK's OpenRCX rules and the kit's cut resistance of
-each corner. Sign-off extracts with the nominal cut resistance at every corner. On the build of the run
-*Sign-off closure* (B5), the flow's worst setup slack at ss was +0.065 ns and sign-off's +0.049 ns.
+each corner. Sign-off extracts with the nominal cut resistance at every corner. On B6 the flow's worst setup
+slack at ss is +0.684 ns and sign-off's +0.754 ns.
 
 The mode constraints are written as the timer resolved them on the ss parasitics. Each port delay is
 referenced to the clock pin of the register nearest to the mean clock arrival of this layout, so they apply
@@ -133,13 +352,39 @@ would otherwise be counted into every arc of the model and again by the driver a
 The setup and hold arcs include the block's on-chip variation derates and no clock uncertainty. The
 clock-to-output arcs are written without derates, so that the top's own derating of cell delays applies to
 them. The output delay tables are indexed by the total load, which includes the pin capacitance that the
-model gives to each output. On these terms the arcs of the sampled ports (``depth_data[0]``,
-``depth_valid``, ``depth_ready``, ``ahb_hwdata[0]``, ``ahb_haddr[0]``, ``ahb_hrdata[0]``,
-``irq_pose_done``) agree with the netlist's own timing within 6 ps at every corner. The hold arcs are up
-to 4 ps less demanding than the netlist.
+model gives to each output. When the views were first written (before build B3 of *Sign-off closure*), the
+arcs of the sampled ports (``depth_data[0]``, ``depth_valid``, ``depth_ready``, ``ahb_hwdata[0]``,
+``ahb_haddr[0]``, ``ahb_hrdata[0]``, ``irq_pose_done``) agreed with the netlist's own timing within 6 ps at
+every corner, and the hold arcs were up to 4 ps less demanding than the netlist. That comparison has not been
+repeated on B6.
 
-The inputs need hold times of about 3.0 ns on ``core_clk`` at ss and 1.1 ns at ff, because the block's clock
-tree inserts about 4.0 ns and 1.5 ns. The top's tree must allow for the latencies that the models give.
-The bounds and hold exceptions of the crossings between ``core_clk`` and ``fabric_clk`` are left out of the
-models, and no port arc passes them. ``core_rst_n``, which the block bounds only by a maximum delay, appears
-as a setup arc to ``core_clk`` of about 4.2 ns at ss. The top must bound that port itself.
+The inputs on ``core_clk`` need hold times of about 3.5 ns at ss and 1.3 ns at ff (``depth_data[0]``,
+derated), because the block's clock tree inserts about 4.6 ns and 1.7 ns. The top's tree must allow for the
+latencies that the models give. The bounds and hold exceptions of the crossings between ``core_clk`` and
+``fabric_clk`` are left out of the models, and no port arc passes them. ``core_rst_n``, which the block bounds
+only by a maximum delay, appears as a setup arc to ``core_clk`` of about 3.1 ns at ss. The top must bound that
+port itself.
+
+Firmware
+--------
+
+1. After a reset of either domain, wait until ``LINK.CORE_READY`` is set before a core register or table is
+   accessed.
+2. With ``CTRL`` clear, load the voxel index and model banks, and program the intrinsics, frame size,
+   stride, depth range, gate and solver parameters, and an initial pose.
+3. Set ``IRQ_ENABLE.POSE_DONE``, then ``CTRL.INTAKE_EN`` and ``CTRL.TRACK_EN``.
+4. On each interrupt, read ``RESULT_TRACK``, the result words, and ``RESULT_TRACK`` again, and repeat if the
+   two differ. Clear ``EVENTS.POSE_DONE`` by writing 1.
+
+The model tables are prepared off line. For each voxel, firmware lists up to 16 model points nearest to the
+voxel, nearest first, packed four to a row in banks 0 to 3, and points the voxel's index entry at its first
+row. Rows may be shared by voxels. Tables can be read or written only while no track runs. A table or pose
+write that gets ERROR has had no effect and can be repeated once ``STATUS.BUSY`` is clear.
+
+A core reset returns every core register to its reset value, so firmware must program the registers and the
+pose again afterwards. The tables keep their contents, except a word whose write was in flight at the reset.
+
+Frame geometry, depth range and intrinsics should be changed with ``CTRL.INTAKE_EN`` clear, and tracking
+parameters between tracks. The running pose is kept from track to track. Its rotation is not
+re-orthonormalized by the block, so firmware that tracks for long periods can write an orthonormalized
+estimate between tracks.

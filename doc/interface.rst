@@ -41,7 +41,8 @@ port inputs reach their first flip-flops through the address-phase decode.
      - in
      - 1
      - ``fabric_clk``
-     - AHB-Lite bus reset, active low. Released by the system on a rising edge of ``fabric_clk``
+     - AHB-Lite bus reset, active low. Asserted asynchronously, released by the system on a rising edge of
+       ``fabric_clk``
    * - ``depth_valid``
      - in
      - 1
@@ -74,10 +75,10 @@ port inputs reach their first flip-flops through the address-phase decode.
      - The block takes the pixel presented in this cycle
    * - ``ahb_hsel`` ... ``ahb_hwdata``
      - in
-     - 
+     - 1, 16, 2, 1, 3, 1, 32
      - ``fabric_clk``
      - AHB-Lite slave inputs: ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
-       ``hready``, ``hwdata[31:0]``
+       ``hready``, ``hwdata[31:0]``. ``htrans[0]`` is not read
    * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
      - out
      - 1, 1, 32
@@ -87,7 +88,8 @@ port inputs reach their first flip-flops through the address-phase decode.
      - out
      - 1
      - ``fabric_clk``
-     - Interrupt, active high level: ``EVENTS.POSE_DONE`` and ``IRQ_ENABLE.POSE_DONE``
+     - Interrupt, active high level: ``EVENTS.POSE_DONE`` and ``IRQ_ENABLE.POSE_DONE``. It follows a write
+       that changes either bit within 4 ``fabric_clk`` cycles of the write's OKAY
    * - ``scan_en``
      - in
      - 1
@@ -136,9 +138,9 @@ ends with the ``depth_eol`` of line ``FRAME.LAST_LINE``. Columns past 1023 are d
      - The first 512 are kept, the rest are dropped, ``EVENTS.OVERFLOW`` is set
    * - A frame ends while ``CTRL.TRACK_EN`` is set
      - Tracking starts. ``depth_ready`` is low from the second rising edge after the transfer that ended the
-       frame at the latest, and stays low until the track has ended. Up to two pixels transferred after the frame's last pixel are
-       held and are processed, in order, as the first pixels after the track. A ``depth_sof`` among them
-       starts the next frame as usual
+       frame at the latest, and stays low until the track has ended. Up to two pixels transferred after the
+       frame's last pixel are held and are processed, in order, as the first pixels after the track. A
+       ``depth_sof`` among them starts the next frame as usual
    * - A frame ends while ``CTRL.TRACK_EN`` is clear
      - The frame is kept in the point buffer, and the next frame overwrites it
    * - ``CTRL.INTAKE_EN`` clear
@@ -146,7 +148,8 @@ ends with the ``depth_eol`` of line ``FRAME.LAST_LINE``. Columns past 1023 are d
        event, and any pixel held for the next frame
    * - ``core_rst_n`` asserted
      - ``depth_ready`` is low from the assertion until the second ``core_clk`` rising edge after the reset
-       synchronizer releases the core logic
+       synchronizer releases the core logic, or after the release of ``core_rst_n`` itself while
+       ``scan_mode`` is 1
 
 A pixel is valid when ``depth_flags`` is 0, ``depth_data[15]`` is 0, and ``DEPTH.MIN`` <= ``depth_data`` <=
 ``DEPTH.MAX``. Valid pixels on the sampling grid (``STRIDE``) become points, numbered from 0 in the order of
@@ -157,8 +160,8 @@ Control port
 
 The slave implements AHB-Lite with 32-bit word transfers. A transfer is taken in an address phase in which
 ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers, and cycles without
-``ahb_hsel``, get a zero-wait OKAY response. ``ahb_hrdata`` is 0 in every data phase that is not a read
-with an OKAY response.
+``ahb_hsel``, get a zero-wait OKAY response. ``ahb_hrdata`` is 0 in every cycle except the one in which a
+read completes with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +176,8 @@ with an OKAY response.
        back, then OKAY with read data, or a two-cycle ERROR where the table below says so. At most 12 wait
        states in functional mode with the core side ready
    * - Core register or table while ``LINK.CORE_READY`` is low
-     - Two-cycle ERROR. The access has no effect
+     - Two-cycle ERROR, no effect. The exception is the crossing's reset handshake that follows a reset of
+       the fabric side itself, during which the access waits (section Resets)
    * - ``ahb_hsize`` other than word (2), or ``ahb_haddr[1:0]`` not 0
      - Two-cycle ERROR, no effect
    * - An address that the register map does not name
@@ -213,9 +217,11 @@ others core side).
    * - 0x0004
      - ``LINK``
      - RO
-     - 0
+     - 0x00000002
      - [0] ``CORE_READY``: the core side is out of reset and the crossing is idle-synchronized.
-       [1] ``FLUSH``: the reset handshake of the crossing is in progress
+       [1] ``FLUSH``: the reset handshake of the crossing is in progress. The handshake starts with the
+       fabric reset, so ``FLUSH`` reads 1 after it. It clears within 3 ``fabric_clk`` cycles if the core side
+       is in reset
    * - 0x0010
      - ``CTRL``
      - RW
@@ -401,13 +407,13 @@ Table formats
      - ``COUNT``: number of candidate rows, 0 to 4. Values 5 to 7 are taken as 4
    * -
      - [15:12]
-     - Ignored
+     - Stored and read back, not used by the search
    * - Model bank word
      - [9:0], [19:10], [29:20]
      - ``X``, ``Y``, ``Z`` of the candidate, grid units
    * -
      - [30]
-     - Ignored
+     - Stored and read back, not used by the search
    * -
      - [31]
      - ``VALID``: the candidate takes part in the search
@@ -435,8 +441,11 @@ Requests that meet
        ``CTRL.INTAKE_EN`` clear
    * - Write to a tracking parameter while a track runs
      - Takes effect at once. The results of that track are undefined
-   * - Write of 1 to ``EVENTS.POSE_DONE`` in the cycle in which a track ends
-     - The event of the ending track is kept (set wins over clear)
+   * - Write of 1 to an ``EVENTS`` bit in the cycle in which its event occurs
+     - The new event is kept (set wins over clear)
+   * - Table or ``POSE_*`` access that reaches the core in the cycle in which a track starts
+     - Completes as before the track (``STATUS.BUSY`` is set at the next edge). A pose written so is the
+       start of that track. Any later access gets ERROR as above
    * - ``CTRL.TRACK_EN`` cleared while a track runs
      - The track runs to its end. The next frame is not tracked
 
@@ -467,12 +476,15 @@ Each domain can be reset alone. No port takes a transfer while the logic behind 
    * - First pixel after ``core_rst_n`` is released
      - ``depth_ready`` rises; the intake waits for ``depth_sof`` (``CTRL.INTAKE_EN`` is clear after reset)
    * - ``fabric_rst_n`` asserted
-     - ``ahb_hreadyout`` is high, ``ahb_hresp`` low and ``irq_pose_done`` low. The bus master keeps
-       ``ahb_hsel`` low. The core runs on: a track in progress ends normally and its result and event are
-       kept
+     - ``ahb_hreadyout`` is high, ``ahb_hresp`` low, ``ahb_hrdata`` 0 and ``irq_pose_done`` low. The bus
+       master keeps ``ahb_hsel`` low. The core runs on: a track in progress ends normally and its result and
+       event are kept
    * - Bridged access in flight at ``fabric_rst_n``
      - Abandoned on the fabric side. A write may or may not take effect in the core. A read has no effect
    * - First access after ``fabric_rst_n`` is released
      - A local register answers at once. A bridged access waits (``ahb_hreadyout`` low) until the crossing's
        reset handshake has confirmed that the core side has finished any earlier access, then completes
-       normally. ``irq_pose_done`` shows the core's pending event again within 3 ``fabric_clk`` cycles
+       normally. If the core side is in reset, it ends instead with a two-cycle ERROR, which starts at the
+       latest at the third rising edge of ``fabric_clk`` after the release, and later accesses get ERROR until
+       ``LINK.CORE_READY`` is set. ``irq_pose_done`` shows the core's pending event again within 3
+       ``fabric_clk`` cycles

@@ -1,0 +1,400 @@
+Kearney-ICP layout flow
+=======================
+
+The block is built from RTL to GDS by one script per stage. Each stage reads the database of the stage
+before it and writes its own checkpoint into the build folder as a database, a DEF, a Verilog netlist and the
+constraints it held (``build/N_stage.odb``, ``.def``, ``.v`` and ``.sdc``). The scripts keep to OpenROAD's
+commands. The tools that run them, and each tool's own commands, are listed in *Tools* (``tools/``).
+Figures below name the build that gave them, as recorded in the run records. B6 is the sign-off build of
+*Sign-off closure* (commit edf938a), and R10 the last build of *RC fit and stage margins*.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Stage
+     - Checkpoint
+     - Work
+   * - Technology set-up
+     - ``tech/``
+     - Cell lists, tracks and per-layer RC, written from the installed kit (section Technology set-up)
+   * - Synthesis
+     - ``1_synth``
+     - Netlist at the slow corner, every register under its RTL name and polarity, scan cells barred
+   * - Floorplan
+     - ``2_floorplan``
+     - Outline, macro columns with halos and channel blockages, pins, tap cells, power grid, and the swap of
+       every flip-flop for its scan twin with ``SCE`` on ``scan_en``
+   * - Global placement
+     - ``3_place``
+     - SRAM read-data capture flip-flops fixed beside the macros, timing-driven placement, scan chains
+       stitched by location, port buffers, repair, legalization
+   * - Detailed placement
+     - ``4_detail``
+     - A strong driver fixed at every switching SRAM address, mask and control pin and a ``buf_4`` at every
+       write-data pin, then repair and legalization
+   * - Clock tree
+     - ``5_cts``
+     - One tree for each clock, constraints read again against the built tree, setup and hold repair
+   * - Global route
+     - ``6_groute``
+     - Global route, antenna diodes, repair on the routed estimate, and a fresh global route of the whole
+       design
+   * - Detailed route
+     - ``7_route``
+     - Detailed route of the global route's netlist and placement, with no repair, then fill and extraction
+   * - ECO
+     - ``8_eco``
+     - Repair of slew, setup and hold on the extracted routed wires, with the untouched cells locked, and
+       incremental routing of the nets it changes
+   * - Final
+     - ``9_final``
+     - Checkpoint written before extraction, then extraction at each corner (``9_final_slow.spef``,
+       ``9_final_fast.spef``) and the final reports
+   * - GDS
+     - ``9_final.gds``
+     - The final DEF streamed with the layouts of the cells and the SRAM macros
+   * - Views
+     - ``views/``
+     - Abstract, timing models, parasitics, mode constraints, netlist and GDS for the chip
+       (*Kearney-ICP integration notes*, section Hand-off views)
+
+Placement repairs setup at the slow corner alone. From the clock tree on, every stage loads the slow and
+the fast corner, so that hold is repaired at the fast one. The SRAM has a typical timing view only, which
+both corners read.
+
+Each stage reports its timing into ``build/reports/N_stage_timing.rpt``, and the stages from the clock tree
+on report the clock tree as well. A stage ends with an error when a constraint matches nothing, a register
+is unclocked, an endpoint is untimed, a macro is illegal or a supply pin is open.
+
+Scan
+~~~~
+
+The swap in the floorplan stage replaces each flip-flop by its scan twin under the same name, so that the
+constraints and the equivalence check still find it. Stitching waits for the first global placement, because
+it orders flip-flops by location. Every chain starts and ends at the west edge, beside its scan ports. The
+flip-flops of ``core_clk`` are cut by height into sixteen slices of equal count, and chain k runs east along
+slice 2k and back west along slice 2k + 1. The few units of ``fabric_clk``, all in the logic column, follow
+the first flip-flop of a chain, and a lockup latch is placed wherever a chain passes from one clock to the
+other. The stages of each synchronizer stay together in stage order, so a chain changes clock or ends only
+behind a synchronizer's last stage or an ordinary flip-flop. Chains are then evened out to within one
+flip-flop. On B6 the stage swapped 5,688 flip-flops into 8 chains of 711 with 16 lockup latches, and kept 7
+synchronizers whole.
+
+SRAM pins
+~~~~~~~~~
+
+Read data is captured beside each macro with no logic before the flip-flop. The global placement stage fixes
+every capture flip-flop in the first free row outside the halo, centred on its ``dout0`` pin, and keeps the
+net from repair (240 flip-flops on B6). The macro's address, mask and control pins allow 0.04 ns of slew,
+which ordinary repair does not reach at the slow corner, so the detailed placement stage fixes a ``buf_16``
+in the first free row slot facing each switching pin. Write-data pins get a ``buf_4``, because a write-data
+bit runs from one register to six macros and repair leaves nets into a macro unbuffered. B6 has 328 of these
+drivers. The address pins still read 0.064 to 0.080 ns at ss with a ``buf_16`` (B2), and are listed as
+macro pins for sign-off with that reason.
+
+Rebuilding a stage
+------------------
+
+``make gds`` builds every stage in order, and ``make views`` the hand-off views from the final database. A
+stage is redone when the content of one of its inputs or its command line changes, not when a file's date
+does. Before each stage make writes a digest of the stage's inputs (their SHA-256 sums and the command) into
+``build/digests/``, and replaces the old one only when the two differ. The stage depends on that digest
+alone, so a checkout or a ``touch`` rebuilds nothing, and any real change rebuilds that stage and every stage
+after it.
+
+The stage settings, the load script and the constraints are inputs of every layout stage, and the settings
+also of synthesis. An edit to ``flow/settings.tcl``, even to a comment, therefore rebuilds the block from
+synthesis. The technology set-up is redone when ``flow/tech_setup.py``, ``flow/rc_scale.tsv``,
+``PDK_ROOT`` or ``FLOW_HOME`` changes. ``CELL_AREA`` is part of the floorplan's command, so a planning
+override rebuilds from the floorplan.
+
+A whole build from the technology set-up to GDS took about 3.5 minutes on the clean rebuild of *Sign-off
+closure*, with the layout stages on 4 threads.
+
+Technology set-up
+-----------------
+
+``flow/tech_setup.py`` reads the installed kit and OpenROAD-flow-scripts' sky130hd platform at build time
+and writes ``build/tech/``. It only restricts the kit. It chooses no cell sizes and sets no layer of its
+own, and it stops on any pattern or file that the kit does not have. Every stage and synthesis read the same
+lists. On B6 it found 428 usable cells, barred 58 and paired 19 flip-flops with their scan twins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Output
+     - Content
+   * - Don't-use list
+     - Probe cells (metal on every layer), power-domain cells (one domain here), the spare-cell macro,
+       three-state drivers, enable flip-flops and their scan twins (0.39 ns on every path through them), and
+       ``and2_0``, whose poly contact leaves a 0.16 um step against its west neighbour where npc.2 asks for
+       0.27 um (B1 of *Sign-off closure*)
+   * - Scan-only cells
+     - ``sdf*`` and ``dlxtn_*``, barred in synthesis and placed only by the scan swap and the stitch
+   * - Scan pairs
+     - Every usable ``df*`` flip-flop with its ``sdf*`` twin
+   * - Clock cells
+     - ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` for the trees, ``clkbuf_16`` at each root. The unit
+       clock gates are ``sdlclkp_4``, instantiated in the RTL
+   * - Other cells
+     - ``dlxtn_1`` lockup latch, ``buf_16`` SRAM driver, ``buf_4`` write-data and port buffer,
+       ``tapvpwrvgnd_1``, ``fill_1`` to ``fill_8``, ``conb_1`` tie cell (kept one site from its neighbours
+       for npc.2), ``diode_2``
+   * - Layers and tracks
+     - Directions and tracks of li1 to met5 from the platform's technology LEF: met1, met3 and met5
+       horizontal, li1, met2 and met4 vertical
+   * - Per-layer RC
+     - ``rc_min.tcl``, ``rc_nom.tcl`` and ``rc_max.tcl``, one for each extraction corner, and
+       ``kit/`` with the same before scaling
+   * - Cut resistance
+     - The kit's nominal resistance of each cut (mcon 9.3, via 4.5, via2 and via3 3.41, via4 0.38 ohm), put
+       into the database at every stage, since the platform's LEF gives cuts none
+   * - SRAM copies
+     - The macro's LEF with a gate area of 0.06 um2 on each input pin, so that antenna repair protects the
+       nets into it, and its typical Liberty under a second library name for the fast corner
+
+The per-layer RC is taken from the PDK's OpenRCX rules of each corner, for a minimum-width wire between the
+layers below and above it with a neighbour on the next track on either side. Resistance comes from the
+rules' resistance tables. At the max corner that gives met1 1.66 ohm/um and 0.219 fF/um, and met3 0.23
+ohm/um. Each layer's value is then scaled by the factors in ``flow/rc_scale.tsv``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Layer
+     - Resistance
+     - Capacitance
+     - Fitted on
+   * - met1
+     - 1.0408
+     - 1.0512
+     - R5
+   * - met2
+     - 0.8187
+     - 0.4232
+     - R5
+   * - met3
+     - 0.8869
+     - 1.0000
+     - R5
+   * - met4
+     - 0.8694
+     - 0.8958
+     - R5
+   * - cuts
+     - 0.9802
+     -
+     - R5
+
+The factors correct the global route's own choice of layers, so placement estimates keep the kit's met2 and
+met3 values. The met2 capacitance factor does not describe the wire: the global route lays about one and a
+half times the router's met2 length, and the factor takes that back.
+
+The fit is made by ``make rc-fit``. It dumps the global route's wire delay and slack at the committed factors
+and with each factor raised alone, solves for the factors that bring the estimate of the nets over 200 um
+closest to extraction of the detailed route of the same netlist, weighing the slack that near-critical
+endpoints lose, and times the estimate at the result. The result is written to ``build/rc/fitted/scale.tsv``.
+It becomes ``flow/rc_scale.tsv`` only when it is committed, which rebuilds the block from the technology
+set-up. A fit on B6 moved no factor by more than a few percent, so the R5 factors were kept.
+
+``make rc-correlation`` compares the global route's estimate with extraction of the detailed route, on nets
+over 200 um, against the specification's limits of 10% at the median, 25% at the 95th percentile and 0.3 ns of
+setup WNS. It fails on B6 (31.3%, 100.9% and -0.46 ns, measured then against the final design) and stands in
+``signoff/pending``. The router chooses the layers of long nets apart from the global route, and met1 and
+met2 have seven times the resistance of met3 and met4 (*RC fit and stage margins*).
+
+Outline and floorplan
+---------------------
+
+The outline is a 3:1 strip at 45% utilization on the routed database, with the logic column at the west end,
+four columns of two SRAM macros to the east of it, and a band between the macro rows. Utilization is
+standard-cell area over the core area left once the macros and their halos are taken out.
+
+The core is fixed in the settings (``frozen_core``) at 3,165.26 x 1,052.64 um. It was derived from the routed
+cell area of B4, 419,753 um2:
+
+.. code-block:: none
+
+   cells at 45%          419,753 / 0.45                                 =   932,784 um2
+   macros with halos     8 x 703.1 x 426.54 (the halo at the core edge      2,399,194 um2
+                         lies outside the core)
+   core area                                                            = 3,331,978 um2
+   height at 3:1         sqrt(3,331,978 / 3) = 1,053.9 um  -> 387 rows of 2.72 um  = 1,052.64 um
+   width                 3,331,978 / 1,052.64 = 3,165.4 um -> 6,881 sites of 0.46 um = 3,165.26 um
+   die                   core + 2 x 10.12 um (22 sites) by core + 2 x 10.88 um (4 rows)
+                         = 3,185.50 x 1,074.40 um
+
+Without ``frozen_core`` the floorplan derives the core itself, from the synthesized cell area times 1.25
+(scan 12%, and the tree, repair and taps about 10 points of the 45), full halos round every macro, the target
+utilization and the aspect. The run *Placement at the measured outline* gave 3,157.4 x 1,052.6 um that way.
+
+The other sizes follow from the core and the macro (683.1 x 416.54 um):
+
+.. code-block:: none
+
+   column span     4 x 683.1 + 3 x 60 (channels) + 2 x 10 (end halos)    = 2,932.4 um
+   logic column    3,165.26 - 2,932.4                                    =   232.9 um
+   band            1,052.64 - 2 x 416.54                                 =   219.6 um
+
+A channel of 60 um holds the halos of the two columns beside it and 40 um of rows between them. Port 0 has
+its clock, chip select, write enable and upper address pins on the macro's west edge, on met3, so the strong
+drivers of those pins of the east column stand in that gap, and their nets run through it. Halos are hard
+blockages. The channels get soft blockages, which keep global placement out and let repair buffers in. The
+floorplan stops if the logic column or the band falls under four halos.
+
+The north row is placed in R0 and the south row in MX, so that both port-0 edges face the band. Signals route
+on met1 to met4, the clocks on met3 and met4, and nothing crosses a macro. The control port, the interrupt,
+clocks and resets are placed on the north edge and the depth stream on the south edge, on met2 and within the
+logic column, and the scan ports on the west edge, on met3.
+
+Power grid
+~~~~~~~~~~
+
+The grid has met1 rails of 0.48 um, met4 straps of 1.6 um at 60 um pitch for each net, and met5 straps of 8 um
+at 80 um pitch for each net, which run the whole length of the strip over the macros and join each macro's
+met4 ring. The neighbours lie along both long edges and sky130 has no metal above met5, so the chip feeds the
+block only at the west and east ends of the met5 straps. Those ends are the block's supply pins (26 on each
+net, 4 um long) and the sources of the IR-drop analysis.
+
+The static drop is held within 2% per rail, 1% along met5 and 1% through met4, the vias and the rails. A
+current I spread evenly along a strap of length L, fed at both ends, drops I R L / (8 W) at its middle, where R
+is the sheet resistance and W the total width. With met5's 0.0387 ohm/sq at the max corner and L = 3,185.5 um,
+1% of 1.60 V needs
+
+.. code-block:: none
+
+   W >= I x 0.0387 x 3,185.5 / (8 x 0.016 V) = 963 um/A x I
+
+The specification's 52 mA per rail needs 50 um of met5 on each net. B6 measured 128.5 mW, or 80 mA per rail at
+1.60 V, which needs 77 um. The grid has 13 straps of 8 um on each net, 104 um, and sign-off measured 0.47%
+(8.49 mV) of static drop on B6, with 8 mW for each SRAM macro.
+
+Stage margins
+-------------
+
+Each stage keeps its own setup margin over the clocks' uncertainty for what the later stages will cost, and
+repairs to it. The values stand with their reasons in the stage settings (``flow/settings.tcl``).
+``make stage-margins`` checks every endpoint under 1 ns of slack at a stage against extraction of the
+detailed route, and fails where one loses more than that stage's margin. Synthesis writes no database and
+is not checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 9 46 30
+
+   * - Stage
+     - Setup margin
+     - Reason
+     - Measured loss
+   * - Synthesis
+     - 1.0 ns
+     - Wires estimated by fan-out and ideal clocks. A scan flip-flop adds about 0.18 ns to every path
+     - Placement met both clocks with over 1.5 ns where synthesis saw 1 ns short (*Synthesis cell count*)
+   * - Global placement
+     - 1.0 ns
+     - No clock tree yet. Once it is built, port budgets count from the registers' mean arrival, and the
+       first flip-flops of the intake chains sit up to 0.9 ns off it
+     - 0.764 ns (R10), none under 1 ns (B6)
+   * - Detailed placement
+     - 1.0 ns
+     - Still no clock tree
+     - 0.764 ns (R10), none under 1 ns (B6)
+   * - Clock tree
+     - 0.2 ns, hold 0.1 ns
+     - Routing and extraction are still to come. Margins of 0.4 and 0.6 ns made the later stages worse
+       (R7, R9)
+     - -0.001 ns (R10), 0.486 ns (R5), none under 1 ns (B6)
+   * - Global route
+     - 0.2 ns, hold 0.05 ns
+     - The router picks each net's layers itself, and met1 and met2 have seven times the resistance of met3
+       and met4, so a long net can route several times faster or slower than its guides
+     - 0.129 ns (R10), 0.081 ns (B6)
+   * - Detailed route
+     - none
+     - No repair in this stage
+     -
+   * - ECO
+     - 0.2 ns, then 0
+     - A first pass keeps 0.2 ns, because the nets that it touches are routed again and can come out
+       longer. The last pass repairs against the flow's extraction, which takes sign-off's rules and cut
+       resistance, and keeps nothing
+     -
+
+The losses of R10 and B6 were measured against extraction of the final design, in the flow of that time, in
+which the detailed route stage still repaired with 0.2 ns (loss 0.000 ns on both builds). The result varies
+between builds that differ only in the fitted factors (clock tree 0.486 ns on R5, -0.001 ns on R10), so its
+headroom is small.
+
+Repair at global routing also keeps half of the slew limit and a fifth of the capacitance limit spare, since
+detailed routes run longer than their guides and antenna diodes add load. The layer adjustments of the global
+route (met1 0.45, met2 0.35, met3 and met4 0.1) offer the lower layers less, since they lose more to pin
+access and the rails. They are set after placement, because the placer would read them too.
+
+On B6 the flow's setup slack at ss was +1.578 ns after placement, +1.596 ns after the clock tree, +0.224 ns
+after global routing and +0.684 ns on the final extraction. Sign-off measured +0.754 ns, and +0.103 ns of hold.
+
+Starting a new block
+--------------------
+
+The stage scripts, the technology set-up, ``scripts/`` and the tool layer are shared. The block's own inputs
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Input
+     - Content
+   * - ``design.json``
+     - Top, RTL files, clocks and resets, the testbench with its cases and plusargs, the reference model,
+       the macros, the platform and the mode constraints
+   * - ``constraints/``
+     - The shared constraints (clocks, uncertainty, derates, port budgets, crossings, the scan ports) and one
+       file for each mode: ``func.sdc``, ``shift.sdc`` and ``flow.sdc`` for layout, which leaves the test
+       controls free
+   * - ``flow/settings.tcl``
+     - The block's part: target utilization, aspect, growth factor, core margin and ``frozen_core``; the
+       macro master, halo, channel, column count and the pattern, row and column of each macro; pin sides and
+       layers; signal and clock layers; the grid's strap widths and pitches; chain count and the synchronizer
+       pattern; the SRAM capture, driver and write-data pin patterns. The stage margins and route settings
+       below them are the flow's and change only with a measured reason
+   * - ``signoff/``
+     - The sign-off configuration (modes, port budgets, listed macro pins, allowed latches and unread inputs,
+       crossings) and the specification's limits (cell count, IR drop, routing layers, macro power, clocks,
+       port budgets, throughput and outline goals), and the pending list
+   * - ``flow/rc_scale.tsv``
+     - Set to 1 throughout for a first build, then fitted on that build with ``make rc-fit``
+
+Where a shared script still names the top or the SRAM macro, such as the technology set-up's SRAM entry, it
+must be changed with these files. The first build can take its outline from the synthesized area (no
+``frozen_core``) or from ``CELL_AREA``. Fix the outline once a routed build has measured the cell area, as
+the section above derives it.
+
+Changes
+-------
+
+A new kit or kit release
+    Run the technology set-up and read its log. It stops on any don't-use, scan-only or clock pattern that
+    no longer matches, and on a layer without tracks or RC. Check each don't-use reason again, above all the
+    npc.2 pair of ``and2_0``, with DRC of the routed block. Fit the RC again (``make rc-fit``), commit the
+    factors, and measure the RC correlation and the stage margins. A margin moves only with a measured loss.
+
+A new outline
+    Set ``frozen_core`` from the routed cell area as derived above, or remove it to derive the core from
+    synthesis. Check that the logic column and the band still hold their units, that the met5 width still
+    meets the IR budget for the measured power, and update the die area goal in the limits and the pin
+    table in *Kearney-ICP integration notes*. The stage margins and the RC fit are measured again, since the
+    wire lengths change.
+
+New or moved macros
+    Change the macro master, its patterns, rows and columns, the halo and channel, and the column count in
+    the settings, and the SRAM entry, gate area and Liberty copy in the technology set-up. Check the SRAM
+    capture, driver and write-data pin patterns against the new macro's LEF, the pins that still miss the
+    macro's own slew limit, the macro power in the limits, and the grid's macro rings. Paths through a macro
+    with a typical view only stay estimates.
