@@ -255,8 +255,10 @@ clean:
 	rm -rf $(BUILD)/tech $(BUILD)/logs $(BUILD)/reports $(BUILD)/digests $(BUILD)/[0-9]_* $(BUILD)/cases $(BUILD)/scan_shift \
 		$(BUILD)/views
 
-# parasitics: the global-route estimate against extraction, and each
-# stage's setup margin against the extracted final
+# Parasitics: the global-route estimate against extraction of the detailed
+# route, which keeps the global route's netlist and placement, and each
+# stage's setup margin against that extraction. The final design, after the
+# ECO's repair, is shown beside them.
 RC = $(BUILD)/rc
 RC_SETTINGS = flow/settings.tcl
 RC_FIT = $(RC)/fitted
@@ -272,17 +274,21 @@ $(RC)/6_groute_kit_nets.tsv: $(RC_DUMP_INPUTS) $(BUILD)/6_groute.odb
 	$(call rc_dump,6_groute,6_groute_kit,$(BUILD)/tech/kit)
 $(RC)/6_groute_fitted_nets.tsv: $(RC_DUMP_INPUTS) $(BUILD)/6_groute.odb $(RC_FIT)/scale.tsv
 	$(call rc_dump,6_groute,6_groute_fitted,$(RC_FIT))
+$(RC)/7_route_extracted_nets.tsv $(RC)/7_route_extracted_slack.tsv &: $(RC_DUMP_INPUTS) $(BUILD)/7_route.odb
+	$(call rc_dump,7_route,7_route_extracted,)
 $(RC)/9_final_extracted_nets.tsv $(RC)/9_final_extracted_slack.tsv &: $(RC_DUMP_INPUTS) $(BUILD)/9_final.odb
 	$(call rc_dump,9_final,9_final_extracted,)
 $(RC)/%_flow_slack.tsv: $(RC_DUMP_INPUTS) $(BUILD)/%.odb
 	$(call rc_dump,$*,$*_flow,)
 
-rc_compare = $(PYTHON) scripts/rc_correlation.py --estimate $(RC)/6_groute_$(1) --extracted $(RC)/9_final_extracted
+rc_compare = $(PYTHON) scripts/rc_correlation.py --estimate $(RC)/6_groute_$(1) --extracted $(RC)/$(or $(2),7_route)_extracted
 
 # the flow's own estimate, with the committed fit, decides; the kit's
 # values before the fit are shown beside it
-rc-correlation: $(RC)/6_groute_flow_nets.tsv $(RC)/6_groute_kit_nets.tsv $(RC)/9_final_extracted_nets.tsv
+rc-correlation: $(RC)/6_groute_flow_nets.tsv $(RC)/6_groute_kit_nets.tsv $(RC)/7_route_extracted_nets.tsv \
+		$(RC)/9_final_extracted_nets.tsv
 	-$(call rc_report,$(call rc_compare,kit) --label "kit RC",$(RC)/correlation_kit.rpt)
+	-$(call rc_report,$(call rc_compare,flow,9_final) --label "flow against the final design",$(RC)/correlation_final.rpt)
 	$(call rc_report,$(call rc_compare,flow) --label flow,$(RC)/correlation_flow.rpt)
 
 # The fit times the estimate at the committed factors and with each one
@@ -295,35 +301,35 @@ $(RC_FIT)/trials/start.tsv: scripts/rc_fit.py flow/rc_scale.tsv $(TECH)
 	$(PYTHON) scripts/rc_fit.py trials --tech $(BUILD)/tech/kit --start flow/rc_scale.tsv --out $(RC_FIT)/trials
 $(RC)/trial_%_nets.tsv: $(RC_DUMP_INPUTS) $(BUILD)/6_groute.odb $(RC_FIT)/trials/start.tsv
 	$(call rc_dump,6_groute,trial_$*,$(RC_FIT)/trials/$*)
-$(RC_FIT)/scale.tsv: scripts/rc_fit.py $(RC_TRIAL_DUMPS) $(RC)/9_final_extracted_nets.tsv
+$(RC_FIT)/scale.tsv: scripts/rc_fit.py $(RC_TRIAL_DUMPS) $(RC)/7_route_extracted_nets.tsv
 	$(PYTHON) scripts/rc_fit.py solve --tech $(BUILD)/tech/kit --trials $(RC_FIT)/trials --trials-dump $(RC)/trial_ \
-		--extracted $(RC)/9_final_extracted --out $(RC_FIT)
+		--extracted $(RC)/7_route_extracted --out $(RC_FIT)
 
-rc-fit: $(RC)/6_groute_fitted_nets.tsv $(RC)/9_final_extracted_nets.tsv
+rc-fit: $(RC)/6_groute_fitted_nets.tsv $(RC)/7_route_extracted_nets.tsv
 	cat $(RC_FIT)/scale.tsv
 	$(call rc_report,$(call rc_compare,fitted) --label fitted,$(RC)/correlation_fitted.rpt)
 
-STAGE_DUMPS = $(foreach stage,3_place 4_detail 5_cts 6_groute 7_route,$(RC)/$(stage)_flow_slack.tsv)
+STAGE_DUMPS = $(foreach stage,3_place 4_detail 5_cts 6_groute,$(RC)/$(stage)_flow_slack.tsv)
 
-stage-margins: $(STAGE_DUMPS) $(RC)/9_final_extracted_slack.tsv
+stage-margins: $(STAGE_DUMPS) $(RC)/7_route_extracted_slack.tsv
 	$(call rc_report,$(PYTHON) scripts/stage_margins.py --settings $(RC_SETTINGS) \
-		--final $(RC)/9_final_extracted_slack.tsv $(STAGE_DUMPS),$(RC)/stage_margins.rpt)
+		--final $(RC)/7_route_extracted_slack.tsv $(STAGE_DUMPS),$(RC)/stage_margins.rpt)
 
 # each bad input must be caught by its own message
 RC_CASES = $(RC)/cases
 
-rc-cases: $(RC)/9_final_extracted_nets.tsv $(RC)/6_groute_flow_nets.tsv $(STAGE_DUMPS)
+rc-cases: $(RC)/7_route_extracted_nets.tsv $(RC)/6_groute_flow_nets.tsv $(STAGE_DUMPS)
 	mkdir -p $(RC_CASES)
-	sed -f tests/cases/rc_correlation/unreadable_delay.sed $(RC)/9_final_extracted_nets.tsv \
+	sed -f tests/cases/rc_correlation/unreadable_delay.sed $(RC)/7_route_extracted_nets.tsv \
 		> $(RC_CASES)/unreadable_delay_nets.tsv
-	cp $(RC)/9_final_extracted_slack.tsv $(RC_CASES)/unreadable_delay_slack.tsv
-	cp $(RC)/9_final_extracted_lengths.txt $(RC_CASES)/unreadable_delay_lengths.txt
+	cp $(RC)/7_route_extracted_slack.tsv $(RC_CASES)/unreadable_delay_slack.tsv
+	cp $(RC)/7_route_extracted_lengths.txt $(RC_CASES)/unreadable_delay_lengths.txt
 	$(PYTHON) scripts/rc_correlation.py --estimate $(RC)/6_groute_flow --extracted $(RC_CASES)/unreadable_delay \
 		> $(RC_CASES)/unreadable_delay.rpt; test $$? = 1
 	grep -q 'unreadable_delay_nets.tsv:5: unparsed line' $(RC_CASES)/unreadable_delay.rpt
 	sed -f tests/cases/stage_margins/no_route_margin.sed $(RC_SETTINGS) > $(RC_CASES)/no_route_margin.tcl
 	$(PYTHON) scripts/stage_margins.py --settings $(RC_CASES)/no_route_margin.tcl \
-		--final $(RC)/9_final_extracted_slack.tsv $(STAGE_DUMPS) > $(RC_CASES)/no_route_margin.rpt; test $$? = 1
+		--final $(RC)/7_route_extracted_slack.tsv $(STAGE_DUMPS) > $(RC_CASES)/no_route_margin.rpt; test $$? = 1
 	grep -q '^6_groute .* none  FAIL' $(RC_CASES)/no_route_margin.rpt
 	mkdir -p $(RC_CASES)/misspelled_option
 	cp $(BUILD)/tech/rc_min.tcl $(RC_CASES)/misspelled_option/

@@ -21,7 +21,7 @@ estimate_parasitics -placement
 # repair
 repair_design
 repair_timing -setup -setup_margin $clock_setup_margin
-repair_timing -hold -hold_margin $clock_hold_margin
+repair_hold $clock_hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -4,19 +4,9 @@ source flow/load.tcl
 load_stage 6_groute
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-detailed_route -output_drc $build/reports/7_route_drc.rpt -verbose 1
-
-# repair on extracted wires
-# Estimates from the global routes came out up to 1.4 ns off the extracted
-# slack, either way, so the last repair works on the routed wires, and only
-# the nets that it touches are routed again.
-extract_corners $build/7_route
-global_route -start_incremental
-repair_timing -setup -setup_margin $routed_setup_margin
-repair_timing -hold -hold_margin $routed_hold_margin
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
+# The netlist and placement stay those of the global route, so that its
+# estimate can be held against extraction of the same design. Repair on
+# the extracted wires is the ECO stage's.
 detailed_route -output_drc $build/reports/7_route_drc.rpt -verbose 1
 set antennas [check_antennas -report_file $build/reports/7_route_antennas.rpt]
 
@@ -28,4 +18,6 @@ check_placement -verbose
 check_constraints
 check_supplies
 save_stage 7_route
+extract_corners $build/7_route
+report_stage_timing 7_route
 puts "route: $antennas antenna violations"

@@ -74,6 +74,41 @@ proc save_stage {name} {
     write_verilog $::build/$name.v
 }
 
+# Hold repair would rather shrink an input port's buffer than add delay
+# behind it, and a shrunk buffer on a long scan input cost 0.93 ns of setup
+# in shift. The port buffers keep the size that setup repair gave them.
+proc repair_hold {margin} {
+    set buffers {}
+    foreach port [get_ports -filter "direction == input"] {
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property [get_property $cell liberty_cell] is_buffer]} { lappend buffers $cell }
+        }
+    }
+    set_dont_touch $buffers
+    repair_timing -hold -hold_margin $margin
+    unset_dont_touch $buffers
+    puts "hold repair: [llength $buffers] input port buffers kept"
+}
+
+# setup slack of every endpoint at the slow corner
+proc write_setup_slacks {path} {
+    set slacks [dict create]
+    set ends [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 -endpoint_path_count 1]
+    foreach end $ends {
+        if {[$end check_role] ne "setup"} { continue }
+        set name [get_full_name [$end pin]]
+        set slack [sta::time_sta_ui [$end slack]]
+        if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} { dict set slacks $name $slack }
+    }
+    if {[dict size $slacks] == 0} { error "no setup endpoints for $path" }
+    set file [open $path w]
+    puts $file "endpoint\tslack_ns"
+    dict for {name slack} $slacks { puts $file [format "%s\t%.4f" $name $slack] }
+    close $file
+    return [dict size $slacks]
+}
+
 # setup slack by clock, worst paths and hold
 proc report_stage_timing {name} {
     set report [open $::build/reports/${name}_timing.rpt w]

@@ -19,21 +19,8 @@ switch $stage {
     default { error "rc_dump: no parasitics for stage $stage" }
 }
 
-# setup slack of every endpoint at the slow corner
-set slacks [dict create]
-set ends [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 -endpoint_path_count 1]
-foreach end $ends {
-    if {[$end check_role] ne "setup"} { continue }
-    set name [get_full_name [$end pin]]
-    set slack [sta::time_sta_ui [$end slack]]
-    if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} { dict set slacks $name $slack }
-}
-if {[dict size $slacks] == 0} { error "rc_dump: no setup endpoints at $stage" }
-set file [open ${out}_slack.tsv w]
-puts $file "endpoint\tslack_ns"
-dict for {name slack} $slacks { puts $file [format "%s\t%.4f" $name $slack] }
-close $file
-puts "rc_dump: $stage, [dict size $slacks] setup endpoints"
+set count [write_setup_slacks ${out}_slack.tsv]
+puts "rc_dump: $stage, $count setup endpoints"
 
 # wire delays from the routes
 if {$stage in {6_groute 7_route 9_final}} {

@@ -101,14 +101,13 @@ set route_setup_margin 0.2
 set route_hold_margin 0.05
 
 # detailed route
-# repair on the extracted wires routes the nets that it touches again, and
-# those can come out longer, so it keeps 0.2 ns
-set routed_setup_margin 0.2
-set routed_hold_margin 0.05
+# no repair here, so no setup margin of its own: the routed wires of the
+# global route's netlist are extracted as they are
 
 # eco
-# The last misses are repaired against the flow's extraction, which takes
-# the same rules and cut resistance as sign-off, so no further margin is
-# kept.
-set eco_setup_margin 0.0
+# The first round repairs with 0.2 ns in hand, because the nets that it
+# touches are routed again and can come out longer. The second repairs what
+# is left against the flow's extraction, which takes the same rules and cut
+# resistance as sign-off, so it keeps no margin.
+set eco_setup_margins {0.2 0.0}
 set eco_hold_margin 0.0

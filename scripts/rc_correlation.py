@@ -50,6 +50,7 @@ def read_lengths(path):
     if not path.is_file():
         raise ParseError(f"missing {path}")
     lengths = {}
+    layer_lengths = {}
     with open(path) as text:
         header = text.readline().split()
         if header[:3] != ["tool", "net", "total_wl"]:
@@ -58,10 +59,14 @@ def read_lengths(path):
             found = re.match(r"^(grt|drt): (\S+) ([0-9.eE+-]+) (\d+) (\d+)((?: [0-9.eE+-]+)+)$", line.rstrip())
             if not found:
                 raise ParseError(f"{path}:{number}: unparsed line: {line.rstrip()}")
+            layers = [float(value) for value in found.group(6).split()]
+            if len(layers) != len(header) - 5:
+                raise ParseError(f"{path}:{number}: {len(layers)} layer lengths for {len(header) - 5} layers")
             lengths[found.group(2).replace("\\", "")] = float(found.group(3))
+            layer_lengths[found.group(2).replace("\\", "")] = dict(zip((name.removesuffix("_wl") for name in header[5:]), layers))
     if not lengths:
         raise ParseError(f"{path}: no nets")
-    return lengths
+    return lengths, layer_lengths
 
 
 NET_COLUMNS = [("net", str), ("type", str), ("loads", int), ("delay_ns", delay), ("capacitance_pf", float),
@@ -72,8 +77,8 @@ SLACK_COLUMNS = [("endpoint", str), ("slack_ns", float)]
 def read_dump(prefix):
     nets = {row["net"]: row for row in read_table(Path(f"{prefix}_nets.tsv"), NET_COLUMNS)}
     slacks = {row["endpoint"]: row["slack_ns"] for row in read_table(Path(f"{prefix}_slack.tsv"), SLACK_COLUMNS)}
-    lengths = read_lengths(Path(f"{prefix}_lengths.txt"))
-    return nets, slacks, lengths
+    lengths, layer_lengths = read_lengths(Path(f"{prefix}_lengths.txt"))
+    return nets, slacks, lengths, layer_lengths
 
 
 def percentile(values, share):
@@ -82,6 +87,41 @@ def percentile(values, share):
     low = math.floor(position)
     high = min(low + 1, len(ordered) - 1)
     return ordered[low] + (ordered[high] - ordered[low]) * (position - low)
+
+
+def print_layer_agreement(names, guide_layers, routed_layers, worst):
+    """Share of each long net's length per layer in the guides against the routed wires."""
+    layers = sorted({layer for name in names for layer in routed_layers.get(name, {})})
+    agreements = []
+    moved = {}
+    for name in names:
+        guide = guide_layers.get(name)
+        routed = routed_layers.get(name)
+        if not guide or not routed or sum(guide.values()) <= 0 or sum(routed.values()) <= 0:
+            continue
+        guide_share = {layer: guide.get(layer, 0.0) / sum(guide.values()) for layer in layers}
+        routed_share = {layer: routed.get(layer, 0.0) / sum(routed.values()) for layer in layers}
+        agreements.append((sum(min(guide_share[layer], routed_share[layer]) for layer in layers), name,
+                           guide_share, routed_share))
+        for layer in layers:
+            moved[layer] = moved.get(layer, 0.0) + routed.get(layer, 0.0) - guide.get(layer, 0.0)
+    if not agreements:
+        print("layer agreement: no long net has lengths in both dumps")
+        return
+    shares = [share for share, *_ in agreements]
+    print(f"layer agreement of long nets (share of length on the same layer): median {percentile(shares, 50):.2f}, "
+          f"10th percentile {percentile(shares, 10):.2f}")
+    totals = {layer: sum(guide_layers[name].get(layer, 0.0) for _, name, _, _ in agreements) for layer in layers}
+    routed_totals = {layer: sum(routed_layers[name].get(layer, 0.0) for _, name, _, _ in agreements)
+                     for layer in layers}
+    print("  length by layer, guides against routed (um): " +
+          ", ".join(f"{layer} {totals[layer]:.0f}/{routed_totals[layer]:.0f}" for layer in layers
+                    if totals[layer] or routed_totals[layer]))
+    print("least agreement (net, agreement, guide shares, routed shares):")
+    for share, name, guide_share, routed_share in sorted(agreements)[:worst]:
+        described = " ".join(f"{layer}:{guide_share[layer]:.2f}/{routed_share[layer]:.2f}" for layer in layers
+                             if guide_share[layer] or routed_share[layer])
+        print(f"  {name}  {share:.2f}  {described}")
 
 
 def main():
@@ -93,8 +133,8 @@ def main():
     args = parser.parse_args()
 
     try:
-        estimate_nets, estimate_slacks, _ = read_dump(args.estimate)
-        extracted_nets, extracted_slacks, routed_lengths = read_dump(args.extracted)
+        estimate_nets, estimate_slacks, _, guide_layers = read_dump(args.estimate)
+        extracted_nets, extracted_slacks, routed_lengths, routed_layers = read_dump(args.extracted)
     except ParseError as error:
         print(f"rc_correlation: {error}")
         print("RC CORRELATION FAIL (input)")
@@ -159,6 +199,8 @@ def main():
     print("largest errors (net, routed um, estimate ns, extracted ns):")
     for error, name, estimated, extracted in sorted(errors, key=lambda item: -abs(item[0]))[:args.worst]:
         print(f"  {100 * error:+8.1f} %  {name}  {routed_lengths[name]:.0f}  {estimated:.4f}  {extracted:.4f}")
+
+    print_layer_agreement([name for _, name, _, _ in errors], guide_layers, routed_layers, args.worst)
 
     passed = all(passed for *_, passed in checks) and not missing and lost == 0
     print(f"RC CORRELATION {'PASS' if passed else 'FAIL'} ({args.label})")

@@ -98,7 +98,7 @@ def trials(args):
 
 def timing(prefix, names, endpoints):
     """Wire delays of the given nets and setup slacks of the given endpoints in one dump."""
-    nets, slacks, _ = read_dump(prefix)
+    nets, slacks, _, _ = read_dump(prefix)
     for name in names:
         if name not in nets:
             raise ParseError(f"{prefix}: no wire delay of net {name}")
@@ -122,9 +122,9 @@ def cost(delay_log_error, wns_gap, worst_loss, change):
 
 def solve(args):
     start = read_scale(args.trials / "start.tsv")
-    extracted_nets, extracted_slacks, routed = read_dump(args.extracted)
+    extracted_nets, extracted_slacks, routed, _ = read_dump(args.extracted)
     # nets that repair added after global routing have no estimate
-    estimated, _, _ = read_dump(f"{args.trials_dump}base")
+    estimated, _, _, _ = read_dump(f"{args.trials_dump}base")
     names = sorted(name for name, length in routed.items() if length > LONG_NET_UM and name in estimated)
     endpoints = sorted(extracted_slacks)
     extracted = [extracted_nets[name]["delay_ns"] if name in extracted_nets else None for name in names]

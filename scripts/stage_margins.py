@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Setup slack lost from each layout stage to the extracted final design, against the stage's own margin."""
+"""Setup slack lost from each layout stage to extraction of the detailed route, against the stage's own margin."""
 
 import argparse
 import re
@@ -16,7 +16,6 @@ MARGINS = {
     "4_detail": "detail_setup_margin",
     "5_cts": "clock_setup_margin",
     "6_groute": "route_setup_margin",
-    "7_route": "routed_setup_margin",
 }
 
 
@@ -41,7 +40,7 @@ def read_slacks(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", type=Path, required=True)
-    parser.add_argument("--final", type=Path, required=True, help="slack dump of the extracted final design")
+    parser.add_argument("--final", type=Path, required=True, help="slack dump of the extracted detailed route")
     parser.add_argument("stages", type=Path, nargs="+", help="slack dumps named STAGE_..._slack.tsv")
     args = parser.parse_args()
 
@@ -61,6 +60,7 @@ def main():
 
     print(f"setup slack at each stage against {args.final.name}, endpoints under {NEAR_CRITICAL_NS:.1f} ns")
     print("synthesis is not timed here: it leaves no placed database")
+    print("the detailed route makes no repair, so it has no margin of its own: its extraction is the reference")
     print(f"{'stage':<10} {'under':>6} {'missing':>7} {'over':>5} {'worst loss':>10} {'margin':>7}  verdict  endpoint")
     passed = True
     for stage, slacks in stages:
