@@ -63,7 +63,9 @@
       "+test=gate",
       "+test=ties",
       "+test=core_reset",
+      "+test=core_reset +fabric_phase_ns=14.571",
       "+test=fabric_reset",
+      "+test=fabric_reset +fabric_phase_ns=14.571",
       "+test=protocol"
     ],
     "timescale": "1ns/1ps"

@@ -469,7 +469,9 @@ Each domain can be reset alone. No port takes a transfer while the logic behind 
      - Completes with a two-cycle ERROR, whose second cycle ends at the latest at the fifth rising edge of
        ``fabric_clk`` after the assertion. An access that the core half had already answered when the reset
        arrived may instead complete normally, with OKAY and its read data; a write answered so has taken
-       effect
+       effect. The core half answers no earlier than the third rising edge of ``core_clk`` after the
+       ``fabric_clk`` edge that ends the access's first data-phase cycle, so an access whose reset arrives
+       before then completes with ERROR
    * - First access after ``core_rst_n`` is released
      - ERROR until ``LINK.CORE_READY`` is set, which takes at most 2 ``core_clk`` cycles for the reset
        synchronizer and then 12 ``fabric_clk`` cycles for the crossing's reset handshake. Then normal

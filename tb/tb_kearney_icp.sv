@@ -78,6 +78,9 @@ module tb_kearney_icp;
 
   initial begin
     fabric_clk = 1'b0;
+    if ($value$plusargs("fabric_phase_ns=%f", fabric_phase_ns)) begin
+      $display("fabric_clk first edge at %0.3f ns", fabric_phase_ns);
+    end
     #(fabric_phase_ns);
     forever begin
       fabric_clk = 1'b1;
@@ -215,14 +218,16 @@ module tb_kearney_icp;
   endtask
 
   function automatic longint time_ps();
-    return longint'($realtime * 1000.0 + 0.5);
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
   endfunction
 
   task automatic fabric_align();
     longint offset;
     longint period;
-    period = longint'(fabric_period_ns * 1000.0 + 0.5);
-    offset = time_ps() - longint'((fabric_phase_ns + fabric_period_ns / 4.0) * 1000.0 + 0.5);
+    period = longint'(fabric_period_ns * 1000.0);
+    offset = time_ps() - longint'((fabric_phase_ns + fabric_period_ns / 4.0) * 1000.0);
     if (offset < 0 || offset % period != 0) begin
       fabric_step();
     end
@@ -231,8 +236,8 @@ module tb_kearney_icp;
   task automatic core_align();
     longint offset;
     longint period;
-    period = longint'(core_period_ns * 1000.0 + 0.5);
-    offset = time_ps() - longint'(core_period_ns * 750.0 + 0.5);
+    period = longint'(core_period_ns * 1000.0);
+    offset = time_ps() - longint'(core_period_ns * 750.0);
     if (offset < 0 || offset % period != 0) begin
       core_step();
     end
@@ -987,6 +992,7 @@ module tb_kearney_icp;
   // simulator's function splitting loses the join's state
   bit     background_done;
   longint reset_cycle;
+  real    reset_time;
 
   task automatic fabric_reset_after(input int edges);
     background_done = 1'b0;
@@ -1022,13 +1028,16 @@ module tb_kearney_icp;
     join_none
   endtask
 
-  task automatic core_reset_at(input real delay_ns);
+  // timed from the step at which the master drives the next transfer's address phase
+  task automatic core_reset_into_access(input real delay_ns);
     background_done = 1'b0;
     fork
       begin
+        wait (ahb_hsel && ahb_htrans[1] && ahb_hready);
         #(delay_ns);
         core_reset_assert();
         reset_cycle = fabric_cycle;
+        reset_time = $realtime;
         background_done = 1'b1;
       end
     join_none
@@ -1291,6 +1300,30 @@ module tb_kearney_icp;
   int sweep_errors_late;
   int sweep_okays_early;
   int sweep_okays_late;
+  int sweep_unanswered;
+
+  // The core half cannot have answered before the third rising edge of core_clk after the fabric_clk edge that
+  // ends the access's first data-phase cycle, because req rises no earlier than that edge and then passes two
+  // synchronizer stages before the flip-flop that raises ack.
+  real answer_time;
+  bit  answer_known;
+
+  task automatic answer_watch();
+    answer_known = 1'b0;
+    fork
+      begin
+        wait (ahb_hsel && ahb_htrans[1] && ahb_hready);
+        repeat (2) begin
+          @(posedge fabric_clk);
+        end
+        repeat (3) begin
+          @(posedge core_clk);
+        end
+        answer_time = $realtime;
+        answer_known = 1'b1;
+      end
+    join_none
+  endtask
 
   // fabric cycles after which both clocks repeat their phases
   function automatic int clock_pattern_cycles();
@@ -1306,9 +1339,11 @@ module tb_kearney_icp;
     return 1;
   endfunction
 
-  // every access of a sweep starts at the same phase of both clocks, so only the reset point moves
+  // every access of a sweep starts from an idle crossing at the same phase of both clocks, so only the reset
+  // point moves; one whole clock pattern of idle cycles lets the last access's acknowledge fall first
   task automatic sweep_align();
     fabric_align();
+    fabric_cycles(clock_pattern_cycles());
     while (fabric_cycle % clock_pattern_cycles() != 0) begin
       fabric_step();
     end
@@ -1325,7 +1360,8 @@ module tb_kearney_icp;
     kind = write ? "write" : "read";
     late = (delay_ns >= span_ns / 2.0);
     sweep_align();
-    core_reset_at(delay_ns);
+    core_reset_into_access(delay_ns);
+    answer_watch();
     xfer_clear();
     if (write) begin
       xfer_write(table_address(word), value);
@@ -1334,7 +1370,11 @@ module tb_kearney_icp;
     end
     ahb_run();
     wait (background_done);
+    wait (answer_known);
     resp = x_resp[0];
+    if (reset_time < answer_time) begin
+      sweep_unanswered++;
+    end
 
     if (!x_done[0] || reset_cycle >= x_end_cycle[0]) begin
       fail($sformatf("core reset %0.1f ns into a bridged %s came after its end", delay_ns, kind));
@@ -1350,6 +1390,9 @@ module tb_kearney_icp;
         sweep_errors_early++;
       end
     end else begin
+      check(reset_time >= answer_time,
+            $sformatf("core reset %0.1f ns into a bridged %s: OKAY, %0.1f ns before the core half could have answered",
+                      delay_ns, kind, answer_time - reset_time));
       if (!write) begin
         check(((x_rdata[0] ^ value) & table_mask(word)) == 0,
               $sformatf("core reset %0.1f ns into a bridged read of 0x%04h: OKAY with 0x%h, expected 0x%h", delay_ns,
@@ -1395,6 +1438,7 @@ module tb_kearney_icp;
     sweep_errors_late = 0;
     sweep_okays_early = 0;
     sweep_okays_late = 0;
+    sweep_unanswered = 0;
 
     sweep_align();
     xfer_clear();
@@ -1428,7 +1472,8 @@ module tb_kearney_icp;
 
     $display("INFO core reset swept over a bridged %s of %0.1f ns in %0d points: ERROR at %0d early and %0d late, %s",
              kind, span_ns, points, sweep_errors_early, sweep_errors_late,
-             $sformatf("OKAY at %0d early and %0d late", sweep_okays_early, sweep_okays_late));
+             $sformatf("OKAY at %0d early and %0d late, %0d before the core half could answer, fabric_clk at %0.3f ns",
+                       sweep_okays_early, sweep_okays_late, sweep_unanswered, fabric_phase_ns));
     check(sweep_errors_early >= 1, $sformatf("no early core reset ended the bridged %s with ERROR", kind));
     check(sweep_okays_late >= 1, $sformatf("no late core reset let the bridged %s end with OKAY", kind));
   endtask
@@ -1538,6 +1583,104 @@ module tb_kearney_icp;
     end
   endtask
 
+  // fabric reset swept over a bridged table write
+  int fabric_sweep_kept;
+  int fabric_sweep_taken;
+
+  // edges counted from the one that takes the next transfer's address phase
+  task automatic fabric_reset_into_access(input int edges, input real offset_ns);
+    background_done = 1'b0;
+    fork
+      begin
+        wait (ahb_hsel && ahb_htrans[1] && ahb_hready);
+        repeat (edges) begin
+          @(posedge fabric_clk);
+        end
+        #(offset_ns);
+        fabric_rst_n = 1'b0;
+        background_done = 1'b1;
+      end
+    join_none
+  endtask
+
+  // a one-cycle fabric reset some edges and offset_ns into a write, then the word beside it and the word itself
+  task automatic fabric_reset_point(input int word, input int edges, input real offset_ns);
+    logic [31:0] value;
+    logic [31:0] mask;
+    string point;
+    value = ~table_word(word);
+    mask = table_mask(word);
+    point = $sformatf("fabric reset %0.1f ns after edge %0d of a bridged write of 0x%04h", offset_ns, edges,
+                      table_address(word));
+    sweep_align();
+    fabric_reset_into_access(edges, offset_ns);
+    xfer_clear();
+    xfer_write(table_address(word), value);
+    ahb_run();
+    wait (background_done);
+    check(!x_done[0], {point, ": came after its end"});
+    fabric_reset_release();
+
+    xfer_clear();
+    xfer_read(table_address(word + 1));
+    xfer_expect(CHECK_VALUE, table_word(word + 1), table_mask(word + 1), {point, ": word beside it"});
+    xfer_read(table_address(word));
+    xfer_expect(CHECK_OKAY, 32'h0, 32'h0, point);
+    ahb_run();
+    if (((x_rdata[1] ^ value) & mask) == 0) begin
+      fabric_sweep_taken++;
+      $display("%s: taken", point);
+      write_ok(table_address(word), table_word(word));
+    end else if (((x_rdata[1] ^ table_word(word)) & mask) == 0) begin
+      fabric_sweep_kept++;
+      $display("%s: not taken", point);
+    end else begin
+      fail($sformatf("%s: the word read 0x%h, neither its old value 0x%h nor the written 0x%h", point, x_rdata[1],
+                     table_word(word), value));
+    end
+  endtask
+
+  // fabric_rst_n is timed as a clocked input with 9 ns of input delay, so the reset is asserted 1.3, 4.8 and
+  // 8.4 ns after each edge of the access, which puts it on both sides of the core edges that follow
+  task automatic fabric_reset_sweep(input int first);
+    real offsets [3];
+    int waits;
+    int points;
+    offsets = '{1.3, 4.8, 8.4};
+    fabric_sweep_kept = 0;
+    fabric_sweep_taken = 0;
+
+    sweep_align();
+    xfer_clear();
+    xfer_write(table_address(first), table_word(first));
+    xfer_expect(CHECK_OKAY, 32'h0, 32'h0, "bridged write before the fabric reset sweep");
+    ahb_run();
+    waits = x_waits[0];
+
+    wait_limit_on = 1'b0;
+    points = 0;
+    for (int edges = 1; edges <= waits; edges++) begin
+      foreach (offsets[k]) begin
+        fabric_reset_point(first + points, edges, offsets[k]);
+        points++;
+      end
+    end
+    wait_limit_on = 1'b1;
+
+    for (int i = first; i <= first + points; i++) begin
+      xfer_clear();
+      xfer_read(table_address(i));
+      xfer_expect(CHECK_VALUE, table_word(i), table_mask(i), "table word after the fabric reset sweep");
+      ahb_run();
+    end
+
+    $display("INFO fabric reset swept over a bridged write with %0d wait states in %0d points: taken at %0d, %s",
+             waits, points, fabric_sweep_taken,
+             $sformatf("not taken at %0d, fabric_clk at %0.3f ns", fabric_sweep_kept, fabric_phase_ns));
+    check(fabric_sweep_kept >= 1, "no fabric reset left the bridged write without effect");
+    check(fabric_sweep_taken >= 1, "no fabric reset let the bridged write take effect");
+  endtask
+
   task automatic test_fabric_reset();
     logic [31:0] data;
     logic [31:0] value_a;
@@ -1624,6 +1767,9 @@ module tb_kearney_icp;
     read_result();
     compare_result("converge across fabric resets");
     clear_events(result_words[17]);
+
+    // a reset at many points of a bridged write, each followed by an access in the first cycle out of reset
+    fabric_reset_sweep(INDEX_WORDS + 1152);
   endtask
 
   // protocol
