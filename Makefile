@@ -266,7 +266,7 @@ RC_DUMP_INPUTS = flow/rc_dump.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
 rc_dump = RC_STAGE=$(1) RC_OUT=$(RC)/$(2) RC_LAYERS=$(3) $(call run_layout,$(2),flow/rc_dump.tcl)
 rc_report = $(1) > $(2); status=$$?; cat $(2); exit $$status
 
-.PHONY: rc-correlation rc-fit stage-margins rc-cases
+.PHONY: rc-correlation rc-fit stage-margins rc-cases route-demand congestion-map
 
 $(RC)/6_groute_flow_nets.tsv $(RC)/6_groute_flow_slack.tsv &: $(RC_DUMP_INPUTS) $(BUILD)/6_groute.odb
 	$(call rc_dump,6_groute,6_groute_flow,)
@@ -337,6 +337,17 @@ rc-cases: $(RC)/7_route_extracted_nets.tsv $(RC)/6_groute_flow_nets.tsv $(STAGE_
 	$(PYTHON) scripts/rc_fit.py trials --tech $(RC_CASES)/misspelled_option --out $(RC_CASES)/misspelled_option/trials \
 		> $(RC_CASES)/misspelled_option.rpt; test $$? = 1
 	grep -q 'rc_max.tcl:[0-9]*: unparsed line: set_layer_rc -layer met2 -capacitence' $(RC_CASES)/misspelled_option.rpt
+
+# The track share that the detailed route spends inside single gcells,
+# which the global route cannot see. Its tail sets the global route's layer
+# adjustments (flow/settings.tcl).
+route-demand: $(BUILD)/7_route.odb
+	$(PYTHON) scripts/route_demand.py --def $(BUILD)/7_route.def
+
+# the global route's overflow over the die, as a picture
+congestion-map: $(BUILD)/6_groute.odb
+	$(PYTHON) scripts/congestion_map.py --report $(BUILD)/reports/6_groute_congestion.rpt --def $(BUILD)/6_groute.def \
+		$(BUILD)/reports/6_groute_congestion.png
 
 # hand-off views from the final database, each corner's timing in a
 # session of its own

@@ -42,7 +42,11 @@ set clock_layers met3-met4
 # power grid
 set rail_width 0.48
 set met4_strap_width 1.6
-set met4_strap_pitch 60.0
+# Each strap's via stack down to the rails closes met2 and met3 tracks at
+# every rail, and at a 60 um pitch those columns held most of the global
+# route's overflow in the central band. At 120 um the static drop stays
+# under 0.5%.
+set met4_strap_pitch 120.0
 # at least 50 um of met5 per net across the strip height, fed only at the
 # west and east ends
 set met5_strap_width 8.0
@@ -76,10 +80,13 @@ set sram_data_pins {^din0\[}
 set detail_setup_margin 1.0
 
 # clock tree
-# routed wires and extraction are still to come, so repair keeps 0.2 ns
-# spare; hold gets 0.1 ns over the derates for the same reason
+# Routed wires and extraction are still to come. A long net's layers, and
+# so its delay, are only known once it is routed, and near-critical
+# endpoints lost up to 0.47 ns from the global route to extraction over
+# five builds, so repair here keeps 0.5 ns. Hold gets 0.1 ns over the
+# derates.
 set clock_max_skew 0.15
-set clock_setup_margin 0.2
+set clock_setup_margin 0.5
 set clock_hold_margin 0.1
 set clock_gate_cells {dlclkp}
 # clocks, the asynchronous reset and the test controls that every mode holds
@@ -88,7 +95,10 @@ set port_register_ignore {core_clk fabric_clk core_rst_n scan_en scan_mode}
 set port_register_window 0.375
 
 # global route
-set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# The adjustments are the router's own demand inside single gcells, which
+# the global route cannot see: the 90th percentile over the gcells of a
+# routed build, as make route-demand reports it.
+set route_adjustments {met1 0.20 met2 0.25 met3 0.15 met4 0.15}
 set antenna_ratio_margin 30
 # detailed routes run longer than their guides, and the antenna diodes add
 # load, so slew and load keep half and a fifth of their limits spare
@@ -96,8 +106,10 @@ set route_slew_margin 50
 set route_cap_margin 20
 # The router picks each net's layers itself, and met1 and met2 have seven
 # times the resistance of met3 and met4, so a long net can route several
-# times faster or slower than its guides. Repair keeps 0.2 ns for that.
-set route_setup_margin 0.2
+# times faster or slower than its guides. Near-critical endpoints lost up
+# to 0.47 ns from here to extraction over five builds, so repair keeps
+# 0.5 ns.
+set route_setup_margin 0.5
 set route_hold_margin 0.05
 
 # detailed route
