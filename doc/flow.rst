@@ -256,7 +256,7 @@ logic column, and the scan ports on the west edge, on met3.
 Power grid
 ~~~~~~~~~~
 
-The grid has met1 rails of 0.48 um, met4 straps of 1.6 um at 60 um pitch for each net, and met5 straps of 8 um
+The grid has met1 rails of 0.48 um, met4 straps of 1.6 um at 120 um pitch for each net, and met5 straps of 8 um
 at 80 um pitch for each net, which run the whole length of the strip over the macros and join each macro's
 met4 ring. The neighbours lie along both long edges and sky130 has no metal above met5, so the chip feeds the
 block only at the west and east ends of the met5 straps. Those ends are the block's supply pins (26 on each
@@ -273,7 +273,10 @@ is the sheet resistance and W the total width. With met5's 0.0387 ohm/sq at the 
 
 The specification's 52 mA per rail needs 50 um of met5 on each net. B6 measured 128.5 mW, or 80 mA per rail at
 1.60 V, which needs 77 um. The grid has 13 straps of 8 um on each net, 104 um, and sign-off measured 0.47%
-(8.49 mV) of static drop on B6, with 8 mW for each SRAM macro.
+(8.49 mV) of static drop on B6, with 8 mW for each SRAM macro. The met4 straps were at 60 um then. Each
+strap's via stack down to the rails closes met2 and met3 tracks at every rail, and those columns held most of
+the global route's overflow in the central band, so the pitch went to 120 um; the drop read 0.48% (8.58 mV)
+after the change (run *RC correlation on one netlist*).
 
 Stage margins
 -------------
@@ -306,15 +309,16 @@ is not checked.
      - Still no clock tree
      - 0.764 ns (R10), none under 1 ns (B6)
    * - Clock tree
-     - 0.2 ns, hold 0.1 ns
-     - Routing and extraction are still to come. Margins of 0.4 and 0.6 ns made the later stages worse
-       (R7, R9)
-     - -0.001 ns (R10), 0.486 ns (R5), none under 1 ns (B6)
+     - 0.5 ns, hold 0.1 ns
+     - Routing and extraction are still to come, and near-critical endpoints lost up to 0.47 ns from the
+       global route to extraction
+     - -0.001 ns (R10), 0.486 ns (R5), none under 1 ns (B6, builds A to G)
    * - Global route
-     - 0.2 ns, hold 0.05 ns
+     - 0.5 ns, hold 0.05 ns
      - The router picks each net's layers itself, and met1 and met2 have seven times the resistance of met3
-       and met4, so a long net can route several times faster or slower than its guides
-     - 0.129 ns (R10), 0.081 ns (B6)
+       and met4, so a long net can route several times faster or slower than its guides. The largest loss
+       measured over five builds was 0.473 ns
+     - -0.259 ns (G), 0.473 ns (D), 0.081 ns (B6)
    * - Detailed route
      - none
      - No repair in this stage
@@ -326,15 +330,18 @@ is not checked.
        resistance, and keeps nothing
      -
 
-The losses of R10 and B6 were measured against extraction of the final design, in the flow of that time, in
-which the detailed route stage still repaired with 0.2 ns (loss 0.000 ns on both builds). The result varies
-between builds that differ only in the fitted factors (clock tree 0.486 ns on R5, -0.001 ns on R10), so its
-headroom is small.
+The losses of R5, R10 and B6 were measured against extraction of the final design, in the flow of that
+time, in which the detailed route stage still repaired with 0.2 ns. Those of builds A to G are against
+extraction of the unrepaired detailed route (run *RC correlation on one netlist*). The loss at the global
+route varies from build to build with the layers that the router gives the long nets, from -0.26 to +0.47
+ns, and the margins of the clock tree and global route are set to cover it.
 
 Repair at global routing also keeps half of the slew limit and a fifth of the capacitance limit spare, since
 detailed routes run longer than their guides and antenna diodes add load. The layer adjustments of the global
-route (met1 0.45, met2 0.35, met3 and met4 0.1) offer the lower layers less, since they lose more to pin
-access and the rails. They are set after placement, because the placer would read them too.
+route (met1 0.20, met2 0.25, met3 and met4 0.15) reserve the tracks that the router spends inside single
+gcells, mostly on pin access, which the global route does not see. ``make route-demand`` measures that share
+on a routed build, and the adjustments are its 90th percentile over the gcells. They are set after
+placement, because the placer would read them too. ``make congestion-map`` draws the overflow that is left.
 
 On B6 the flow's setup slack at ss was +1.578 ns after placement, +1.596 ns after the clock tree, +0.224 ns
 after global routing and +0.684 ns on the final extraction. Sign-off measured +0.754 ns, and +0.103 ns of hold.

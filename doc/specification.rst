@@ -488,22 +488,22 @@ Each stage of the flow keeps its own setup margin over the uncertainty, for what
      - 1.0 ns
      - still no clock tree
    * - Clock tree
-     - 0.2 ns
-     - global and detailed routing and extraction are still to come
+     - 0.5 ns
+     - routing and extraction are still to come, and a long net's layers are only known once it is routed
    * - Global route
-     - 0.2 ns
+     - 0.5 ns
      - the router picks each net's layers itself, and met1 and met2 have seven times the resistance of met3
-       and met4
+       and met4; near-critical endpoints lost up to 0.47 ns from here to extraction
    * - Detailed route
-     - 0.2 ns
-     - repair on the extracted wires routes the nets that it touches again
+     - none
+     - makes no repair; its extraction is what the earlier stages are measured against
    * - ECO
-     - 0
-     - repairs only what still misses on the extracted wires, whose extraction takes sign-off's rules and
-       cut resistance
+     - 0.2 ns, then 0
+     - repairs on the extracted wires, first with 0.2 ns because the nets that it touches are routed again,
+       then only what still misses, against an extraction that takes sign-off's rules and cut resistance
 
 The values stand in the flow's stage settings with their reasons. Requirement 7 is checked against them by
-the stage margin script on the final extraction.
+the stage margin script on extraction of the detailed route.
 
 Wires are estimated with per-layer resistance and capacitance from the PDK's extraction rules, scaled by
 factors fitted to extraction on this block (run *RC fit and stage margins*). The resistance comes from the

@@ -126,6 +126,51 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - 0
      - 427,394 (45.8%)
      - edf938a
+   * - `RC correlation on one netlist`_ A
+     - GDS
+     - +0.751 (flow, detailed route)
+     - 0 / 0
+     - +0.100
+     - 12,505 gcell edges over the adjusted capacity
+     - 0
+     - n/a
+     - 6bc5791
+   * - `RC correlation on one netlist`_ D
+     - detailed route
+     - +0.280 (flow)
+     - 0 / 0
+     - +0.075
+     - 2,853
+     - 0
+     - n/a
+     - 6bc5791 with measured adjustments
+   * - `RC correlation on one netlist`_ F
+     - GDS
+     - +1.255 (sign-off ss)
+     - 0 / 0
+     - +0.102
+     - 1,335
+     - 0
+     - n/a
+     - D with met4 straps at 120 um
+   * - `RC correlation on one netlist`_ G
+     - GDS
+     - +1.206 (flow)
+     - 0 / 0
+     - +0.105
+     - 1,416
+     - 0
+     - n/a
+     - 120fbca
+   * - `Core clock entry point`_ channel 1
+     - GDS
+     - +0.804 (sign-off ss)
+     - 0 / 0
+     - +0.104
+     - not read
+     - 0
+     - n/a
+     - edf938a with the pin moved
 
 .. _Synthesis cell count: synthesis-cell-count.rst
 .. _Placement at the estimated outline: placement-estimated-outline.rst
@@ -135,3 +180,5 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
 .. _RC correlation: rc-correlation.rst
 .. _Sign-off closure: signoff-closure.rst
 .. _RC fit and stage margins: rc-fit-stage-margins.rst
+.. _RC correlation on one netlist: rc-same-netlist-overflow.rst
+.. _Core clock entry point: clock-entry.rst
