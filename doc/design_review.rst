@@ -1,8 +1,8 @@
 Kearney-ICP design review
 =========================
 
-The plan of the block was reviewed against its requirements before design work started, and again when a
-second set of cases was raised against the plan. Each finding below is a failing case worked through the
+The plan of the block was reviewed against its requirements before design work started, again when a
+second set of cases was raised against the plan, and a third time against the first full sign-off (CR rows). Each finding below is a failing case worked through the
 plan, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by
 their ``+test=`` argument.
 
@@ -127,3 +127,50 @@ their ``+test=`` argument.
      - The transform keeps every integer bit of the grid coordinate and flags a point outside 0 to 1,023,
        which then has no correspondence.
      - ``ties`` (points at -1 and 1,024 on each axis)
+   * - CR-1
+     - The RC correlation compared the global route's estimate with extraction of the final design, which two
+       repairs had resized and buffered since, so the wire delays and WNS of two netlists were compared.
+     - serious
+     - The detailed route stage routes the global route's netlist unrepaired, and every repair on extracted
+       wires is in the ECO stage. Requirement 6 compares the estimate with extraction of that detailed route.
+     - ``make rc-correlation``; run *RC correlation on one netlist*
+   * - CR-2
+     - The global route ended about 12,000 gcell edges over its adjusted capacity, so the router could not
+       follow its guides.
+     - serious
+     - Layer adjustments from the router's measured demand inside gcells, and met4 straps at 120 um, whose
+       via stacks held most of the rest. 1,416 edges remain over the adjusted capacity, none over the tracks.
+     - ``make route-demand``, ``make congestion-map``; run *RC correlation on one netlist*
+   * - CR-3
+     - Long nets change layers between guides and routes, and met1 and met2 have seven times the resistance
+       of met3 and met4, so a long net's estimate can be several times its extracted delay.
+     - serious
+     - Not fixed. Layer agreement is reported per long net. Routing without timing or with the long nets
+       first did not raise it. Requirement 6 stays pending with its figures.
+     - ``make rc-correlation`` (layer agreement); run *RC correlation on one netlist*
+   * - CR-4
+     - Hold repair shrank the scan input port buffers (buf_12 to buf_1), which cost 0.93 ns of setup in shift.
+     - serious
+     - Hold repair holds every input port buffer at its size and adds delay behind it.
+     - sign-off slack in shift mode; run *RC correlation on one netlist*
+   * - CR-5
+     - The stage margin headroom moved between builds that differed only in fitted factors (clock tree loss
+       0.486 ns on one, -0.001 ns on another), and the global route's 0.2 ns was below a measured loss of
+       0.473 ns.
+     - serious
+     - The clock tree and global route margins are 0.5 ns, from the largest loss measured over five builds.
+     - ``make stage-margins``; run *RC correlation on one netlist*
+   * - CR-7
+     - The core_reset run swept one phase of the two clocks and did not flag an OKAY returned before the core
+       could have answered.
+     - minor
+     - Both reset runs also run with the fabric clock shifted by 60% of the core period, the fabric reset
+       is swept over a bridged write, and an OKAY before the earliest answer of the crossing fails the run.
+       The bench's alignment started every transfer a cycle late, which is fixed.
+     - ``core_reset`` and ``fabric_reset`` at two phases
+   * - CR-8
+     - The core clock enters at the west end and has 4.76 ns of insertion delay at ss, 38% of the period.
+     - minor
+     - Measured and left as is: in a macro channel the pin gained 0.05 ns of setup for 43% more hold buffers,
+       since the delay comes from the unit clock gates' wide subtrees.
+     - run *Core clock entry point*
