@@ -49,3 +49,22 @@ run_timing_model = LAYOUT_HOOKS=tools/layout_hooks.tcl LAYOUT_STAGE=$(1) laypnr 
 
 # the tools' own commands, which CI looks for before it runs
 TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
+
+# Mutant proofs: one unit with a mutation, synthesized on its own, against a reference written from the
+# unchanged RTL, both from reset. $(1) is the proof's folder, $(2) the top, $(3) the unchanged files and $(4)
+# the mutated ones, $(5) the clocks, $(6) the resets and $(7) the held inputs in the job's own notation.
+# Only exit 0 is a proof; the verdict line is printed either way. Two solver threads keep the check within
+# three cores.
+MUTANT_THREADS ?= 2
+MUTANT_BUDGET ?= 300
+run_mutant_proof = rm -rf $(1)/check && mkdir -p $(1)/check/in && \
+	gatesyn ref --top $(2) $(EQUIV_LIBS) --findings $(1)/check/in/findings.txt -o $(1)/check/in/ref.v $(3) \
+		> $(1)/ref.log 2>&1 && \
+	gatesyn --top $(2) $(EQUIV_LIBS) --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+		--threads $(MUTANT_THREADS) --same-polarity --stages $(1)/check/in/stages -o $(1)/check/in/synth.v $(4) \
+		> $(1)/synth.log 2>&1 && \
+	sed -e 's|@TOP@|$(2)|' -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' -e 's|@CLOCKS@|$(5)|' -e 's|@RESETS@|$(6)|' \
+		-e 's|@CONSTANTS@|$(7)|' -e 's|@BUDGET@|$(MUTANT_BUDGET)|' -e 's|@THREADS@|$(MUTANT_THREADS)|' \
+		tools/equiv_mutant.yaml > $(1)/check/job.yaml && \
+	cd $$(realpath $(1)/check) && { eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; \
+		grep -h 'Verdict' equiv.log || tail -3 equiv.log; exit $$status; }
