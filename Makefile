@@ -218,7 +218,7 @@ check-tools:
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-ci: model-check function xcheck xcheck-cases check-floorplan check-floorplan-cases scan-shift scan-shift-cases clock-cases \
+ci: model-check function perf-cases xcheck xcheck-cases check-floorplan check-floorplan-cases scan-shift scan-shift-cases clock-cases \
 	equiv early
 
 # skew, insertion delay and the port registers' distance from the mean
@@ -437,3 +437,59 @@ views-cases: $(VIEW_FILES) $(VIEW_PORTS)
 		> $(VIEW_CASES)/pin_on_east_side.rpt; test $$? = 1
 	grep -q 'pin irq_pose_done: met2 on the east side in the abstract, met2 on the north side in the layout' \
 		$(VIEW_CASES)/pin_on_east_side.rpt
+
+# Mutant proofs: each mutation that the bench cannot catch is applied to a copy of its unit and proved to
+# change no port of the unit, which then holds for the block. The control unit and the solver are taken
+# together, and so are the two halves of the crossing with the register file. The proofs take minutes
+# and stay out of CI.
+MUTANTS = $(BUILD)/mutants
+comma := ,
+SOLVER_UNIT = rtl/clock_gate.sv rtl/control.sv rtl/solver.sv tests/cases/mutants/solver_unit.sv
+PORT_UNIT = rtl/sync_2ff.sv rtl/reset_sync.sv rtl/ahb_slave.sv rtl/bridge.sv rtl/regs.sv tests/cases/mutants/port_unit.sv
+SOLVER_CLOCKS = core_clk
+SOLVER_RESETS = rst_n: 0
+SOLVER_HELD = scan_en: 0
+PORT_CLOCKS = core_clk$(comma) fabric_clk
+PORT_RESETS = core_rst_n: 0$(comma) fabric_rst_n: 0
+PORT_HELD = scan_mode: 0
+BLOCK_CLOCKS = $(PORT_CLOCKS)
+BLOCK_RESETS = $(PORT_RESETS)
+BLOCK_HELD = scan_en: 0$(comma) scan_mode: 0
+
+# a mutation that no longer applies must stop the proof, not prove the unchanged unit
+mutate = mkdir -p $(MUTANTS)/$(1) && $(2) && ! cmp -s $(3) $(MUTANTS)/$(1)/$(notdir $(3))
+mutated = $(patsubst $(2),$(MUTANTS)/$(1)/$(notdir $(2)),$(3))
+prove = $(call run_mutant_proof,$(MUTANTS)/$(1),$(2),$(3),$(call mutated,$(1),$(4),$(3)),$($(5)_CLOCKS),$($(5)_RESETS),$($(5)_HELD))
+
+.PHONY: mutant-proofs mutant-proofs-cases perf-cases
+
+mutant-proofs:
+	$(call mutate,start_kept,sed -f tests/cases/mutants/start_kept.sed rtl/solver.sv > $(MUTANTS)/start_kept/solver.sv,rtl/solver.sv)
+	$(call mutate,ack_never_reset,patch -s -o - rtl/bridge.sv \
+		tests/cases/mutants/ack_never_reset.patch > $(MUTANTS)/ack_never_reset/bridge.sv,rtl/bridge.sv)
+	$(call mutate,iter_bit3_low,sed -f tests/cases/mutants/iter_bit3_low.sed rtl/control.sv > $(MUTANTS)/iter_bit3_low/control.sv,rtl/control.sv)
+	@status=0; \
+	echo "start_kept: solver and control"; \
+	($(call prove,start_kept,solver_unit,$(SOLVER_UNIT),rtl/solver.sv,SOLVER)) || status=1; \
+	echo "ack_never_reset: crossing and registers"; \
+	($(call prove,ack_never_reset,port_unit,$(PORT_UNIT),rtl/bridge.sv,PORT)) || status=1; \
+	echo "iter_bit3_low: block"; \
+	($(call prove,iter_bit3_low,$(SYNTH_TOP),$(SYNTH_FILES),rtl/control.sv,BLOCK)) || status=1; \
+	exit $$status
+
+# core readiness set during reset changes the crossing's answers, so the proof must find the difference
+mutant-proofs-cases:
+	$(call mutate,ready_during_reset,sed -f tests/cases/mutants/ready_during_reset.sed rtl/bridge.sv > $(MUTANTS)/ready_during_reset/bridge.sv,rtl/bridge.sv)
+	($(call prove,ready_during_reset,port_unit,$(PORT_UNIT),rtl/bridge.sv,PORT)); \
+		test $$? = 1
+
+# the workload's first PERF_ITER one cycle off must fail the bench on that register alone
+perf-cases:
+	rm -rf $(BUILD)/cases/perf && mkdir -p $(BUILD)/cases/perf $(BUILD)/reports
+	cp -r tests/cases/workload $(BUILD)/cases/perf/
+	sed -f tests/cases/perf/iteration_plus_one.sed tests/cases/workload/expect0.hex > $(BUILD)/cases/perf/workload/expect0.hex
+	! cmp -s tests/cases/workload/expect0.hex $(BUILD)/cases/perf/workload/expect0.hex
+	$(call run_sim,tb_kearney_icp,$(SYNTH_FILES) tb/tb_port_checker.sv tb/tb_kearney_icp.sv +test=workload \
+		+cases=$(BUILD)/cases/perf,$(BUILD)/reports/perf_iteration_plus_one.log); test $$? = 1
+	grep -q 'workload frame0 PERF_ITER 0x00000b19  model 0x00000b1a  <>' $(BUILD)/reports/perf_iteration_plus_one.log
+	test $$(grep -c '  <>' $(BUILD)/reports/perf_iteration_plus_one.log) = 1

@@ -237,6 +237,113 @@ The increment is refused, with error "step", when ``|x_i| > STEP_MAX.ROT`` for s
 ``R`` is not re-orthonormalized. Its error grows by about 2^-14 per iteration, and firmware that keeps the
 tracker running for long can write an orthonormalized pose between tracks.
 
+Solver timing
+~~~~~~~~~~~~~
+
+All counts are in ``core_clk`` cycles. A solve is counted from the cycle in which the control unit raises
+``solve_start`` to the cycle in which the solver raises ``solve_done``. The solver issues at most one product
+a cycle. A product waits while a word that it reads is still in the three-stage multiply pipeline, and a
+product with ``P_j`` also waits until the divider has written it, 16 cycles after ``D_j``. Neither wait
+depends on the data, so a solve that runs to the end takes exactly 250 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Step
+     - Products
+     - Waits
+     - Cycles
+   * - ``solve_start``
+     -
+     -
+     - 1
+   * - sums into ``A`` and the pivot floor
+     - 10
+     - 0
+     - 10
+   * - ``D`` and ``W``, column by column
+     - 77
+     - 0
+     - 77
+   * - ``L``, after each ``P_j``
+     - 15
+     - 45
+     - 60
+   * - ``y``
+     - 6
+     - 8
+     - 14
+   * - ``x``, from ``x_5`` down to ``x_0``
+     - 21
+     - 6
+     - 27
+   * - ``dR``
+     - 18
+     - 0
+     - 18
+   * - ``R'`` and ``T'``
+     - 39
+     - 0
+     - 39
+   * - pipeline drain
+     -
+     -
+     - 4
+   * - total
+     - 186
+     - 59
+     - 250
+
+A solve that fails a check stops issuing and ends once its pipeline has drained. Its length then depends on
+the first check that fails. The pivots are checked in the order ``D_0`` to ``D_5``, and the increments as
+the back solve writes them, from ``x_5`` down to ``x_0``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 12 12 12 12 12
+
+   * - First failure
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - pivot ``D_j``
+     - 20
+     - 46
+     - 71
+     - 98
+     - 123
+     - 149
+   * - step ``x_i``
+     - 197
+     - 190
+     - 185
+     - 182
+     - 178
+     - 174
+
+With ``S`` the solve's length and ``Np`` at least 1, an iteration takes ``5 Np + S + 31`` cycles from its
+first point issued to the first point of the next iteration. That is ``5 (Np - 1)`` cycles of issue, 23
+from the last point to the end of the pass, one to start the solve, the solve, one to start the next
+iteration and 11 to its first point. The last iteration, counted to the cycle in which the track ends and
+the result registers are written, takes ``5 Np + S + 20`` cycles, or ``5 Np + 19`` when it stops with few
+pairs. The first point of a track is issued 19 cycles after the transfer that ends its frame. The
+performance registers of a track therefore read
+
+.. code-block:: none
+
+   PERF_POINT = 5 if Np >= 2, else 0
+   PERF_ITER  = the largest iteration count of the track, its last iteration included
+   PERF_TRACK = 19 + the sum of the track's iteration counts
+
+and a frame with no point gives ``PERF_TRACK = 9`` and 0 in the other two. For 512 points and 20
+iterations every iteration but the last takes 2,841 cycles, the last 2,830, and ``PERF_TRACK`` is 56,828.
+The interrupt level is set one cycle after the track ends and reaches ``irq_pose_done`` as *Crossing*
+describes.
+
 Stopping
 --------
 

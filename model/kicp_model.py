@@ -12,6 +12,7 @@ EXPECT_NAMES = (
     "RESULT_R20", "RESULT_R21", "RESULT_R22",
     "RESULT_T0", "RESULT_T1", "RESULT_T2",
     "RESULT_STATUS", "RESULT_RESIDUAL", "RESULT_TRACK", "TRACK_COUNT", "STATUS", "EVENTS",
+    "PERF_POINT", "PERF_ITER", "PERF_TRACK",
 )
 
 RESET_VALUES = {
@@ -44,6 +45,17 @@ EVENT_OVERFLOW = 4
 MAX_POINTS = 512
 GRID_CENTRE = 512
 IDENTITY_ROTATION = (0x4000, 0, 0, 0, 0x4000, 0, 0, 0, 0x4000)
+
+# cycle counts of the specification's solver section
+POINT_CYCLES = 5
+SOLVE_CYCLES = 250
+PIVOT_ERROR_CYCLES = (20, 46, 71, 98, 123, 149)
+STEP_ERROR_CYCLES = (197, 190, 185, 182, 178, 174)
+ITERATION_EXTRA_CYCLES = 31
+LAST_EXTRA_CYCLES = 20
+FEW_EXTRA_CYCLES = 19
+FIRST_POINT_CYCLES = 19
+EMPTY_TRACK_CYCLES = 9
 
 
 
@@ -201,6 +213,33 @@ def solve(sums, pivot_floor):
     return result
 
 
+def solve_cycles(solution, rot_max, trans_max):
+    if solution["pivot_error"] is not None:
+        return PIVOT_ERROR_CYCLES[solution["pivot_error"]]
+    x = solution["x"]
+    # the back solve writes and checks x5 first
+    for i in range(5, -1, -1):
+        if abs(x[i]) > (rot_max if i < 3 else trans_max):
+            return STEP_ERROR_CYCLES[i]
+    return SOLVE_CYCLES
+
+
+# PERF_POINT, PERF_ITER and PERF_TRACK, from each iteration's solve length (None for few pairs)
+def track_cycles(points, solves):
+    if points == 0:
+        return 0, 0, EMPTY_TRACK_CYCLES
+    iterations = []
+    for number, cycles in enumerate(solves):
+        if number + 1 < len(solves):
+            iterations.append(POINT_CYCLES * points + cycles + ITERATION_EXTRA_CYCLES)
+        elif cycles is None:
+            iterations.append(POINT_CYCLES * points + FEW_EXTRA_CYCLES)
+        else:
+            iterations.append(POINT_CYCLES * points + cycles + LAST_EXTRA_CYCLES)
+    point = POINT_CYCLES if points > 1 else 0
+    return point, max(iterations), FIRST_POINT_CYCLES + sum(iterations)
+
+
 def compose(rotation, translation, increment):
     w = increment[:3]
     t = increment[3:]
@@ -254,6 +293,9 @@ class Block:
         self.events = 0
         self.iteration = 0
         self.frame_points = 0
+        self.perf_point = 0
+        self.perf_iter = 0
+        self.perf_track = 0
 
         # intake
         self.in_frame = False
@@ -414,6 +456,7 @@ class Block:
         initial_pose = (list(rotation), list(translation))
         s_prev = n_prev = 0
         trace = []
+        solves = []
         iteration = 0
         while True:
             sums, pairs = self.pass_points(points, rotation, translation, iteration == 0, s_prev, n_prev)
@@ -423,8 +466,10 @@ class Block:
             stop, error = STOP_NONE, ERROR_NONE
             if sums["N"] < 6:
                 stop, error = STOP_ERROR, ERROR_FEW
+                solves.append(None)
             else:
                 solution = solve(sums, pivot_floor)
+                solves.append(solve_cycles(solution, rot_max, trans_max))
                 step["solution"] = solution
                 x = solution["x"]
                 step["x"] = x
@@ -456,11 +501,13 @@ class Block:
         self.result_track = self.track_count
         self.events |= EVENT_POSE_DONE
         self.iteration = iteration
+        self.perf_point, self.perf_iter, self.perf_track = track_cycles(len(points), solves)
         return {
             "points": points, "frame_points": len(points), "stop": stop, "error": error,
             "iterations": iteration + 1, "pairs": sums["N"], "residual": sums["S"],
             "initial_rotation": initial_pose[0], "initial_translation": initial_pose[1],
             "rotation": list(rotation), "translation": list(translation), "trace": trace,
+            "perf": (self.perf_point, self.perf_iter, self.perf_track),
             "registers": self.expected_registers(),
         }
 
@@ -475,7 +522,7 @@ class Block:
         words = [word32(value) for value in self.result_rotation]
         words += [word32(value) for value in self.result_translation]
         words += [self.result_status, self.result_residual, self.result_track, self.track_count,
-                  self.status_word(), self.events]
+                  self.status_word(), self.events, self.perf_point, self.perf_iter, self.perf_track]
         return words
 
     def clear_events(self, mask=0x7):

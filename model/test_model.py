@@ -297,6 +297,15 @@ def test_case_files_replay():
     assert problems == [], problems
 
 
+def test_track_cycles():
+    # the workload's first track, the pivot and few cases, and tracks of one point and of none
+    assert model.track_cycles(512, [model.SOLVE_CYCLES] * 20) == (5, 2841, 56828)
+    assert model.track_cycles(8, [149]) == (5, 209, 228)
+    assert model.track_cycles(7, [None]) == (5, 54, 73)
+    assert model.track_cycles(1, [250]) == (0, 275, 294)
+    assert model.track_cycles(0, [None]) == (0, 0, 9)
+
+
 def test_replay_fails_on_changed_expect():
     import shutil
     import tempfile

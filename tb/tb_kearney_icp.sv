@@ -42,7 +42,7 @@ module tb_kearney_icp;
   localparam int INDEX_WORDS = 1024;
   localparam int BANK_WORDS = 2048;
   localparam int CONFIG_WORDS = 24;
-  localparam int EXPECT_WORDS = 18;
+  localparam int EXPECT_WORDS = 21;
   localparam int FRAME_WORDS = 65536;
   localparam int FRAMES_MAX = 16;
   localparam int XFER_MAX = 64;
@@ -597,6 +597,7 @@ module tb_kearney_icp;
 
   initial begin
     string names [12];
+    string results [9];
     names = '{"FRAME", "STRIDE", "DEPTH", "CENTER", "FOCAL", "ITER_LIMIT", "GATE_FIRST", "GATE_FLOOR",
               "GATE_MULT", "PIVOT_FLOOR", "STEP_MAX", "STEP_EPS"};
     for (int i = 0; i < CONFIG_WORDS; i++) begin
@@ -608,14 +609,15 @@ module tb_kearney_icp;
         config_names[i] = $sformatf("POSE_T%0d", i - 21);
       end
     end
-    names[0:5] = '{"RESULT_STATUS", "RESULT_RESIDUAL", "RESULT_TRACK", "TRACK_COUNT", "STATUS", "EVENTS"};
+    results = '{"RESULT_STATUS", "RESULT_RESIDUAL", "RESULT_TRACK", "TRACK_COUNT", "STATUS", "EVENTS", "PERF_POINT",
+                "PERF_ITER", "PERF_TRACK"};
     for (int j = 0; j < EXPECT_WORDS; j++) begin
       if (j < 9) begin
         expect_names[j] = $sformatf("RESULT_R%0d%0d", j / 3, j % 3);
       end else if (j < 12) begin
         expect_names[j] = $sformatf("RESULT_T%0d", j - 9);
       end else begin
-        expect_names[j] = names[j - 12];
+        expect_names[j] = results[j - 12];
       end
     end
   end
@@ -666,7 +668,10 @@ module tb_kearney_icp;
       14: return ADDR_RESULT_TRACK;
       15: return ADDR_TRACK_COUNT;
       16: return ADDR_STATUS;
-      default: return ADDR_EVENTS;
+      17: return ADDR_EVENTS;
+      18: return ADDR_PERF_POINT;
+      19: return ADDR_PERF_ITER;
+      default: return ADDR_PERF_TRACK;
     endcase
   endfunction
 
@@ -908,10 +913,12 @@ module tb_kearney_icp;
 
   // firmware's rule: RESULT_TRACK, the words, RESULT_TRACK again, repeated on a change
   logic [31:0] result_words [EXPECT_WORDS];
+  bit          perf_read = 1'b0;
 
   task automatic read_result();
     logic [31:0] count_before;
     logic [31:0] count_after;
+    perf_read = 1'b0;
     read_ok(ADDR_EVENTS, result_words[17]);
     read_ok(ADDR_STATUS, result_words[16]);
     forever begin
@@ -926,15 +933,26 @@ module tb_kearney_icp;
     end
   endtask
 
+  // The performance registers are compared with the model only where they were read after the result.
+  // The reset runs leave them out, so that their accesses keep their timing against the track.
+  task automatic read_perf();
+    for (int j = 18; j < EXPECT_WORDS; j++) begin
+      read_ok(expect_address(j), result_words[j]);
+    end
+    perf_read = 1'b1;
+  endtask
+
   task automatic compare_result(input string label);
     bit same;
+    int words;
     same = 1'b1;
-    for (int j = 0; j < EXPECT_WORDS; j++) begin
+    words = perf_read ? EXPECT_WORDS : 18;
+    for (int j = 0; j < words; j++) begin
       if (result_words[j] != expect_words[j]) begin
         same = 1'b0;
       end
     end
-    for (int j = 0; j < EXPECT_WORDS; j++) begin
+    for (int j = 0; j < words; j++) begin
       $display("  %s %s 0x%h  model 0x%h%s", label, expect_names[j], result_words[j], expect_words[j],
                (result_words[j] == expect_words[j]) ? "" : "  <>");
     end
@@ -970,6 +988,7 @@ module tb_kearney_icp;
   task automatic finish_frame(input int number);
     wait_pose_done(200000);
     read_result();
+    read_perf();
     compare_result($sformatf("%s frame%0d", case_name, number));
     clear_events(32'h7);
   endtask
@@ -1136,6 +1155,7 @@ module tb_kearney_icp;
     check(ready_rise_time <= $realtime, "depth_ready still low after the track ended");
 
     read_result();
+    read_perf();
     check(load_expect(0), "workload has no expect0.hex");
     compare_result("workload frame0");
     clear_events(32'h7);
@@ -1175,6 +1195,24 @@ module tb_kearney_icp;
     check_perf(irq_cycle - frame_end, perf_point, perf_iter, perf_track);
   endtask
 
+  // Core cycles from the frame's last transfer until irq_pose_done rises, for a track of the given PERF_TRACK.
+  // The track ends on core edge frame_end + PERF_TRACK, which sets EVENTS.POSE_DONE. The interrupt level
+  // follows one edge later and then passes three fabric_clk flip-flops, so the count depends on the phase
+  // of the two clocks. Core edge n is at (n - 1/2) core periods.
+  function automatic longint irq_latency(input longint frame_end, input longint track_cycles);
+    longint core_ps;
+    longint fabric_ps;
+    longint phase_ps;
+    longint level_ps;
+    longint rise_ps;
+    core_ps = longint'(core_period_ns * 1000.0 + 0.5);
+    fabric_ps = longint'(fabric_period_ns * 1000.0 + 0.5);
+    phase_ps = longint'(fabric_phase_ns * 1000.0 + 0.5);
+    level_ps = core_ps / 2 + (frame_end + track_cycles) * core_ps;
+    rise_ps = phase_ps + ((level_ps - phase_ps) / fabric_ps + 3) * fabric_ps;
+    return (rise_ps - core_ps / 2) / core_ps + 1 - frame_end;
+  endfunction
+
   // counters of the track whose result was just read, against the bench's own latency and the result
   task automatic check_perf(input longint latency, output logic [31:0] perf_point, output logic [31:0] perf_iter,
                             output logic [31:0] perf_track);
@@ -1189,8 +1227,9 @@ module tb_kearney_icp;
              perf_point, perf_iter, perf_track, latency);
 
     // the interrupt follows the end of the track through the event register and its synchronizer
-    check(latency >= longint'(perf_track) && latency <= longint'(perf_track) + 10,
-          "PERF_TRACK disagrees with the measured pose latency");
+    check(latency == irq_latency(frame_end, longint'(expect_words[20])),
+          $sformatf("pose latency of %0d cycles, the model's track of %0d cycles gives %0d", latency, expect_words[20],
+                    irq_latency(frame_end, longint'(expect_words[20]))));
 
     // the iterations lie inside the track, which starts issuing points within 100 cycles of the frame's end
     check(perf_iter[31:16] == 16'h0 && perf_point[31:8] == 24'h0 && perf_track[31:20] == 12'h0,
