@@ -160,6 +160,16 @@ their ``+test=`` argument.
      - serious
      - The clock tree and global route margins are 0.5 ns, from the largest loss measured over five builds.
      - ``make stage-margins``; run *RC correlation on one netlist*
+   * - CR-6
+     - Four mutants survived. The solver stall added 37 cycles a solve within the 380-cycle limit, since the
+       specification gave no exact solver cycle count, and three others were said to change no port without
+       a proof.
+     - minor
+     - The specification gives the solve length exactly, the model computes the performance registers, and
+       the bench compares them to the cycle, which catches the stall. The other three were tried by
+       equivalence and stay survivors, undecided.
+     - ``ties``, ``workload``, ``make perf-cases``, ``make mutant-proofs``; run *Mutant proofs and the
+       solver's cycle count*
    * - CR-7
      - The core_reset run swept one phase of the two clocks and did not flag an OKAY returned before the core
        could have answered.

@@ -294,8 +294,8 @@ and routed once, and the views of every corner are taken from it.
      - the routed block merged with the layouts of its cells and SRAM macros
    * - Abstract
      - ``kearney_icp.lef``
-     - outline, signal pins, the ``VPWR`` and ``VGND`` pins at the met5 strap ends, and obstructions on
-       every layer up to met5
+     - outline, signal pins, the ``VPWR`` and ``VGND`` pins at the met5 strap ends, met1 to met4 obstructed
+       over the whole block, and met5 obstructed over the band of its straps
    * - Netlist
      - ``kearney_icp.v``
      - the routed netlist without supply connections
@@ -352,18 +352,22 @@ would otherwise be counted into every arc of the model and again by the driver a
 The setup and hold arcs include the block's on-chip variation derates and no clock uncertainty. The
 clock-to-output arcs are written without derates, so that the top's own derating of cell delays applies to
 them. The output delay tables are indexed by the total load, which includes the pin capacitance that the
-model gives to each output. When the views were first written (before build B3 of *Sign-off closure*), the
-arcs of the sampled ports (``depth_data[0]``, ``depth_valid``, ``depth_ready``, ``ahb_hwdata[0]``,
-``ahb_haddr[0]``, ``ahb_hrdata[0]``, ``irq_pose_done``) agreed with the netlist's own timing within 6 ps at
-every corner, and the hold arcs were up to 4 ps less demanding than the netlist. That comparison has not been
-repeated on B6.
+model gives to each output.
+
+``make views`` checks each timing model against the block's own timing at its corner, from the routed
+netlist with its parasitics: setup and hold at every input, clock to output at every output, and the clock
+pins' capacitance, within 10 ps and 0.5 fF. The model and the reference come from the same timer, netlist and
+parasitics, so only the model's table interpolation may differ, and 10 ps is a fifth of the hold
+uncertainty. It checks the abstract against the GDS: the outline, every pin's name, layer and side, met1 to
+met4 closed over the whole block, and met5 obstructed where the straps lie.
 
 The inputs on ``core_clk`` need hold times of about 3.5 ns at ss and 1.3 ns at ff (``depth_data[0]``,
 derated), because the block's clock tree inserts about 4.6 ns and 1.7 ns. The top's tree must allow for the
 latencies that the models give. The bounds and hold exceptions of the crossings between ``core_clk`` and
 ``fabric_clk`` are left out of the models, and no port arc passes them. ``core_rst_n``, which the block bounds
-only by a maximum delay, appears as a setup arc to ``core_clk`` of about 3.1 ns at ss. The top must bound that
-port itself.
+only by a maximum delay of one core period, appears as a setup arc to ``core_clk``. That arc credits the
+release with the clock tree's insertion delay, so it is about 4.1 ns optimistic at ss (2.3 ns at tt, 1.5 ns
+at ff), and the model check reports it rather than comparing it. The top must bound that port itself.
 
 Firmware
 --------
