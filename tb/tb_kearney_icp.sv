@@ -1594,6 +1594,27 @@ module tb_kearney_icp;
     // core reset at every point of a bridged read and of a bridged write
     core_reset_sweep(INDEX_WORDS + 64, 1'b0);
     core_reset_sweep(INDEX_WORDS + 576, 1'b1);
+
+    // A core reset at each of 30 cycles from the end of a frame, which covers every cycle of a point
+    // interval while the short ties track issues points, each followed by a whole track. A pipeline flag
+    // that the reset left set would add a point to the next track.
+    start_case("ties");
+    for (int offset = 0; offset < 30; offset++) begin
+      send_frame(0);
+      core_cycles(offset);
+      core_reset_assert();
+      core_cycles(4);
+      core_reset_release();
+      wait_core_ready(100);
+      program_config();
+      write_ok(ADDR_IRQ_ENABLE, 32'h1);
+      write_ok(ADDR_CTRL, 32'h3);
+      send_frame(0);
+      check(load_expect(0), "ties has no expect0.hex");
+      wait_pose_done(200000);
+      read_result();
+      compare_result($sformatf("ties after a core reset %0d cycles after a frame", offset));
+    end
   endtask
 
   // a one-cycle fabric reset some cycles into access A, then read B at once; the idle cycles before A
@@ -2145,6 +2166,9 @@ module tb_kearney_icp;
   initial begin
     if ($test$plusargs("test=workload")) begin
       watchdog_ns = 5.0e6;
+    end
+    if ($test$plusargs("test=core_reset")) begin
+      watchdog_ns = 6.0e6;
     end
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
