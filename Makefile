@@ -483,6 +483,61 @@ mutant-proofs-cases:
 	($(call prove,ready_during_reset,port_unit,$(PORT_UNIT),rtl/bridge.sv,PORT)); \
 		test $$? = 1
 
+# The same mutants with the open model checker. The solver mutant is shown harmless by proving that a start
+# never meets an issued step, in the original solver and in the mutant, with the solver's pivot and step
+# decisions cut to free inputs. The bridge mutant is compared with the original in a miter of the crossing
+# over both clocks, with the register file reduced to its handshake and free answers. Each run passes only on
+# its own PASS line, and each stops after 280 s.
+FORMAL = $(MUTANTS)/formal
+SOLVER_FORMAL = rtl/clock_gate.sv rtl/control.sv rtl/solver.sv \
+	$(addprefix tests/cases/mutants/,gate_cell.sv solver_unit.sv solver_start.sv solver_start.sby)
+PORT_FORMAL = rtl/sync_2ff.sv rtl/reset_sync.sv rtl/ahb_slave.sv rtl/bridge.sv \
+	$(addprefix tests/cases/mutants/,regs_shell.sv port_unit.sv port_miter.sv port_miter.sby)
+
+formal_case = rm -rf $(FORMAL)/$(1) && mkdir -p $(FORMAL)/$(1) && cp $(2) $(FORMAL)/$(1)/
+port_mutant = sed 's/^module bridge (/module bridge_mutant (/' $(FORMAL)/$(1)/bridge_mutated.sv > $(FORMAL)/$(1)/bridge_mutant.sv && \
+	sed -e 's/^module port_unit (/module port_unit_mutant (/' -e 's/^  bridge u_bridge/  bridge_mutant u_bridge/' \
+		tests/cases/mutants/port_unit.sv > $(FORMAL)/$(1)/port_unit_mutant.sv
+run_formal = cd $(FORMAL)/$(1) && { timeout 300 sby -f $(2).sby $(3) > $(3).log 2>&1; status=$$?; \
+	grep -h 'summary: engine\|failed assertion\|DONE' $(3).log || tail -3 $(3).log; exit $$status; }
+
+.PHONY: mutant-formal mutant-formal-cases
+
+mutant-formal:
+	$(call formal_case,start_original,$(SOLVER_FORMAL))
+	$(call formal_case,start_kept,$(filter-out rtl/solver.sv,$(SOLVER_FORMAL)))
+	sed -f tests/cases/mutants/start_kept.sed rtl/solver.sv > $(FORMAL)/start_kept/solver.sv
+	! cmp -s rtl/solver.sv $(FORMAL)/start_kept/solver.sv
+	$(call formal_case,ack_never_reset,$(PORT_FORMAL))
+	patch -s -o - rtl/bridge.sv tests/cases/mutants/ack_never_reset.patch > $(FORMAL)/ack_never_reset/bridge_mutated.sv
+	! cmp -s rtl/bridge.sv $(FORMAL)/ack_never_reset/bridge_mutated.sv
+	$(call port_mutant,ack_never_reset)
+	@status=0; \
+	echo "start_kept: start against an issued step, original solver"; \
+	($(call run_formal,start_original,solver_start,prove)) || status=1; \
+	($(call run_formal,start_original,solver_start,cover)) || status=1; \
+	echo "start_kept: start against an issued step, mutant solver"; \
+	($(call run_formal,start_kept,solver_start,prove)) || status=1; \
+	echo "ack_never_reset: crossing miter"; \
+	($(call run_formal,ack_never_reset,port_miter,prove)) || status=1; \
+	($(call run_formal,ack_never_reset,port_miter,cover)) || status=1; \
+	echo "iter_bit3_low: no formal model, stays a survivor"; \
+	exit $$status
+
+# a start while the solver runs, and core readiness set during reset, must each be found with a trace
+mutant-formal-cases:
+	$(call formal_case,start_while_solving,$(filter-out rtl/control.sv,$(SOLVER_FORMAL)))
+	sed -f tests/cases/mutants/start_while_solving.sed rtl/control.sv > $(FORMAL)/start_while_solving/control.sv
+	! cmp -s rtl/control.sv $(FORMAL)/start_while_solving/control.sv
+	($(call run_formal,start_while_solving,solver_start,prove)); test $$? = 2
+	grep -q 'failed assertion solver_start\..*solver_start.sv:79\.' $(FORMAL)/start_while_solving/prove.log
+	$(call formal_case,ready_during_reset,$(PORT_FORMAL))
+	sed -f tests/cases/mutants/ready_during_reset.sed rtl/bridge.sv > $(FORMAL)/ready_during_reset/bridge_mutated.sv
+	! cmp -s rtl/bridge.sv $(FORMAL)/ready_during_reset/bridge_mutated.sv
+	$(call port_mutant,ready_during_reset)
+	($(call run_formal,ready_during_reset,port_miter,prove)); test $$? = 2
+	grep -q 'failed assertion port_miter\.' $(FORMAL)/ready_during_reset/prove.log
+
 # the workload's first PERF_ITER one cycle off must fail the bench on that register alone
 perf-cases:
 	rm -rf $(BUILD)/cases/perf && mkdir -p $(BUILD)/cases/perf $(BUILD)/reports

@@ -166,9 +166,10 @@ their ``+test=`` argument.
        a proof.
      - minor
      - The specification gives the solve length exactly, the model computes the performance registers, and
-       the bench compares them to the cycle, which catches the stall. The other three were tried by
-       equivalence and stay survivors, undecided.
-     - ``ties``, ``workload``, ``make perf-cases``, ``make mutant-proofs``; run *Mutant proofs and the
+       the bench compares them to the cycle, which catches the stall. The solver start and bridge
+       acknowledge mutants are proved to change no port by model checking. The iteration-limit compare
+       mutant is not proved and stays a survivor.
+     - ``ties``, ``workload``, ``make perf-cases``, ``make mutant-formal``; run *Mutant proofs and the
        solver's cycle count*
    * - CR-7
      - The core_reset run swept one phase of the two clocks and did not flag an OKAY returned before the core
