@@ -171,6 +171,15 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - 0
      - n/a
      - edf938a with the pin moved
+   * - `Release 1.0`_
+     - GDS, SIGNOFF PASS (release bars)
+     - +1.292 / +3.27 (sign-off ss / flow)
+     - 0 / 0
+     - +0.102
+     - 1,416 gcell edges over the adjusted capacity, none over the tracks
+     - 0
+     - 409,881 (45.6%)
+     - 000d5e8
 
 .. _Synthesis cell count: synthesis-cell-count.rst
 .. _Placement at the estimated outline: placement-estimated-outline.rst
@@ -182,3 +191,4 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
 .. _RC fit and stage margins: rc-fit-stage-margins.rst
 .. _RC correlation on one netlist: rc-same-netlist-overflow.rst
 .. _Core clock entry point: clock-entry.rst
+.. _Release 1.0: release-1.0.rst

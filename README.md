@@ -12,55 +12,68 @@ fabric clock.
 The routed layout at the fixed outline (`make picture`): the logic column at the west end, four columns of
 two SRAM macros, and the central band between the macro rows.
 
-**Status: not signed off.** The sign-off command gives SIGNOFF PASS on the build of commit edf938a (`make
-signoff`, build B6 of the run record *Sign-off closure*). Of the project's own checks, the RC correlation of
-requirement 6 fails, so the block is not signed off. It stands in `signoff/pending` with its figures. A
-clean rebuild from a fresh clone of commit d7831f4 reproduced every recorded figure, and the whole sign-off
-passed again on commit 0136089 with the extended bench.
+**Release 1.0. Status: not signed off.** The release figures come from a clean rebuild of commit 000d5e8
+from a fresh clone with an empty build folder (run record *Release 1.0*). The sign-off command gives SIGNOFF
+PASS on it, with the release bars as well, and every project check passes except the RC correlation of
+requirement 6, which misses its limits and stands in `signoff/pending`. The block is therefore not signed
+off. Later commits add records, documents and the mutant proofs, and change no input of the build or of the
+sign-off.
 
 ## Targets and results
 
-Figures marked B6 come from `make signoff` on the build of commit edf938a, recorded in *Sign-off closure*
-and in `runs/signoff.csv`.
+All figures come from the release 1.0 run on commit 000d5e8 (*Release 1.0*, `runs/signoff.csv`) unless
+another run is named.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 12.5 ns at ss, tt, ff, 0.4 ns uncertainty, 5% OCV | +0.754 ns at ss, +5.11 ns at tt, extracted | B6, edf938a |
-| Fabric clock, setup | 20 ns, 0.6 ns uncertainty | met at every corner (+3.64 ns in the flow at ss) | B6, edf938a |
-| Hold at ss and ff | met, 0.05 ns uncertainty | +0.103 ns worst, every mode and corner | B6, edf938a |
-| Shift mode (20 MHz) | met | setup +4.41 ns at ss, hold met | B6, edf938a |
-| Point interval | at most 5 cycles | 5 | B6, edf938a |
-| Iteration of 512 points | at most 3,000 cycles | 2,841 | B6, edf938a |
-| 20 iterations after frame end | at most 60,000 cycles (0.75 ms) | 56,833 cycles (0.711 ms) | B6, edf938a |
-| Size | 76,000 cells at most | 32,294 cells synthesized | B6, edf938a |
-| Outline | 3:1 strip, 45% utilization routed | die 3,185.50 x 1,074.40 um (3,422,501 um2), core 3,165.26 x 1,052.64 um; 45.8% routed | B6, edf938a |
-| Scan | 8 chains, balanced | 8 x 711 flip-flops, 16 lockup latches, shift simulation of the final netlist passes | B6, edf938a |
-| Clock tree | port registers near the mean arrival | core latency 4.76 ns, skew 0.35 ns at ss, port skew 0.04 ns (own report: 4.63 ns mean, 0.24 ns skew) | B6, edf938a |
-| Electrical | Liberty's and the SDC's limits | met; the 90 SRAM address pins that no cell brings under 0.04 ns are listed (0.064 to 0.080 ns at ss) | B6, edf938a |
-| Bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 9 runs pass; 100% lines, 99.3% branches; 26 of 30 and 20 of 20 | B6, edf938a |
-| Gate-level simulation, equivalence, structure, crossings | pass | pass | B6, edf938a |
-| RC correlation after global route (requirement 6) | 10% median, 25% 95th percentile, 0.3 ns WNS | 31.3%, 100.9%, -0.46 ns: fails | B6, edf938a |
-| Stage margins against extraction (requirement 7) | no loss above each stage's margin | pass; worst 0.081 ns at global route against 0.2 ns | B6, edf938a |
-| Static IR drop | 2% per rail, met5 strap ends as sources | 0.47% (8.49 mV), power 128.5 mW with 8 mW a macro | B6, edf938a |
-| Routing, antennas, LVS, DRC | clean | clean | B6, edf938a |
+| Core clock, setup | 12.5 ns at ss, tt, ff, 0.4 ns uncertainty, 5% OCV | +1.292 ns at ss, +5.127 ns at tt, +5.219 ns at ff, extracted | Release 1.0, 000d5e8 |
+| Fabric clock, setup | 20 ns, 0.6 ns uncertainty | met at every corner (+3.27 ns in the flow at ss) | Release 1.0, 000d5e8 |
+| Hold at ss and ff | met, 0.05 ns uncertainty | +0.102 ns worst, every mode and corner | Release 1.0, 000d5e8 |
+| Shift mode (20 MHz) | met | setup +4.19 ns at ss, hold met | Release 1.0, 000d5e8 |
+| Point interval | at most 5 cycles | 5 | Release 1.0, 000d5e8 |
+| Iteration of 512 points | at most 3,000 cycles | 2,841, checked to the cycle against the model | Release 1.0, 000d5e8 |
+| 20 iterations after frame end | at most 60,000 cycles (0.75 ms) | 56,833 cycles (0.711 ms) | Release 1.0, 000d5e8 |
+| Size | 76,000 cells planned | 32,294 cells synthesized | Release 1.0, 000d5e8 |
+| Outline | 3:1 strip, 45% utilization routed, die 3,419,000 to 3,426,000 um2 | die 3,185.50 x 1,074.40 um (3,422,501 um2), core 3,165.26 x 1,052.64 um; 45.6% routed | Release 1.0, 000d5e8 |
+| Scan | 8 chains, balanced | 8 x 711 flip-flops, 16 lockup latches, shift simulation of the final netlist passes | Release 1.0, 000d5e8 |
+| Clock tree | port registers near the mean arrival | core latency 4.66 to 5.09 ns at ss, skew 0.43 ns, port skew 0.057 ns | Release 1.0, 000d5e8 |
+| Electrical | Liberty's and the SDC's limits | met; the 90 SRAM address pins that no cell brings under 0.04 ns are listed | Release 1.0, 000d5e8 |
+| Bench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 11 runs pass; 100% lines, 99.3% branches; 27 of 30 and 20 of 20 | Release 1.0, 000d5e8 |
+| Gate-level simulation, equivalence, structure, crossings | pass | pass | Release 1.0, 000d5e8 |
+| RC correlation after global route (requirement 6) | 10% median, 25% 95th percentile, 0.3 ns WNS | 30.9%, 125.2%, -0.312 ns: fails | Release 1.0, 000d5e8 |
+| Stage margins against extraction (requirement 7) | no loss above each stage's margin | pass; worst -0.259 ns at global route against 0.5 ns | Release 1.0, 000d5e8 |
+| Static IR drop | 2% per rail, met5 strap ends as sources | 0.48% (8.58 mV), power 127.7 mW with 8 mW a macro | Release 1.0, 000d5e8 |
+| Routing, antennas, LVS, DRC | clean | clean | Release 1.0, 000d5e8 |
+| Hand-off views | GDS, LEF, Liberty ss/tt/ff, netlist, SPEF, SDC | built and checked: 532 figures of 135 ports per timing model within 10 ps, abstract agrees with the GDS | Release 1.0, 000d5e8 |
 
 Figures through the SRAM macros rest on their typical-only timing view and are estimates.
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the reference model, the full RTL of every unit, the testbench with
-its throughput figures, coverage and mutants (both in CI), gate-level simulation and equivalence, the
-constraints of both modes, and the flow from synthesis to GDS on the designed floorplan with scan, clock
-trees, routing and an ECO stage on the extracted wires. Every check of the sign-off command passes on B6, and
-so do the stage margins of requirement 7. The hand-off views (GDS, LEF abstract, Liberty for ss, tt and ff,
-netlist, SPEF, SDC) are built by `make views`.
+Closed: the specification and interface, the reference model, the full RTL of every unit, the testbench
+with its throughput figures checked to the cycle, coverage and mutants (in CI), gate-level simulation and
+equivalence, the constraints of both modes, and the flow from synthesis to GDS on the designed floorplan
+with scan, clock trees, routing and an ECO stage on the extracted wires. Every check of the sign-off command
+passes on the release build, and so do requirement 7 and the project's own checks other than the RC
+correlation. The hand-off views are built and checked by `make views`, and `doc/flow.rst` describes the
+flow as the template for later blocks.
 
-RTL freeze: the RTL is frozen from commit f7beda9. A later change needs a reason from a report, a review or a
-failing test. The outline is fixed at a die of 3,185.50 x 1,074.40 um.
+RTL freeze: the RTL is frozen from commit f7beda9 and has not changed since. The outline is fixed at a die of
+3,185.50 x 1,074.40 um and is a goal of the limits.
 
-Open: the wire delay parts of requirement 6 (RC correlation), which several approaches have not met (run
-*RC fit and stage margins*). Four mutants survive the bench: three change no port, and the fourth only adds
-cycles within the specification's limits (run *Sign-off closure*).
+Open:
+
+- Requirement 6 (RC correlation): 30.9% median and 125.2% 95th percentile wire delay error, -0.312 ns WNS
+  gap. The router chooses each long net's layers apart from its global route (median layer agreement 0.78),
+  and met1 and met2 have seven times the resistance of met3 and met4. Three attempts are recorded in *RC
+  correlation on one netlist*.
+- The global route leaves 1,416 gcell edges over its adjusted capacity (none over the layers' tracks), down
+  from 12,505.
+- One mutant survives unproved: bit 3 of the iteration-limit compare in `control`, which no run can reach
+  while every iteration of a track but the last has the same length. Two others are proved harmless by
+  model checking (*Mutant proofs and the solver's cycle count*).
+- The timing models' `core_rst_n` setup arc is about 4.1 ns optimistic at ss and is reported, not checked;
+  the chip must bound that port itself (integration notes).
 
 ## Layout of the repository
 
@@ -74,7 +87,7 @@ cycles within the specification's limits (run *Sign-off closure*).
 | `constraints/` | SDC by mode, and the layout SDC |
 | `flow/` | technology set-up and one script per layout stage, stage settings with their margins |
 | `tools/` | everything that names a particular tool: synthesis script, tool commands, versions |
-| `scripts/` | the floorplan and scan check, the chain length reader, RC correlation and fit, stage margins, the views check |
+| `scripts/` | the floorplan and scan check, the chain length reader, RC correlation and fit, stage margins, route demand and congestion map, the views, timing model and abstract checks |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -90,14 +103,18 @@ which is the project's sign-off.
     make signoff       # the build, the whole sign-off and the project's own checks
                        # (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
     make ci            # the CI checks
+    make rc-correlation stage-margins route-demand congestion-map
+                       # requirements 6 and 7, the router's demand and the overflow picture
+    make mutant-formal # model-checking proofs of two surviving mutants (outside CI)
 
 The flow has one script per stage, each with its database and DEF: synthesis, floorplan with the grid and
 scan swap, global placement with the chain stitch, detailed placement, clock tree, global route, detailed
-route, ECO on the extracted wires, and the final extraction and reports. A stage is rebuilt only when the
+route without repair, ECO on the extracted wires, and the final extraction and reports. `doc/flow.rst`
+is the flow's reference. A stage is rebuilt only when the
 content of its inputs changes. `build/` is best a link to a cache folder outside the checkout.
 
 `make ci` is the test command. CI (`.ci/run`) runs it on a clean checkout: the model's self-checks, the
-function sign-off (lock, design, bench, mutants, coverage), the flow through detailed placement with the
+function sign-off (lock, design, bench, mutants, coverage), the performance registers' bad input, the flow through detailed placement with the
 floorplan and scan check and its bad inputs, the four-state X check and the scan shift simulation with their
 bad inputs, the clock report refusing a database without a tree, equivalence of the placed netlist with the
 RTL, and the early sign-off on the placed DEF.
