@@ -201,13 +201,16 @@ and with each factor raised alone, solves for the factors that bring the estimat
 closest to extraction of the detailed route of the same netlist, weighing the slack that near-critical
 endpoints lose, and times the estimate at the result. The result is written to ``build/rc/fitted/scale.tsv``.
 It becomes ``flow/rc_scale.tsv`` only when it is committed, which rebuilds the block from the technology
-set-up. A fit on B6 moved no factor by more than a few percent, so the R5 factors were kept.
+set-up. A fit on B6 moved no factor by more than a few percent, and a fit to build A of *RC correlation on
+one netlist* improved neither the median nor the WNS gap of the builds that followed, so the R5 factors were
+kept.
 
 ``make rc-correlation`` compares the global route's estimate with extraction of the detailed route, on nets
 over 200 um, against the specification's limits of 10% at the median, 25% at the 95th percentile and 0.3 ns of
-setup WNS. It fails on B6 (31.3%, 100.9% and -0.46 ns, measured then against the final design) and stands in
-``signoff/pending``. The router chooses the layers of long nets apart from the global route, and met1 and
-met2 have seven times the resistance of met3 and met4 (*RC fit and stage margins*).
+setup WNS. It fails on release 1.0 (30.9%, 125.2% and -0.312 ns) and stands in ``signoff/pending``. The
+router chooses the layers of long nets apart from the global route (median layer agreement 0.78, reported
+with the correlation), and met1 and met2 have seven times the resistance of met3 and met4 (*RC correlation
+on one netlist*).
 
 Outline and floorplan
 ---------------------
@@ -343,8 +346,9 @@ gcells, mostly on pin access, which the global route does not see. ``make route-
 on a routed build, and the adjustments are its 90th percentile over the gcells. They are set after
 placement, because the placer would read them too. ``make congestion-map`` draws the overflow that is left.
 
-On B6 the flow's setup slack at ss was +1.578 ns after placement, +1.596 ns after the clock tree, +0.224 ns
-after global routing and +0.684 ns on the final extraction. Sign-off measured +0.754 ns, and +0.103 ns of hold.
+On release 1.0 the flow's setup slack at ss was +1.727 ns after placement, +1.378 ns after the clock tree,
++0.894 ns after global routing and +1.206 ns on extraction of the detailed route, which the ECO left
+unchanged. Sign-off measured +1.292 ns, and +0.102 ns of hold.
 
 Starting a new block
 --------------------
