@@ -65,15 +65,8 @@ default of 1.5 ns on every pin. That brought into view the inputs of six SRAM dr
 one ``web0`` net across the strip, which repair then buffered. In B3 one net still read 2.03 ns at two loads
 in sign-off's extraction, where the flow's, without cut resistance, read it under 1.5 ns. The ECO stage in
 B4 extracts with each corner's cut resistance and repairs slew, setup and hold on the routed wires, with
-the unchanged cells locked. It found 5 slew misses and added one buffer:
-
-.. code-block:: none
-
-   [INFO RSZ-0034] Found 5 slew violations.
-   [INFO RSZ-0039] Resized 1 instances.
-   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
-   [INFO RSZ-0098] No setup violations found
-   [INFO RSZ-0033] No hold violations found.
+the unchanged cells locked. It found 5 slew misses, resized one cell and added one buffer, and found no
+setup or hold miss (the repair's lines are kept with the tool layer's log excerpts).
 
 Listed address pins read 0.064 to 0.080 ns at ss and 0.042 to 0.051 ns at tt (B2). The tied port-1
 address pins of the two east-column banks read up to 0.089 ns at ss. They never switch.
