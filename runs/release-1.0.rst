@@ -73,6 +73,13 @@ Own checks
 ``make signoff`` therefore ends with an error on ``rc-correlation``, which stands in ``signoff/pending`` with
 these figures. The block is not signed off. The sign-off command's own pending list was empty.
 
+Scan ports
+----------
+
+Hold repair now keeps the input port buffers at their size. The worst scan port path in shift at ss is
+``scan_in[4]`` to ``u_intake.s1_depth_q[14]``, with +4.192 ns of slack against the 12.5 ns crossing bound
+(B6: +4.41 ns): its port buffer stayed a clkbuf_4 and hold repair put a 1.32 ns delay cell behind it.
+
 Not run or not checked
 ----------------------
 
@@ -80,3 +87,11 @@ The timing models' ``core_rst_n`` setup arc is reported, not compared, since the
 by a maximum delay that ignores clock latency (about 4.1 ns optimistic at ss). Figures through the SRAM
 macros rest on their typical-only view and are estimates. The mutant proofs (``make mutant-formal``) and the
 equivalence attempts (``make mutant-proofs``) are not part of ``make signoff`` and were run on their own.
+
+The sign-off command's notes on this run, which say what its checks left out: DRC did not check density;
+DRC and LVS take the SRAM macros as black boxes; the RTL equivalence rests 462 of 17,572 compare points on
+20,000 random cycles rather than a proof, compares with ``scan_en`` and ``scan_mode`` at 0 and leaves the
+scan outputs out; crossings checks structure only; shift mode was not searched for crossings; power leaves
+out glitches, and the macros' power (8 mW each) and so the IR drop are estimates; the router's checker skips
+some LEF58_ENCLOSURE rules; nets with a non-default rule were held to the LEF's spacing; 15 mutants were set
+aside by the command's rule and redrawn.
