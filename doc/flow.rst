@@ -382,8 +382,10 @@ are:
    * - ``flow/rc_scale.tsv``
      - Set to 1 throughout for a first build, then fitted on that build with ``make rc-fit``
 
-Where a shared script still names the top or the SRAM macro, such as the technology set-up's SRAM entry, it
-must be changed with these files. The first build can take its outline from the synthesized area (no
+The block's name comes from ``design.json`` alone. The SRAM macro is still named in shared files: the
+technology set-up's SRAM entry, the corner libraries in ``flow/load.tcl`` and ``flow/views_load.tcl``, and
+the GDS and simulation model lists of the Makefile. They must be changed with these files for another
+macro. The first build can take its outline from the synthesized area (no
 ``frozen_core``) or from ``CELL_AREA``. Fix the outline once a routed build has measured the cell area, as
 the section above derives it.
 
