@@ -29,3 +29,20 @@ proc unconstrained_endpoints {} {
     foreach line [lrange [split [string trim $report] "\n"] 1 end] { lappend names [string trim $line] }
     return [list [llength $names] $names]
 }
+
+# layer ranges of single nets, which the global and detailed routes and the
+# repairs keep to; new buffers' nets take over their range
+proc set_net_layers {nets layers} {
+    set_net_routing -layers $layers $nets
+}
+
+# the nets that leave their range, by global routes where there are no wires
+proc report_net_layers {path} {
+    report_net_routing -violators > $path
+    set misses 0
+    foreach line [split [read [set file [open $path]]] "\n"] {
+        if {[regexp {^(\d+) of (\d+) nets miss} $line -> misses total]} { break }
+    }
+    close $file
+    return $misses
+}
