@@ -157,7 +157,9 @@ def solve(args):
     # apart near where they were.
     def slack_figures(change):
         slacks = current_slacks + slack_slope @ change
-        return float(np.min(slacks)) - extracted_wns, float(np.max((slacks - extracted_end_slacks)[near]))
+        # with no endpoint near critical there is no loss to count
+        losses = (slacks - extracted_end_slacks)[near]
+        return float(np.min(slacks)) - extracted_wns, float(np.max(losses)) if losses.size else 0.0
 
     def evaluate(change):
         gap, loss = slack_figures(change)
