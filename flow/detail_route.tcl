@@ -21,3 +21,4 @@ save_stage 7_route
 extract_corners $build/7_route
 report_stage_timing 7_route
 puts "route: $antennas antenna violations"
+puts "route: [report_net_layers $build/reports/7_route_net_layers.rpt] planned nets leave their range"

@@ -13,6 +13,8 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+source flow/layer_plan.tcl
+
 global_route -congestion_report_file $build/reports/6_groute_congestion.rpt
 estimate_parasitics -global_routing
 
@@ -33,6 +35,7 @@ global_route -end_incremental
 global_route -congestion_report_file $build/reports/6_groute_congestion.rpt
 estimate_parasitics -global_routing
 check_antennas -report_file $build/reports/6_groute_antennas.rpt
+puts "global route: [report_net_layers $build/reports/6_groute_net_layers.rpt] planned nets leave their range"
 
 check_constraints
 check_supplies
