@@ -412,7 +412,9 @@ views: $(VIEW_FILES) $(VIEW_PORTS)
 
 # Each bad view must fail on its own finding: a renamed pin in the abstract,
 # an output turned input in one timing model, one clock-to-output arc moved
-# later, and a pin moved to another side in the abstract.
+# later, a recovery arc on the asynchronous core reset, the core reset timed
+# by its maximum delay alone in the port figures, and a pin moved to another
+# side in the abstract.
 VIEW_CASES = $(VIEWS)/cases
 
 views-cases: $(VIEW_FILES) $(VIEW_PORTS)
@@ -432,6 +434,17 @@ views-cases: $(VIEW_FILES) $(VIEW_PORTS)
 		> $(VIEW_CASES)/late_output_arc.rpt; test $$? = 1
 	grep -Eq '^depth_ready +core_clk +rise +late +rise .* FAIL$$' $(VIEW_CASES)/late_output_arc.rpt
 	test $$(grep -c 'FAIL$$' $(VIEW_CASES)/late_output_arc.rpt) = 1
+	sed -f tests/cases/views/reset_recovery_arc.sed $(VIEW_NAME)_ff.lib > $(VIEW_CASES)/reset_recovery_arc.lib
+	$(call check_model,$(VIEW_CASES)/reset_recovery_arc.lib,$(VIEWS)/checks/ports_ff.tsv) \
+		> $(VIEW_CASES)/reset_recovery_arc.rpt; test $$? = 1
+	grep -q 'asynchronous port core_rst_n has a recovery_rising arc from core_clk' $(VIEW_CASES)/reset_recovery_arc.rpt
+	test $$(grep -c 'FAIL$$' $(VIEW_CASES)/reset_recovery_arc.rpt) = 1
+	sed -f tests/cases/views/undeclared_reset.sed $(VIEWS)/checks/ports_ff.tsv > $(VIEW_CASES)/undeclared_reset.tsv
+	$(call check_model,$(VIEW_NAME)_ff.lib,$(VIEW_CASES)/undeclared_reset.tsv) \
+		> $(VIEW_CASES)/undeclared_reset.rpt; test $$? = 1
+	grep -Eq '^core_rst_n +core_clk +rise +setup +rise .* no port delay, only a maximum delay' \
+		$(VIEW_CASES)/undeclared_reset.rpt
+	test $$(grep -c 'FAIL$$' $(VIEW_CASES)/undeclared_reset.rpt) = 1
 	sed -f tests/cases/views/pin_on_east_side.sed $(VIEW_NAME).lef > $(VIEW_CASES)/pin_on_east_side.lef
 	$(call check_abstract,$(VIEW_CASES)/pin_on_east_side.lef,$(VIEW_NAME).gds) \
 		> $(VIEW_CASES)/pin_on_east_side.rpt; test $$? = 1

@@ -207,9 +207,22 @@ insertion delay is 4.73 ns at ss at the registers' mean, with 0.41 ns of skew, a
 clock report), and sign-off reads 4.66 to 5.09 ns (mean 4.89 ns) with 0.43 ns of skew at ss, on release 1.0.
 The fabric tree inserts 0.93 ns at ss and 0.35 ns at ff. The timing models give these latencies, and the top's tree must allow for them.
 
-``core_rst_n`` may be asserted and released at any time. It is asserted asynchronously and released through
-the block's two-stage reset synchronizer. The block bounds it only by a maximum delay of 12.5 ns from the
-pin, so the top must bound its own path to the pin.
+``core_rst_n`` may be asserted and released at any time, with ``core_clk`` running or stopped. Its
+assertion clears the block's two-stage reset synchronizer, which resets the core logic at once, and the core
+leaves reset on the second rising edge of ``core_clk`` after the release reaches the synchronizer. Because
+the release is synchronized inside, the top owes the port no timing relation to either clock in the func
+mode, and the timing models carry no arc for it. The top must still meet the following:
+
+- Each assertion must hold the pin low for at least 3 ns. The synchronizer's ``sky130_fd_sc_hd__sdfrtp_1``
+  flip-flops need a low pulse of 0.37 ns on their reset pin at ss with a sharp edge, and 2.6 ns at the
+  1.5 ns transition limit that the constraints hold on every pin.
+- The pin must be driven without glitches, by a flip-flop or a reset controller for example. A shorter low
+  pulse can reset part of the core and leave the rest running.
+- In the shift mode the pin must be held high while the clocks run, because ``scan_mode`` takes it past the
+  synchronizer to the core flip-flops. A tester that resets the core in that mode stops ``core_clk`` and
+  releases ``core_rst_n`` at least 12.5 ns before the next rising edge of ``core_clk`` at the pin. That is the
+  maximum delay from the pin to every flip-flop that the block's constraints hold in every mode, and it
+  takes no credit for the clock tree's insertion delay.
 
 ``fabric_rst_n`` is a clocked input on ``fabric_clk``. The system must release it on a rising edge of
 ``fabric_clk`` together with the bus master, within the port's 9.0 ns budget, and must keep ``ahb_hsel`` low
@@ -302,8 +315,8 @@ and routed once, and the views of every corner are taken from it.
      - the routed netlist without supply connections
    * - Timing models
      - ``kearney_icp_ss.lib``, ``kearney_icp_tt.lib``, ``kearney_icp_ff.lib``
-     - one cell ``kearney_icp`` with setup, hold and clock-to-output arcs at the ports, the clock tree
-       delays and each clock's minimum period
+     - one cell ``kearney_icp`` with setup, hold and clock-to-output arcs at the ports, no arc at
+       ``core_rst_n``, the clock tree delays and each clock's minimum period
    * - Parasitics
      - ``kearney_icp_ss.spef``, ``kearney_icp_tt.spef``, ``kearney_icp_ff.spef``
      - the routed wires, extracted
@@ -359,16 +372,23 @@ model gives to each output.
 netlist with its parasitics: setup and hold at every input, clock to output at every output, and the clock
 pins' capacitance, within 10 ps and 0.5 fF. The model and the reference come from the same timer, netlist and
 parasitics, so only the model's table interpolation may differ, and 10 ps is a fifth of the hold
-uncertainty. It checks the abstract against the GDS: the outline, every pin's name, layer and side, met1 to
-met4 closed over the whole block, and met5 obstructed where the straps lie.
+uncertainty. The asynchronous ports, which the view scripts list (``core_rst_n`` alone), must have no arc at
+all. Any other input with a maximum delay and no port delay fails, and so does an arc of a kind that the
+check does not compare, so no port is left reported and unchecked. ``make views`` also checks the abstract
+against the GDS: the outline, every pin's name, layer and side, met1 to met4 closed over the whole block,
+and met5 obstructed where the straps lie.
 
 The inputs on ``core_clk`` need hold times of about 3.5 ns at ss and 1.3 ns at ff (``depth_data[0]``,
 derated), because the block's clock tree inserts about 4.6 ns and 1.7 ns. The top's tree must allow for the
 latencies that the models give. The bounds and hold exceptions of the crossings between ``core_clk`` and
-``fabric_clk`` are left out of the models, and no port arc passes them. ``core_rst_n``, which the block bounds
-only by a maximum delay of one core period, appears as a setup arc to ``core_clk``. That arc credits the
-release with the clock tree's insertion delay, so it is about 4.1 ns optimistic at ss (2.3 ns at tt, 1.5 ns
-at ff), and the model check reports it rather than comparing it. The top must bound that port itself.
+``fabric_clk`` are left out of the models, and no port arc passes them.
+
+The models are written with a false path from ``core_rst_n``, so its pin has no arc. The block's constraints
+keep their 12.5 ns maximum delay on it, which a setup arc would credit with the clock tree's insertion delay
+(4.1 ns too short at ss, 2.3 ns at tt and 1.5 ns at ff). The release is synchronized inside, so a chip
+integrator treats the port as asynchronous, and a recovery arc at the pin would only hold the top to a
+relation with ``core_clk`` that the design does not need. What the top must meet is given in section Clocks
+and resets.
 
 Firmware
 --------

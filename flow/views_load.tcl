@@ -30,3 +30,9 @@ foreach library [dict get $corner_libraries $corner] { read_liberty $library }
 
 set clock_tree_built 1
 read_db $build/9_final.odb
+
+# asynchronous ports
+# These are asserted asynchronously and released through a reset
+# synchronizer, and the shift mode holds them high, so they have no timing
+# relation to the top's clocks. The models carry no arc for them.
+set asynchronous_ports {core_rst_n}

@@ -25,8 +25,9 @@ foreach clock [all_clocks] {
 # Each port is timed from or to its clock's edge at the port, at zero slew,
 # at the constraints' own output load and with no uncertainty, so that the
 # figures read as the model's arcs do at the first point of their tables.
-# A port with no delay of its own, such as an asynchronous reset, is timed
-# against every clock.
+# A port with no delay of its own is timed against every clock and marked,
+# and the model check fails it. An asynchronous port is not timed and gets
+# one row, which the check reads as "no arc allowed".
 set reference_slew 0.0
 set reference_load 0.010
 set_clock_uncertainty -setup 0 [all_clocks]
@@ -34,9 +35,17 @@ set_clock_uncertainty -hold 0 [all_clocks]
 set_input_transition $reference_slew [all_inputs]
 set_load -pin_load $reference_load [all_outputs]
 set ports {}
+set asynchronous_rows {}
+foreach name $asynchronous_ports {
+    set port [get_ports -quiet $name]
+    if {![llength $port] || [get_property $port direction] ne "input"} { fail "asynchronous port $name is no input" }
+    if {[dict exists $port_clocks $name]} { fail "$name is asynchronous but has a port delay in the constraints" }
+    lappend asynchronous_rows [list $name input - - asynchronous - 0 0 0 -]
+}
 foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
     if {$name in $clock_ports || [get_property $port direction] ni {input output}} continue
+    if {$name in $asynchronous_ports} continue
     if {[dict exists $port_clocks $name]} {
         lappend ports $name [dict keys [dict get $port_clocks $name]] 0
     } else {
@@ -109,7 +118,7 @@ proc port_rows {name related bound checks} {
 # The model's check arcs carry the block's derates, which the top cannot
 # apply to a check. Its delay arcs leave them out, since the top derates
 # the whole arc as it does any cell's.
-set rows {}
+set rows $asynchronous_rows
 foreach {name related bound} $ports {
     if {[get_property [get_ports $name] direction] eq "input"} {
         lappend rows {*}[port_rows $name $related $bound {setup max hold min}]

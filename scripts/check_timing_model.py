@@ -25,12 +25,15 @@ CHECK_TYPES = {("setup", "rise"): "setup_rising", ("setup", "fall"): "setup_fall
                ("late", "rise"): "rising_edge", ("late", "fall"): "falling_edge",
                ("early", "rise"): "rising_edge", ("early", "fall"): "falling_edge"}
 COLUMNS = ["port", "direction", "clock", "edge", "check", "transition", "value", "macro", "bound", "end"]
-# A port with no delay of its own in the constraints, such as an
-# asynchronous reset, is held only to a maximum delay that ignores clock
-# latency. A setup arc cannot say that: the model credits the port with the
-# capture clock's insertion delay. Such a figure is shown, not failed.
-BOUND_REASON = ("no port delay, only a maximum delay without clock latency, which the model's setup arc "
-                "credits with the clock's insertion delay; the top must bound this port itself")
+# An asynchronous port is released through a reset synchronizer inside and
+# has no timing relation to the top's clocks, so its model pin must carry no
+# arc. Any other port needs a port delay: a maximum delay alone, which
+# ignores clock latency, cannot be stated by a model arc.
+ASYNCHRONOUS_RULE = ("asynchronous ports are released through a reset synchronizer inside, so the model "
+                     "must carry no arc for them")
+NO_PORT_DELAY = "no port delay, only a maximum delay, which no model arc can state"
+# the other kinds of arc that a model carries, at its clock pins
+OTHER_TYPES = {"min_pulse_width", "minimum_period", "max_clock_tree_path", "min_clock_tree_path"}
 
 
 class ModelError(Exception):
@@ -224,7 +227,7 @@ def read_figures(path):
             row["value"] = float(row["value"])
         except ValueError:
             raise ModelError(f"{path}:{number}: unparsed line: {line}") from None
-        known = {"setup", "hold", "late", "early", "capacitance", "none"}
+        known = {"setup", "hold", "late", "early", "capacitance", "asynchronous", "none"}
         if row["check"] not in known or row["macro"] not in ("0", "1") or row["bound"] not in ("0", "1") \
                 or row["direction"] not in ("input", "output"):
             raise ModelError(f"{path}:{number}: unparsed line: {line}")
@@ -295,16 +298,31 @@ def main():
     print(f"{'port':<16} {'clock':<10} {'edge':<4} {'check':<11} {'tr':<4} {'block':>9} {'model':>9} "
           f"{'diff':>8}  {'':<8} result")
     faults = 0
-    bound = set()
     worst = {}
     used = set()
     ports = set()
+    asynchronous = set()
     for row in rows:
         ports.add(row["port"])
         pin = pins.get(row["port"])
         if pin is None:
             continue
         if row["check"] == "none":
+            continue
+        if row["check"] == "asynchronous":
+            asynchronous.add(row["port"])
+            label = f"{row['port']:<16} {'-':<10} {'-':<4} {'asynchronous':<11} {'-':<4}"
+            for arc in pin["arcs"]:
+                faults += 1
+                print(f"{label} {'-':>9} {'-':>9} {'-':>8}  asynchronous port {row['port']} has a {arc['type']} arc "
+                      f"from {arc['related']} ({arc['where']}) FAIL")
+            if not pin["arcs"]:
+                print(f"{label} {'-':>9} {'-':>9} {'-':>8}  {'no arc':<8} ok")
+            continue
+        if row["bound"] == "1":
+            faults += 1
+            label = f"{row['port']:<16} {row['clock']:<10} {row['edge']:<4} {row['check']:<11} {row['transition']:<4}"
+            print(f"{label} {row['value']:9.4f} {'-':>9} {'-':>8}  {NO_PORT_DELAY} FAIL")
             continue
         value, missing = model_figure(pin, row, settings)
         if row["check"] == "capacitance":
@@ -319,15 +337,10 @@ def main():
             continue
         difference = (value - row["value"]) * scale
         result = "FAIL" if abs(difference) > tolerance else "ok"
-        if result == "FAIL" and row["bound"] == "1":
-            result = "BOUND"
-            bound.add(row["port"])
         faults += result == "FAIL"
         note = "estimate" if row["macro"] == "1" else ""
         print(f"{label} {row['value']:9.4f} {value:9.4f} {difference:7.2f}{unit[0]}  {note:<8} {result}")
         kind = (row["check"], row["macro"] == "1")
-        if result == "BOUND":
-            continue
         if kind not in worst or abs(difference) > abs(worst[kind][0]):
             worst[kind] = (difference, row["port"], unit)
 
@@ -341,14 +354,20 @@ def main():
     compared = set(CHECK_TYPES.values())
     others = 0
     for name, pin in sorted(pins.items()):
+        if name in asynchronous:
+            continue
         for arc in pin["arcs"]:
-            if arc["type"] not in compared:
+            if arc["type"] in OTHER_TYPES:
                 others += 1
+            elif arc["type"] not in compared:
+                faults += 1
+                print(f"model arc {arc['type']} from {arc['related']} to {name} is of a kind the check does not "
+                      f"compare FAIL")
             elif (name, arc["related"], arc["type"]) not in used:
                 faults += 1
                 print(f"model arc {arc['type']} from {arc['related']} to {name} has no path in the block FAIL")
-    for port in sorted(bound):
-        print(f"{port}: {BOUND_REASON}")
+    if asynchronous:
+        print(f"{', '.join(sorted(asynchronous))}: {ASYNCHRONOUS_RULE}")
     for (check, estimate), (difference, port, unit) in sorted(worst.items()):
         kind = f"{check} (estimates)" if estimate else check
         print(f"worst {kind:<22} {difference:+8.2f} {unit} at {port}")
@@ -356,7 +375,8 @@ def main():
     if faults:
         print(f"check_timing_model: {faults} faults")
         return 1
-    print(f"check_timing_model: {len(rows)} figures of {len(ports)} ports agree")
+    print(f"check_timing_model: {len(rows)} figures of {len(ports)} ports agree, "
+          f"{len(asynchronous)} of the ports asynchronous and without arcs")
     return 0
 
 
