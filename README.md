@@ -33,7 +33,7 @@ another run is named.
 | Point interval | at most 5 cycles | 5 | Release 1.0, 000d5e8 |
 | Iteration of 512 points | at most 3,000 cycles | 2,841, checked to the cycle against the model | Release 1.0, 000d5e8 |
 | 20 iterations after frame end | at most 60,000 cycles (0.75 ms) | 56,833 cycles (0.711 ms) | Release 1.0, 000d5e8 |
-| Size | 76,000 cells planned | 32,294 cells synthesized | Release 1.0, 000d5e8 |
+| Size | 32,342 cells planned after the first synthesis (specification, section Size; first estimate 38,000), at most 76,000 by the limits | 32,294 cells synthesized | Release 1.0, 000d5e8 |
 | Outline | 3:1 strip, 45% utilization routed, die 3,419,000 to 3,426,000 um2 | die 3,185.50 x 1,074.40 um (3,422,501 um2), core 3,165.26 x 1,052.64 um; 45.6% routed | Release 1.0, 000d5e8 |
 | Scan | 8 chains, balanced | 8 x 711 flip-flops, 16 lockup latches, shift simulation of the final netlist passes | Release 1.0, 000d5e8 |
 | Clock tree | port registers near the mean arrival | core latency 4.66 to 5.09 ns at ss, skew 0.43 ns, port skew 0.057 ns | Release 1.0, 000d5e8 |
