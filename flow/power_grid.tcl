@@ -28,8 +28,65 @@ add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
 
-# supply pins at the west and east ends of every met5 strap
+# rail connections in the central band
+# Each strap's via stack down to a rail closes a met3 track at that rail,
+# and the strap columns held two thirds of the global route's overflow in
+# the band. A band rail fed every 480 um drops under 4 mV even under the
+# densest cells, so there only every fourth strap of each net keeps its
+# stacks.
 set block [ord::get_db_block]
+set middle [[$block getCoreArea] yCenter]
+set band_left [[$block getCoreArea] xMax]
+set band_bottom [[$block getCoreArea] yMin]
+set band_top [[$block getCoreArea] yMax]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set band_left [expr {min($band_left, [$box xMin])}]
+    if {[$box yMax] < $middle} { set band_bottom [expr {max($band_bottom, [$box yMax])}] }
+    if {[$box yMin] > $middle} { set band_top [expr {min($band_top, [$box yMin])}] }
+}
+# rows beside the macros' halos end at the channels and keep their stacks
+set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+set band_bottom [expr {$band_bottom + $halo}]
+set band_top [expr {$band_top - $halo}]
+set removed 0
+foreach name {VPWR VGND} {
+    set straps {}
+    set stacks {}
+    foreach wire [[$block findNet $name] getSWires] {
+        foreach box [$wire getWires] {
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$x < $band_left || $y < $band_bottom || $y > $band_top} continue
+            if {![$box isVia]} {
+                set layer [[$box getTechLayer] getName]
+                if {$layer eq "met4"} { lappend straps $x }
+                if {$layer in {met2 met3}} { lappend stacks [list $x $box] }
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via ne "NULL" && [[$via getTopLayer] getName] in {met2 met3 met4}} { lappend stacks [list $x $box] }
+        }
+    }
+    set kept {}
+    set index 0
+    foreach x [lsort -unique -integer $straps] {
+        if {$index % $band_strap_stride == 0} { lappend kept $x }
+        incr index
+    }
+    foreach stack $stacks {
+        lassign $stack x box
+        if {$x ni $kept} {
+            odb::dbSBox_destroy $box
+            incr removed
+        }
+    }
+    puts "power grid: $name keeps [llength $kept] of [llength [lsort -unique $straps]] band straps on the rails"
+}
+puts "power grid: $removed vias and pads removed from the band's rail connections"
+
+# supply pins at the west and east ends of every met5 strap
 set die [$block getDieArea]
 set pin_length [expr {round($supply_pin_length * [$block getDbUnitsPerMicron])}]
 set met5 [[ord::get_db_tech] findLayer met5]
