@@ -474,7 +474,7 @@ mutate = mkdir -p $(MUTANTS)/$(1) && $(2) && ! cmp -s $(3) $(MUTANTS)/$(1)/$(not
 mutated = $(patsubst $(2),$(MUTANTS)/$(1)/$(notdir $(2)),$(3))
 prove = $(call run_mutant_proof,$(MUTANTS)/$(1),$(2),$(3),$(call mutated,$(1),$(4),$(3)),$($(5)_CLOCKS),$($(5)_RESETS),$($(5)_HELD))
 
-.PHONY: mutant-proofs mutant-proofs-cases perf-cases
+.PHONY: mutant-proofs mutant-proofs-cases perf-cases perf-timing
 
 mutant-proofs:
 	$(call mutate,start_kept,sed -f tests/cases/mutants/start_kept.sed rtl/solver.sv > $(MUTANTS)/start_kept/solver.sv,rtl/solver.sv)
@@ -499,13 +499,17 @@ mutant-proofs-cases:
 # The same mutants with the open model checker. The solver mutant is shown harmless by proving that a start
 # never meets an issued step, in the original solver and in the mutant, with the solver's pivot and step
 # decisions cut to free inputs. The bridge mutant is compared with the original in a miter of the crossing
-# over both clocks, with the register file reduced to its handshake and free answers. Each run passes only on
-# its own PASS line, and each stops after 280 s.
+# over both clocks, with the register file reduced to its handshake and free answers. The iteration-cycle
+# mutant is run in the control unit alone, with the pass and solve timing of the units around it as the
+# specification gives them, and every stored iteration maximum must equal the original compare's. Each run
+# passes only on its own PASS line, and each stops after 280 s.
 FORMAL = $(MUTANTS)/formal
 SOLVER_FORMAL = rtl/clock_gate.sv rtl/control.sv rtl/solver.sv \
 	$(addprefix tests/cases/mutants/,gate_cell.sv solver_unit.sv solver_start.sv solver_start.sby)
 PORT_FORMAL = rtl/sync_2ff.sv rtl/reset_sync.sv rtl/ahb_slave.sv rtl/bridge.sv \
 	$(addprefix tests/cases/mutants/,regs_shell.sv port_unit.sv port_miter.sv port_miter.sby)
+
+ITER_FORMAL = $(addprefix tests/cases/mutants/,iter_max.sv iter_max.sby)
 
 formal_case = rm -rf $(FORMAL)/$(1) && mkdir -p $(FORMAL)/$(1) && cp $(2) $(FORMAL)/$(1)/
 port_mutant = sed 's/^module bridge (/module bridge_mutant (/' $(FORMAL)/$(1)/bridge_mutated.sv > $(FORMAL)/$(1)/bridge_mutant.sv && \
@@ -525,6 +529,9 @@ mutant-formal:
 	patch -s -o - rtl/bridge.sv tests/cases/mutants/ack_never_reset.patch > $(FORMAL)/ack_never_reset/bridge_mutated.sv
 	! cmp -s rtl/bridge.sv $(FORMAL)/ack_never_reset/bridge_mutated.sv
 	$(call port_mutant,ack_never_reset)
+	$(call formal_case,iter_bit3_low,$(ITER_FORMAL))
+	sed -f tests/cases/mutants/iter_bit3_low.sed rtl/control.sv > $(FORMAL)/iter_bit3_low/control.sv
+	! cmp -s rtl/control.sv $(FORMAL)/iter_bit3_low/control.sv
 	@status=0; \
 	echo "start_kept: start against an issued step, original solver"; \
 	($(call run_formal,start_original,solver_start,prove)) || status=1; \
@@ -534,10 +541,13 @@ mutant-formal:
 	echo "ack_never_reset: crossing miter"; \
 	($(call run_formal,ack_never_reset,port_miter,prove)) || status=1; \
 	($(call run_formal,ack_never_reset,port_miter,cover)) || status=1; \
-	echo "iter_bit3_low: no formal model, stays a survivor"; \
+	echo "iter_bit3_low: stored iteration maximum against the original compare, mutant control unit"; \
+	($(call run_formal,iter_bit3_low,iter_max,prove)) || status=1; \
+	($(call run_formal,iter_bit3_low,iter_max,cover)) || status=1; \
 	exit $$status
 
-# a start while the solver runs, and core readiness set during reset, must each be found with a trace
+# a start while the solver runs, core readiness set during reset, and bit 4 of the iteration maximum taken as
+# 0 in its compare, which a last iteration 8 to 15 cycles short can reach, must each be found with a trace
 mutant-formal-cases:
 	$(call formal_case,start_while_solving,$(filter-out rtl/control.sv,$(SOLVER_FORMAL)))
 	sed -f tests/cases/mutants/start_while_solving.sed rtl/control.sv > $(FORMAL)/start_while_solving/control.sv
@@ -550,9 +560,33 @@ mutant-formal-cases:
 	$(call port_mutant,ready_during_reset)
 	($(call run_formal,ready_during_reset,port_miter,prove)); test $$? = 2
 	grep -q 'failed assertion port_miter\.' $(FORMAL)/ready_during_reset/prove.log
+	$(call formal_case,iter_bit4_low,$(ITER_FORMAL))
+	sed -f tests/cases/mutants/iter_bit4_low.sed rtl/control.sv > $(FORMAL)/iter_bit4_low/control.sv
+	! cmp -s rtl/control.sv $(FORMAL)/iter_bit4_low/control.sv
+	($(call run_formal,iter_bit4_low,iter_max,prove)); test $$? = 2
+	grep -q 'failed assertion iter_max\..*iter_max.sv:153\.' $(FORMAL)/iter_bit4_low/prove.log
 
-# the workload's first PERF_ITER one cycle off must fail the bench on that register alone
-perf-cases:
+# Every bench run on the RTL with the iteration timing check, which reads the control
+# unit inside the design and so stays out of the runs on a flattened design or a netlist
+TIMING_RUNS = $(BUILD)/reports/timing
+
+perf-timing:
+	rm -rf $(TIMING_RUNS) && mkdir -p $(TIMING_RUNS)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' \
+		> $(TIMING_RUNS)/runs.txt
+	@status=0; run=0; \
+	while read -r plusargs; do \
+		run=$$((run + 1)); \
+		($(call run_sim,tb_kearney_icp,-DITERATION_TIMING $(SYNTH_FILES) tb/tb_port_checker.sv tb/tb_kearney_icp.sv \
+			$$plusargs,$(TIMING_RUNS)/run$$run.log)) && grep -qx 'BENCH PASS' $(TIMING_RUNS)/run$$run.log \
+			&& echo "pass $$plusargs" || { echo "FAIL $$plusargs: $(TIMING_RUNS)/run$$run.log"; status=1; }; \
+	done < $(TIMING_RUNS)/runs.txt; \
+	exit $$status
+
+# The workload's first PERF_ITER one cycle off must fail the bench on that register alone. A pass that ends
+# one cycle early must fail the iteration timing check, and a track that stops one iteration past ITER_LIMIT
+# must fail every limit case on its iteration count and cycles.
+perf-cases: perf-timing
 	rm -rf $(BUILD)/cases/perf && mkdir -p $(BUILD)/cases/perf $(BUILD)/reports
 	cp -r tests/cases/workload $(BUILD)/cases/perf/
 	sed -f tests/cases/perf/iteration_plus_one.sed tests/cases/workload/expect0.hex > $(BUILD)/cases/perf/workload/expect0.hex
@@ -561,3 +595,17 @@ perf-cases:
 		+cases=$(BUILD)/cases/perf,$(BUILD)/reports/perf_iteration_plus_one.log); test $$? = 1
 	grep -q 'workload frame0 PERF_ITER 0x00000b19  model 0x00000b1a  <>' $(BUILD)/reports/perf_iteration_plus_one.log
 	test $$(grep -c '  <>' $(BUILD)/reports/perf_iteration_plus_one.log) = 1
+	sed -f tests/cases/perf/pass_end_early.sed rtl/accumulator.sv > $(BUILD)/cases/perf/accumulator.sv
+	! cmp -s rtl/accumulator.sv $(BUILD)/cases/perf/accumulator.sv
+	$(call run_sim,tb_kearney_icp,$(patsubst rtl/accumulator.sv,$(BUILD)/cases/perf/accumulator.sv,$(SYNTH_FILES)) \
+		-DITERATION_TIMING tb/tb_port_checker.sv tb/tb_kearney_icp.sv +test=pivot,$(BUILD)/reports/perf_pass_end_early.log); \
+		test $$? = 1
+	grep -q 'pivot: iteration timing: pass ends 22 cycles after point 8 of 8, expected 23 after the last' \
+		$(BUILD)/reports/perf_pass_end_early.log
+	sed -f tests/cases/perf/limit_one_late.sed rtl/control.sv > $(BUILD)/cases/perf/control.sv
+	! cmp -s rtl/control.sv $(BUILD)/cases/perf/control.sv
+	$(call run_sim,tb_kearney_icp,$(patsubst rtl/control.sv,$(BUILD)/cases/perf/control.sv,$(SYNTH_FILES)) \
+		tb/tb_port_checker.sv tb/tb_kearney_icp.sv +test=limits,$(BUILD)/reports/perf_limit_one_late.log); test $$? = 1
+	grep -q 'limit7 frame0 RESULT_STATUS 0x00090082  model 0x000b0072  <>' $(BUILD)/reports/perf_limit_one_late.log
+	grep -q 'limit7 frame0 PERF_TRACK 0x00000ab0  model 0x0000095b  <>' $(BUILD)/reports/perf_limit_one_late.log
+	test $$(grep -c 'limits: limit[0-9]* frame0 differs from the model' $(BUILD)/reports/perf_limit_one_late.log) = 5

@@ -66,7 +66,8 @@
       "+test=core_reset +fabric_phase_ns=14.571",
       "+test=fabric_reset",
       "+test=fabric_reset +fabric_phase_ns=14.571",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=limits"
     ],
     "timescale": "1ns/1ps"
   },

@@ -996,11 +996,38 @@ def ties_case():
     return case
 
 
+LIMITS = (7, 8, 9, 15, 16)
+
+
+def limit_case(limit):
+    build = Constructed(25, 600, 1600, -600)
+    case = Case(f"limit{limit}", f"a track that never converges and stops at ITER_LIMIT {limit}")
+    for _ in range(12):
+        build.own(build.place(900, 1400), [tuple(int(v) for v in build.rng.integers(-3, 4, 3))], decoys=1)
+    build.decoys(10)
+    case.tables = build.tables()
+    case.config = build.config({"ITER_LIMIT": limit, "STEP_EPS": 0, "GATE_FLOOR": 8})
+    case.frames = [build.frame()]
+    case.notes = constructed_notes() + [
+        f"Twelve points, each with a candidate within three units and a decoy 12 to 20 units off. GATE_FLOOR "
+        f"is 8 and every iteration keeps at least six pairs. STEP_EPS is 0, so no increment counts as converged "
+        f"and the track runs to ITER_LIMIT {limit}. The cases "
+        f"{', '.join(f'limit{other}' for other in LIMITS)} share frame and tables and differ only in "
+        f"ITER_LIMIT, so each PERF_TRACK adds whole iterations to the one before."]
+
+    def check(records, expects):
+        record = records[0]
+        assert record["stop"] == model.STOP_LIMIT and record["iterations"] == limit
+        assert all(step["N"] >= 6 for step in record["trace"])
+    case.checks = [check]
+    return case
+
+
 def all_cases():
     quads, tables, stats = docking_target()
     return [workload_case(quads, tables, stats), converge_case(quads, tables, stats),
             frames_case(quads, tables, stats), step_case(quads, tables, stats),
-            pivot_case(), few_case(), skewed_case(), ties_case()]
+            pivot_case(), few_case(), skewed_case(), ties_case()] + [limit_case(limit) for limit in LIMITS]
 
 
 def main():

@@ -292,14 +292,15 @@ def replay(directory):
 def test_case_files_replay():
     cases = Path(__file__).resolve().parent.parent / "tests" / "cases"
     directories = sorted(path for path in cases.iterdir() if (path / "config.hex").exists())
-    assert len(directories) == 8
+    assert len(directories) == 13
     problems = [problem for directory in directories for problem in replay(directory)]
     assert problems == [], problems
 
 
 def test_track_cycles():
-    # the workload's first track, the pivot and few cases, and tracks of one point and of none
+    # the workload's first track, the limit16, pivot and few cases, and tracks of one point and of none
     assert model.track_cycles(512, [model.SOLVE_CYCLES] * 20) == (5, 2841, 56828)
+    assert model.track_cycles(12, [model.SOLVE_CYCLES] * 16) == (5, 341, 5464)
     assert model.track_cycles(8, [149]) == (5, 209, 228)
     assert model.track_cycles(7, [None]) == (5, 54, 73)
     assert model.track_cycles(1, [250]) == (0, 275, 294)

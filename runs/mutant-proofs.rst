@@ -229,3 +229,175 @@ The proofs take the RTL's zero-delay semantics. The synchronizers sample exactly
 the order of two edges that arrive together are not modelled beyond what the free clocks allow. The solver
 proof holds with the solver's decisions free, which covers the real ones but says nothing about them, and
 neither proof covers scan mode.
+
+The iteration-cycle maximum
+---------------------------
+
+The survivor at ``control.sv:168``, called the iteration-limit mutant above, is not an iteration-limit
+compare. Its line forms ``iter_final``, the running maximum of iteration cycle counts that becomes
+``PERF_ITER`` (*Kearney-ICP specification*, section Solver timing). The count ``iter_cycles_q`` starts at 1
+with an iteration's first point. It is compared with the maximum so far, ``iter_max_q``, when the next
+iteration's first point arrives, and once more in the cycle in which the track ends and ``PERF_ITER`` is
+written. The mutation takes bit 3 of the maximum as 0 in that compare and nowhere else. With bit 3 of the
+maximum ``M`` set, the mutated compare also holds for counts from ``M - 7`` to ``M``. A count of ``M`` stores
+``M`` either way, so the stored value changes only for a count 1 to 7 cycles below ``M``.
+
+No port input gives such a count. By the specification's cycle rules, within one track:
+
+- ``Np`` is fixed for the track, and neither the pass nor a solve depends on the data.
+- Every iteration that is followed by another ran a complete solve, because an error or convergence ends the
+  track. Each such iteration therefore takes ``5 Np + 250 + 31 = 5 Np + 281`` cycles.
+- The last iteration is counted to the cycle in which the track ends, ``5 Np + S + 20`` with ``S`` at most
+  250, or ``5 Np + 19`` with few pairs. It is at least 11 cycles shorter than the others. The 11 cycles are
+  those from ``iter_start`` to the next first point, which the last iteration does not have.
+- The maximum is 0 until the second iteration's first point, and 0 has no bit 3.
+
+Every compare therefore meets a count equal to the maximum, a count at least 11 cycles below it, or a maximum
+of 0, and the mutant cannot change ``PERF_ITER``. The margin is set by the first point's delay. Were the
+first point 7 cycles or less after ``iter_start``, a track that stops after a complete solve would reach the
+difference whenever its iteration length has bit 3 set. No bench case can kill the mutant, so none was
+written for it.
+
+Proof in the control unit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mutant-formal`` now also runs ``tests/cases/mutants/iter_max.sv`` on a copy of the control unit with
+the mutation applied. The units around it are cut, and their timing is given as rules on the control unit's
+inputs. The pass length and the solve length are free values, fixed for each track, so the proof does not
+rest on the figures 23 and 250. The first point's delay is held at the specification's 11 cycles, since it is
+what sets the margin. Frame inputs, ``ITER_LIMIT``, the pair count (so few pairs may end any pass), the solve
+outcome and the core reset after the first cycle are free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 28 36
+
+   * - Rule in the proof
+     - Specification
+     - Checked in the bench
+   * - A point only during a track. An iteration's first point exactly 11 cycles after ``iter_start``, and
+       none if the frame has no point.
+     - 11 cycles to the first point
+     - first point 11 cycles after ``iter_start``, no point outside a track or past ``Np``
+   * - The pass ends exactly ``P`` cycles after the first point, ``P`` the same for every iteration of the
+       track (below 16,384).
+     - ``5 (Np - 1) + 23``
+     - points 5 cycles apart, the pass end 23 cycles after the last of ``Np`` points
+   * - A solve without error ends exactly ``S`` cycles after ``solve_start``, ``S`` the same for the track
+       (below 16,384). A solve with an error ends no later, and only while the solver runs.
+     - 250, and at most 197 with an error
+     - 250 without an error, fewer with one
+
+The assertion runs on the mutant. Wherever ``iter_final`` is stored it must equal the original expression
+evaluated on the same state. Where that holds in every reachable state, the mutant takes the original's
+steps from reset on, so ``PERF_ITER`` and every other output are unchanged. Eighteen invariants carry the
+induction. The count equals the cycles since the first point, and from the second iteration's first point on
+the stored maximum equals the iteration length ``P + S + 13``. Each phase of an iteration (waiting for the
+first point, the pass, the solve, the end of the track) bounds the count. The invariants are proved with the
+assertion.
+
+The engine is k-induction (``smtbmc yices``, depth 40), which the invariants make inductive in one step.
+``abc pdr``, as used for the other two mutants, reached the 280 s limit without an answer on the same files,
+on the mutant and on the original control unit. Without the invariants it had no answer after two minutes,
+when it was stopped. Three covers show the model is not empty: a track that ends at its first pass with
+few pairs (step 3), the third iteration's first point (step 43), and a track that stops at its limit after
+three iterations (step 47).
+
+The same proof was seen to fail on a bad input. ``make mutant-formal-cases`` applies
+``iter_bit4_low.sed``, which takes bit 4 of the maximum as 0 instead. A last iteration 8 to 15 cycles short
+then reaches the difference, and the base case found a trace in 31 steps: pass and solve lengths of 1 and 2
+cycles, an iteration of 16 cycles, and a second pass that ends with few pairs at a count of 2, stored as 2
+instead of 16. A scratch run of an earlier form of the harness, with the first point 7 cycles after
+``iter_start`` and the unchanged bit 3 mutant, failed in ``abc pdr`` in 24 steps, as the margin above says.
+
+.. code-block:: none
+
+   iter_bit3_low: stored iteration maximum against the original compare, mutant control unit
+   SBY 23:15:07 [iter_max_prove] summary: engine_0 (smtbmc yices) returned pass for basecase
+   SBY 23:15:07 [iter_max_prove] summary: engine_0 (smtbmc yices) returned pass for induction
+   SBY 23:15:07 [iter_max_prove] DONE (PASS, rc=0)
+   SBY 23:15:12 [iter_max_cover] summary: engine_0 (smtbmc yices) returned pass
+   SBY 23:15:12 [iter_max_cover] DONE (PASS, rc=0)
+
+   SBY 23:15:42 [iter_max_prove] summary: engine_0 (smtbmc yices) returned FAIL for basecase
+   SBY 23:15:42 [iter_max_prove] summary:   failed assertion iter_max._witness_.check_269 at iter_max.sv:153.7-153.55 step 31
+   SBY 23:15:42 [iter_max_prove] DONE (FAIL, rc=2)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 10 25
+
+   * - Run
+     - Engine
+     - Time
+     - Verdict
+   * - control unit, bit 3 mutant, stored maximum
+     - ``smtbmc yices``, k-induction, depth 40
+     - 49 s
+     - PASS
+   * - control unit, covers (3)
+     - ``smtbmc yices``, depth 80
+     - 5 s
+     - all reached
+   * - case: bit 4 of the maximum taken as 0
+     - ``smtbmc yices``
+     - 11 s
+     - FAIL, as required
+
+``make mutant-formal`` took 2 min 36 s for all five proofs and their covers, and ``make mutant-formal-cases``
+28 s.
+
+Timing checks and limit cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench checks the three rules above in every cycle when it is compiled with ``ITERATION_TIMING``. It
+reads the control unit's ports inside the design, which the sign-off command's runs on a flattened design or
+a netlist do not have, so it is left out of those. ``make perf-timing`` runs every bench run and the new
+``limits`` run with the check on the RTL (12 runs, 25 s), and ``make perf-cases`` now depends on it.
+All twelve pass.
+
+The ``limits`` run takes five new cases, ``limit7``, ``limit8``, ``limit9``, ``limit15`` and ``limit16``,
+generated by ``model/make_cases.py``. They share a constructed frame of 12 points and its tables and differ
+only in ``ITER_LIMIT``. ``STEP_EPS`` is 0, so no track converges, and each stops at its limit. Every result
+register and the three performance registers are compared with the model, so the iteration count and the
+cycles are checked exactly. Each iteration takes 341 cycles and the last 330, so ``PERF_ITER`` is 341 and
+``PERF_TRACK`` is ``19 + 341 (L - 1) + 330``, 2,395 at a limit of 7 and 5,464 at 16. The run takes 3.2 ms
+of simulated time. It is registered as an extra bench run in the sign-off configuration, where it counts for
+coverage and mutants. The bench check itself runs only the design's own run list, which this change does not
+touch.
+
+Each new check was seen to fail on a bad input, in ``make perf-cases``:
+
+.. code-block:: none
+
+   BENCH FAIL 584243.8 ns pivot: iteration timing: pass ends 22 cycles after point 8 of 8, expected 23 after the last
+     limit7 frame0 RESULT_STATUS 0x00090082  model 0x000b0072  <>
+     limit7 frame0 PERF_TRACK 0x00000ab0  model 0x0000095b  <>
+   BENCH FAIL 622632.1 ns limits: limit7 frame0 differs from the model
+
+The first is the accumulator's pass end one cycle early (``pass_end_early.sed``). The second is the limit
+compare one iteration late (``limit_one_late.sed``), which fails all five limit cases on the iteration count
+and by 341 cycles. ``make perf-cases`` took 31 s with the timing runs.
+
+``signoff run signoff/kearney_icp.toml --only bench,mutants,coverage -j 3`` (6 min) still passes, with the
+same three survivors:
+
+.. code-block:: none
+
+   PASS  mutants      2 of 2 items passed, 356 s
+           pass all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+           note: survivor 4 (all): rtl/control.sv:168: u_control.iter_max_q[3] stuck at 0 in 'iter_cycles_q > iter_max_q', in the logic of u_control.iter_final (Yosys's $gt, pin B, bit 3 of 16)
+   PASS  coverage     3 of 3 items passed, 109 s
+   PASS  bench        15 of 15 items passed, 112 s
+
+What the proof leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The three timing rules are checked by the bench in its runs only. They are proved neither for the pass
+  pipeline (transform to accumulator) nor for the solver. A proof that a solve without error takes exactly
+  250 cycles, on the control unit, the clock gate and the solver with its decisions cut, ran 9 minutes in
+  ``abc pdr`` without an answer and was stopped. It was not kept.
+- The first point's delay is fixed at 11 cycles in the proof. A design change that brings it to 7 or less
+  makes the mutant reachable, and the timing check would fail first.
+- The sign-off command still lists the mutant as a survivor, since it does not read these proofs.
+- The ``limits`` run is not part of the design's own run list, so it does not bind at a release.

@@ -2160,6 +2160,77 @@ module tb_kearney_icp;
     write_ok(ADDR_CTRL, 32'h0);
   endtask
 
+  // Iteration timing at the control unit: the first point after iter_start, the point interval, the end of
+  // the pass after the last point and the length of each solve. It reads the control unit inside the
+  // design, so it is compiled in only for runs on the RTL, with ITERATION_TIMING defined.
+`ifdef ITERATION_TIMING
+  localparam longint FIRST_POINT_CYCLES = 11;
+  localparam longint POINT_INTERVAL_CYCLES = 5;
+  localparam longint PASS_END_CYCLES = 23;
+  localparam longint SOLVE_CYCLES = 250;
+
+  longint iter_start_cycle = -1;
+  longint last_point_cycle = -1;
+  longint solve_start_cycle = -1;
+  int points_issued = 0;
+
+  always @(posedge core_clk) begin : iteration_timing
+    if (!dut.u_control.rst_n) begin
+      iter_start_cycle = -1;
+      solve_start_cycle = -1;
+      points_issued = 0;
+    end else begin
+      if (dut.u_control.tp_valid) begin
+        if (!dut.u_control.busy || iter_start_cycle < 0) begin
+          fail("iteration timing: a point outside a track");
+        end else if (points_issued >= int'(dut.u_control.num_points)) begin
+          fail($sformatf("iteration timing: point %0d of a frame of %0d points", points_issued + 1,
+            dut.u_control.num_points));
+        end else if (points_issued == 0) begin
+          check(core_cycle - iter_start_cycle == FIRST_POINT_CYCLES,
+            $sformatf("iteration timing: first point %0d cycles after iter_start, expected %0d",
+              core_cycle - iter_start_cycle, FIRST_POINT_CYCLES));
+        end else begin
+          check(core_cycle - last_point_cycle == POINT_INTERVAL_CYCLES,
+            $sformatf("iteration timing: point %0d comes %0d cycles after the one before", points_issued + 1,
+              core_cycle - last_point_cycle));
+        end
+        points_issued++;
+        last_point_cycle = core_cycle;
+      end
+
+      if (dut.u_control.pass_done) begin
+        check(dut.u_control.busy && points_issued != 0 && points_issued == int'(dut.u_control.num_points)
+          && core_cycle - last_point_cycle == PASS_END_CYCLES,
+          $sformatf("iteration timing: pass ends %0d cycles after point %0d of %0d, expected %0d after the last",
+            core_cycle - last_point_cycle, points_issued, dut.u_control.num_points, PASS_END_CYCLES));
+      end
+
+      if (dut.u_control.solve_start) begin
+        solve_start_cycle = core_cycle;
+      end
+      if (dut.u_control.solve_done) begin
+        if (dut.u_control.solve_error == 2'd0) begin
+          check(dut.u_control.solver_enable && solve_start_cycle >= 0
+            && core_cycle - solve_start_cycle == SOLVE_CYCLES,
+            $sformatf("iteration timing: solve of %0d cycles, expected %0d", core_cycle - solve_start_cycle,
+              SOLVE_CYCLES));
+        end else begin
+          check(dut.u_control.solver_enable && solve_start_cycle >= 0 && core_cycle > solve_start_cycle
+            && core_cycle - solve_start_cycle < SOLVE_CYCLES,
+            $sformatf("iteration timing: solve with an error of %0d cycles, expected fewer than %0d",
+              core_cycle - solve_start_cycle, SOLVE_CYCLES));
+        end
+      end
+
+      if (dut.u_control.iter_start) begin
+        iter_start_cycle = core_cycle;
+        points_issued = 0;
+      end
+    end
+  end
+`endif
+
   // watchdog
   real watchdog_ns = 3.0e6;
 
@@ -2167,7 +2238,7 @@ module tb_kearney_icp;
     if ($test$plusargs("test=workload")) begin
       watchdog_ns = 5.0e6;
     end
-    if ($test$plusargs("test=core_reset")) begin
+    if ($test$plusargs("test=core_reset") || $test$plusargs("test=limits")) begin
       watchdog_ns = 6.0e6;
     end
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
@@ -2188,8 +2259,10 @@ module tb_kearney_icp;
   localparam int TEST_CORE_RESET = 7;
   localparam int TEST_FABRIC_RESET = 8;
   localparam int TEST_PROTOCOL = 9;
+  localparam int TEST_LIMITS = 10;
 
   int test_id = TEST_NONE;
+  string limit_cases [5] = '{"limit7", "limit8", "limit9", "limit15", "limit16"};
   bit test_started = 1'b0;
   bit test_done = 1'b0;
 
@@ -2213,6 +2286,15 @@ module tb_kearney_icp;
     wait (test_started && (test_id == TEST_PIVOT || test_id == TEST_GATE));
     run_case(test_id == TEST_PIVOT ? "pivot" : "skewed");
     run_case(test_id == TEST_PIVOT ? "few" : "step");
+    test_done = 1'b1;
+  end
+
+  // tracks that stop at ITER_LIMIT 7, 8, 9, 15 and 16 without converging
+  initial begin
+    wait (test_started && test_id == TEST_LIMITS);
+    foreach (limit_cases[i]) begin
+      run_case(limit_cases[i]);
+    end
     test_done = 1'b1;
   end
 
@@ -2261,6 +2343,7 @@ module tb_kearney_icp;
       "core_reset": test_id = TEST_CORE_RESET;
       "fabric_reset": test_id = TEST_FABRIC_RESET;
       "protocol": test_id = TEST_PROTOCOL;
+      "limits": test_id = TEST_LIMITS;
       default: test_id = TEST_NONE;
     endcase
 
