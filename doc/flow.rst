@@ -212,6 +212,50 @@ router chooses the layers of long nets apart from the global route (median layer
 with the correlation), and met1 and met2 have seven times the resistance of met3 and met4 (*RC correlation
 on one netlist*).
 
+Layer plan
+~~~~~~~~~~
+
+Left to themselves, the global and the detailed route give a long net the same gcells but often different
+layers of the same direction: a net that the global route lays on met1 is routed on met3, or the reverse,
+and met1 and met2 have seven times the resistance of met3 and met4. On release 1.0 the median long net had
+only 0.78 of its length on the same layers in its guides and its wires, and routing the long nets first
+without timing did not change that (build H1 of *Layer plan for long nets*). The global route stage therefore
+gives every long net a layer range before it routes (``flow/layer_plan.tcl``), which both routers and the
+later repairs keep to, and which new buffers' nets take over. Each range has one layer in each direction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Range
+     - Horizontal
+     - Vertical
+     - Nets
+   * - Upper
+     - met3
+     - met4
+     - under 2 ns of setup slack at the clock tree, by slack, then the longest
+   * - Lower
+     - met1
+     - met2
+     - the rest
+   * - None
+     - met1, met3
+     - met2, met4
+     - nets under 125 um, and long nets for which neither range has a free track
+
+A net is long when its pins span 125 um or more on the clock tree database. On release 1.0 the nets that
+routed over 200 um spanned at least 119 um in 99% of cases, and 125 um takes in 98.7% of them. Each range
+may take a share of the tracks across every 10 um cut that a net spans, counted over the height (or width)
+that no macro or halo covers at that cut. Across the central band a vertical cut offers 294 met3 and 588
+met1 tracks. The upper share is 0.65 of met3 and met4: the layer adjustment leaves 0.85, and clock nets and
+short nets took up to 0.2 of met3 across the band. The lower share is 0.45 of met1 and met2: the rails leave
+0.75 of met1, the adjustment 0.8 of that, and short nets took up to 0.15. A net that finds a free track at
+every cut of its span in neither range keeps all four layers.
+
+The stage prints the plan and the nets that leave their range (``build/reports/6_groute_net_layers.rpt``, and
+``7_route_net_layers.rpt`` after the detailed route).
+
 Outline and floorplan
 ---------------------
 
@@ -279,7 +323,13 @@ The specification's 52 mA per rail needs 50 um of met5 on each net. B6 measured 
 (8.49 mV) of static drop on B6, with 8 mW for each SRAM macro. The met4 straps were at 60 um then. Each
 strap's via stack down to the rails closes met2 and met3 tracks at every rail, and those columns held most of
 the global route's overflow in the central band, so the pitch went to 120 um; the drop read 0.48% (8.58 mV)
-after the change (run *RC correlation on one netlist*).
+after the change (run *RC correlation on one netlist*). With the layer plan, the strap columns still held
+683 of the 1,074 overflowed gcell edges in the band. The rails of the band are fed along their length, so
+they need few feeds: a rail of 0.26 ohm/um that carries 0.5 uA/um (under the band's densest cells) and is
+fed every 480 um drops I R L^2 / 8 = 3.7 mV at most. In the band only every fourth met4 strap of each net
+therefore keeps its via stacks down to the rails, and the others pass over the band joined to met5 alone.
+The global route's overflow fell from 1,358 to 856 edges, and sign-off read 0.52% (9.39 mV) of static drop
+on VPWR (build H3 of *Layer plan for long nets*).
 
 Stage margins
 -------------
