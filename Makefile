@@ -31,7 +31,7 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl $(F
 	$(TECH) $(BUILD)/1_synth.v
 PLACE_INPUTS = flow/global_place.tcl flow/sram_capture.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/2_floorplan.odb
 DETAIL_INPUTS = flow/detail_place.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/3_place.odb
-CTS_INPUTS = flow/clock_tree.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/4_detail.odb
+CTS_INPUTS = flow/clock_tree.tcl flow/reset_tree.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/4_detail.odb
 GROUTE_INPUTS = flow/global_route.tcl flow/layer_plan.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/5_cts.odb
 ROUTE_INPUTS = flow/detail_route.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/6_groute.odb
 ECO_INPUTS = flow/eco.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/7_route.odb
@@ -49,7 +49,7 @@ digest = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: all tech synth floorplan place detail cts groute route eco final gds ci equiv check-floorplan check-floorplan-cases clean \
-	clocks clock-cases scan-shift-final check-floorplan-routed signoff check-tools \
+	clocks clock-cases reset-cases scan-shift-final check-floorplan-routed signoff check-tools \
 	model-check function early picture xcheck xcheck-cases scan-shift scan-shift-cases FORCE
 .DELETE_ON_ERROR:
 
@@ -219,7 +219,7 @@ check-tools:
 	done
 
 ci: model-check function perf-cases xcheck xcheck-cases check-floorplan check-floorplan-cases scan-shift scan-shift-cases clock-cases \
-	equiv early
+	reset-cases equiv early
 
 # skew, insertion delay and the port registers' distance from the mean
 # arrival, on the final database
@@ -232,6 +232,12 @@ clock-cases: $(BUILD)/4_detail.odb
 	CLOCK_STAGE=4_detail $(call run_layout,clocks_4_detail,flow/clocks.tcl) > $(BUILD)/reports/clocks_4_detail.out 2>&1; \
 		test $$? = 1
 	grep -q 'FLOW-FAIL: clock core_clk has no tree' $(BUILD)/logs/clocks_4_detail.log
+
+# the same report on the placed database, before the reset tree, must refuse it
+reset-cases: $(BUILD)/4_detail.odb
+	RESET_STAGE=4_detail $(call run_layout,resets_4_detail,flow/resets.tcl) > $(BUILD)/reports/resets_4_detail.out 2>&1; \
+		test $$? = 1
+	grep -q 'FLOW-FAIL: the synchronized core reset has no tree' $(BUILD)/logs/resets_4_detail.log
 
 # The whole sign-off: the build from synthesis to GDS, the command on it,
 # and the project's own checks on the same build. Every part runs, and any

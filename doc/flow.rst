@@ -38,7 +38,8 @@ Stages
        write-data pin, then repair and legalization
    * - Clock tree
      - ``5_cts``
-     - One tree for each clock, constraints read again against the built tree, setup and hold repair
+     - One tree for each clock, the reset tree (section Reset tree), constraints read again against the
+       built trees, setup and hold repair
    * - Global route
      - ``6_groute``
      - Global route, antenna diodes, repair on the routed estimate, and a fresh global route of the whole
@@ -67,7 +68,7 @@ the fast corner, so that hold is repaired at the fast one. The SRAM has a typica
 both corners read.
 
 Each stage reports its timing into ``build/reports/N_stage_timing.rpt``, and the stages from the clock tree
-on report the clock tree as well. A stage ends with an error when a constraint matches nothing, a register
+on report the clock trees and the reset tree as well. A stage ends with an error when a constraint matches nothing, a register
 is unclocked, an endpoint is untimed, a macro is illegal or a supply pin is open.
 
 Scan
@@ -95,6 +96,211 @@ in the first free row slot facing each switching pin. Write-data pins get a ``bu
 bit runs from one register to six macros and repair leaves nets into a macro unbuffered. B6 has 328 of these
 drivers. The address pins still read 0.064 to 0.080 ns at ss with a ``buf_16`` (B2), and are listed as
 macro pins for sign-off with that reason.
+
+Reset tree
+~~~~~~~~~~
+
+The core reset leaves the two-flop synchronizer ``u_core_reset`` through its scan bypass, a multiplexer that
+selects ``core_rst_n`` while ``scan_mode`` is high. The tree starts at the bypass output, so the same tree
+carries the reset in every mode. It drives the asynchronous reset or set pin of every ``core_clk`` flip-flop
+except the synchronizer's own: 1,114 pins, 1,034 ``RESET_B`` and 80 ``SET_B``. They lie in the logic column
+and in the band, under the four macro columns (each counted with the channel to its east):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Unit
+     - Logic column
+     - Column 0
+     - Column 1
+     - Column 2
+     - Column 3
+     - Pins
+   * - ``u_regs``
+     - 103
+     - 219
+     - 284
+     - 155
+     - 0
+     - 761
+   * - ``u_control``
+     - 46
+     - 91
+     - 7
+     - 30
+     - 0
+     - 174
+   * - ``u_intake``
+     - 70
+     - 0
+     - 0
+     - 0
+     - 0
+     - 70
+   * - ``u_solver``
+     - 19
+     - 12
+     - 0
+     - 0
+     - 0
+     - 31
+   * - ``u_transform``
+     - 17
+     - 6
+     - 0
+     - 1
+     - 0
+     - 24
+   * - ``u_search``
+     - 0
+     - 0
+     - 0
+     - 5
+     - 14
+     - 19
+   * - ``u_bridge``
+     - 9
+     - 1
+     - 0
+     - 0
+     - 0
+     - 10
+   * - ``u_accumulator``
+     - 0
+     - 0
+     - 1
+     - 0
+     - 9
+     - 10
+   * - ``u_gate``
+     - 0
+     - 0
+     - 0
+     - 1
+     - 9
+     - 10
+   * - ``u_voxel_index``, ``u_nearest``
+     - 0
+     - 0
+     - 0
+     - 1
+     - 4
+     - 5
+   * - Total
+     - 264
+     - 329
+     - 292
+     - 193
+     - 36
+     - 1,114
+
+Placement repair buffers this net for slew like any other. On release 1.0 that left 79 buffers after
+detailed placement, strung in chains up to 17 deep, and on extraction the pins were reached 1.44 to 6.37 ns
+after the bypass at ss. The clock tree stage
+removes those buffers once the clock trees are built and builds the net again as a tree
+(``flow/reset_tree.tcl``):
+
+#. The pins are split into leaves of at most 28 (``reset_leaf_fanout``). Each group is cut across the longer
+   side of its box, in the ratio of the leaves that fall on either side, until every group fits, so that the
+   leaves are even and compact. The leaf buffers are split the same way into branches of at most 8, and the
+   branches into trunks of at most 3.
+#. Each buffer is placed at the centroid of its loads. A hub buffer at the centroid of the trunks drives
+   them, and a root buffer beside the bypass drives the hub alone. The bypass lies at the north edge, and the
+   drop from there into the band is the longest wire of the tree, so it is given a single load.
+#. Every buffer starts as ``buf_4`` and grows one size at a time, up to ``buf_16``, until the slew at its
+   loads is within 0.4 ns at ss (``reset_slew``). The rounds repeat until no buffer changes, since a larger
+   leaf loads its branch more.
+#. The buffers and their nets, the bypass output included, are set dont-touch and legalized.
+
+Repair leaves the tree as built, and ``repair_design`` does not fix its slews. The aim of 0.4 ns keeps the
+tree within the 0.75 ns that global-route repair holds on other nets, for the routed wires still to come.
+The tree follows the clock trees, so that the clock tree builder sees the database of detailed placement
+unchanged. Built ahead of them, it led the builder to a tree for ``core_clk`` 1.6 ns later at ss.
+
+Five buffers at about 0.5 ns each, with the wire of the drop and the trunks, give about 3 ns from the bypass
+output at ss. The tree on release 1.0's netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 11 12 35 30
+
+   * - Level
+     - Buffers
+     - Fan-out
+     - Cells
+     - Slew at the loads, ss (clock tree, final)
+   * - Root
+     - 1
+     - 1
+     - ``buf_16``
+     - 0.581 ns, 0.991 ns
+   * - Hub
+     - 1
+     - 2
+     - ``buf_16``
+     - 0.504 ns, 0.570 ns
+   * - Trunk
+     - 2
+     - 2 and 3
+     - ``buf_12``, ``buf_16``
+     - 0.399 ns, 0.472 ns
+   * - Branch
+     - 5
+     - 8
+     - 1 ``buf_8``, 1 ``buf_12``, 3 ``buf_16``
+     - 0.529 ns, 0.604 ns
+   * - Leaf
+     - 40
+     - 27 and 28
+     - 16 ``buf_8``, 21 ``buf_12``, 3 ``buf_16``
+     - 0.402 ns, 0.416 ns
+
+Every stage from the clock tree on writes ``build/reports/N_stage_reset.rpt`` beside its clock report, and
+``make clocks`` writes one for the final database. It gives each level's cells, fan-out and worst slew, the
+pins by kind and unit, the insertion delay from the bypass output to each pin (the late rising arrival,
+which is the release, at ss) with its spread, and the worst recovery and removal slack at the pins. It fails
+when no buffer stands below the bypass or any of them is not dont-touch, which means that repair has taken
+the net. ``make reset-cases`` runs it on the placed database, which has no tree yet, and must see it fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Reset tree
+   * - Insertion delay after the clock tree (min / mean / max)
+     - 1.11 / 3.63 / 5.50 ns
+     - 3.02 / 3.14 / 3.32 ns
+   * - Insertion delay on extraction (min / mean / max)
+     - 1.44 / 4.19 / 6.37 ns
+     - 3.49 / 3.62 / 3.82 ns
+   * - Worst recovery slack after the clock tree, on extraction
+     - +2.760 ns, +1.985 ns
+     - +4.931 ns, +4.469 ns
+   * - Worst removal slack after the clock tree, on extraction
+     - +0.161 ns, +0.259 ns
+     - +0.803 ns, +0.899 ns
+   * - Setup WNS after the clock tree, global route, on extraction
+     - +1.378, +0.894, +1.206 ns
+     - +1.528, +0.817, +1.274 ns
+   * - Cells on the final database, fill and taps left out
+     - 39,424
+     - 39,161
+   * - Sign-off recovery slack at ss, func and shift
+     - +4.731 ns, +5.710 ns
+     - +7.185 ns, +8.195 ns
+   * - Sign-off setup slack at ss, func and shift, and hold slack
+     - +1.292 ns, +4.192 ns, +0.102 ns
+     - +1.445 ns, +3.825 ns, +0.103 ns
+
+The flow's recovery slack counts from ``scan_mode``, which the layout constraints leave free, so it is
+smaller than sign-off's in either mode. The stage WNS moves with what repair rebuilds at the global route,
+more than with the tree: leaves of 20, 24 and 28 pins gave trees whose latest pin lay within 0.15 ns of each
+other, and a setup WNS on extraction of +1.578, +0.852 and +1.274 ns. Leaves of 20 ended with 2,154 cells
+more than leaves of 28. The drop from the root is the slowest net of the tree on extraction, and repair's
+crosstalk estimate names it as a net that switching neighbours could disturb.
 
 Rebuilding a stage
 ------------------

@@ -152,4 +152,133 @@ proc report_clocks {stage} {
     }
     close $report
     puts "clocks: [string trim [exec grep -v {^    [bgm]} $::build/reports/${stage}_clocks.rpt]]"
+    report_reset_tree $stage
+}
+
+# The synchronized core reset: the output of the synchronizer's scan bypass,
+# found behind its last stage through any buffers, past scan data pins.
+proc reset_bypass {} {
+    set block [ord::get_db_block]
+    set stages [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] $::reset_synchronizer]
+    if {[llength $stages] != 1} { fail "[llength $stages] instances match the reset synchronizer $::reset_synchronizer" }
+    set bypass {}
+    foreach item [buffer_tree [[[$block findInst [lindex $stages 0]] findITerm Q] getNet]] {
+        lassign $item kind iterm
+        if {$kind eq "sink" && ![[[$iterm getInst] getMaster] isSequential]} { lappend bypass [$iterm getInst] }
+    }
+    if {[llength $bypass] != 1} { fail "the reset synchronizer feeds [llength $bypass] gates, not its bypass alone" }
+    return [lindex $bypass 0]
+}
+
+proc is_buffer {inst} { regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName] }
+
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    fail "[$inst getName] has no output"
+}
+
+# buffers and end pins below a net, each with its depth in buffers
+proc buffer_tree {net {depth 0}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            lappend found [list buffer $inst [expr {$depth + 1}]]
+            lappend found {*}[buffer_tree [[output_pin $inst] getNet] [expr {$depth + 1}]]
+        } else {
+            lappend found [list sink $iterm $depth]
+        }
+    }
+    return $found
+}
+
+# Levels, insertion delay from the bypass output and the reset's own slacks.
+# Every buffer below the bypass must be the tree's, kept from repair.
+proc report_reset_tree {stage} {
+    set bypass [reset_bypass]
+    set root [[output_pin $bypass] getNet]
+    set buffers {}
+    set sinks {}
+    foreach item [buffer_tree $root] {
+        lassign $item kind object depth
+        if {$kind eq "buffer"} {
+            lappend buffers $object $depth
+        } else {
+            lappend sinks $object $depth
+        }
+    }
+    set loose {}
+    foreach {inst depth} $buffers {
+        if {![$inst isDoNotTouch]} { lappend loose [$inst getName] }
+    }
+    if {![llength $buffers] || [llength $loose]} {
+        fail "the synchronized core reset has no tree: [llength $loose] of [expr {[llength $buffers] / 2}] buffers\
+            below [$bypass getName] are repair's[expr {[llength $loose] ? " (first [lindex $loose 0])" : ""}]"
+    }
+
+    set report [open $::build/reports/${stage}_reset.rpt w]
+    set depths [lsort -unique -integer [dict values $sinks]]
+    puts $report [format "core reset  root %s (%s)  sinks %d  depth %s buffers" [$root getName] [$bypass getName] \
+        [expr {[llength $sinks] / 2}] [join [lsort -unique -integer [list [lindex $depths 0] [lindex $depths end]]] " to "]]
+
+    # levels, each with the worst slew at the loads it drives
+    foreach level [lsort -unique -integer [dict values $buffers]] {
+        set cells {}
+        set fanouts {}
+        set slew 0.0
+        foreach {inst depth} $buffers {
+            if {$depth != $level} continue
+            dict incr cells [regsub {^.*__} [[$inst getMaster] getName] {}]
+            set net [[output_pin $inst] getNet]
+            lappend fanouts [expr {[llength [$net getITerms]] - 1}]
+            foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+            }
+        }
+        puts $report [format "    level %d  buffers %3d  fanout %2d to %2d  slew %.3f ns  cells %s" $level \
+            [llength $fanouts] [tcl::mathfunc::min {*}$fanouts] [tcl::mathfunc::max {*}$fanouts] $slew $cells]
+    }
+
+    # sinks by unit and pin
+    set units {}
+    set kinds {}
+    foreach {iterm depth} $sinks {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin ni $::reset_pins} { fail "the core reset reaches [[$iterm getInst] getName]/$pin, no reset pin" }
+        dict incr units [lindex [split [[$iterm getInst] getName] .] 0]
+        dict incr kinds $pin
+    }
+    puts $report "    pins $kinds"
+    puts $report "    units [lsort -stride 2 -index 1 -integer -decreasing $units]"
+
+    # Insertion delay is the late rising arrival at each pin, the release,
+    # less that at the bypass output. The pins' own slacks are recovery and
+    # removal.
+    set start [get_property [get_pins "[$bypass getName]/[[[output_pin $bypass] getMTerm] getName]"] arrival_max_rise]
+    set delays {}
+    set recovery {}
+    set removal {}
+    foreach {iterm depth} $sinks {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || ![string is double -strict $start]} {
+            fail "no arrival of the core reset at [get_full_name $pin]"
+        }
+        lappend delays [expr {$arrival - $start}]
+        lappend recovery [list [get_property $pin slack_max] [get_full_name $pin]]
+        lappend removal [list [get_property $pin slack_min] [get_full_name $pin]]
+    }
+    set early [tcl::mathfunc::min {*}$delays]
+    set late [tcl::mathfunc::max {*}$delays]
+    puts $report [format "    insertion %.3f / %.3f / %.3f ns (min / mean / max, ss)  spread %.3f ns" \
+        $early [mean $delays] $late [expr {$late - $early}]]
+    foreach {name slacks} [list recovery $recovery removal $removal] {
+        lassign [lindex [lsort -real -index 0 $slacks] 0] slack pin
+        puts $report [format "    worst %-8s slack %.3f ns at %s" $name $slack $pin]
+    }
+    close $report
+    puts "reset: [string trim [exec grep -v {^    [lpu]} $::build/reports/${stage}_reset.rpt]]"
 }

@@ -11,6 +11,11 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $tech_clock_root -buf_list $tech_clock_buffers -max_skew $clock_max_skew
 estimate_parasitics -placement
 
+# reset tree
+# It follows the clock trees, whose builder then sees the placement that
+# detailed placement left.
+source flow/reset_tree.tcl
+
 # constraints against the built tree
 # The port budgets now count from the registers' mean arrival.
 set clock_tree_built 1

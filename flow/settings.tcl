@@ -96,6 +96,31 @@ set clock_gate_cells {dlclkp}
 set port_register_ignore {core_clk fabric_clk core_rst_n scan_en scan_mode}
 set port_register_window 0.375
 
+# reset tree
+# The tree starts at the scan bypass behind the core reset synchronizer's
+# last stage, so core_rst_n drives the same tree in test mode.
+set reset_synchronizer {^u_core_reset\W+stage_q\W+1\W}
+# the cells' asynchronous reset and set pins
+set reset_pins {RESET_B SET_B}
+# A leaf of 28 pins spans about 170 um (half-perimeter) in the band, which
+# a buf_12 drives within the slew aim. Leaves of 20 and 24 gave the same
+# tree delay, and repair then ended with 2,154 cells more (20) or 0.42 ns
+# less setup slack on extraction (24).
+set reset_leaf_fanout 28
+# eight leaves keep a branch within about 600 um
+set reset_branch_fanout 8
+# A trunk of three branches spans under 1 mm. One buf_16 across the whole
+# strip reached 1.4 ns of slew at ss on extraction, near the 1.5 ns limit.
+set reset_trunk_fanout 3
+# Plain buffers serve, since only the release is timed and balanced edges
+# gain nothing.
+set reset_buffer_cells {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8
+                        sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
+# Repair leaves the tree alone, so each buffer is sized to keep its slew at
+# ss near half of the 0.75 ns that global-route repair holds other nets to,
+# for the routed wires still to come.
+set reset_slew 0.4
+
 # global route
 # The adjustments are the router's own demand inside single gcells, which
 # the global route cannot see: the 90th percentile over the gcells of a
