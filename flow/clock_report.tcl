@@ -170,7 +170,7 @@ proc reset_bypass {} {
     return [lindex $bypass 0]
 }
 
-proc is_buffer {inst} { regexp {__(clk)?buf_[0-9]+$} [[$inst getMaster] getName] }
+proc is_buffer {inst} { regexp {__(clkbuf|buf|bufbuf)_[0-9]+$} [[$inst getMaster] getName] }
 
 proc output_pin {inst} {
     foreach iterm [$inst getITerms] {
