@@ -2,7 +2,7 @@ Kearney-ICP design review
 =========================
 
 The plan of the block was reviewed against its requirements before design work started, again when a
-second set of cases was raised against the plan, and a third time against the first full sign-off (CR rows). Each finding below is a failing case worked through the
+second set of cases was raised against the plan, a third time against the first full sign-off (CR rows), and a fourth time against release 1.0 (RR rows). Each finding below is a failing case worked through the
 plan, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by
 their ``+test=`` argument.
 
@@ -185,3 +185,50 @@ their ``+test=`` argument.
      - Measured and left as is: in a macro channel the pin gained 0.05 ns of setup for 43% more hold buffers,
        since the delay comes from the unit clock gates' wide subtrees.
      - run *Core clock entry point*
+   * - RR-1
+     - The router gives a long net other layers than its guides (median agreement 0.78 on release 1.0),
+       even when the net is routed first and without timing (5,283 nets given, all found, 0.79), so the
+       global route's estimate of a 1 mm net on met1 meets a routed met3 wire.
+     - serious
+     - Every net with a pin span of 125 um or more gets a layer range before the global route, the upper
+       (met3, met4) by slack and length and the lower (met1, met2) for the rest, within each range's share of
+       the tracks across every cut. Agreement 0.96, median error 18.6%, 95th percentile 48.4%. Requirement 6
+       still misses, from the router's track changes, and stands in ``signoff/pending``.
+     - ``make rc-correlation``; run *Layer plan for long nets*
+   * - RR-2
+     - The global route of release 1.0 leaves 1,416 gcell edges over their adjusted capacity, two thirds of
+       them at the met4 straps, whose via stacks close a met3 track at every rail of the central band.
+     - minor
+     - In the band only every fourth strap of each net keeps its stacks (rails fed every 480 um, under 4 mV).
+       653 edges are left: the kept straps' columns, and x 1,380 to 1,700 um, where about 680 nets cross the
+       200 um band between the accumulator and the solver.
+     - ``make congestion-map``, sign-off grid and IR drop; run *Layer plan for long nets*
+   * - RR-3
+     - The timing models carry a setup arc from ``core_rst_n`` to ``core_clk`` that credits its maximum delay
+       with the clock tree's insertion, 4.1 ns optimistic at ss.
+     - serious
+     - The release is synchronized inside, so the models carry no arc for it and the integration notes give
+       what the top must meet. The model check fails any arc on an asynchronous port and any port bounded by
+       a maximum delay alone.
+     - ``make views``, ``make views-cases``
+   * - RR-4
+     - The mutant of bit 3 in the iteration-cycle maximum (``PERF_ITER``) survives unproved.
+     - minor
+     - No port input reaches it: every iteration but a track's last has the same length, and the last is at
+       least 11 cycles shorter. Proved harmless in the control unit with the pass and solve timing that the
+       bench checks in every run on the RTL. Tracks stopping at iteration limits 7, 8, 9, 15 and 16 are new
+       bench cases.
+     - ``limits``, ``make perf-timing``, ``make mutant-formal``; run *Mutant proofs and the solver's cycle
+       count*
+   * - RR-5
+     - The synchronized core reset reaches its far pins through up to 18 slew-repair buffers in series, 6.4
+       ns at ss, a repair result and no designed distribution.
+     - minor
+     - A five-level buffer tree from the scan bypass, built after the clock trees and kept from repair,
+       reported beside the clock report.
+     - ``make reset-cases``, the reset report of each stage; release 1.1 sign-off recovery and removal
+   * - RR-6
+     - The README gave the size as 76,000 cells planned, which is only the limits' ceiling.
+     - minor
+     - The README states the specification's planned 32,342 cells with the ceiling beside it.
+     - README

@@ -409,14 +409,17 @@ endpoints lose, and times the estimate at the result. The result is written to `
 It becomes ``flow/rc_scale.tsv`` only when it is committed, which rebuilds the block from the technology
 set-up. A fit on B6 moved no factor by more than a few percent, and a fit to build A of *RC correlation on
 one netlist* improved neither the median nor the WNS gap of the builds that followed, so the R5 factors were
-kept.
+kept. A fit to build H2 of *Layer plan for long nets*, the first with the layer plan, brought the median
+closer to the limit on the builds that it was not fitted on but raised the 95th percentile from 50% to 57%
+and 66%, and was not adopted either.
 
 ``make rc-correlation`` compares the global route's estimate with extraction of the detailed route, on nets
 over 200 um, against the specification's limits of 10% at the median, 25% at the 95th percentile and 0.3 ns of
-setup WNS. It fails on release 1.0 (30.9%, 125.2% and -0.312 ns) and stands in ``signoff/pending``. The
-router chooses the layers of long nets apart from the global route (median layer agreement 0.78, reported
-with the correlation), and met1 and met2 have seven times the resistance of met3 and met4 (*RC correlation
-on one netlist*).
+setup WNS, and prints the median layer agreement of the long nets. It fails on release 1.1 (18.6%, 48.4% and
+-0.434 ns, agreement 0.96) and stands in ``signoff/pending``. On release 1.0, before the layer plan, it read
+30.9%, 125.2% and -0.312 ns with an agreement of 0.78. The error that is left comes from the detailed
+router's track changes along a net, each with a via pair that the estimate does not see (*Layer plan for
+long nets*).
 
 Layer plan
 ~~~~~~~~~~
@@ -574,10 +577,11 @@ is not checked.
      - -0.001 ns (R10), 0.486 ns (R5), none under 1 ns (B6, builds A to G)
    * - Global route
      - 0.5 ns, hold 0.05 ns
-     - The router picks each net's layers itself, and met1 and met2 have seven times the resistance of met3
-       and met4, so a long net can route several times faster or slower than its guides. The largest loss
-       measured over five builds was 0.473 ns
-     - -0.259 ns (G), 0.473 ns (D), 0.081 ns (B6)
+     - Before the layer plan the router picked each long net's layers itself, and met1 and met2 have seven
+       times the resistance of met3 and met4, so a long net could route several times faster or slower than
+       its guides. The largest loss measured over five such builds was 0.473 ns. The plan holds the layers,
+       but the router's track changes still add vias that the estimate does not see
+     - -0.651 ns (1.1), -0.259 ns (G), 0.473 ns (D), 0.081 ns (B6)
    * - Detailed route
      - none
      - No repair in this stage
