@@ -32,9 +32,8 @@ pdngen
 # Each strap's via stack down to a rail closes a met3 track at that rail,
 # and the strap columns held two thirds of the global route's overflow in
 # the band. A band rail fed every 480 um drops under 4 mV even under the
-# densest cells, so there each rail keeps the stacks of every fourth strap
-# of its net, staggered from rail to rail so that no strap column keeps
-# more than every fourth stack.
+# densest cells, so there only every fourth strap of each net keeps its
+# stacks.
 set block [ord::get_db_block]
 set middle [[$block getCoreArea] yCenter]
 set band_left [[$block getCoreArea] xMax]
@@ -51,9 +50,9 @@ foreach inst [$block getInsts] {
 set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
 set band_bottom [expr {$band_bottom + $halo}]
 set band_top [expr {$band_top - $halo}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set removed 0
 foreach name {VPWR VGND} {
+    set straps {}
     set stacks {}
     foreach wire [[$block findNet $name] getSWires] {
         foreach box [$wire getWires] {
@@ -61,28 +60,29 @@ foreach name {VPWR VGND} {
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
             if {$x < $band_left || $y < $band_bottom || $y > $band_top} continue
             if {![$box isVia]} {
-                if {[[$box getTechLayer] getName] in {met2 met3}} { lappend stacks [list $x $y $box] }
+                set layer [[$box getTechLayer] getName]
+                if {$layer eq "met4"} { lappend straps $x }
+                if {$layer in {met2 met3}} { lappend stacks [list $x $box] }
                 continue
             }
             set via [$box getBlockVia]
-            if {$via ne "NULL" && [[$via getTopLayer] getName] in {met2 met3 met4}} { lappend stacks [list $x $y $box] }
+            if {$via ne "NULL" && [[$via getTopLayer] getName] in {met2 met3 met4}} { lappend stacks [list $x $box] }
         }
     }
-    set strap_index [dict create]
-    foreach x [lsort -unique -integer [lmap stack $stacks {lindex $stack 0}]] { dict set strap_index $x [dict size $strap_index] }
-    set kept 0
+    set kept {}
+    set index 0
+    foreach x [lsort -unique -integer $straps] {
+        if {$index % $band_strap_stride == 0} { lappend kept $x }
+        incr index
+    }
     foreach stack $stacks {
-        lassign $stack x y box
-        # a net's rails lie on every second row boundary
-        set rail [expr {round(double($y - [[$block getCoreArea] yMin]) / $row_height) / 2}]
-        if {([dict get $strap_index $x] + $rail) % $band_strap_stride == 0} {
-            incr kept
-            continue
+        lassign $stack x box
+        if {$x ni $kept} {
+            odb::dbSBox_destroy $box
+            incr removed
         }
-        odb::dbSBox_destroy $box
-        incr removed
     }
-    puts "power grid: $name keeps $kept of [llength $stacks] vias and pads of the band's rail stacks"
+    puts "power grid: $name keeps [llength $kept] of [llength [lsort -unique $straps]] band straps on the rails"
 }
 puts "power grid: $removed vias and pads removed from the band's rail connections"
 

@@ -47,7 +47,7 @@ set met4_strap_width 1.6
 # route's overflow in the central band. At 120 um the static drop stays
 # under 0.5%.
 set met4_strap_pitch 120.0
-# in the central band each rail reaches every fourth strap of its net
+# in the central band only every fourth strap of a net reaches the rails
 set band_strap_stride 4
 # at least 50 um of met5 per net across the strip height, fed only at the
 # west and east ends
