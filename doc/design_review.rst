@@ -200,7 +200,7 @@ their ``+test=`` argument.
        them at the met4 straps, whose via stacks close a met3 track at every rail of the central band.
      - minor
      - In the band only every fourth strap of each net keeps its stacks (rails fed every 480 um, under 4 mV).
-       653 edges are left: the kept straps' columns, and x 1,380 to 1,700 um, where about 680 nets cross the
+       653 edges are left: the kept straps' columns, and x 1,380 to 1,950 um, where about 680 nets cross the
        200 um band between the accumulator and the solver.
      - ``make congestion-map``, sign-off grid and IR drop; run *Layer plan for long nets*
    * - RR-3

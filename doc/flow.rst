@@ -537,8 +537,10 @@ after the change (run *RC correlation on one netlist*). With the layer plan, the
 they need few feeds: a rail of 0.26 ohm/um that carries 0.5 uA/um (under the band's densest cells) and is
 fed every 480 um drops I R L^2 / 8 = 3.7 mV at most. In the band only every fourth met4 strap of each net
 therefore keeps its via stacks down to the rails, and the others pass over the band joined to met5 alone.
-The global route's overflow fell from 1,358 to 856 edges, and sign-off read 0.52% (9.39 mV) of static drop
-on VPWR (build H3 of *Layer plan for long nets*).
+The global route's overflow fell from 1,358 to 856 edges (builds H2 and H3 of *Layer plan for long nets*),
+and sign-off read 0.52% (9.41 mV) on VPWR and 0.60% (10.8 mV) on VGND on release 1.1. Staggering the kept
+stacks from rail to rail (build H6) cleared the strap columns from the congestion map, but left the final
+overflow about the same and was not kept.
 
 Stage margins
 -------------
@@ -606,9 +608,9 @@ gcells, mostly on pin access, which the global route does not see. ``make route-
 on a routed build, and the adjustments are its 90th percentile over the gcells. They are set after
 placement, because the placer would read them too. ``make congestion-map`` draws the overflow that is left.
 
-On release 1.0 the flow's setup slack at ss was +1.727 ns after placement, +1.378 ns after the clock tree,
-+0.894 ns after global routing and +1.206 ns on extraction of the detailed route, which the ECO left
-unchanged. Sign-off measured +1.292 ns, and +0.102 ns of hold.
+On release 1.1 the flow's setup slack at ss was +1.712 ns after placement, +1.329 ns after the clock tree,
++0.962 ns after global routing and +1.396 ns on extraction of the detailed route, which the ECO left
+unchanged. Sign-off measured +1.314 ns, and +0.096 ns of hold (release 1.0: +1.292 and +0.102 ns).
 
 Starting a new block
 --------------------

@@ -4,7 +4,7 @@ Kearney-ICP integration notes
 Kearney-ICP sits in the strip between the lidar receiver and the control subsystem. The chip has one of it.
 These notes give what the chip around it must provide and what firmware must do. Ports and registers are
 given in *Kearney-ICP interface*, and the layout flow in *Kearney-ICP layout flow*. Figures come from
-release 1.0 (run record *Release 1.0*, commit 000d5e8) where they name it, and otherwise from the sign-off
+release 1.1 (run record *Release 1.1*, commit fb11ecf) where they name it, and otherwise from the sign-off
 build B6 of the run record *Sign-off closure* (commit edf938a).
 
 Outline and pins
@@ -187,7 +187,7 @@ end only drops four times as much at its far end as one fed at both does at its 
 whole length over the macros, so the block needs no other connection.
 
 The block's share of the static IR-drop budget is 2% per rail, counted from these pins, with 8 mW taken for
-each SRAM macro. Sign-off measured 0.48% (8.58 mV) at 127.7 mW on release 1.0. The chip's own drop up to the pins comes
+each SRAM macro. Sign-off measured 0.52% (9.41 mV) on VPWR and 0.60% (10.8 mV) on VGND at 127.3 mW on release 1.1. The chip's own drop up to the pins comes
 on top of the block's.
 
 Keep-outs
@@ -203,9 +203,9 @@ Clocks and resets
 
 ``core_clk`` (80 MHz) and ``fabric_clk`` (50 MHz) are asynchronous and need no phase relation. Both enter at
 the north edge of the logic column, and each has its own tree in the block. The core tree spans the strip. Its
-insertion delay is 4.73 ns at ss at the registers' mean, with 0.41 ns of skew, and 1.73 ns at ff (the flow's
-clock report), and sign-off reads 4.66 to 5.09 ns (mean 4.89 ns) with 0.43 ns of skew at ss, on release 1.0.
-The fabric tree inserts 0.93 ns at ss and 0.35 ns at ff. The timing models give these latencies, and the top's tree must allow for them.
+insertion delay is 4.96 ns at ss at the registers' mean (4.83 to 5.22 ns), with 0.39 ns of skew, and 1.80 ns
+at ff, on release 1.1 (the flow's clock report on the final database). The fabric tree inserts 0.94 ns at ss
+and 0.36 ns at ff. The timing models give these latencies, and the top's tree must allow for them.
 
 ``core_rst_n`` may be asserted and released at any time, with ``core_clk`` running or stopped. Its
 assertion clears the block's two-stage reset synchronizer, which resets the core logic at once, and the core
@@ -349,13 +349,13 @@ Each corner's timing model and parasitics come from a layout session in which on
 
 The SRAM macros have a typical timing view only, which every corner reads. The constraints derate the
 macro's own delays by 10% each way, against 5% for the cells and wires. Every figure that involves an SRAM pin
-is an estimate, and so is each model's minimum period, which includes the paths through the macros (11.29 ns
-for ``core_clk`` at ss on release 1.0). The design is held to the macro's read data at about 7.3 ns into the 12.5 ns cycle,
+is an estimate, and so is each model's minimum period, which includes the paths through the macros (11.10 ns
+for ``core_clk`` at ss on release 1.1). The design is held to the macro's read data at about 7.3 ns into the 12.5 ns cycle,
 which allows for a slow corner access time twice the typical one.
 
 The parasitics are the flow's own extraction with the PDK's OpenRCX rules and the kit's cut resistance of
-each corner. Sign-off extracts with the nominal cut resistance at every corner. On release 1.0 the flow's worst
-setup slack at ss is +1.206 ns and sign-off's +1.292 ns.
+each corner. Sign-off extracts with the nominal cut resistance at every corner. On release 1.1 the flow's worst
+setup slack at ss is +1.396 ns and sign-off's +1.314 ns.
 
 The mode constraints are written as the timer resolved them on the ss parasitics. Each port delay is
 referenced to the clock pin of the register nearest to the mean clock arrival of this layout, so they apply

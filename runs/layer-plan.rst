@@ -45,7 +45,15 @@ With the plan in, the congestion map of H2 still showed overflow in columns at t
 the 1,074 overflowed edges in the report lay within a gcell of a strap: each strap's via stack closes a met3
 track at every rail. The band's rails need few feeds (3.7 mV at most with one every 480 um), so in the band
 only every fourth strap of each net keeps its stacks. H3 has that change. Sign-off's grid and IR checks
-passed on H3 with 0.52% (9.39 mV) on VPWR, against 0.48% on release 1.0.
+passed on H3 with 0.52% (9.39 mV) on VPWR, against 0.48% on release 1.0. The kept straps' columns still
+overflowed (231 of the 532 edges in H5's report lay within a gcell of a strap), so in H6 the kept stacks are
+staggered: each rail still reaches every fourth strap of its net, but the choice moves by one strap from
+one rail to the next, and no strap column keeps more than a quarter of its stacks. The strap columns then
+left the congestion map, and the first global route of H6 overflowed on 470 edges against H5's 691, but
+after repair the last one still overflowed on 639 edges against 653, all around x 1,380 to 1,950 um. H6's
+sign-off also failed DRC (ct.1_b, six mcon shapes of 0.295 um against 0.17 um in the logic column): the
+router had put a contact over a cell's own contact on the same pin, which its own check does not report.
+The staggering was therefore not kept, and release 1.1 is H5.
 
 Builds
 ------
@@ -102,6 +110,18 @@ Builds
      - 16.6%, 65.5%, -0.245 ns
      - 0.94
      - +0.108 / +0.353
+   * - H5
+     - H3 with the planned reset tree (commit fb11ecf, release 1.1)
+     - 653
+     - 18.6%, 48.4%, -0.434 ns
+     - 0.96
+     - +0.962 / +1.396
+   * - H6
+     - H5 with the rail stacks staggered (commit 7e06c43, not kept)
+     - 639
+     - 17.7%, 48.5%, -0.406 ns
+     - 0.96
+     - +0.646 / +1.051
 
 The fit to H2's pair moved met3's resistance by 1.38 and met2's capacitance by 0.31. On the builds that it
 was not fitted on, it brought the median closer to the limit but the 95th percentile further from it (H3,
@@ -132,17 +152,24 @@ rebuild, are in the README and ``signoff/pending``, with the measured cause abov
 made. The plan raised layer agreement from 0.78 to 0.96 and took the median error from 30.9% to about 18%
 and the 95th percentile from 125% to about 50%.
 
-The overflow that is left has two causes, both in the central band:
+The overflow that is left lies in the central band (congestion map of release 1.1 below). Part of it
+stands in the columns of the straps that keep their rail stacks, every 240 um along the band, where each
+stack closes a met3 track at every rail. The rest, and the worst, lies between x 1,380 and 1,950 um, under
+the east half of the index column and the west end of the first bank column. About 680 nets cross the 200 um high band at x 1,500 um, which offers about 600 horizontal tracks
+after the rails and the adjustments. The solver's register file (1,843 flip-flops, the largest unit) and
+the pose registers lie spread along the band between the accumulator at its east end and the solver's
+datapath in the logic column, so the accumulator's 16 sums of 32 bits and the pose cross it whatever the
+layers. A fence that held the solver's flip-flops in the band under the first bank column, beside the
+accumulator, was tried on H6's floorplan: setup at ss after global placement fell from +1.492 to -4.713 ns
+(TNS -15.2 ns), since the solver's logic and its paths to the registers and the control unit then spanned
+the strip, and it was taken no further. Narrowing the sums is an RTL change and was not tried.
 
-- The columns of the straps that keep their rail stacks, every 240 um along the band.
-- The band between x 1,380 and 1,700 um, under the east half of the index column, where about 680 nets
-  cross a 200 um high band that offers about 600 horizontal tracks after the rails and adjustments. The
-  solver's register file (1,843 flip-flops, the largest unit) and the pose registers lie spread along the
-  band between the accumulator at its east end and the solver's datapath in the logic column, so the
-  accumulator's 16 sums and the pose cross it. Moving the solver next to the accumulator is a floorplan
-  change that the plan's data-flow order does not have room for at the east end, and it was not tried.
+.. image:: images/congestion_release_1_1.png
 
 Not checked
 -----------
 
-H1, H2 and H4 were not signed off. H3 was signed off for the grid and IR drop only.
+H1, H2 and H4 were not signed off. H3 was signed off for the grid and IR drop only. H5 is the release 1.1
+build. H6 was signed off in full and failed DRC alone, as above. The router's contact over a cell's contact
+depends on the placement, and no check of the flow finds it before sign-off, so any rebuild with another
+placement can meet it.

@@ -180,6 +180,42 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - 0
      - 409,881 (45.6%)
      - 000d5e8
+   * - `Layer plan for long nets`_ H2
+     - detailed route
+     - +1.298 / +3.23 (flow)
+     - 0 / 0
+     - +0.107
+     - 1,358 gcell edges
+     - not read
+     - not read
+     - 3a58aef's flow on release 1.0's clock tree
+   * - `Layer plan for long nets`_ H3
+     - GDS
+     - +0.929 / +3.21 (flow)
+     - 0 / 0
+     - +0.106
+     - 856 gcell edges
+     - 0 (router)
+     - not read
+     - ed4d021
+   * - `Layer plan for long nets`_ H6
+     - GDS, SIGNOFF FAIL (drc, ct.1_b)
+     - +1.024 / +2.91 (sign-off ss / flow)
+     - 0 / 0
+     - +0.096
+     - 639 gcell edges
+     - 6
+     - 420,160
+     - 7e06c43
+   * - `Release 1.1`_ (H5)
+     - GDS, SIGNOFF PASS (release bars)
+     - +1.314 / +3.19 (sign-off ss / flow)
+     - 0 / 0
+     - +0.096
+     - 653 gcell edges over the adjusted capacity, none over the tracks
+     - 0
+     - 413,410 (45.9%)
+     - fb11ecf
 
 .. _Synthesis cell count: synthesis-cell-count.rst
 .. _Placement at the estimated outline: placement-estimated-outline.rst
@@ -192,3 +228,5 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
 .. _RC correlation on one netlist: rc-same-netlist-overflow.rst
 .. _Core clock entry point: clock-entry.rst
 .. _Release 1.0: release-1.0.rst
+.. _Layer plan for long nets: layer-plan.rst
+.. _Release 1.1: release-1.1.rst
