@@ -18,14 +18,24 @@ export SYNTH_INCLUDES = $(call design,inc)
 
 TECH = $(BUILD)/tech/tech.tcl
 TECH_RC = $(addprefix $(BUILD)/tech/,cuts.tcl rc_min.tcl rc_nom.tcl rc_max.tcl)
+
+# The technology set-up finds the views of the macros that design.json
+# names, and lists them here for the GDS, the simulations and the
+# equivalence checks. Make writes this file first when it is missing or out
+# of date, and then reads the Makefile again.
+MACROS_MK = $(BUILD)/tech/macros.mk
+NO_TECH_GOALS = clean check-tools
+ifneq ($(filter-out $(NO_TECH_GOALS),$(or $(MAKECMDGOALS),all)),)
+include $(MACROS_MK)
+endif
+
 FLOW_SCRIPTS = flow/load.tcl flow/checks.tcl flow/settings.tcl tools/layout_hooks.tcl $(TECH_RC)
 CONSTRAINTS = constraints/flow.sdc constraints/$(DESIGN_TOP).sdc
 
 KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_MODELS = $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
-SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
-TECH_INPUTS = flow/tech_setup.py flow/rc_scale.tsv
+TECH_INPUTS = flow/tech_setup.py flow/rc_scale.tsv $(DESIGN_JSON)
 SYNTH_INPUTS = tools/synth.tcl flow/settings.tcl $(CONSTRAINTS) $(TECH) $(DESIGN_JSON) $(SYNTH_FILES)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) \
 	$(TECH) $(BUILD)/1_synth.v
@@ -37,9 +47,8 @@ ROUTE_INPUTS = flow/detail_route.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BU
 ECO_INPUTS = flow/eco.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/7_route.odb
 FINAL_INPUTS = flow/final.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/8_eco.odb
 GDS_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(BUILD)/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-GDS_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
-	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(MACRO_LEFS)
+GDS_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(MACRO_GDS)
 GDS_INPUTS = flow/gds.py $(BUILD)/9_final.def $(GDS_LEFS) $(GDS_CELLS)
 
 # A stage is redone when the content of its inputs or its command changes,
@@ -48,7 +57,7 @@ GDS_INPUTS = flow/gds.py $(BUILD)/9_final.def $(GDS_LEFS) $(GDS_CELLS)
 digest = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all tech synth floorplan place detail cts groute route eco final gds ci equiv check-floorplan check-floorplan-cases clean \
+.PHONY: all tech tech-cases floorplan-cases synth floorplan place detail cts groute route eco final gds ci equiv check-floorplan check-floorplan-cases clean \
 	clocks clock-cases reset-cases scan-shift-final check-floorplan-routed signoff check-tools \
 	model-check function early picture xcheck xcheck-cases scan-shift scan-shift-cases FORCE
 .DELETE_ON_ERROR:
@@ -90,9 +99,9 @@ $(BUILD)/digests/9_final: $(FINAL_INPUTS) FORCE
 $(BUILD)/digests/10_gds: $(GDS_INPUTS) FORCE
 	@$(call digest,$(GDS_INPUTS),PYTHON_EXE=$(PYTHON_EXE))
 
-$(TECH): $(BUILD)/digests/0_tech
+$(TECH) $(MACROS_MK) &: $(BUILD)/digests/0_tech
 	mkdir -p $(BUILD)/logs
-	$(PYTHON) flow/tech_setup.py $(BUILD)/tech --scale flow/rc_scale.tsv > $(BUILD)/logs/0_tech.log
+	$(PYTHON) flow/tech_setup.py $(BUILD)/tech --scale flow/rc_scale.tsv --design $(DESIGN_JSON) > $(BUILD)/logs/0_tech.log
 $(TECH_RC): $(TECH)
 
 $(BUILD)/1_synth.v: $(BUILD)/digests/1_synth
@@ -138,6 +147,37 @@ check-floorplan: $(BUILD)/3_place.odb
 # would hold its cell area at the target
 check-floorplan-routed: $(BUILD)/9_final.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --def $(BUILD)/9_final.def --routed
+
+# a macro that the kit lacks, and one with a Liberty file for each corner,
+# must each stop the technology set-up on the view it looks for
+tech-cases:
+	mkdir -p $(BUILD)/cases
+	$(PYTHON) flow/tech_setup.py $(BUILD)/cases/tech_no_views --scale flow/rc_scale.tsv \
+		--design tests/cases/tech/no_views.json > $(BUILD)/cases/tech_no_views.log 2>&1; test $$? = 1
+	grep -q 'needs exactly one lef view in .*, found 0: none' $(BUILD)/cases/tech_no_views.log
+	$(PYTHON) flow/tech_setup.py $(BUILD)/cases/tech_several_views --scale flow/rc_scale.tsv \
+		--design tests/cases/tech/several_views.json > $(BUILD)/cases/tech_several_views.log 2>&1; test $$? = 1
+	grep -q 'needs exactly one lib view in .*, found 7: ' $(BUILD)/cases/tech_several_views.log
+
+# A second macro master must stop the floorplan, whose columns take one
+# macro size. One macro of the synthesized netlist gets a renamed copy of
+# its master's LEF and Liberty.
+TWIN_CASE = $(BUILD)/cases/two_masters
+TWIN_MASTER = $(basename $(notdir $(firstword $(MACRO_LEFS))))
+
+floorplan-cases: $(BUILD)/1_synth.v $(TECH)
+	rm -rf $(TWIN_CASE) && mkdir -p $(TWIN_CASE) $(BUILD)/reports && cp -r $(BUILD)/tech $(TWIN_CASE)/
+	sed -E 's/^(MACRO|END) +$(TWIN_MASTER)$$/\1 $(TWIN_MASTER)_twin/' $(firstword $(MACRO_LEFS)) > $(TWIN_CASE)/tech/twin.lef
+	sed -E -e 's/^library *\(.*\)/library (twin_lib)/' -e 's/^cell *\($(TWIN_MASTER)\)/cell ($(TWIN_MASTER)_twin)/' \
+		$(firstword $(MACRO_LIBERTY)) > $(TWIN_CASE)/tech/twin.lib
+	printf 'lappend tech_macro_lefs %s\nlappend tech_macro_liberty %s\n' $(TWIN_CASE)/tech/twin.lef \
+		$(TWIN_CASE)/tech/twin.lib >> $(TWIN_CASE)/tech/tech.tcl
+	sed -E 's/^( +)$(TWIN_MASTER) (\\u_voxel_index\.u_ram_1\.u_macro )/\1$(TWIN_MASTER)_twin \2/' $(BUILD)/1_synth.v \
+		> $(TWIN_CASE)/1_synth.v
+	! cmp -s $(BUILD)/1_synth.v $(TWIN_CASE)/1_synth.v
+	BUILD=$(TWIN_CASE) $(call run_layout,two_masters,flow/floorplan.tcl) > $(BUILD)/reports/two_masters.out 2>&1; \
+		test $$? = 1
+	grep -q 'FLOW-FAIL: the macro columns take one master, the design has 2' $(BUILD)/logs/two_masters.log
 
 # each bad case must fail the check on its own finding
 check-floorplan-cases: $(BUILD)/3_place.odb
@@ -218,7 +258,7 @@ check-tools:
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-ci: model-check function perf-cases xcheck xcheck-cases check-floorplan check-floorplan-cases scan-shift scan-shift-cases clock-cases \
+ci: model-check function tech-cases floorplan-cases perf-cases xcheck xcheck-cases check-floorplan check-floorplan-cases scan-shift scan-shift-cases clock-cases \
 	reset-cases equiv early
 
 # skew, insertion delay and the port registers' distance from the mean
@@ -353,7 +393,7 @@ route-demand: $(BUILD)/7_route.odb
 # the global route's overflow over the die, as a picture
 congestion-map: $(BUILD)/6_groute.odb
 	$(PYTHON) scripts/congestion_map.py --report $(BUILD)/reports/6_groute_congestion.rpt --def $(BUILD)/6_groute.def \
-		$(BUILD)/reports/6_groute_congestion.png
+		$(addprefix --lef ,$(MACRO_LEFS)) $(BUILD)/reports/6_groute_congestion.png
 
 # hand-off views from the final database, each corner's timing in a
 # session of its own

@@ -20,7 +20,8 @@ Stages
      - Work
    * - Technology set-up
      - ``tech/``
-     - Cell lists, tracks and per-layer RC, written from the installed kit (section Technology set-up)
+     - Cell lists, tracks, per-layer RC and the macros' views, written from the installed kit (section
+       Technology set-up)
    * - Synthesis
      - ``1_synth``
      - Netlist at the slow corner, every register under its RTL name and polarity, scan cells barred
@@ -329,6 +330,12 @@ and writes ``build/tech/``. It only restricts the kit. It chooses no cell sizes 
 own, and it stops on any pattern or file that the kit does not have. Every stage and synthesis read the same
 lists. On B6 it found 428 usable cells, barred 58 and paired 19 flip-flops with their scan twins.
 
+The macros are those that ``design.json`` lists under ``macros``. The set-up looks each one up by name in the
+kit's libraries (``libs.ref/*/lef``, ``lib``, ``gds`` and ``verilog``), and stops when it finds no file or
+more than one for a view. A Liberty file counts when it is named after the macro, alone or with a suffix
+(``_TT_1p8V_25C``), and it must hold a cell of that name. The flow reads one typical view of a macro at every
+corner, so a macro with a Liberty file for each corner stops the set-up until its corners are mapped.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 74
@@ -360,9 +367,13 @@ lists. On B6 it found 428 usable cells, barred 58 and paired 19 flip-flops with 
    * - Cut resistance
      - The kit's nominal resistance of each cut (mcon 9.3, via 4.5, via2 and via3 3.41, via4 0.38 ohm), put
        into the database at every stage, since the platform's LEF gives cuts none
-   * - SRAM copies
-     - The macro's LEF with a gate area of 0.06 um2 on each input pin, so that antenna repair protects the
+   * - Macro copies
+     - Each macro's LEF with a gate area of 0.06 um2 on each input pin, so that antenna repair protects the
        nets into it, and its typical Liberty under a second library name for the fast corner
+   * - Macro lists
+     - In ``tech.tcl``, the LEF copies and the kit's own LEFs, and the typical Liberty files with their
+       fast-corner copies, which the stages, the views and synthesis read. In ``macros.mk``, the LEF copies,
+       GDS files, Verilog models and Liberty files for the GDS, the simulations and the equivalence checks
 
 The per-layer RC is taken from the PDK's OpenRCX rules of each corner, for a minimum-width wire between the
 layers below and above it with a neighbour on the next track on either side. Resistance comes from the
@@ -633,7 +644,7 @@ are:
        controls free
    * - ``flow/settings.tcl``
      - The block's part: target utilization, aspect, growth factor, core margin and ``frozen_core``; the
-       macro master, halo, channel, column count and the pattern, row and column of each macro; pin sides and
+       macro halo, channel, column count and the pattern, row and column of each macro; pin sides and
        layers; signal and clock layers; the grid's strap widths and pitches; chain count and the synchronizer
        pattern; the SRAM capture, driver and write-data pin patterns. The stage margins and route settings
        below them are the flow's and change only with a measured reason
@@ -644,12 +655,14 @@ are:
    * - ``flow/rc_scale.tsv``
      - Set to 1 throughout for a first build, then fitted on that build with ``make rc-fit``
 
-The block's name comes from ``design.json`` alone. The SRAM macro is still named in shared files: the
-technology set-up's SRAM entry, the corner libraries in ``flow/load.tcl`` and ``flow/views_load.tcl``, and
-the GDS and simulation model lists of the Makefile. They must be changed with these files for another
-macro. The first build can take its outline from the synthesized area (no
-``frozen_core``) or from ``CELL_AREA``. Fix the outline once a routed build has measured the cell area, as
-the section above derives it.
+The block's name and its macros come from ``design.json`` alone. The technology set-up finds the macros' views
+in the kit and writes them into ``build/tech/``, where the stages, synthesis and the Makefile read them. The
+stages find the macro instances by their master's LEF class (``BLOCK``), so no shared file names a macro. The
+Makefile writes ``build/tech/`` first, on every target but ``clean`` and ``check-tools``, since it reads
+``macros.mk`` from there. Among the block's own files, the SDC's macro derates and the sign-off configuration
+name the macro and its LEF copy. The first build can take its outline from the synthesized area (no
+``frozen_core``) or from ``CELL_AREA``. Fix the outline once a routed build has measured the cell area, as the
+section above derives it.
 
 Changes
 -------
@@ -668,8 +681,10 @@ A new outline
     wire lengths change.
 
 New or moved macros
-    Change the macro master, its patterns, rows and columns, the halo and channel, and the column count in
-    the settings, and the SRAM entry, gate area and Liberty copy in the technology set-up. Check the SRAM
-    capture, driver and write-data pin patterns against the new macro's LEF, the pins that still miss the
-    macro's own slew limit, the macro power in the limits, and the grid's macro rings. Paths through a macro
-    with a typical view only stay estimates.
+    List the macros in ``design.json``, and change their patterns, rows and columns, the halo and channel, and
+    the column count in the settings. The floorplan lays out columns of one size and stops when the macros
+    have more than one master. Run the technology set-up and read its log, which stops on a view that the kit
+    has none or several of. Rename the macro in the SDC's derates and in the sign-off configuration. Check the
+    gate area of the LEF copies, the SRAM capture, driver and write-data pin patterns against the new macro's
+    LEF, the pins that still miss the macro's own slew limit, the macro power in the limits, and the grid's
+    macro rings. Paths through a macro with a typical view only stay estimates.

@@ -59,7 +59,7 @@ proc driver_slot {x y step_x step_y} {
 
 set drivers 0
 foreach macro [$block getInsts] {
-    if {[[$macro getMaster] getName] ne $macro_master} continue
+    if {![[$macro getMaster] isBlock]} continue
     set box [$macro getBBox]
     foreach iterm [$macro getITerms] {
         set pin [[$iterm getMTerm] getName]
@@ -128,7 +128,7 @@ save_stage 4_detail
 
 # reports
 report_stage_timing 4_detail
-set macros [get_cells -filter "ref_name == $macro_master" *]
+set macros [macro_cells]
 report_checks -path_delay max -from $macros -group_path_count 8 -endpoint_path_count 1 -digits 3 \
     -fields {slew cap fanout} > $build/reports/4_detail_sram.rpt
 report_checks -path_delay max -to $macros -group_path_count 8 -endpoint_path_count 1 -digits 3 \

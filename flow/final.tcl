@@ -14,7 +14,7 @@ report_stage_timing 9_final
 report_clocks 9_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 \
     > $build/reports/9_final_electrical.rpt
-set macros [get_cells -filter "ref_name == $macro_master" *]
+set macros [macro_cells]
 report_checks -path_delay max -from $macros -group_path_count 8 -endpoint_path_count 1 -digits 3 \
     -fields {slew cap fanout} > $build/reports/9_final_sram.rpt
 report_design_area

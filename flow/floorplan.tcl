@@ -9,6 +9,15 @@ check_constraints
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# macro master
+# The columns are laid out for one macro size, so every macro must share
+# one master.
+set macro_masters [macro_masters]
+if {[llength $macro_masters] != 1} {
+    fail "the macro columns take one master, the design has [llength $macro_masters] ([join $macro_masters {, }])"
+}
+set macro_master [lindex $macro_masters 0]
 set macro [[ord::get_db] findMaster $macro_master]
 set macro_width [expr {[$macro getWidth] / double($dbu)}]
 set macro_height [expr {[$macro getHeight] / double($dbu)}]

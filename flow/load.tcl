@@ -9,7 +9,7 @@ file mkdir $build/reports
 
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $tech_sram_lef
+foreach lef $tech_macro_lefs { read_lef $lef }
 
 # The platform's technology LEF gives cuts no resistance, so extraction
 # takes the kit's own values from the database.
@@ -18,14 +18,12 @@ dict for {cut ohms} $tech_cut_resistance { [[ord::get_db_tech] findLayer $cut] s
 
 # corners
 # Placement repairs setup at the slow corner alone. Stages from the clock
-# tree on set corners to {slow fast} before this file, for hold. The SRAM
-# has a typical view only, which serves both.
+# tree on set corners to {slow fast} before this file, for hold. The macros
+# have a typical view only, which serves both under two library names.
 if {![info exists corners]} { set corners slow }
 set corner_libraries [dict create \
-    slow [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-               $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib] \
-    fast [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
-               $build/tech/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_fast.lib]]
+    slow [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib {*}$tech_macro_liberty] \
+    fast [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib {*}$tech_macro_liberty_fast]]
 set corner_rc {slow max fast min}
 define_corners {*}$corners
 foreach corner $corners {
@@ -55,6 +53,21 @@ proc extract_corners {prefix} {
         write_spef ${prefix}_$corner.spef
         read_spef -corner $corner ${prefix}_$corner.spef
     }
+}
+
+# masters of type BLOCK in the design, and their instances for the timer
+proc macro_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend masters [[$inst getMaster] getName] }
+    }
+    return [lsort -unique $masters]
+}
+
+proc macro_cells {} {
+    set cells {}
+    foreach master [macro_masters] { lappend cells {*}[get_cells -filter "ref_name == $master" *] }
+    return $cells
 }
 
 # A tie cell beside some cells breaks the PDK's npc.2 spacing, so every

@@ -22,7 +22,7 @@ add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
 # macro rings
-define_pdn_grid -name sram -macro -cells $macro_master -grid_over_boundary \
+define_pdn_grid -name sram -macro -cells [macro_masters] -grid_over_boundary \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {met4 met5}
 

@@ -15,7 +15,6 @@ set core_margin 10.0
 # measured (419,753 um2, 45.4% of the estimated outline of 3,157.4 x 1,052.6
 # um) in the 3:1 strip. It replaces the estimate from the synthesized area.
 set frozen_core {3165.26 1052.64}
-set macro_master sky130_sram_2kbyte_1rw1r_32x512_8
 set macro_halo 10.0
 set macro_channel 60.0
 set macro_columns 4

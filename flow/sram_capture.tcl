@@ -51,7 +51,7 @@ proc capture_slot {x y width} {
 # Bits that the design does not read have no flop.
 set captured 0
 foreach macro [$block getInsts] {
-    if {[[$macro getMaster] getName] ne $macro_master} continue
+    if {![[$macro getMaster] isBlock]} continue
     set box [$macro getBBox]
     foreach iterm [$macro getITerms] {
         set pin [[$iterm getMTerm] getName]

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Cell lists, tracks and per-layer RC for every stage, read from the installed kit."""
+"""Cell lists, tracks, per-layer RC and macro views for every stage, read from the installed kit."""
 
 import argparse
 import fnmatch
+import glob
+import json
 import os
 import re
 import sys
@@ -37,12 +39,18 @@ STRONG_DRIVER = "buf_16"
 PORT_BUFFER = "buf_4"
 TAP_CELL = "tapvpwrvgnd_1"
 FILL_CELLS = ["fill_1", "fill_2", "fill_4", "fill_8"]
-SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
-SRAM_VIEW = SRAM + "_TT_1p8V_25C"
-# gate area given to each SRAM input pin, whose LEF states none, so that
-# antenna repair protects the nets into the macro
-SRAM_GATE_AREA = 0.06
 DIODE_CELL = "diode_2"
+
+# macro views by kit folder, and the file names that belong to a macro
+MACRO_VIEWS = {
+    "lef": ["{}.lef"],
+    "lib": ["{}.lib", "{}_*.lib"],
+    "gds": ["{}.gds"],
+    "verilog": ["{}.v"],
+}
+# gate area given to each macro input pin, whose LEF states none, so that
+# antenna repair protects the nets into the macro
+MACRO_GATE_AREA = 0.06
 
 # calibre rules number their layers from li1
 RULES_LAYER = {"li1": 1, "met1": 2, "met2": 3, "met3": 4, "met4": 5, "met5": 6}
@@ -221,13 +229,63 @@ def wire_rc(kind, names, values, layers):
 
 
 def tcl_list(names):
-    return "{" + " ".join(names) + "}"
+    return "{" + " ".join(str(name) for name in names) + "}"
+
+
+def find_view(kit, macro, folder):
+    """The one file of a macro's view in the kit's libraries."""
+    found = sorted({path for pattern in MACRO_VIEWS[folder]
+                    for path in kit.glob(f"*/{folder}/{pattern.format(glob.escape(macro))}")})
+    if len(found) != 1:
+        names = ", ".join(str(path) for path in found) or "none"
+        sys.exit(f"tech_setup: macro {macro} needs exactly one {folder} view in {kit}, "
+                 f"found {len(found)}: {names}")
+    return found[0]
+
+
+def read_macros(path):
+    design = json.loads(path.read_text())
+    macros = design.get("macros")
+    if not isinstance(macros, list) or not all(isinstance(name, str) and name for name in macros):
+        sys.exit(f"tech_setup: {path} has no list of macro names under 'macros'")
+    return macros
+
+
+def macro_views(kit, macro, out):
+    """The kit's views of one macro, and the run-time copies of its LEF and Liberty."""
+    views = {folder: find_view(kit, macro, folder) for folder in MACRO_VIEWS}
+
+    text = views["lef"].read_text()
+    if macro not in re.findall(r"^MACRO\s+(\S+)", text, re.M):
+        sys.exit(f"tech_setup: {views['lef']} has no macro {macro}")
+    text, count = re.subn(r"^(\s*)DIRECTION INPUT ;\n", rf"\g<0>\1ANTENNAGATEAREA {MACRO_GATE_AREA} ;\n",
+                          text, flags=re.M)
+    if not count:
+        sys.exit(f"tech_setup: no input pin in {views['lef']}")
+    views["lef_copy"] = out / f"{macro}.lef"
+    views["lef_copy"].write_text(text)
+
+    # The macro has a typical view only, which every corner reads. The
+    # timer refuses a second library of the same name, so the fast corner
+    # reads a copy under its own.
+    if macro not in read_liberty_cells(views["lib"]):
+        sys.exit(f"tech_setup: {views['lib']} has no cell {macro}")
+    text = views["lib"].read_text()
+    found = re.search(r"^library\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M)
+    if not found:
+        sys.exit(f"tech_setup: no library name in {views['lib']}")
+    name = found.group(1)
+    fast_name = name[:-len("_lib")] + "_fast_lib" if name.endswith("_lib") else name + "_fast"
+    views["lib_fast"] = out / f"{views['lib'].stem}_fast.lib"
+    views["lib_fast"].write_text(text[:found.start()] + f"library ({fast_name})" + text[found.end():])
+    return views
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out", type=Path)
     parser.add_argument("--scale", type=Path, required=True, help="fitted RC factors of each layer and cut")
+    parser.add_argument("--design", type=Path, required=True, help="the block's description, for its macros")
     args = parser.parse_args()
 
     pdk = Path(os.environ["PDK_ROOT"]) / "sky130A"
@@ -239,7 +297,7 @@ def main():
     rules = {corner: pdk / "libs.tech" / "openlane" / f"rules.openrcx.sky130A.{corner}.calibre"
              for corner in ("min", "nom", "max")}
     via_lef = library / "techlef" / f"{LIBRARY}__nom.tlef"
-    for path in [slow_lib, tech_lef, cell_lef, *rules.values(), via_lef, args.scale]:
+    for path in [slow_lib, tech_lef, cell_lef, *rules.values(), via_lef, args.scale, args.design]:
         if not path.is_file():
             sys.exit(f"tech_setup: missing {path}")
 
@@ -274,6 +332,9 @@ def main():
         cuts[via] = via_layers[via]["via_ohms"]
 
     args.out.mkdir(parents=True, exist_ok=True)
+    macros = read_macros(args.design)
+    views = [macro_views(pdk / "libs.ref", macro, args.out) for macro in macros]
+
     full = lambda names: [PREFIX + name for name in names]
     (args.out / "dont_use.txt").write_text("\n".join(full(dont_use)) + "\n")
     (args.out / "scan_only.txt").write_text("\n".join(full(scan_only)) + "\n")
@@ -292,7 +353,10 @@ def main():
         f"set tech_fill_cells {tcl_list(full(FILL_CELLS))}",
         f"set tech_tie_cell {PREFIX}conb_1",
         f"set tech_diode_cell {PREFIX}{DIODE_CELL}",
-        f"set tech_sram_lef {args.out / (SRAM + '.lef')}",
+        f"set tech_macro_lefs {tcl_list(view['lef_copy'] for view in views)}",
+        f"set tech_macro_kit_lefs {tcl_list(view['lef'] for view in views)}",
+        f"set tech_macro_liberty {tcl_list(view['lib'] for view in views)}",
+        f"set tech_macro_liberty_fast {tcl_list(view['lib_fast'] for view in views)}",
         "set tech_scan_pairs {" + " ".join(f"{PREFIX}{a} {PREFIX}{b}" for a, b in pairs) + "}",
         "set tech_horizontal_layers " + tcl_list(
             [name for name in RULES_LAYER if layers[name]["direction"] == "HORIZONTAL"]),
@@ -315,29 +379,16 @@ def main():
     write_rc(args.out / "kit", rules, layers, cuts, {}, via_lef.name)
     write_rc(args.out, rules, layers, cuts, scale, f"{via_lef.name}, factors of {args.scale.name}")
 
-    # The SRAM has a typical view only, which every corner reads. The timer
-    # refuses a second library of the same name, so the fast corner reads a
-    # copy under its own.
-    sram_lib = pdk / "libs.ref" / "sky130_sram_macros" / "lib" / f"{SRAM_VIEW}.lib"
-    if not sram_lib.is_file():
-        sys.exit(f"tech_setup: missing {sram_lib}")
-    text, count = re.subn(rf"^library\s*\(\s*{SRAM_VIEW}_lib\s*\)", f"library ({SRAM_VIEW}_fast_lib)",
-                          sram_lib.read_text(), count=1, flags=re.M)
-    if count != 1:
-        sys.exit(f"tech_setup: no library {SRAM_VIEW}_lib in {sram_lib}")
-    (args.out / f"{SRAM_VIEW}_fast.lib").write_text(text)
-
-    sram_lef = pdk / "libs.ref" / "sky130_sram_macros" / "lef" / f"{SRAM}.lef"
-    if not sram_lef.is_file():
-        sys.exit(f"tech_setup: missing {sram_lef}")
-    text, count = re.subn(r"^(\s*)DIRECTION INPUT ;\n", rf"\g<0>\1ANTENNAGATEAREA {SRAM_GATE_AREA} ;\n",
-                          sram_lef.read_text(), flags=re.M)
-    if not count:
-        sys.exit(f"tech_setup: no input pin in {sram_lef}")
-    (args.out / f"{SRAM}.lef").write_text(text)
+    # macro views for the Makefile
+    make_list = lambda key: " ".join(str(view[key]) for view in views)
+    (args.out / "macros.mk").write_text(
+        f"MACRO_LEFS = {make_list('lef_copy')}\n"
+        f"MACRO_GDS = {make_list('gds')}\n"
+        f"MACRO_MODELS = {make_list('verilog')}\n"
+        f"MACRO_LIBERTY = {make_list('lib')}\n")
 
     print(f"tech_setup: {len(cells)} cells, {len(dont_use)} barred, {len(pairs)} scan pairs, "
-          f"{len(routing)} routing layers, written to {args.out}")
+          f"{len(routing)} routing layers, {len(macros)} macros, written to {args.out}")
 
 
 if __name__ == "__main__":

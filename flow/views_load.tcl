@@ -10,19 +10,18 @@ file mkdir $views $build/reports
 
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $tech_sram_lef
+foreach lef $tech_macro_lefs { read_lef $lef }
 
 # one corner a session
 # A timing model written with several corners loaded can carry the slow
 # corner's clock to output into the fast view, so each session defines its
-# own corner alone. The SRAM has a typical view only, which every corner
+# own corner alone. The macros have a typical view only, which every corner
 # reads.
 set corner $::env(VIEW_CORNER)
-set sram_view $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 set corner_libraries [dict create \
-    ss [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $sram_view] \
-    tt [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $sram_view] \
-    ff [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $sram_view]]
+    ss [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib {*}$tech_macro_liberty] \
+    tt [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib {*}$tech_macro_liberty] \
+    ff [list $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib {*}$tech_macro_liberty]]
 set corner_rc {ss max tt nom ff min}
 if {![dict exists $corner_libraries $corner]} { fail "no corner $corner, only [dict keys $corner_libraries]" }
 define_corners $corner

@@ -40,6 +40,7 @@ def read_settings(path, tech):
     settings["pin_sides"] = dict(zip(listed("pin_sides")[0::2],
                                      [interpreter.splitlist(item) for item in listed("pin_sides")[1::2]]))
     settings["tech_scan_pairs"] = listed("tech_scan_pairs")
+    settings["tech_macro_lefs"] = listed("tech_macro_lefs")
     return settings
 
 
@@ -104,14 +105,12 @@ def main():
     def_file = Path(args.def_file) if args.def_file else build / "3_place.def"
     tech = build / "tech" / "tech.tcl"
     platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "sky130hd" / "lef"
-    kit = Path(os.environ["PDK_ROOT"]) / "sky130A" / "libs.ref"
     for path in (def_file, tech, Path(args.settings)):
         if not path.is_file():
             sys.exit(f"check_floorplan: FAIL, missing {path}")
 
     settings = read_settings(args.settings, tech)
-    cells = read_lef_cells([platform / "sky130_fd_sc_hd_merged.lef",
-                            kit / "sky130_sram_macros" / "lef" / f"{settings['macro_master']}.lef"])
+    cells = read_lef_cells([platform / "sky130_fd_sc_hd_merged.lef", *settings["tech_macro_lefs"]])
     header, sections = def_sections(def_file)
     dbu = header["dbu"]
     failures = Failures()
@@ -145,7 +144,7 @@ def main():
     # macros
     halo = round(float(settings["macro_halo"]) * dbu)
     channel = round(float(settings["macro_channel"]) * dbu)
-    macros = {name: item for name, item in components.items() if item["master"] == settings["macro_master"]}
+    macros = {name: item for name, item in components.items() if cells[item["master"]]["block"]}
     failures.check(len(macros) == len(settings["macro_patterns"]),
                    f"{len(macros)} macros placed, {len(settings['macro_patterns'])} planned")
     columns = defaultdict(dict)

@@ -27,8 +27,23 @@ def read_report(path):
     return items
 
 
-def read_macros(path, master):
-    """Die size and macro boxes in um, from a DEF and the macro's size in um."""
+def read_block_sizes(paths):
+    """Width and height in um of each macro of class BLOCK in the LEF files."""
+    sizes = {}
+    for path in paths:
+        if not path.is_file():
+            raise ParseError(f"missing {path}")
+        for name, body in re.findall(r"^MACRO (\S+)\n(.*?)^END\s+\1\s*$", path.read_text(), re.M | re.S):
+            size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", body, re.M)
+            if re.search(r"^\s*CLASS BLOCK\b", body, re.M):
+                if not size:
+                    raise ParseError(f"{path}: macro {name} has no SIZE")
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def read_macros(path, sizes):
+    """Die size and macro boxes in um, from a DEF and each macro's size in um."""
     if not path.is_file():
         raise ParseError(f"missing {path}")
     text = path.read_text()
@@ -37,9 +52,11 @@ def read_macros(path, master):
     if not units or not die:
         raise ParseError(f"{path}: no UNITS or DIEAREA")
     scale = int(units.group(1))
-    name, width, height = master
     boxes = []
-    for x, y, orient in re.findall(rf"- \S+ {re.escape(name)} \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", text):
+    for name, x, y, orient in re.findall(r"- \S+ (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", text):
+        if name not in sizes:
+            continue
+        width, height = sizes[name]
         across, up = (height, width) if orient in ("E", "W", "FE", "FW") else (width, height)
         boxes.append((int(x) / scale, int(y) / scale, int(x) / scale + across, int(y) / scale + up))
     return (int(die.group(3)) / scale, int(die.group(4)) / scale), boxes
@@ -59,16 +76,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", type=Path, required=True, help="global route congestion report")
     parser.add_argument("--def", dest="def_file", type=Path, required=True)
-    parser.add_argument("--macro", default="sky130_sram_2kbyte_1rw1r_32x512_8 683.1 416.54",
-                        help="master, width and height in um")
+    parser.add_argument("--lef", action="append", type=Path, default=[], help="LEF of the macros")
     parser.add_argument("--scale", type=float, default=0.4, help="pixels per um")
     parser.add_argument("output", type=Path)
     args = parser.parse_args()
 
-    master = args.macro.split()
     try:
         items = read_report(args.report)
-        (die_x, die_y), macros = read_macros(args.def_file, (master[0], float(master[1]), float(master[2])))
+        (die_x, die_y), macros = read_macros(args.def_file, read_block_sizes(args.lef))
     except ParseError as error:
         print(f"congestion_map: {error}")
         return 1

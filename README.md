@@ -80,7 +80,6 @@ Open:
   `control`, is now proved harmless in the control unit, under pass and solve timing that the bench checks
   but that is not itself proved (*Mutant proofs and the solver's cycle count*). The two other survivors are
   proved by model checking as before.
-- The SRAM macro is still named in shared flow files (flow reference, section Starting a new block).
 - The router can put a contact over a cell's own contact on the same pin, which breaks the PDK's ct.1_b and
   which only sign-off's DRC finds (six on build H6 of *Layer plan for long nets*). Release 1.1's build has
   none, but a rebuild with another placement can meet it.
@@ -123,8 +122,10 @@ route without repair, ECO on the extracted wires, and the final extraction and r
 the flow's reference. A stage is rebuilt only when the content of its inputs changes. `build/` is best a link to a cache folder outside the checkout.
 
 `make ci` is the test command. CI (`.ci/run`) runs it on a clean checkout: the model's self-checks, the
-function sign-off (lock, design, bench, mutants, coverage), the iteration timing check of every bench run and
-the bad inputs of the performance registers, the pass end and the iteration limit, the flow through detailed
-placement with the floorplan and scan check and its bad inputs, the four-state X check and the scan shift
-simulation with their bad inputs, the clock and reset reports refusing a database without their trees,
-equivalence of the placed netlist with the RTL, and the early sign-off on the placed DEF.
+function sign-off (lock, design, bench, mutants, coverage), the technology set-up refusing a macro whose
+views the kit lacks or holds several of, the floorplan refusing a second macro master, the iteration timing
+check of every bench run and the bad inputs of the performance registers, the pass end and the iteration
+limit, the flow through detailed placement with the floorplan and scan check and its bad inputs, the
+four-state X check and the scan shift simulation with their bad inputs, the clock and reset reports refusing
+a database without their trees, equivalence of the placed netlist with the RTL, and the early sign-off on the
+placed DEF.
