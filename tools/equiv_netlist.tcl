@@ -5,11 +5,12 @@ if {[string match *.odb $::env(EQUIV_INPUT)]} {
     read_db $::env(EQUIV_INPUT)
 } else {
     set kit $::env(PDK_ROOT)/sky130A/libs.ref
+    source $::env(BUILD)/tech/tech.tcl
     read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
     read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
-    read_lef $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+    foreach lef $tech_macro_kit_lefs { read_lef $lef }
     read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-    read_liberty $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+    foreach library $tech_macro_liberty { read_liberty $library }
     read_verilog $::env(EQUIV_INPUT)
     link_design $::env(SYNTH_TOP)
 }

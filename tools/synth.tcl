@@ -2,15 +2,16 @@ set build $::env(BUILD)
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 source flow/settings.tcl
+source $build/tech/tech.tcl
 
 set_thread_count $::env(SYNTH_THREADS)
 
-# the macro's library comes last, since the first sets the units
+# the macros' libraries come last, since the first sets the units
 read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+foreach library $tech_macro_liberty { read_liberty $library }
 read_lef -tech $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+foreach lef $tech_macro_kit_lefs { read_lef $lef }
 
 # scan flops and lockup latches are placed by the scan step only
 set barred {}

@@ -17,8 +17,11 @@ run_layout = LAYOUT_HOOKS=tools/layout_hooks.tcl LAYOUT_STAGE=$(1) laypnr -threa
 # the synthesized one. Both hold scan_en at 0 and start from both resets. The
 # scan outputs, which the RTL ties low, are taken off the second pair.
 EQUIV_LIBS = --lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-	--lib $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-equiv_job = sed -e 's|@TOP@|$(SYNTH_TOP)|' -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' $(1) > $(2)
+	$(addprefix --lib ,$(MACRO_LIBERTY))
+# the macros' Liberty files as the items of a job's list
+equiv_macro_liberty = $(subst ' ','$(comma) ',$(foreach library,$(MACRO_LIBERTY),'$(library)'))
+equiv_job = sed -e 's|@TOP@|$(SYNTH_TOP)|' -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' \
+	-e "s|@MACRO_LIBERTY@|$(equiv_macro_liberty)|" $(1) > $(2)
 run_equiv = rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)/rtl/in $(BUILD)/$(1)/layout/in && \
 	gatesyn ref --top $(SYNTH_TOP) $(EQUIV_LIBS) $(addprefix -I ,$(SYNTH_INCLUDES)) \
 		--findings $(BUILD)/$(1)/rtl/in/findings.txt -o $(BUILD)/$(1)/rtl/in/ref.v $(SYNTH_FILES) \
@@ -38,7 +41,7 @@ run_equiv = rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)/rtl/in $(BUILD)/$(1)/
 # failed assertion ends it with exit 1.
 SIM_THREADS ?= 4
 run_sim = poppy sim --timescale 1ns/1ps --seed 1 --threads $(SIM_THREADS) -nospecify -DFUNCTIONAL -DUNIT_DELAY= \
-	$(addprefix -v ,$(CELL_MODELS) $(SRAM_MODEL)) --top $(1) $(2) > $(3) 2>&1 || (grep BENCH $(3) | tail -5; exit 1)
+	$(addprefix -v ,$(CELL_MODELS) $(MACRO_MODELS)) --top $(1) $(2) > $(3) 2>&1 || (grep BENCH $(3) | tail -5; exit 1)
 
 # Timing models: the timer leaves exceptions with -through or -to out of a
 # model (LPN-0006). Here they are the crossings between the two clock
@@ -63,7 +66,8 @@ run_mutant_proof = rm -rf $(1)/check && mkdir -p $(1)/check/in && \
 	gatesyn --top $(2) $(EQUIV_LIBS) --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 		--threads $(MUTANT_THREADS) --same-polarity --stages $(1)/check/in/stages -o $(1)/check/in/synth.v $(4) \
 		> $(1)/synth.log 2>&1 && \
-	sed -e 's|@TOP@|$(2)|' -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' -e 's|@CLOCKS@|$(5)|' -e 's|@RESETS@|$(6)|' \
+	sed -e 's|@TOP@|$(2)|' -e 's|@PDK_ROOT@|$(PDK_ROOT)|g' -e "s|@MACRO_LIBERTY@|$(equiv_macro_liberty)|" \
+		-e 's|@CLOCKS@|$(5)|' -e 's|@RESETS@|$(6)|' \
 		-e 's|@CONSTANTS@|$(7)|' -e 's|@BUDGET@|$(MUTANT_BUDGET)|' -e 's|@THREADS@|$(MUTANT_THREADS)|' \
 		tools/equiv_mutant.yaml > $(1)/check/job.yaml && \
 	cd $$(realpath $(1)/check) && { eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; \
