@@ -46,3 +46,9 @@ proc report_net_layers {path} {
     close $file
     return $misses
 }
+
+# Estimates then foretell extraction from these rules, for every corner at
+# once, until set_layer_rc or set_wire_rc is given again.
+proc forecast_wires {rules} {
+    set_extraction_rules_file $rules
+}
