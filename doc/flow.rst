@@ -378,7 +378,14 @@ corner, so a macro with a Liberty file for each corner stops the set-up until it
 The per-layer RC is taken from the PDK's OpenRCX rules of each corner, for a minimum-width wire between the
 layers below and above it with a neighbour on the next track on either side. Resistance comes from the
 rules' resistance tables. At the max corner that gives met1 1.66 ohm/um and 0.219 fF/um, and met3 0.23
-ohm/um. Each layer's value is then scaled by the factors in ``flow/rc_scale.tsv``:
+ohm/um. Estimates from placement use these values.
+
+Estimates from the global route foretell extraction from the rules themselves. The set-up writes a copy of
+each corner's rules (``rules_max.calibre`` and the others) in which every metal's capacitance and resistance
+columns are scaled by its factors in ``flow/rc_scale.tsv``, and the cut factor scales the cuts' resistance
+in the per-layer values, which the forecast takes. The forecast holds one rules file for every corner, so the
+global route stage repairs setup on the slow corner's rules and hold on the fast corner's. Per-layer values
+given alongside the rules, and widenings, changed no estimate of release 1.1, so the fit scales the rules.
 
 .. list-table::
    :header-rows: 1
@@ -389,48 +396,49 @@ ohm/um. Each layer's value is then scaled by the factors in ``flow/rc_scale.tsv`
      - Capacitance
      - Fitted on
    * - met1
-     - 1.0408
-     - 1.0512
-     - R5
+     - 1.1052
+     - 1.0513
+     - 1.1
    * - met2
-     - 0.8187
-     - 0.4232
-     - R5
+     - 0.8607
+     - 1.0618
+     - 1.1
    * - met3
-     - 0.8869
-     - 1.0000
-     - R5
+     - 1.4191
+     - 0.9512
+     - 1.1
    * - met4
-     - 0.8694
-     - 0.8958
-     - R5
+     - 1.5373
+     - 0.8353
+     - 1.1
    * - cuts
-     - 0.9802
+     - 0.9048
      -
-     - R5
+     - 1.1
 
-The factors correct the global route's own choice of layers, so placement estimates keep the kit's met2 and
-met3 values. The met2 capacitance factor does not describe the wire: the global route lays about one and a
-half times the router's met2 length, and the factor takes that back.
+The met3 and met4 resistance factors do not describe the wire. With the layer plan the long nets keep their
+layers, and the detailed router changes tracks along them with via pairs that the global route does not
+draw, so the upper layers' resistance takes those vias' share.
 
 The fit is made by ``make rc-fit``. It dumps the global route's wire delay and slack at the committed factors
 and with each factor raised alone, solves for the factors that bring the estimate of the nets over 200 um
 closest to extraction of the detailed route of the same netlist, weighing the slack that near-critical
 endpoints lose, and times the estimate at the result. The result is written to ``build/rc/fitted/scale.tsv``.
 It becomes ``flow/rc_scale.tsv`` only when it is committed, which rebuilds the block from the technology
-set-up. A fit on B6 moved no factor by more than a few percent, and a fit to build A of *RC correlation on
-one netlist* improved neither the median nor the WNS gap of the builds that followed, so the R5 factors were
-kept. A fit to build H2 of *Layer plan for long nets*, the first with the layer plan, brought the median
-closer to the limit on the builds that it was not fitted on but raised the 95th percentile from 50% to 57%
-and 66%, and was not adopted either.
+set-up. The factors above were fitted to release 1.1's global route and detailed route, with the forecast
+from the kit's rules as the start, and judged on the rebuild that followed (run *Forecast of extraction*).
+Before the forecast, the estimate took per-layer values and fits of those did not bring the 95th percentile
+down on the builds that they were not fitted on (*Layer plan for long nets*).
 
 ``make rc-correlation`` compares the global route's estimate with extraction of the detailed route, on nets
 over 200 um, against the specification's limits of 10% at the median, 25% at the 95th percentile and 0.3 ns of
-setup WNS, and prints the median layer agreement of the long nets. It fails on release 1.1 (18.6%, 48.4% and
--0.434 ns, agreement 0.96) and stands in ``signoff/pending``. On release 1.0, before the layer plan, it read
-30.9%, 125.2% and -0.312 ns with an agreement of 0.78. The error that is left comes from the detailed
-router's track changes along a net, each with a via pair that the estimate does not see (*Layer plan for
-long nets*).
+setup WNS, and prints the median layer agreement of the long nets. With the forecast and the fit it reads
+11.2% at the median, 43.4% at the 95th percentile and +0.149 ns of WNS gap on build R12A, against 18.6%,
+48.4% and -0.434 ns on release 1.1 with per-layer values, at the same layer agreement of 0.96. It stands in ``signoff/pending``. The tail holds two groups that pull apart. Nets that the
+layer plan leaves without a range, or that span under 125 um, keep met1 and met2 in their guides and are
+routed on met3 and met4, so their estimate is several times their extracted 2 to 8 ps. Long nets that keep
+their layers are under-estimated by the vias of the router's track changes. A factor that raises the second
+group raises the first.
 
 Layer plan
 ~~~~~~~~~~
@@ -585,16 +593,17 @@ is not checked.
      - 0.764 ns (R10), none under 1 ns (B6)
    * - Clock tree
      - 0.5 ns, hold 0.1 ns
-     - Routing and extraction are still to come, and near-critical endpoints lost up to 0.47 ns from the
-       global route to extraction
-     - -0.001 ns (R10), 0.486 ns (R5), none under 1 ns (B6, builds A to G)
+     - Routing and extraction are still to come. Repair also resizes cells that meet timing, for area, down
+       to the margin, and 0.4 ns here with 0.35 ns at the global route cost 0.19 ns of routed slack and
+       tripled the global route's overflow (R12B)
+     - 0.372 ns within 1.5 ns of critical, none under 1 ns (R12A); 0.486 ns (R5)
    * - Global route
      - 0.5 ns, hold 0.05 ns
-     - Before the layer plan the router picked each long net's layers itself, and met1 and met2 have seven
-       times the resistance of met3 and met4, so a long net could route several times faster or slower than
-       its guides. The largest loss measured over five such builds was 0.473 ns. The plan holds the layers,
-       but the router's track changes still add vias that the estimate does not see
-     - -0.651 ns (1.1), -0.259 ns (G), 0.473 ns (D), 0.081 ns (B6)
+     - The estimate foretells extraction from the rules, with the layer plan holding the long nets' layers,
+       but does not see the vias of the detailed router's track changes. As at the clock tree, the margin
+       also bounds the resizing for area
+     - 0.329 ns within 1.5 ns of critical, none under 1 ns (R12A); before the forecast -0.651 ns (1.1),
+       0.473 ns (D)
    * - Detailed route
      - none
      - No repair in this stage

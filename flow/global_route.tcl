@@ -16,6 +16,7 @@ foreach {layer adjustment} $route_adjustments {
 source flow/layer_plan.tcl
 
 global_route -congestion_report_file $build/reports/6_groute_congestion.rpt
+set_forecast slow
 estimate_parasitics -global_routing
 
 # antennas
@@ -25,7 +26,10 @@ repair_antennas $tech_diode_cell -ratio_margin $antenna_ratio_margin
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
+set_forecast fast
+estimate_parasitics -global_routing
 repair_hold $route_hold_margin
+set_forecast slow
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -44,6 +44,15 @@ proc set_corner_rc {{folder ""}} {
     }
 }
 
+# Estimates from the global route foretell extraction from the rules, with
+# the fit's factors. The rules hold for every corner at once, so setup is
+# repaired and timed on the slow corner's rules and hold on the fast
+# corner's. set_corner_rc ends them.
+proc set_forecast {corner {folder ""}} {
+    if {$folder eq ""} { set folder $::build/tech }
+    forecast_wires $folder/rules_[dict get $::corner_rc $corner].calibre
+}
+
 # extraction with the PDK's rules of each corner's own RC, and timing with
 # those parasitics alone
 proc extract_corners {prefix} {

@@ -8,8 +8,13 @@ source flow/load.tcl
 load_stage $stage
 file mkdir [file dirname $out]
 
-# a set of layer values other than the flow's, such as the kit's or a fit's trial
-if {[info exists ::env(RC_LAYERS)] && $::env(RC_LAYERS) ne ""} { set_corner_rc $::env(RC_LAYERS) }
+# a set of layer values and rules other than the flow's, such as the kit's or a fit's trial
+set rc_folder ""
+if {[info exists ::env(RC_LAYERS)] && $::env(RC_LAYERS) ne ""} {
+    set rc_folder $::env(RC_LAYERS)
+    set_corner_rc $rc_folder
+}
+if {$stage eq "6_groute"} { set_forecast slow $rc_folder }
 
 # parasitics as the stage sees them
 switch $stage {

@@ -81,11 +81,13 @@ set sram_data_pins {^din0\[}
 set detail_setup_margin 1.0
 
 # clock tree
-# Routed wires and extraction are still to come. A long net's layers, and
-# so its delay, are only known once it is routed, and near-critical
-# endpoints lost up to 0.47 ns from the global route to extraction over
-# five builds, so repair here keeps 0.5 ns. Hold gets 0.1 ns over the
-# derates.
+# Routed wires and extraction are still to come, and placement estimates
+# see neither the tree's routed wires nor the router's vias. On build R12A
+# endpoints within 1.5 ns of critical lost at most 0.372 ns from here to
+# extraction. Repair also resizes cells that meet timing, for area, down to
+# the margin, and with 0.4 ns here and 0.35 ns at the global route (R12B)
+# the routed slack fell by 0.19 ns and the global route's overflow tripled,
+# so repair keeps 0.5 ns. Hold gets 0.1 ns over the derates.
 set clock_max_skew 0.15
 set clock_setup_margin 0.5
 set clock_hold_margin 0.1
@@ -145,11 +147,11 @@ set antenna_ratio_margin 30
 # load, so slew and load keep half and a fifth of their limits spare
 set route_slew_margin 50
 set route_cap_margin 20
-# The router picks each net's layers itself, and met1 and met2 have seven
-# times the resistance of met3 and met4, so a long net can route several
-# times faster or slower than its guides. Near-critical endpoints lost up
-# to 0.47 ns from here to extraction over five builds, so repair keeps
-# 0.5 ns.
+# The estimate foretells extraction from the rules, but not the detailed
+# router's track changes along a net. On build R12A endpoints within 1.5 ns
+# of critical lost at most 0.329 ns from here to extraction. As at the
+# clock tree, the margin also bounds the resizing for area (R12B), so
+# repair keeps 0.5 ns.
 set route_setup_margin 0.5
 set route_hold_margin 0.05
 

@@ -195,28 +195,53 @@ def read_scale(path):
     return factors
 
 
+def scale_rules(text, factors):
+    """Rules text with each metal's capacitance and resistance columns scaled by its (R, C) factors."""
+    numbers = {RULES_LAYER[name]: value for name, value in factors.items() if name in RULES_LAYER}
+    lines = []
+    metal = table = None
+    for line in text.split("\n"):
+        words = line.split()
+        if words and words[0] == "Metal":
+            metal, table = int(words[1]), words[2] if len(words) > 2 else ""
+        elif metal in numbers and len(words) == 4 and all(re.match(r"^[0-9.eE+-]+$", word) for word in words):
+            resistance, capacitance = numbers[metal]
+            values = [float(word) for word in words]
+            if table != "RESOVER":
+                values[1] *= capacitance
+                values[2] *= capacitance
+            values[3] *= resistance
+            line = " ".join(f"{value:g}" for value in values)
+        lines.append(line)
+    return "\n".join(lines)
+
+
 def write_rc(out, rules, layers, cuts, scale, source):
+    """Per-layer values and the rules that estimates from the global route foretell extraction from.
+
+    The factors of the fit scale the rules' tables of each metal and the
+    cuts' resistance, which the forecast takes from the per-layer values.
+    The layers' own values stay the kit's, since the forecast ends them.
+    """
     out.mkdir(parents=True, exist_ok=True)
     for corner, rules_path in rules.items():
+        text = rules_path.read_text()
         tables = read_rules(rules_path)
-        text = [f"# {corner} corner, from {rules_path.name} and {source}"]
+        (out / f"rules_{corner}.calibre").write_text(scale_rules(text, scale))
+        lines = [f"# {corner} corner, from {rules_path.name} and {source}"]
         kit = {}
         for name in RULES_LAYER:
             layer = layers[name]
             pitch = min(layer["pitch"]) if name == "li1" else layer["pitch"][0]
             capacitance, resistance, heading, spacing = layer_rc(tables, name, pitch, layer["width"])
             kit[name] = (capacitance, resistance)
-            resistance_factor, capacitance_factor = scale.get(name, (1.0, 1.0))
-            text.append(f"# {name}: table '{heading}' at {spacing:.3f} um spacing")
-            text.append(f"set_layer_rc -layer {name} -capacitance {capacitance * capacitance_factor:.5e} "
-                        f"-resistance {resistance * resistance_factor:.5e}")
+            lines.append(f"# {name}: table '{heading}' at {spacing:.3f} um spacing")
+            lines.append(f"set_layer_rc -layer {name} -capacitance {capacitance:.5e} -resistance {resistance:.5e}")
         for via, ohms in cuts.items():
-            text.append(f"set_layer_rc -via {via} -resistance {ohms * scale.get(via, (1.0, 1.0))[0] / 1000:.5e}")
-        # The factors correct the global route's own choice of layers, so
-        # estimates from placement keep the kit's values.
-        text.append(wire_rc("signal", SIGNAL_ESTIMATE_LAYERS, kit, layers))
-        text.append(wire_rc("clock", CLOCK_ESTIMATE_LAYERS, kit, layers))
-        (out / f"rc_{corner}.tcl").write_text("\n".join(text) + "\n")
+            lines.append(f"set_layer_rc -via {via} -resistance {ohms * scale.get(via, (1.0, 1.0))[0] / 1000:.5e}")
+        lines.append(wire_rc("signal", SIGNAL_ESTIMATE_LAYERS, kit, layers))
+        lines.append(wire_rc("clock", CLOCK_ESTIMATE_LAYERS, kit, layers))
+        (out / f"rc_{corner}.tcl").write_text("\n".join(lines) + "\n")
 
 
 def wire_rc(kind, names, values, layers):

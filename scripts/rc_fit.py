@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Per-layer resistance and capacitance factors for the global-route estimate, fitted to extraction."""
+"""Per-layer resistance and capacitance factors of the rules that the global-route estimate foretells
+extraction from, fitted to extraction."""
 
 import argparse
 import math
@@ -11,6 +12,9 @@ import numpy as np
 
 from rc_correlation import LONG_NET_UM, MEDIAN_LIMIT, TAIL_LIMIT, TAIL_PERCENTILE, WNS_LIMIT_NS, ParseError, read_dump
 from stage_margins import NEAR_CRITICAL_NS
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+from tech_setup import scale_rules  # noqa: E402
 
 LAYERS = ["met1", "met2", "met3", "met4"]
 CUTS = ["mcon", "via", "via2", "via3", "via4"]
@@ -59,30 +63,33 @@ def write_scale(path, factors, note=None):
 
 
 def write_layers(tech, out, factors):
-    """The technology's RC commands of each corner, with the factors applied."""
+    """The technology's RC commands and rules of each corner, with the factors applied.
+
+    The layers' factors scale the rules, from which estimates after global
+    routing foretell extraction; the cut factor scales the cuts' resistance,
+    which the forecast takes from the per-layer values.
+    """
     out.mkdir(parents=True, exist_ok=True)
     for corner in CORNERS:
         source = tech / f"rc_{corner}.tcl"
-        if not source.is_file():
-            raise ParseError(f"missing {source}")
+        rules = tech / f"rules_{corner}.calibre"
+        for path in (source, rules):
+            if not path.is_file():
+                raise ParseError(f"missing {path}")
         lines = []
         for number, line in enumerate(source.read_text().splitlines(), start=1):
             layer = re.match(r"^set_layer_rc -layer (\S+) -capacitance (\S+) -resistance (\S+)$", line)
             cut = re.match(r"^set_layer_rc -via (\S+) -resistance (\S+)$", line)
-            if layer:
-                name, capacitance, resistance = layer.group(1), float(layer.group(2)), float(layer.group(3))
-                if name in LAYERS:
-                    capacitance *= factors[f"c_{name}"]
-                    resistance *= factors[f"r_{name}"]
-                lines.append(f"set_layer_rc -layer {name} -capacitance {capacitance:.5e} -resistance {resistance:.5e}")
+            if layer or line.startswith("#") or line.startswith("set_wire_rc "):
+                lines.append(line)
             elif cut:
                 lines.append(f"set_layer_rc -via {cut.group(1)} -resistance "
                              f"{float(cut.group(2)) * factors['r_cut']:.5e}")
-            elif line.startswith("#") or line.startswith("set_wire_rc "):
-                lines.append(line)
             else:
                 raise ParseError(f"{source}:{number}: unparsed line: {line}")
         (out / f"rc_{corner}.tcl").write_text("\n".join(lines) + "\n")
+        scale = {layer: (factors[f"r_{layer}"], factors[f"c_{layer}"]) for layer in LAYERS}
+        (out / f"rules_{corner}.calibre").write_text(scale_rules(rules.read_text(), scale))
 
 
 def trials(args):
