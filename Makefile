@@ -47,7 +47,7 @@ ROUTE_INPUTS = flow/detail_route.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BU
 ECO_INPUTS = flow/eco.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/7_route.odb
 FINAL_INPUTS = flow/final.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/8_eco.odb
 GDS_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(MACRO_LEFS)
+	$(BUILD)/tech/cells.lef $(MACRO_LEFS)
 GDS_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(MACRO_GDS)
 GDS_INPUTS = flow/gds.py $(BUILD)/9_final.def $(GDS_LEFS) $(GDS_CELLS)
 

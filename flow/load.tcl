@@ -8,7 +8,7 @@ if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 file mkdir $build/reports
 
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
-read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+read_lef $tech_cell_lef
 foreach lef $tech_macro_lefs { read_lef $lef }
 
 # The platform's technology LEF gives cuts no resistance, so extraction

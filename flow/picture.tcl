@@ -2,7 +2,7 @@
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 source $::env(BUILD)/tech/tech.tcl
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
-read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+read_lef $tech_cell_lef
 foreach lef $tech_macro_lefs { read_lef $lef }
 read_def $::env(BUILD)/$::env(STAGE).def
 

@@ -51,12 +51,97 @@ MACRO_VIEWS = {
 # gate area given to each macro input pin, whose LEF states none, so that
 # antenna repair protects the nets into the macro
 MACRO_GATE_AREA = 0.06
+CONTACT_LAYER = (67, 44)
 
 # calibre rules number their layers from li1
 RULES_LAYER = {"li1": 1, "met1": 2, "met2": 3, "met3": 4, "met4": 5, "met5": 6}
 VIAS = ["mcon", "via", "via2", "via3", "via4"]
 SIGNAL_ESTIMATE_LAYERS = ["met2", "met3"]
 CLOCK_ESTIMATE_LAYERS = ["met3", "met4"]
+
+
+def read_contacts(gds, names):
+    """Contact (mcon) rectangles in um of each named cell's own layout."""
+    try:
+        import klayout.db
+    except ImportError:
+        sys.exit("tech_setup: the klayout module is needed to read the cells' layouts")
+    layout = klayout.db.Layout()
+    layout.read(str(gds))
+    layer = layout.find_layer(*CONTACT_LAYER)
+    if layer is None:
+        sys.exit(f"tech_setup: no contact layer {CONTACT_LAYER} in {gds}")
+    contacts = {}
+    for name in names:
+        cell = layout.cell(name)
+        if cell is None:
+            continue
+        boxes = []
+        shapes = cell.begin_shapes_rec(layer)
+        while not shapes.at_end():
+            box = shapes.shape().bbox().transformed(shapes.trans())
+            boxes.append(tuple(round(value * layout.dbu, 3) for value in (box.left, box.bottom, box.right, box.top)))
+            shapes.next()
+        contacts[name] = boxes
+    return contacts
+
+
+def covered(box, rects):
+    corners = [(box[0], box[1]), (box[0], box[3]), (box[2], box[1]), (box[2], box[3])]
+    return all(any(r[0] <= x <= r[2] and r[1] <= y <= r[3] for r in rects) for x, y in corners)
+
+
+def add_port_contacts(text, contacts):
+    """The cell LEF with the contacts that the cells' layouts have on li1-only ports, as obstructions.
+
+    The platform's LEF opens some pins on li1 without the contact that joins
+    that li1 to the pin's met1 in the cell (SET_B of the set flops). The
+    router, not knowing it, laid its own contact half over it, which merged
+    into one contact over 0.17 um long (ct.1_b). As an obstruction the contact
+    is spaced from every other one, as the PDK's rules space contacts
+    whatever their net.
+    """
+    found = {}
+    macro = pin = port = None
+    for line in text.split("\n"):
+        words = line.replace(";", " ").split()
+        if words[:1] == ["MACRO"]:
+            macro = words[1]
+        elif words[:1] == ["PIN"]:
+            pin = words[1]
+        elif words[:1] == ["PORT"]:
+            port = []
+        elif port is not None and words[:1] == ["END"]:
+            layers = {layer for layer, _ in port}
+            rects = [rect for layer, rect in port if layer == "li1"]
+            if rects and "mcon" not in layers:
+                for box in contacts.get(macro, []):
+                    if covered(box, rects) and box not in [entry for _, entry in found.get(macro, [])]:
+                        found.setdefault(macro, []).append((pin, box))
+            port = None
+        elif port is not None and words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif port is not None and words[:1] == ["RECT"]:
+            port.append((layer, tuple(float(value) for value in words[1:5])))
+
+    lines = []
+    macro = None
+    in_obstructions = placed = False
+    for line in text.split("\n"):
+        words = line.split()
+        if words[:1] == ["MACRO"]:
+            macro, placed = words[1], False
+        rects = [f"        RECT {a:.3f} {b:.3f} {c:.3f} {d:.3f} ;" for _, (a, b, c, d) in found.get(macro, [])]
+        if words == ["OBS"]:
+            in_obstructions = True
+        elif in_obstructions and words == ["END"]:
+            lines.extend(["      LAYER mcon ;"] + rects if rects else [])
+            in_obstructions, placed = False, True
+        elif words == ["END", macro] and rects and not placed:
+            lines.extend(["    OBS", "      LAYER mcon ;"] + rects + ["    END"])
+        lines.append(line)
+    added = [(cell, pin, box) for cell, entries in found.items() for pin, box in entries]
+    return "\n".join(lines), added
 
 
 def read_liberty_cells(path):
@@ -378,6 +463,7 @@ def main():
         f"set tech_fill_cells {tcl_list(full(FILL_CELLS))}",
         f"set tech_tie_cell {PREFIX}conb_1",
         f"set tech_diode_cell {PREFIX}{DIODE_CELL}",
+        f"set tech_cell_lef {args.out / 'cells.lef'}",
         f"set tech_macro_lefs {tcl_list(view['lef_copy'] for view in views)}",
         f"set tech_macro_kit_lefs {tcl_list(view['lef'] for view in views)}",
         f"set tech_macro_liberty {tcl_list(view['lib'] for view in views)}",
@@ -397,6 +483,17 @@ def main():
     lines.append("}")
     (args.out / "tech.tcl").write_text("\n".join(lines) + "\n")
 
+    # cell LEF with the contacts of the cells' own layouts in their li1 ports
+    cell_gds = library / "gds" / f"{LIBRARY}.gds"
+    if not cell_gds.is_file():
+        sys.exit(f"tech_setup: missing {cell_gds}")
+    cell_names = [name for name in read_lef_macros(cell_lef) if name.startswith(PREFIX)]
+    text, added = add_port_contacts(cell_lef.read_text(), read_contacts(cell_gds, cell_names))
+    (args.out / "cells.lef").write_text(text)
+    (args.out / "cell_contacts.tsv").write_text(
+        "cell\tpin\tcontact_um\n" + "".join(f"{cell}\t{pin}\t{' '.join(f'{value:.3f}' for value in box)}\n"
+                                           for cell, pin, box in added))
+
     # the kit's values for the fit, and the fitted ones for the flow
     (args.out / "cuts.tcl").write_text(
         "set tech_cut_resistance {" + " ".join(f"{via} {ohms}" for via, ohms in cuts.items()) + "}\n")
@@ -412,6 +509,7 @@ def main():
         f"MACRO_MODELS = {make_list('verilog')}\n"
         f"MACRO_LIBERTY = {make_list('lib')}\n")
 
+    print(f"tech_setup: {len(added)} contacts under li1 pins added to the cell LEF as obstructions")
     print(f"tech_setup: {len(cells)} cells, {len(dont_use)} barred, {len(pairs)} scan pairs, "
           f"{len(routing)} routing layers, {len(macros)} macros, written to {args.out}")
 
