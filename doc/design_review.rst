@@ -232,3 +232,26 @@ their ``+test=`` argument.
      - minor
      - The README states the specification's planned 32,342 cells with the ceiling beside it.
      - README
+   * - RR-7
+     - The global route's estimate took per-layer values from one entry of each rules table and missed
+       requirement 6 by 18.6% median and 48.4% 95th percentile error and a -0.434 ns WNS gap on release 1.1.
+     - serious
+     - Estimates after the global route foretell extraction from the PDK's rules, the slow corner's for
+       setup and the fast corner's for hold, with each metal's R and C scaled by a fit to release 1.1. The
+       95th percentile still misses, set by long nets that the layer plan leaves without a range and by the
+       router's track changes, and stays pending.
+     - ``make rc-correlation``; run *Forecast of extraction*
+   * - RR-8
+     - The router laid its own contact half over a cell's contact under a li1 pin that the platform's LEF
+       leaves out, six ct.1_b edges on build H6, which only sign-off's DRC found.
+     - serious
+     - The technology set-up adds the cells' contacts under li1-only ports to its copy of the cell LEF as
+       obstructions. H6's placement routed again with them passes sign-off's DRC.
+     - sign-off DRC; run *Contacts under li1 pins*
+   * - RR-9
+     - The flow, the technology set-up and the Makefile named the SRAM macro, so a block with other
+       memories had to change shared scripts.
+     - minor
+     - The macros come from ``design.json``, their views are found in the kit by name and the stages find
+       the instances by query. The release 1.1 layout rebuilt from the changed flow gave the same final DEF.
+     - ``make tech-cases``, ``make floorplan-cases``; final DEF comparison

@@ -433,8 +433,9 @@ down on the builds that they were not fitted on (*Layer plan for long nets*).
 ``make rc-correlation`` compares the global route's estimate with extraction of the detailed route, on nets
 over 200 um, against the specification's limits of 10% at the median, 25% at the 95th percentile and 0.3 ns of
 setup WNS, and prints the median layer agreement of the long nets. With the forecast and the fit it reads
-11.2% at the median, 43.4% at the 95th percentile and +0.149 ns of WNS gap on build R12A, against 18.6%,
-48.4% and -0.434 ns on release 1.1 with per-layer values, at the same layer agreement of 0.96. It stands in ``signoff/pending``. The tail holds two groups that pull apart. Nets that the
+11.2% at the median, 43.4% at the 95th percentile and +0.149 ns of WNS gap on release 1.2 (and build R12A,
+the same layout), against 18.6%, 48.4% and -0.434 ns on release 1.1 with per-layer values, at the same layer
+agreement of 0.96. It stands in ``signoff/pending``. The tail holds two groups that pull apart. Nets that the
 layer plan leaves without a range, or that span under 125 um, keep met1 and met2 in their guides and are
 routed on met3 and met4, so their estimate is several times their extracted 2 to 8 ps. Long nets that keep
 their layers are under-estimated by the vias of the router's track changes. A factor that raises the second
@@ -628,9 +629,9 @@ gcells, mostly on pin access, which the global route does not see. ``make route-
 on a routed build, and the adjustments are its 90th percentile over the gcells. They are set after
 placement, because the placer would read them too. ``make congestion-map`` draws the overflow that is left.
 
-On release 1.1 the flow's setup slack at ss was +1.712 ns after placement, +1.329 ns after the clock tree,
-+0.962 ns after global routing and +1.396 ns on extraction of the detailed route, which the ECO left
-unchanged. Sign-off measured +1.314 ns, and +0.096 ns of hold (release 1.0: +1.292 and +0.102 ns).
+On release 1.2 the flow's setup slack at ss was +1.695 ns after placement, +1.376 ns after the clock tree,
++1.423 ns after global routing and +1.274 ns on extraction of the detailed route, which the ECO left
+unchanged. Sign-off measured +1.357 ns, and +0.099 ns of hold (release 1.1: +1.314 and +0.096 ns).
 
 Starting a new block
 --------------------

@@ -216,6 +216,42 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - 0
      - 413,410 (45.9%)
      - fb11ecf
+   * - `Contacts under li1 pins`_ H6, routed again
+     - GDS, sign-off DRC only
+     - +1.093 / - (flow)
+     - 0 / -
+     - -
+     - H6's global route
+     - 0 (sign-off DRC PASS)
+     - -
+     - 7e06c43 and a script
+   * - `Forecast of extraction`_ R12A
+     - GDS
+     - +1.275 / +2.984 (flow)
+     - 0 / 0
+     - +0.103
+     - 550 gcell edges
+     - 0 (router)
+     - 422,973 (45.4%)
+     - 4ccd065
+   * - `Forecast of extraction`_ R12B
+     - GDS
+     - +1.086 / +2.972 (flow, route)
+     - 0 / 0
+     - -
+     - 1,466 in the report
+     - 0 (router)
+     - -
+     - margins 0.4 and 0.35 ns
+   * - `Release 1.2`_
+     - GDS, SIGNOFF PASS (release bars)
+     - +1.357 / +2.98 (sign-off ss / flow)
+     - 0 / 0
+     - +0.099
+     - 550 gcell edges over the adjusted capacity, none over the tracks
+     - 0
+     - 422,973 (45.4%)
+     - 4ccd065
 
 .. _Synthesis cell count: synthesis-cell-count.rst
 .. _Placement at the estimated outline: placement-estimated-outline.rst
@@ -230,3 +266,6 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
 .. _Release 1.0: release-1.0.rst
 .. _Layer plan for long nets: layer-plan.rst
 .. _Release 1.1: release-1.1.rst
+.. _Forecast of extraction: forecast.rst
+.. _Contacts under li1 pins: cell-contacts.rst
+.. _Release 1.2: release-1.2.rst

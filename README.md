@@ -12,42 +12,42 @@ fabric clock.
 The routed layout at the fixed outline (`make picture`): the logic column at the west end, four columns of
 two SRAM macros, and the central band between the macro rows.
 
-**Release 1.1. Status: not signed off.** The release figures come from a clean rebuild of commit fb11ecf
-from a fresh clone with an empty build folder (run record *Release 1.1*). The sign-off command gives SIGNOFF
-PASS on it, with the release bars as well, and every project check passes except the RC correlation of
-requirement 6, which misses its limits after its fourth and last attempt and stands in `signoff/pending`.
-The block is therefore not signed off. Later commits add records and documents and the run's sign-off
-record (`runs/signoff.csv`); a trial of staggered rail connections was made and taken back, so the flow's
-inputs are those of fb11ecf.
+**Release 1.2. Status: not signed off.** The release figures come from a clean rebuild of commit 4ccd065
+from a fresh clone with an empty build folder, beside the specification's locked limits (run record *Release
+1.2*). The sign-off command gives SIGNOFF PASS on it, with the lock compared and with the release bars as
+well, and every project check passes except the RC correlation of requirement 6, which misses its median and
+95th percentile limits after its fifth and last attempt and stands in `signoff/pending`. The block is
+therefore not signed off. Later commits add records and documents and the run's sign-off record
+(`runs/signoff.csv`), so the flow's inputs are those of 4ccd065.
 
 ## Targets and results
 
-All figures come from the release 1.1 run on commit fb11ecf (*Release 1.1*, `runs/signoff.csv`) unless
+All figures come from the release 1.2 run on commit 4ccd065 (*Release 1.2*, `runs/signoff.csv`) unless
 another run is named.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 12.5 ns at ss, tt, ff, 0.4 ns uncertainty, 5% OCV | +1.314 ns at ss, +4.906 ns at tt, +5.062 ns at ff, extracted | Release 1.1, fb11ecf |
-| Fabric clock, setup | 20 ns, 0.6 ns uncertainty | met at every corner (+3.19 ns in the flow at ss) | Release 1.1, fb11ecf |
-| Hold at ss and ff | met, 0.05 ns uncertainty | +0.096 ns worst, every mode and corner | Release 1.1, fb11ecf |
-| Shift mode (20 MHz) | met | setup +3.80 ns at ss (`scan_in[0]`), hold met | Release 1.1, fb11ecf |
-| Point interval | at most 5 cycles | 5 | Release 1.1, fb11ecf |
-| Iteration of 512 points | at most 3,000 cycles | 2,841, checked to the cycle against the model | Release 1.1, fb11ecf |
-| 20 iterations after frame end | at most 60,000 cycles (0.75 ms) | 56,833 cycles (0.711 ms) | Release 1.1, fb11ecf |
-| Size | 32,342 cells planned after the first synthesis (specification, section Size; first estimate 38,000), at most 76,000 by the limits | 32,294 cells synthesized | Release 1.1, fb11ecf |
-| Outline | 3:1 strip, 45% utilization routed, die 3,419,000 to 3,426,000 um2 | die 3,185.50 x 1,074.40 um (3,422,501 um2), core 3,165.26 x 1,052.64 um; 45.9% routed | Release 1.1, fb11ecf |
-| Scan | 8 chains, balanced | 8 x 711 flip-flops, 16 lockup latches, shift simulation of the final netlist passes | Release 1.1, fb11ecf |
-| Clock tree | port registers near the mean arrival | core latency 4.83 to 5.22 ns at ss (mean 4.96 ns, own report), skew 0.39 ns, port skew 0.103 ns | Release 1.1, fb11ecf |
-| Core reset | planned distribution | five-level buffer tree of 1,114 pins, 3.31 to 3.58 ns at ss, recovery +7.20 ns | Release 1.1, fb11ecf |
-| Electrical | Liberty's and the SDC's limits | met; the SRAM address pins that no cell brings under 0.04 ns are listed | Release 1.1, fb11ecf |
-| Bench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 100% lines, 99.31% branches; 27 of 30 and 20 of 20 | Release 1.1, fb11ecf |
-| Gate-level simulation, equivalence, structure, crossings | pass | pass | Release 1.1, fb11ecf |
-| RC correlation after global route (requirement 6) | 10% median, 25% 95th percentile, 0.3 ns WNS | 18.6% median and 48.4% 95th percentile wire delay error, -0.434 ns WNS gap: fails | Release 1.1, fb11ecf |
-| Stage margins against extraction (requirement 7) | no loss above each stage's margin | pass; the one endpoint under 1 ns at global route gained 0.651 ns on extraction | Release 1.1, fb11ecf |
-| Global route | no overflow | 653 gcell edges over the adjusted capacity, none over the tracks, all in the central band (1,416 on release 1.0) | Release 1.1, fb11ecf |
-| Static IR drop | 2% per rail, met5 strap ends as sources | 0.52% on VPWR (9.41 mV) and 0.60% on VGND (10.8 mV), power 127.3 mW with 8 mW a macro | Release 1.1, fb11ecf |
-| Routing, antennas, LVS, DRC | clean | clean | Release 1.1, fb11ecf |
-| Hand-off views | GDS, LEF, Liberty ss/tt/ff, netlist, SPEF, SDC | built and checked: 532 figures of 135 ports per timing model within 10 ps, no arc at the asynchronous `core_rst_n`, abstract agrees with the GDS | Release 1.1, fb11ecf |
+| Core clock, setup | 12.5 ns at ss, tt, ff, 0.4 ns uncertainty, 5% OCV | +1.357 ns at ss, +5.028 ns at tt, +5.154 ns at ff, extracted | Release 1.2, 4ccd065 |
+| Fabric clock, setup | 20 ns, 0.6 ns uncertainty | met at every corner (+2.98 ns in the flow at ss) | Release 1.2, 4ccd065 |
+| Hold at ss and ff | met, 0.05 ns uncertainty | +0.099 ns worst, every mode and corner | Release 1.2, 4ccd065 |
+| Shift mode (20 MHz) | met | setup +4.30 ns at ss (`scan_in[7]`), hold met | Release 1.2, 4ccd065 |
+| Point interval | at most 5 cycles | 5 | Release 1.2, 4ccd065 |
+| Iteration of 512 points | at most 3,000 cycles | 2,841, checked to the cycle against the model | Release 1.2, 4ccd065 |
+| 20 iterations after frame end | at most 60,000 cycles (0.75 ms) | 56,833 cycles (0.711 ms) | Release 1.2, 4ccd065 |
+| Size | 32,342 cells planned after the first synthesis (specification, section Size; first estimate 38,000), at most 76,000 by the limits | 32,294 cells synthesized | Release 1.2, 4ccd065 |
+| Outline | 3:1 strip, 45% utilization routed, die 3,419,000 to 3,426,000 um2 | die 3,185.50 x 1,074.40 um (3,422,501 um2), core 3,165.26 x 1,052.64 um; 45.4% routed | Release 1.2, 4ccd065 |
+| Scan | 8 chains, balanced | 8 x 711 flip-flops, 16 lockup latches, shift simulation of the final netlist passes | Release 1.2, 4ccd065 |
+| Clock tree | port registers near the mean arrival | core latency 4.76 to 5.05 ns at ss (mean 4.90 ns, own report), skew 0.29 ns, port skew 0.062 ns | Release 1.2, 4ccd065 |
+| Core reset | planned distribution | five-level buffer tree of 1,114 pins, 3.22 to 3.59 ns at ss, recovery +7.15 ns | Release 1.2, 4ccd065 |
+| Electrical | Liberty's and the SDC's limits | met; the SRAM address pins that no cell brings under 0.04 ns are listed | Release 1.2, 4ccd065 |
+| Bench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 100% lines, 99.31% branches; 27 of 30 and 20 of 20 | Release 1.2, 4ccd065 |
+| Gate-level simulation, equivalence, structure, crossings | pass | pass | Release 1.2, 4ccd065 |
+| RC correlation after global route (requirement 6) | 10% median, 25% 95th percentile, 0.3 ns WNS | 11.2% median and 43.4% 95th percentile wire delay error: fail; WNS gap +0.149 ns: met | Release 1.2, 4ccd065 |
+| Stage margins against extraction (requirement 7) | no loss above each stage's margin | pass; no endpoint under 1 ns of slack at any stage | Release 1.2, 4ccd065 |
+| Global route | no overflow | 550 gcell edges over the adjusted capacity, none over the tracks, in the central band and the kept strap columns (653 on release 1.1) | Release 1.2, 4ccd065 |
+| Static IR drop | 2% per rail, met5 strap ends as sources | 0.48% on VPWR (8.57 mV) and 0.63% on VGND (11.3 mV), power 128.4 mW with 8 mW a macro | Release 1.2, 4ccd065 |
+| Routing, antennas, LVS, DRC | clean | clean | Release 1.2, 4ccd065 |
+| Hand-off views | GDS, LEF, Liberty ss/tt/ff, netlist, SPEF, SDC | built and checked: 532 figures of 135 ports per timing model within 10 ps, no arc at the asynchronous `core_rst_n`, abstract agrees with the GDS | Release 1.2, 4ccd065 |
 
 Figures through the SRAM macros rest on their typical-only timing view and are estimates.
 
@@ -60,29 +60,32 @@ with scan, clock trees, a planned core reset tree, a layer plan for long nets, r
 the extracted wires. Every check of the sign-off command passes on the release build, and so do requirement
 7 and the project's own checks other than the RC correlation. The hand-off views are built and checked by
 `make views`; the timing models carry no arc for the asynchronous `core_rst_n`, and the integration notes
-say what the top must meet. `doc/flow.rst` describes the flow as the template for later blocks.
+say what the top must meet. `doc/flow.rst` describes the flow as the template for later blocks: it takes
+the block's macros from `design.json` and names none itself, and the technology set-up gives the router the
+cells' contacts under li1 pins that the platform's LEF leaves out (*Contacts under li1 pins*).
 
 RTL freeze: the RTL is frozen from commit f7beda9 and has not changed since. The outline is fixed at a die of
 3,185.50 x 1,074.40 um and is a goal of the limits.
 
 Open:
 
-- Requirement 6 (RC correlation): 18.6% median and 48.4% 95th percentile wire delay error, -0.434 ns WNS
-  gap. The layer plan holds the long nets' layers (median agreement 0.96, from 0.78 on release 1.0), and the
-  error that is left comes from the detailed router's track changes along a net, each with vias that the
-  estimate does not see. This was the fourth attempt
-  (*Layer plan for long nets*); no further attempt is made.
-- The global route leaves 653 gcell edges over the adjusted capacity (none over the layers' tracks), at the
-  columns of the met4 straps that keep their rail connections and at x 1,380 to 1,950 um in the central band,
+- Requirement 6 (RC correlation): 11.2% median and 43.4% 95th percentile wire delay error against limits of
+  10% and 25%; the WNS gap of +0.149 ns meets its 0.3 ns. The estimate now foretells extraction from the
+  PDK's rules with factors fitted on release 1.1. The 95th percentile is set by long nets that the layer plan
+  leaves without a range, which the router lays on met3 and met4 above their met1 and met2 guides, and the
+  median by the vias of the detailed router's track changes on nets that keep their layers. This was the
+  fifth attempt (*Forecast of extraction*); no further attempt is made.
+- The global route leaves 550 gcell edges over the adjusted capacity (none over the layers' tracks), at the
+  columns of the met4 straps that keep their rail connections and at x 1,200 to 1,900 um in the central band,
   where about 680 nets cross between the accumulator and the solver's register file and datapath (*Layer
   plan for long nets*).
 - One mutant that the sign-off command lists as a survivor, bit 3 of the iteration-cycle maximum in
-  `control`, is now proved harmless in the control unit, under pass and solve timing that the bench checks
-  but that is not itself proved (*Mutant proofs and the solver's cycle count*). The two other survivors are
+  `control`, is proved harmless in the control unit, under pass and solve timing that the bench checks but
+  that is not itself proved (*Mutant proofs and the solver's cycle count*). The two other survivors are
   proved by model checking as before.
-- The router can put a contact over a cell's own contact on the same pin, which breaks the PDK's ct.1_b and
-  which only sign-off's DRC finds (six on build H6 of *Layer plan for long nets*). Release 1.1's build has
-  none, but a rebuild with another placement can meet it.
+- The global route stage repairs hold on the fast corner's rules, under which the slow corner also reads the
+  fast corner's wires, so the setup that hold buffers take there is read optimistically until the ECO stage
+  repairs on extraction (*Forecast of extraction*).
 
 ## Layout of the repository
 
