@@ -58,7 +58,7 @@ digest = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: all tech tech-cases floorplan-cases synth floorplan place detail cts groute route eco final gds ci equiv check-floorplan check-floorplan-cases clean \
-	clocks clock-cases reset-cases scan-shift-final check-floorplan-routed signoff check-tools \
+	clocks clock-cases reset-cases scan-shift-final check-floorplan-routed signoff signoff-100 check-tools \
 	model-check function early picture xcheck xcheck-cases scan-shift scan-shift-cases FORCE
 .DELETE_ON_ERROR:
 
@@ -207,9 +207,11 @@ model-check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/make_cases.py --check
 
-# sign-off of the sources: lock, design, bench, mutants and coverage
-function:
+# sign-off of the sources: lock, design, bench, mutants and coverage, and
+# the bench again at the 100 MHz grade's period
+function: $(BUILD)/grade_100/design.json
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/$(DESIGN_TOP).toml -D grade=100 --only lock,design,bench
 
 # sign-off of the constraints and taps on the placed design
 early: $(BUILD)/3_place.odb
@@ -296,6 +298,18 @@ signoff: gds
 		$(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# The 100 MHz grade: the same layout, signed off at a 10 ns core period. Its
+# design file differs from design.json in that period alone, so the bench
+# and the workload for power run at it too.
+GRADE_100_DESIGN = $(BUILD)/grade_100/design.json
+
+$(GRADE_100_DESIGN): $(DESIGN_JSON) scripts/grade_design.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/grade_design.py --design $(DESIGN_JSON) --period 10.0 $@
+
+signoff-100: gds $(GRADE_100_DESIGN)
+	signoff run signoff/$(DESIGN_TOP).toml -D grade=100 $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/logs $(BUILD)/reports $(BUILD)/digests $(BUILD)/[0-9]_* $(BUILD)/cases $(BUILD)/scan_shift \

@@ -1,5 +1,6 @@
-# Shared by every mode. The mode file sets core_period, fabric_period and
-# scan_case (0, 1, or empty to leave scan_en and scan_mode free).
+# Shared by every mode. The mode file sets functional_core_period,
+# core_period, fabric_period and scan_case (0, 1, or empty to leave scan_en
+# and scan_mode free).
 
 # clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -62,9 +63,10 @@ set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 # A chain may start or end in either domain, so each scan port is timed
 # against both clocks, at a fifth of the core period but at most 5 ns. A
 # chain port that meets the other clock's flip-flop is a crossing and keeps
-# only the 12.5 ns crossing bound, so the cap leaves the wire and the flop at
-# least 7.5 ns in shift. The layout constraints name the shift period as
-# scan_period, and the chain ports then carry the shift budget.
+# only the crossing bound of one functional core period, so the cap leaves
+# the wire and the flop at least 5 ns in shift. The layout constraints name
+# the shift period as scan_period, and the chain ports then carry the shift
+# budget.
 set scan_budget [expr {min(0.2 * $core_period, 5.0)}]
 set chain_budget $scan_budget
 if {[info exists scan_period]} { set chain_budget [expr {min(0.2 * $scan_period, 5.0)}] }
@@ -88,7 +90,7 @@ set_output_delay {*}$fabric_outside -add_delay -min 0.0 $scan_outputs
 # core_rst_n is asserted asynchronously and released through the two-flop
 # reset synchronizer, so only its propagation is bounded, to one functional
 # core period in every mode
-set crossing_bound 12.5
+set crossing_bound $functional_core_period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 

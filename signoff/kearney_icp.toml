@@ -1,6 +1,11 @@
-include = "signoff/kearney_icp.limits.toml"
-design = "design.json"
+include = ["signoff/kearney_icp.limits.toml", "signoff/grade_$grade.toml"]
+name = "kearney_icp-$grade"
 patience = 3
+
+# speed grade, in MHz: 80 is the specification's, and 100 signs off the same
+# layout at a 10 ns core period
+[vars]
+grade = "80"
 
 [files]
 synth = "build/1_synth.v"
@@ -12,21 +17,7 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 # run-time copy of the kit's LEF with an antenna gate area on each input pin, so that the router protects them
 lef = "build/tech/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# scan ports: a fifth of the core period in func, a tenth of the shift period in shift
-[[timing.port]]
-name = ["scan_en", "scan_mode", "scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 2.5]
-output_ns = [0.0, 2.5]
-
+# scan ports in shift: a tenth of the shift period
 [[timing.port]]
 name = ["scan_en", "scan_mode", "scan_in*", "scan_out*"]
 modes = ["shift"]

@@ -1,0 +1,17 @@
+# 100 MHz grade of the same layout; make writes its design file from design.json
+design = "build/grade_100/design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_100.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift_100.sdc"]
+
+# scan ports in func: a fifth of the core period
+[[timing.port]]
+name = ["scan_en", "scan_mode", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

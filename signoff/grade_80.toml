@@ -1,0 +1,17 @@
+# the specification's 80 MHz
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan ports in func: a fifth of the core period
+[[timing.port]]
+name = ["scan_en", "scan_mode", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
