@@ -300,13 +300,13 @@ signoff: gds
 	exit $$status
 
 # The 100 MHz grade: the same layout, signed off at a 10 ns core period. Its
-# design file differs from design.json in that period alone, so the bench
-# and the workload for power run at it too.
+# design file differs from design.json in that period and its functional
+# constraints alone, so the bench and the workload for power run at it too.
 GRADE_100_DESIGN = $(BUILD)/grade_100/design.json
 
 $(GRADE_100_DESIGN): $(DESIGN_JSON) scripts/grade_design.py
 	mkdir -p $(@D)
-	$(PYTHON) scripts/grade_design.py --design $(DESIGN_JSON) --period 10.0 $@
+	$(PYTHON) scripts/grade_design.py --design $(DESIGN_JSON) --period 10.0 --sdc constraints/func_100.sdc $@
 
 signoff-100: gds $(GRADE_100_DESIGN)
 	signoff run signoff/$(DESIGN_TOP).toml -D grade=100 $(SIGNOFF_FLAGS)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write a speed grade's design file: design.json with the core clock's period and target changed."""
+"""Write a speed grade's design file: design.json with the core clock's period and target, and the
+functional constraints, changed."""
 import argparse
 import json
 import sys
@@ -10,6 +11,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--period", type=float, required=True)
+    parser.add_argument("--sdc", required=True)
     parser.add_argument("output")
     args = parser.parse_args()
 
@@ -20,6 +22,7 @@ def main():
         sys.exit(f"grade_design: {len(clocks)} clocks on port {args.clock} in {args.design}")
     clocks[0]["period_ns"] = args.period
     clocks[0]["target_ns"] = args.period
+    design["flow"]["sdc"] = [args.sdc]
 
     with open(args.output, "w") as file:
         json.dump(design, file, indent=2)
