@@ -669,3 +669,34 @@ perf-cases: perf-timing
 	grep -q 'limit7 frame0 RESULT_STATUS 0x00090082  model 0x000b0072  <>' $(BUILD)/reports/perf_limit_one_late.log
 	grep -q 'limit7 frame0 PERF_TRACK 0x00000ab0  model 0x0000095b  <>' $(BUILD)/reports/perf_limit_one_late.log
 	test $$(grep -c 'limits: limit[0-9]* frame0 differs from the model' $(BUILD)/reports/perf_limit_one_late.log) = 5
+
+# The workload at the largest ITER_LIMIT, the longest track of a full frame, at both grades' core periods. The
+# bench must pass and give both figures, which are printed with the first track's counters.
+LIMIT_CASE = $(BUILD)/cases/limit31
+LIMIT_PERIODS = 12.5 10
+
+limit_run = $(call run_sim,tb_kearney_icp,$(SYNTH_FILES) tb/tb_port_checker.sv tb/tb_kearney_icp.sv +test=workload \
+	+cases=$(1) +period_ns=$(2),$(3)) && grep -qx 'BENCH PASS' $(3) && \
+	test $$(grep -cE '^FIGURE (iteration|pose_latency)_cycles [0-9]+$$' $(3)) = 2
+
+.PHONY: perf-limit perf-limit-cases
+
+perf-limit:
+	rm -rf $(LIMIT_CASE) && mkdir -p $(LIMIT_CASE) $(BUILD)/reports
+	$(PYTHON) model/make_cases.py --limit-case $(LIMIT_CASE)
+	@for period in $(LIMIT_PERIODS); do \
+		$(call limit_run,$(LIMIT_CASE),$$period,$(BUILD)/reports/perf_limit_$$period.log) || exit 1; \
+		echo "core_clk $$period ns:"; \
+		grep -E '^FIGURE (iteration|pose_latency)_cycles |^PERF_POINT ' $(BUILD)/reports/perf_limit_$$period.log | head -3; \
+	done
+
+# the first track's PERF_TRACK one cycle longer than the model gives must fail the register and the latency
+perf-limit-cases:
+	rm -rf $(BUILD)/cases/limit31_bad && mkdir -p $(BUILD)/cases/limit31_bad $(BUILD)/reports
+	$(PYTHON) model/make_cases.py --limit-case $(BUILD)/cases/limit31_bad
+	sed -i.kept -f tests/cases/perf/track_plus_one.sed $(BUILD)/cases/limit31_bad/workload/expect0.hex
+	! cmp -s $(BUILD)/cases/limit31_bad/workload/expect0.hex.kept $(BUILD)/cases/limit31_bad/workload/expect0.hex
+	($(call limit_run,$(BUILD)/cases/limit31_bad,12.5,$(BUILD)/reports/perf_limit_track_plus_one.log)); test $$? = 1
+	grep -q 'workload frame0 PERF_TRACK 0x0001580f  model 0x00015810  <>' $(BUILD)/reports/perf_limit_track_plus_one.log
+	test $$(grep -c '  <>' $(BUILD)/reports/perf_limit_track_plus_one.log) = 1
+	grep -q "pose latency of [0-9]* cycles, the model's track of 88080 cycles" $(BUILD)/reports/perf_limit_track_plus_one.log

@@ -33,7 +33,9 @@ pdngen
 # and the strap columns held two thirds of the global route's overflow in
 # the band. A band rail fed every 480 um drops under 4 mV even under the
 # densest cells, so there only every fourth strap of each net keeps its
-# stacks.
+# stacks. The band's west mouth carries every net between the logic column
+# and the band, and its first straps' stacks held most of the overflow there
+# at a 10 ns core period, so the kept straps start at the third of each net.
 set block [ord::get_db_block]
 set middle [[$block getCoreArea] yCenter]
 set band_left [[$block getCoreArea] xMax]
@@ -72,7 +74,7 @@ foreach name {VPWR VGND} {
     set kept {}
     set index 0
     foreach x [lsort -unique -integer $straps] {
-        if {$index % $band_strap_stride == 0} { lappend kept $x }
+        if {$index % $band_strap_stride == $band_strap_stride / 2} { lappend kept $x }
         incr index
     }
     foreach stack $stacks {

@@ -533,14 +533,14 @@ def docking_frame(quads, pose, rng):
     return data, flags, hit
 
 
-def workload_case(quads, tables, stats):
+def workload_case(quads, tables, stats, limit=20):
     rng = numpy.random.default_rng(11)
-    case = Case("workload", "a full-size frame capped at 512 points and tracked for all 20 iterations, then a "
-                            "second frame sent while the first is tracked")
+    case = Case("workload", f"a full-size frame capped at 512 points and tracked for all {limit} iterations, then "
+                            f"a second frame sent while the first is tracked")
     true0 = (TRUE_ROTATION, TRUE_POSITION)
     true1 = move_pose(*true0, (0.2, 1.0, 0.0), 0.4, (1.5, 1.0, -3.0))
     initial = move_pose(*true0, (1.0, 0.6, 0.1), 2.0, (3.0, -2.0, 14.0))
-    case.config = config_words({**camera_words(1, 1), "ITER_LIMIT": 20, "STEP_EPS": 0, "GATE_FIRST": 40,
+    case.config = config_words({**camera_words(1, 1), "ITER_LIMIT": limit, "STEP_EPS": 0, "GATE_FIRST": 40,
                                 "GATE_FLOOR": 4, **pose_words(*initial)})
     case.tables = tables
     data, flags, hit = docking_frame(quads, true0, rng)
@@ -552,17 +552,17 @@ def workload_case(quads, tables, stats):
     case.true_poses = {0: true0, 1: true1}
     case.notes = target_notes(stats) + [
         "frame0 has more than 512 valid pixels on the sampling grid (STRIDE 1, 1), so the cap keeps the first "
-        "512 and sets EVENTS.OVERFLOW. STEP_EPS is 0, so both tracks run ITER_LIMIT = 20 iterations.",
+        f"512 and sets EVENTS.OVERFLOW. STEP_EPS is 0, so both tracks run ITER_LIMIT = {limit} iterations.",
         "frame1 is sent while frame0 is tracked and must be stalled by depth_ready. A saturated patch keeps it "
         "under 512 points, so it sets no OVERFLOW. expect0 is read after frame1 has started, so its STATUS has "
         "IN_FRAME set and POINTS 512. EVENTS is cleared (W1C 0x7) after each expect is read.",
     ]
 
     def check(records, expects):
-        assert records[0]["frame_points"] == 512 and records[0]["iterations"] == 20
+        assert records[0]["frame_points"] == 512 and records[0]["iterations"] == limit
         assert expects[0][17] == model.EVENT_POSE_DONE | model.EVENT_OVERFLOW
         assert expects[0][16] & 2 and (expects[0][16] >> 16) == 512
-        assert records[1]["frame_points"] < 512 and records[1]["iterations"] == 20
+        assert records[1]["frame_points"] < 512 and records[1]["iterations"] == limit
         assert expects[1][17] == model.EVENT_POSE_DONE
     case.checks = [check]
     return case
@@ -997,6 +997,7 @@ def ties_case():
 
 
 LIMITS = (7, 8, 9, 15, 16)
+LIMIT_MAX = 31
 
 
 def limit_case(limit):
@@ -1033,11 +1034,17 @@ def all_cases():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=Path, default=CASES_DIR)
-    parser.add_argument("--check", action="store_true", help="compare the cases on disk with fresh ones")
+    only = parser.add_mutually_exclusive_group()
+    only.add_argument("--check", action="store_true", help="compare the cases on disk with fresh ones")
+    only.add_argument("--limit-case", type=Path, metavar="DIR",
+                      help=f"write only the workload case, at ITER_LIMIT {LIMIT_MAX}, into DIR")
     arguments = parser.parse_args()
 
-    root = Path(tempfile.mkdtemp()) if arguments.check else arguments.out
-    for case in all_cases():
+    if arguments.limit_case:
+        root, cases = arguments.limit_case, [workload_case(*docking_target(), limit=LIMIT_MAX)]
+    else:
+        root, cases = Path(tempfile.mkdtemp()) if arguments.check else arguments.out, all_cases()
+    for case in cases:
         if not arguments.check and (root / case.name).exists():
             shutil.rmtree(root / case.name)
         records, expects, detected = write_case(case, root)
