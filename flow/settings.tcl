@@ -82,12 +82,13 @@ set detail_setup_margin 1.0
 
 # clock tree
 # Routed wires and extraction are still to come, and placement estimates
-# see neither the tree's routed wires nor the router's vias. On build R12A
-# endpoints within 1.5 ns of critical lost at most 0.372 ns from here to
-# extraction. Repair also resizes cells that meet timing, for area, down to
-# the margin, and with 0.4 ns here and 0.35 ns at the global route (R12B)
-# the routed slack fell by 0.19 ns and the global route's overflow tripled,
-# so repair keeps 0.5 ns. Hold gets 0.1 ns over the derates.
+# see neither the tree's routed wires nor the router's vias. At the 10 ns
+# core period (build A10) endpoints under 1 ns of slack lost at most 0.421
+# ns from here to extraction. Repair also resizes cells that meet timing,
+# for area, down to the margin, and with 0.4 ns here and 0.35 ns at the
+# global route (R12B) the routed slack fell by 0.19 ns and the global
+# route's overflow tripled, so repair keeps 0.5 ns. Hold gets 0.1 ns over
+# the derates.
 set clock_max_skew 0.15
 set clock_setup_margin 0.5
 set clock_hold_margin 0.1
@@ -148,10 +149,11 @@ set antenna_ratio_margin 30
 set route_slew_margin 50
 set route_cap_margin 20
 # The estimate foretells extraction from the rules, but not the detailed
-# router's track changes along a net. On build R12A endpoints within 1.5 ns
-# of critical lost at most 0.329 ns from here to extraction. As at the
-# clock tree, the margin also bounds the resizing for area (R12B), so
-# repair keeps 0.5 ns.
+# router's track changes along a net. At the 10 ns core period (build A10)
+# endpoints under 1 ns of slack lost at most 0.164 ns from here to
+# extraction, and at 12.5 ns (R12A) those within 1.5 ns of critical 0.329
+# ns. As at the clock tree, the margin also bounds the resizing for area
+# (R12B), so repair keeps 0.5 ns.
 set route_setup_margin 0.5
 set route_hold_margin 0.05
 
