@@ -36,6 +36,8 @@ pdngen
 # stacks. The band's west mouth carries every net between the logic column
 # and the band, and its first straps' stacks held most of the overflow there
 # at a 10 ns core period, so the kept straps start at the third of each net.
+# The last strap of each net keeps its stacks as well, so that the band's
+# east end is not fed from one side only.
 set block [ord::get_db_block]
 set middle [[$block getCoreArea] yCenter]
 set band_left [[$block getCoreArea] xMax]
@@ -73,10 +75,13 @@ foreach name {VPWR VGND} {
     }
     set kept {}
     set index 0
-    foreach x [lsort -unique -integer $straps] {
+    set band_straps [lsort -unique -integer $straps]
+    foreach x $band_straps {
         if {$index % $band_strap_stride == $band_strap_stride / 2} { lappend kept $x }
         incr index
     }
+    # the east end of the band is fed from its last strap, not from one end only
+    if {[lindex $band_straps end] ni $kept} { lappend kept [lindex $band_straps end] }
     foreach stack $stacks {
         lassign $stack x box
         if {$x ni $kept} {
