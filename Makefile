@@ -44,7 +44,7 @@ DETAIL_INPUTS = flow/detail_place.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(B
 CTS_INPUTS = flow/clock_tree.tcl flow/reset_tree.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/4_detail.odb
 GROUTE_INPUTS = flow/global_route.tcl flow/layer_plan.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/5_cts.odb
 ROUTE_INPUTS = flow/detail_route.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/6_groute.odb
-ECO_INPUTS = flow/eco.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/7_route.odb
+ECO_INPUTS = flow/eco.tcl constraints/flow_grade.sdc $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/7_route.odb
 FINAL_INPUTS = flow/final.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/8_eco.odb
 GDS_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	$(BUILD)/tech/cells.lef $(MACRO_LEFS)

@@ -1,7 +1,7 @@
 set corners {slow fast}
 set clock_tree_built 1
 source flow/load.tcl
-load_stage 7_route
+load_stage 7_route $eco_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 

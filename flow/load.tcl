@@ -81,9 +81,9 @@ proc macro_cells {} {
 
 # A tie cell beside some cells breaks the PDK's npc.2 spacing, so every
 # legalization keeps a site free on either side of it.
-proc load_stage {name} {
+proc load_stage {name {constraints constraints/flow.sdc}} {
     read_db $::build/$name.odb
-    read_sdc constraints/flow.sdc
+    read_sdc $constraints
     set_corner_rc
     set_dont_use $::tech_dont_use
     set_placement_padding -masters $::tech_tie_cell -left 1 -right 1

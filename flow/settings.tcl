@@ -1,7 +1,11 @@
 # synthesis
 # Wires are estimated by fan-out and the clock is ideal, so synthesis keeps
-# 1.0 ns over the uncertainty for placement, the tree and scan (0.18 ns).
-set synth_setup_margin 1.0
+# a margin over the uncertainty for placement, the tree and scan (0.18 ns).
+# At 1.0 ns placement met the 10 ns clock with 0.45 ns beyond its own
+# margin, and the faster adders cost 21,000 um2 of cells over a 12.5 ns
+# build, which took the routed utilization to 48.7% (build A10). 0.5 ns
+# gave back 9,300 um2 of them (U2).
+set synth_setup_margin 0.5
 
 # floorplan
 # no timing repair here, so no setup margin of its own
@@ -162,9 +166,13 @@ set route_hold_margin 0.05
 # global route's netlist are extracted as they are
 
 # eco
-# The first round repairs with 0.2 ns in hand, because the nets that it
-# touches are routed again and can come out longer. The second repairs what
-# is left against the flow's extraction, which takes the same rules and cut
-# resistance as sign-off, so it keeps no margin.
-set eco_setup_margins {0.2 0.0}
+# The ECO repairs against the 100 MHz grade's own 10 ns core period, which
+# the earlier stages, aiming at 10.5 ns, leave with little slack. The flow's
+# extraction takes the same rules and cut resistance as sign-off, but read
+# the register read path 0.28 ns more optimistic on its long wires (build
+# V105: +0.31 ns against sign-off's +0.034 ns), so the last round keeps
+# 0.3 ns, and the first 0.5 ns, because the nets that it touches are routed
+# again and can come out longer.
+set eco_constraints constraints/flow_grade.sdc
+set eco_setup_margins {0.5 0.3}
 set eco_hold_margin 0.0
