@@ -587,25 +587,26 @@ is not checked.
      - 1.0 ns
      - No clock tree yet. Once it is built, port budgets count from the registers' mean arrival, and the
        first flip-flops of the intake chains sit up to 0.9 ns off it
-     - none under 1 ns at the 10 ns core period (A10); 0.764 ns (R10), none under 1 ns (B6)
+     - 0.026 ns under 1 ns of slack at the 10.5 ns aim (R13A); none under 1 ns at 10 ns (A10); 0.764 ns
+       (R10), none under 1 ns (B6)
    * - Detailed placement
      - 1.0 ns
      - Still no clock tree
-     - none under 1 ns at the 10 ns core period (A10); 0.764 ns (R10), none under 1 ns (B6)
+     - none under 1 ns at the 10.5 ns aim (R13A) and at 10 ns (A10); 0.764 ns (R10), none under 1 ns (B6)
    * - Clock tree
      - 0.5 ns, hold 0.1 ns
      - Routing and extraction are still to come. Repair also resizes cells that meet timing, for area, down
        to the margin, and 0.4 ns here with 0.35 ns at the global route cost 0.19 ns of routed slack and
        tripled the global route's overflow (R12B)
-     - 0.421 ns under 1 ns of slack at the 10 ns core period (A10); 0.372 ns within 1.5 ns of critical at
-       12.5 ns (R12A); 0.486 ns (R5)
+     - 0.285 ns under 1 ns of slack at the 10.5 ns aim (R13A), 0.421 ns at 10 ns (A10); 0.372 ns within 1.5
+       ns of critical at 12.5 ns (R12A); 0.486 ns (R5)
    * - Global route
      - 0.5 ns, hold 0.05 ns
      - The estimate foretells extraction from the rules, with the layer plan holding the long nets' layers,
        but does not see the vias of the detailed router's track changes. As at the clock tree, the margin
        also bounds the resizing for area
-     - 0.164 ns under 1 ns of slack at the 10 ns core period (A10); 0.329 ns within 1.5 ns of critical at
-       12.5 ns (R12A); before the forecast -0.651 ns (1.1), 0.473 ns (D)
+     - 0.157 ns under 1 ns of slack at the 10.5 ns aim (R13A), 0.164 ns at 10 ns (A10); 0.329 ns within 1.5
+       ns of critical at 12.5 ns (R12A); before the forecast -0.651 ns (1.1), 0.473 ns (D)
    * - Detailed route
      - none
      - No repair in this stage

@@ -86,9 +86,9 @@ set detail_setup_margin 1.0
 
 # clock tree
 # Routed wires and extraction are still to come, and placement estimates
-# see neither the tree's routed wires nor the router's vias. At the 10 ns
-# core period (build A10) endpoints under 1 ns of slack lost at most 0.421
-# ns from here to extraction. Repair also resizes cells that meet timing,
+# see neither the tree's routed wires nor the router's vias. At the 10.5 ns
+# aim (build R13A) endpoints under 1 ns of slack lost at most 0.285 ns from
+# here to extraction, and at 10 ns (A10) 0.421 ns. Repair also resizes cells that meet timing,
 # for area, down to the margin, and with 0.4 ns here and 0.35 ns at the
 # global route (R12B) the routed slack fell by 0.19 ns and the global
 # route's overflow tripled, so repair keeps 0.5 ns. Hold gets 0.1 ns over
@@ -153,10 +153,10 @@ set antenna_ratio_margin 30
 set route_slew_margin 50
 set route_cap_margin 20
 # The estimate foretells extraction from the rules, but not the detailed
-# router's track changes along a net. At the 10 ns core period (build A10)
-# endpoints under 1 ns of slack lost at most 0.164 ns from here to
-# extraction, and at 12.5 ns (R12A) those within 1.5 ns of critical 0.329
-# ns. As at the clock tree, the margin also bounds the resizing for area
+# router's track changes along a net. At the 10.5 ns aim (build R13A)
+# endpoints under 1 ns of slack lost at most 0.157 ns from here to
+# extraction, at 10 ns (A10) 0.164 ns, and at 12.5 ns (R12A) those within
+# 1.5 ns of critical 0.329 ns. As at the clock tree, the margin also bounds the resizing for area
 # (R12B), so repair keeps 0.5 ns.
 set route_setup_margin 0.5
 set route_hold_margin 0.05
