@@ -2,7 +2,9 @@ Kearney-ICP design review
 =========================
 
 The plan of the block was reviewed against its requirements before design work started, again when a
-second set of cases was raised against the plan, a third time against the first full sign-off (CR rows), and a fourth time against release 1.0 (RR rows). Each finding below is a failing case worked through the
+second set of cases was raised against the plan, a third time against the first full sign-off (CR rows), a
+fourth time against release 1.0 (RR rows), and a fifth time against the plan as changed for the 100 MHz grade
+and the band's rail connections (GR rows). Each finding below is a failing case worked through the
 plan, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by
 their ``+test=`` argument.
 
@@ -255,3 +257,44 @@ their ``+test=`` argument.
      - The macros come from ``design.json``, their views are found in the kit by name and the stages find
        the instances by query. The release 1.1 layout rebuilt from the changed flow gave the same final DEF.
      - ``make tech-cases``, ``make floorplan-cases``; final DEF comparison
+   * - GR-1
+     - At 10 ns the falling edge comes at 5.0 ns. With the SRAM's access doubled for ss, as the plan holds the
+       design to, a characterization of this macro that gives about 2.4 ns of clock-to-read-data puts read
+       data at 9.9 ns, past the capture edge, and its doubled minimum period (10.3 ns) past the period.
+     - serious
+     - No change. The installed kit's view, which sign-off judges, gives 0.38 to 0.53 ns of clock to read
+       data and a 1.956 ns minimum period, so read data comes at about 6.1 ns with the access doubled, and
+       every capture path meets 10 ns. Paths and figures through the SRAM rest on its typical-only view and
+       are estimates, at 100 MHz as at 80.
+     - 100 MHz grade sign-off, slack and pulse width; run *100 MHz grade*
+   * - GR-2
+     - Rows in the channels between macro columns (x 946 to 986, 1,689 to 1,729 and 2,432 to 2,472 um) have
+       no strap of one or both nets, so a repair buffer placed there under the soft blockage would have no
+       supply.
+     - minor
+     - No change. Cells do land there (187 antenna, tie and repair cells on release 1.3). Every stage's grid
+       check fails an instance that the grid does not reach, and it passes, as do sign-off's grid and IR
+       checks.
+     - The grid check of every stage; sign-off grid and IR drop
+   * - GR-3
+     - With the kept stacks moved off the west mouth, the last VPWR strap that keeps its stacks stands 245 um
+       from the band's east end, which is then fed from one side: 3.9 mV at 0.5 uA/um, over the 3.7 mV that
+       the rails are designed to.
+     - minor
+     - The last band strap of each net keeps its stacks as well.
+     - Sign-off IR drop at 100 MHz; run *Release 1.3*
+   * - GR-4
+     - Moving the kept stacks east of the mouth still closes the same met3 tracks for every net that runs
+       past them, so only nets that end before x 520 um gain.
+     - minor
+     - Measured: the mouth carries every net between the logic column and the band, and its overflow fell from
+       560 to 136 gcells (797 to 291 in all) at 10 ns, with the kept columns further east no worse.
+     - ``make congestion-map``; run *100 MHz grade*
+   * - GR-5
+     - ITER_LIMIT 31 takes 88,079 cycles from the frame's end, 1.10 ms at 80 MHz, outside the guidance
+       loop's 1 ms.
+     - minor
+     - The specification and integration notes give the limit per grade: at most 28 iterations fit in 1 ms at
+       80 MHz (79,556 cycles), and all 31 at 100 MHz (0.881 ms).
+     - ``make perf-limit`` (measured 88,084 cycles to ``irq_pose_done``, listed in ``signoff/pending`` for
+       the testbench's own latency check)

@@ -560,7 +560,23 @@ therefore keeps its via stacks down to the rails, and the others pass over the b
 The global route's overflow fell from 1,358 to 856 edges (builds H2 and H3 of *Layer plan for long nets*),
 and sign-off read 0.52% (9.41 mV) on VPWR and 0.60% (10.8 mV) on VGND on release 1.1. Staggering the kept
 stacks from rail to rail (build H6) cleared the strap columns from the congestion map, but left the final
-overflow about the same and was not kept.
+overflow about the same and was not kept. At a 10 ns core period the band's west mouth, where every net
+between the logic column and the band crosses about 700 tracks, held 560 of 797 overflowed gcells in the
+columns of the first kept straps (x 280 and 340 um), so the kept straps now start at the third of each net,
+and the last strap of each net keeps its stacks too, so that the band's east end is not fed from one side
+only. The mouth's overflow fell to 136 gcells (builds T10 and A10 of *100 MHz grade*).
+
+Speed grades
+------------
+
+One layout serves the specification's 80 MHz and a 100 MHz grade. The stages from synthesis to the detailed
+route aim the core clock at 10.5 ns (``flow.sdc``), the shortest period at which the routed cells stayed
+within a point of the outline's 45%: at 10 ns they took 48.7% of the rows, at 10.5 ns 45.8%. The ECO stage
+reads the grade's 10 ns (``flow_grade.sdc``) and repairs the last paths against it. The sign-off
+configuration takes the grade as a variable: ``make signoff`` judges 80 MHz against the locked limits, and
+``make signoff-100`` the same build at 10 ns, with a design file that make writes from ``design.json`` with
+the 10 ns period, so that the testbench and the workload for power run at it. A block that needs only one
+grade sets ``functional_core_period`` in ``flow.sdc`` to its period and reads ``flow.sdc`` in the ECO stage.
 
 Stage margins
 -------------
@@ -580,9 +596,12 @@ is not checked.
      - Reason
      - Measured loss
    * - Synthesis
-     - 1.0 ns
-     - Wires estimated by fan-out and ideal clocks. A scan flip-flop adds about 0.18 ns to every path
-     - Placement met both clocks with over 1.5 ns where synthesis saw 1 ns short (*Synthesis cell count*)
+     - 0.5 ns
+     - Wires estimated by fan-out and ideal clocks. A scan flip-flop adds about 0.18 ns to every path. At
+       1.0 ns placement met its own margin with 0.45 ns to spare at 10 ns, and the faster adders cost 21,000
+       um2 of cells (A10)
+     - Placement met both clocks with over 1.5 ns where synthesis saw 1 ns short (*Synthesis cell count*);
+       0.5 ns gave back 9,300 um2 (U2)
    * - Global placement
      - 1.0 ns
      - No clock tree yet. Once it is built, port budgets count from the registers' mean arrival, and the
@@ -612,11 +631,13 @@ is not checked.
      - No repair in this stage
      -
    * - ECO
-     - 0.2 ns, then 0
-     - A first pass keeps 0.2 ns, because the nets that it touches are routed again and can come out
-       longer. The last pass repairs against the flow's extraction, which takes sign-off's rules and cut
-       resistance, and keeps nothing
-     -
+     - 0.5 ns, then 0.3 ns, at 10 ns
+     - The ECO repairs against the 100 MHz grade's 10 ns, which the earlier stages, aiming at 10.5 ns, leave
+       with little slack. A first pass keeps 0.5 ns, because the nets that it touches are routed again and
+       can come out longer. The flow's extraction takes sign-off's rules and cut resistance, but read the
+       register read path's long wires 0.28 ns more optimistic than sign-off (V105), so the last pass keeps
+       0.3 ns
+     - Sign-off at 10 ns: +0.034 ns with 0.2 and 0 ns, +0.347 ns with 0.5 and 0.3 ns (V105)
 
 The losses of R5, R10 and B6 were measured against extraction of the final design, in the flow of that
 time, in which the detailed route stage still repaired with 0.2 ns. Those of builds A to G are against
@@ -652,8 +673,9 @@ are:
        the macros, the platform and the mode constraints
    * - ``constraints/``
      - The shared constraints (clocks, uncertainty, derates, port budgets, crossings, the scan ports) and one
-       file for each mode: ``func.sdc``, ``shift.sdc`` and ``flow.sdc`` for layout, which leaves the test
-       controls free
+       file for each mode and grade: ``func.sdc`` and ``shift.sdc`` at the specification's 80 MHz,
+       ``func_100.sdc`` and ``shift_100.sdc`` for the 100 MHz grade, ``flow.sdc`` for layout, which leaves
+       the test controls free, and ``flow_grade.sdc``, the same at the grade's period, for the ECO stage
    * - ``flow/settings.tcl``
      - The block's part: target utilization, aspect, growth factor, core margin and ``frozen_core``; the
        macro halo, channel, column count and the pattern, row and column of each macro; pin sides and

@@ -201,7 +201,9 @@ it. There is no feedthrough.
 Clocks and resets
 -----------------
 
-``core_clk`` (80 MHz) and ``fabric_clk`` (50 MHz) are asynchronous and need no phase relation. Both enter at
+``core_clk`` (80 MHz, or 100 MHz in the block's 100 MHz grade) and ``fabric_clk`` (50 MHz) are
+asynchronous and need no phase relation. Both grades are the same layout, and a chip that clocks the block at
+100 MHz must hold ``core_rst_n`` and the crossings to the 10 ns bounds below in place of 12.5 ns. Both enter at
 the north edge of the logic column, and each has its own tree in the block. The core tree spans the strip. Its
 insertion delay is 4.96 ns at ss at the registers' mean (4.83 to 5.22 ns), with 0.39 ns of skew, and 1.80 ns
 at ff, on release 1.1 (the flow's clock report on the final database). The fabric tree inserts 0.94 ns at ss
@@ -287,7 +289,7 @@ Depth stream
 ------------
 
 The receiver must tolerate ``depth_ready`` low for the length of a track (up to 0.75 ms with 20 iterations
-of 512 points) after each frame that is tracked, and during a core reset. The block loses no pixel that it
+of 512 points at 80 MHz, 1.10 ms with 31 at 80 MHz and 0.881 ms with 31 at 100 MHz) after each frame that is tracked, and during a core reset. The block loses no pixel that it
 has taken. A receiver that cannot stall should send frames no faster than the tracker runs.
 
 Hand-off views
@@ -400,6 +402,9 @@ Firmware
 3. Set ``IRQ_ENABLE.POSE_DONE``, then ``CTRL.INTAKE_EN`` and ``CTRL.TRACK_EN``.
 4. On each interrupt, read ``RESULT_TRACK``, the result words, and ``RESULT_TRACK`` again, and repeat if the
    two differ. Clear ``EVENTS.POSE_DONE`` by writing 1.
+
+A track must end within the guidance loop's 1 ms, so ``ITER_LIMIT`` is set to at most 28 at 80 MHz. At
+100 MHz every value up to 31 fits (0.881 ms).
 
 The model tables are prepared off line. For each voxel, firmware lists up to 16 model points nearest to the
 voxel, nearest first, packed four to a row in banks 0 to 3, and points the voxel's index entry at its first

@@ -7,6 +7,7 @@ model of the target for up to 31 iterations. Each iteration transforms every poi
 finds its nearest model point, drops outliers, accumulates a 6x6 normal system and solves it for a pose
 increment. The block is one flat level, ``kearney_icp``, on sky130hd with eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, and closes at 80 MHz at the slow corner (ss, 1.60 V, 100 C).
+The same layout also has a 100 MHz grade at that corner.
 Ports, registers and tables are given in *Kearney-ICP interface*. The arithmetic below is bit-exact: the
 reference model and the RTL give the same bits for every input.
 
@@ -341,6 +342,9 @@ performance registers of a track therefore read
 
 and a frame with no point gives ``PERF_TRACK = 9`` and 0 in the other two. For 512 points and 20
 iterations every iteration but the last takes 2,841 cycles, the last 2,830, and ``PERF_TRACK`` is 56,828.
+A track of N iterations over 512 points therefore ends 19 + 2,841 (N - 1) + 2,830 cycles after its frame.
+Within the guidance loop's 1 ms, ``ITER_LIMIT`` may be at most 28 at 80 MHz (79,556 cycles), and any value up
+to 31 at 100 MHz (88,079 cycles, 0.881 ms).
 The interrupt level is set one cycle after the track ends and reaches ``irq_pose_done`` as *Crossing*
 describes.
 
@@ -555,14 +559,16 @@ Timing budget
 -------------
 
 At the slow corner a core cycle of 12.5 ns leaves about 11 ns of cell and wire delay after 0.4 ns of
-uncertainty, flip-flop overhead and 5% OCV, or about nine full-adder levels. Multipliers of 16 by 16 bits
+uncertainty, flip-flop overhead and 5% OCV, or about nine full-adder levels. The 100 MHz grade's 10 ns cycle
+leaves about 8.5 ns. Multipliers of 16 by 16 bits
 and wider are pipelined in two stages. A scan flip-flop costs about 0.18 ns on each path.
 
 SRAM read data arrives about 6.9 ns into the cycle at sign-off: the falling edge at 6.25 ns plus the typical
 view's access time with its 10% derate. Standard cells slow about two times from tt to ss, and the macros
 have only a typical view, so the design is held to read data at about 7.3 ns, with the access time doubled.
-That leaves about 4.5 ns to a capture flip-flop beside the macro, with no logic before it. Figures that rest
-on the typical-only SRAM view are estimates.
+That leaves about 4.5 ns to a capture flip-flop beside the macro, with no logic before it. At 10 ns the
+falling edge comes at 5.0 ns, read data at about 5.6 ns, and with the access doubled about 6.1 ns, which
+leaves about 3.3 ns. Figures that rest on the typical-only SRAM view are estimates.
 
 The SRAM address, mask and control pins carry a 0.04 ns slew limit that ordinary repair does not meet at
 ss. Each such pin is driven by a strong driver that the flow places at the pin. That brings the mask and
@@ -575,7 +581,9 @@ nets run up to 1.5 mm along the strip, each get a buf_4 at the pin as well, so t
 unbuffered. The read-data capture flip-flops are fixed in the first free row beside each macro's data pins,
 and their nets are kept out of repair.
 
-Each stage of the flow keeps its own setup margin over the uncertainty, for what the later stages will cost:
+The stages up to the detailed route aim the core clock at 10.5 ns, the shortest period at which the routed
+cells stay within a point of the outline's 45%, and the ECO stage repairs at 10 ns. Each stage keeps its own
+setup margin over the uncertainty, for what the later stages will cost:
 
 .. list-table::
    :header-rows: 1
@@ -585,8 +593,9 @@ Each stage of the flow keeps its own setup margin over the uncertainty, for what
      - Margin
      - Reason
    * - Synthesis
-     - 1.0 ns
-     - wires estimated by fan-out and ideal clocks; scan adds about 0.18 ns a path
+     - 0.5 ns
+     - wires estimated by fan-out and ideal clocks; scan adds about 0.18 ns a path; a larger margin builds
+       faster adders than layout needs, at the cost of the outline's utilization
    * - Global placement
      - 1.0 ns
      - no clock tree yet; once it is built, port budgets count from the registers' mean arrival, and the
@@ -605,9 +614,10 @@ Each stage of the flow keeps its own setup margin over the uncertainty, for what
      - none
      - makes no repair; its extraction is what the earlier stages are measured against
    * - ECO
-     - 0.2 ns, then 0
-     - repairs on the extracted wires, first with 0.2 ns because the nets that it touches are routed again,
-       then only what still misses, against an extraction that takes sign-off's rules and cut resistance
+     - 0.5 ns, then 0.3 ns
+     - repairs on the extracted wires at the 100 MHz grade's period, first with 0.5 ns because the nets that
+       it touches are routed again, then with 0.3 ns, which the flow's extraction read more optimistic than
+       sign-off's on long wires
 
 The values stand in the flow's stage settings with their reasons. Requirement 7 is checked against them by
 the stage margin script on extraction of the detailed route.
