@@ -252,6 +252,42 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - 0
      - 422,973 (45.4%)
      - 4ccd065
+   * - `100 MHz grade`_ (T10)
+     - global route, 10 ns
+     - +0.177 / +4.60 (flow)
+     - 0 / 0
+     - +0.112
+     - 797 gcells, 560 at the band's west mouth
+     - n/a
+     - n/a
+     - 066ff14 with the layout constraints at 10 ns
+   * - `100 MHz grade`_ (A10)
+     - GDS, signoff --only timing
+     - +0.597 at 10 ns, +3.097 at 12.5 ns (sign-off)
+     - 0 / 0
+     - +0.0995
+     - 291 gcells
+     - 0
+     - 453,859 (48.7%)
+     - 9c5431e with the kept band straps moved
+   * - `100 MHz grade`_ (V105)
+     - GDS, signoff --only slack
+     - +0.034 at 10 ns (sign-off), ECO at 0.2 and 0 ns; +0.347 with the ECO at 0.5 and 0.3 ns
+     - 0 / 0
+     - +0.096
+     - 1,155 gcells
+     - 0
+     - 45.82% routed
+     - d033b59 with the flow of 14581af
+   * - `100 MHz grade`_ (R13A)
+     - GDS, full sign-off at 10 ns
+     - +0.347 at 10 ns (sign-off); +0.576 at 10.5 ns (flow, before the ECO)
+     - 0 / 0
+     - +0.096
+     - 1,155 gcells
+     - 0
+     - 412,290 sign-off cell area (45.82%)
+     - 14581af
 
 .. _Synthesis cell count: synthesis-cell-count.rst
 .. _Placement at the estimated outline: placement-estimated-outline.rst
@@ -269,3 +305,4 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
 .. _Forecast of extraction: forecast.rst
 .. _Contacts under li1 pins: cell-contacts.rst
 .. _Release 1.2: release-1.2.rst
+.. _100 MHz grade: speed-grade.rst

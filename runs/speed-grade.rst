@@ -168,8 +168,11 @@ transform went back into the logic column, and 814 nets crossed the mouth. Copie
 made) and higher synthesis or repair effort gave no gain at the global route, and none is kept.
 
 Moving the kept straps (A10) cleared the mouth: its overflow fell from 560 to 136 gcells, and the design met
-10 ns at sign-off with +0.597 ns of setup (+3.097 ns at 12.5 ns). The routed cells then took 48.7% of the
-rows. Against a 12.5 ns build, synthesis had built faster adders at 10 ns (1,444 ripple full adders became
+10 ns at sign-off with +0.597 ns of setup (+3.097 ns at 12.5 ns).
+
+.. image:: images/congestion_a10.png
+
+The routed cells of A10 took 48.7% of the rows. Against a 12.5 ns build, synthesis had built faster adders at 10 ns (1,444 ripple full adders became
 672, and 21,000 um2 of cells more), and layout repair added 10,000 um2 more. A synthesis margin of 0.5 ns
 in place of 1.0 ns, justified by A10's placement meeting its own margin with 0.45 ns to spare, gave back
 9,300 um2 (U2). Leaving out the repair inside global placement gave back little and tripled the overflow
