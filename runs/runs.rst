@@ -286,8 +286,17 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - +0.096
      - 1,155 gcells
      - 0
-     - 412,290 sign-off cell area (45.82%)
+     - 412,287 sign-off cell area (45.82%)
      - 14581af
+   * - `Release 1.3`_
+     - GDS, SIGNOFF PASS at 80 and 100 MHz (release bars)
+     - +2.847 at 12.5 ns, +0.347 at 10 ns (sign-off ss)
+     - 0 / 0
+     - +0.096
+     - 1,155 gcells over the adjusted capacity, none over the tracks
+     - 0
+     - 412,287 (45.82%)
+     - ee054b2
 
 .. _Synthesis cell count: synthesis-cell-count.rst
 .. _Placement at the estimated outline: placement-estimated-outline.rst
@@ -306,3 +315,4 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
 .. _Contacts under li1 pins: cell-contacts.rst
 .. _Release 1.2: release-1.2.rst
 .. _100 MHz grade: speed-grade.rst
+.. _Release 1.3: release-1.3.rst

@@ -132,6 +132,12 @@ Attempts
      - 265
      -
      -
+   * - U1
+     - A10 without repair inside global placement
+     - +0.223
+     - 2,535
+     - +0.391
+     - 48.4%
    * - U2
      - A10, synthesis margin 0.5 ns
      - -0.768
@@ -157,7 +163,8 @@ Attempts
      - +0.594
      - 45.4%
 
-WNS in ns at the period that the build aims at. Overflow counts gcells over their adjusted capacity at the end
+WNS in ns at the period that the build aims at. The U and V builds also keep the stacks of the band's last
+strap of each net (design review GR-3). Overflow counts gcells over their adjusted capacity at the end
 of the global route. U2's global route reported one end at -0.768 ns that the detailed route met.
 
 The placement attempts did not hold. The placer's routability mode was already on, so the flag changed
@@ -172,12 +179,13 @@ Moving the kept straps (A10) cleared the mouth: its overflow fell from 560 to 13
 
 .. image:: images/congestion_a10.png
 
-The routed cells of A10 took 48.7% of the rows. Against a 12.5 ns build, synthesis had built faster adders at 10 ns (1,444 ripple full adders became
-672, and 21,000 um2 of cells more), and layout repair added 10,000 um2 more. A synthesis margin of 0.5 ns
-in place of 1.0 ns, justified by A10's placement meeting its own margin with 0.45 ns to spare, gave back
-9,300 um2 (U2). Leaving out the repair inside global placement gave back little and tripled the overflow
-(U1: 48.4%, 2,535 gcells). Spending spare slack for area after the global route's repair gave back 6,500 um2
-on A10 (estimated, not kept). None of these brings a 10 ns build within a point of 45%.
+The routed cells of A10 took 48.7% of the rows. Against a 12.5 ns build, synthesis had built faster adders at
+10 ns (1,444 ripple full adders became 672, and 21,000 um2 of cells more), and layout repair added 10,000 um2
+more. A synthesis margin of 0.5 ns in place of 1.0 ns, justified by A10's placement meeting its own margin
+with 0.45 ns to spare, gave back 9,300 um2 (U2). Leaving out the repair inside global placement gave back
+little and raised the overflow to 2,535 gcells (U1: 48.4%). Spending spare slack for area after the global
+route's repair gave back 6,500 um2 on A10 (estimated, not kept). None of these brings a 10 ns build within a
+point of 45%.
 
 The earlier stages therefore aim at 10.5 ns (V105, 45.8%), and the ECO stage reads the grade's own 10 ns
 constraints. With the ECO at its former margins of 0.2 and 0 ns, sign-off at 10 ns gave +0.034 ns: the
