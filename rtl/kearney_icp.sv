@@ -426,6 +426,7 @@ module kearney_icp (
 
   point_buffer u_point_buffer (
     .clk(core_clk),
+    .test_enable(scan_en),
     .busy(busy),
     .pt_we(pt_we),
     .pt_addr(pt_addr),
@@ -462,6 +463,7 @@ module kearney_icp (
 
   voxel_index u_voxel_index (
     .clk(core_clk),
+    .test_enable(scan_en),
     .gclk(search_clk),
     .rst_n(core_rst_sync_n),
     .busy(busy),
@@ -491,6 +493,7 @@ module kearney_icp (
     .LANES(LANES)
   ) u_search (
     .clk(core_clk),
+    .test_enable(scan_en),
     .gclk(search_clk),
     .rst_n(core_rst_sync_n),
     .busy(busy),

@@ -1,5 +1,6 @@
 module point_buffer (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        busy,
   input  logic        pt_we,
   input  logic [8:0]  pt_addr,
@@ -26,6 +27,7 @@ module point_buffer (
 
   sram_512x32 u_ram_xy (
     .clk(clk),
+    .test_enable(test_enable),
     .cs(select),
     .we(write),
     .addr(address),
@@ -35,6 +37,7 @@ module point_buffer (
 
   sram_512x32 u_ram_z (
     .clk(clk),
+    .test_enable(test_enable),
     .cs(select),
     .we(write),
     .addr(address),

@@ -2,6 +2,7 @@ module search #(
   parameter int LANES = 4
 ) (
   input  logic                  clk,
+  input  logic                  test_enable,
   input  logic                  gclk,
   input  logic                  rst_n,
   input  logic                  busy,
@@ -98,6 +99,7 @@ module search #(
 
     sram_512x32 u_bank (
       .clk(clk),
+      .test_enable(test_enable),
       .cs(bank_cs[k]),
       .we(bank_we),
       .addr(bank_addr),

@@ -1,5 +1,6 @@
 module voxel_index (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        gclk,
   input  logic        rst_n,
   input  logic        busy,
@@ -59,6 +60,7 @@ module voxel_index (
 
   sram_512x32 u_ram_0 (
     .clk(clk),
+    .test_enable(test_enable),
     .cs(ram_cs[0]),
     .we(ram_we),
     .addr(ram_addr),
@@ -68,6 +70,7 @@ module voxel_index (
 
   sram_512x32 u_ram_1 (
     .clk(clk),
+    .test_enable(test_enable),
     .cs(ram_cs[1]),
     .we(ram_we),
     .addr(ram_addr),
