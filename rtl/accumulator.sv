@@ -1,5 +1,6 @@
 module accumulator (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        iter_start,
   input  logic        pair_valid,
@@ -36,6 +37,10 @@ module accumulator (
   // port
 
   logic               take;
+  logic               sum_enable;
+  logic               product_enable;
+  logic               sum_clk;
+  logic               product_clk;
   logic [2:0]         phase_q;
   logic [3:0]         slot_q;
   logic               product_take_q;
@@ -170,7 +175,27 @@ module accumulator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // sum clocks
+  // The sums change only when an iteration starts and when a pair or its
+  // products are taken, at most one cycle in five.
+  assign sum_enable = iter_start | take;
+  assign product_enable = iter_start | product_take_q;
+
+  clock_gate u_cg_sum (
+    .clk(clk),
+    .enable(sum_enable),
+    .test_enable(test_enable),
+    .gclk(sum_clk)
+  );
+
+  clock_gate u_cg_product (
+    .clk(clk),
+    .enable(product_enable),
+    .test_enable(test_enable),
+    .gclk(product_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (iter_start) begin
       count_q <= '0;
       residual_q <= '0;
@@ -180,7 +205,7 @@ module accumulator (
       se0_q <= '0;
       se1_q <= '0;
       se2_q <= '0;
-    end else if (take) begin
+    end else begin
       count_q <= count_q + 10'd1;
       residual_q <= residual_q + 20'(pair_d);
       sp0_q <= sp0_q + 19'(signed'(pair_p0));
@@ -192,7 +217,7 @@ module accumulator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     if (iter_start) begin
       s00_q <= '0;
       s11_q <= '0;
@@ -203,7 +228,7 @@ module accumulator (
       sc0_q <= '0;
       sc1_q <= '0;
       sc2_q <= '0;
-    end else if (product_take_q) begin
+    end else begin
       if (slot_q[0]) begin
         s00_q <= square_sum[27:0];
         s12_q <= cross_sum[28:0];

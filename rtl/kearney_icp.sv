@@ -291,6 +291,7 @@ module kearney_icp (
 
   regs u_regs (
     .clk(core_clk),
+    .test_enable(scan_en),
     .rst_n(core_rst_sync_n),
     .reg_req(reg_req),
     .reg_write(reg_write),
@@ -587,6 +588,7 @@ module kearney_icp (
 
   accumulator u_accumulator (
     .clk(accumulator_clk),
+    .test_enable(scan_en),
     .rst_n(core_rst_sync_n),
     .iter_start(iter_start),
     .pair_valid(pair_valid),

@@ -1,5 +1,6 @@
 module regs (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         rst_n,
   input  logic         reg_req,
   input  logic         reg_write,
@@ -102,6 +103,12 @@ module regs (
   logic [31:0]  page_rdata;
   logic [2:0]   events_clear;
   logic [2:0]   events_set;
+  logic         config_enable;
+  logic         pose_enable;
+  logic         result_enable;
+  logic         config_clk;
+  logic         pose_clk;
+  logic         result_clk;
 
   // address decode
   assign page_hit = (reg_addr[15:8] == 8'd0);
@@ -191,8 +198,39 @@ module regs (
     end
   end
 
+  // register group clocks
+  // Configuration, pose and result registers hold for all but a few cycles of
+  // a track, so each group is clocked only in a cycle that writes it. Each gate
+  // also opens while the core reset is asserted, so that a group leaves reset
+  // with its reset value even where the reset was already low at power-up and
+  // gave its asynchronous input no edge.
+  assign config_enable = write_en | ~rst_n;
+  assign pose_enable = pose_we | (write_en & pose_hit) | ~rst_n;
+  assign result_enable = result_we | ~rst_n;
+
+  clock_gate u_cg_config (
+    .clk(clk),
+    .enable(config_enable),
+    .test_enable(test_enable),
+    .gclk(config_clk)
+  );
+
+  clock_gate u_cg_pose (
+    .clk(clk),
+    .enable(pose_enable),
+    .test_enable(test_enable),
+    .gclk(pose_clk)
+  );
+
+  clock_gate u_cg_result (
+    .clk(clk),
+    .enable(result_enable),
+    .test_enable(test_enable),
+    .gclk(result_clk)
+  );
+
   // control and configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_q <= 2'd0;
       irq_enable_q <= 1'b0;
@@ -209,7 +247,7 @@ module regs (
       pivot_floor_q <= 16'h0001;
       step_max_q <= 32'hFFFFFFFF;
       step_eps_q <= 32'h00400040;
-    end else if (write_en) begin
+    end else begin
       case (reg_addr[7:2])
         6'h04: ctrl_q <= reg_wdata[1:0];
         6'h07: irq_enable_q <= reg_wdata[0];
@@ -248,14 +286,14 @@ module regs (
   end
 
   // running pose, the solver takes precedence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pose_clk or negedge rst_n) begin
     if (!rst_n) begin
       pose_r_q <= IDENTITY;
       pose_t_q <= 96'd0;
     end else if (pose_we) begin
       pose_r_q <= pose_r_new;
       pose_t_q <= pose_t_new;
-    end else if (write_en & pose_hit) begin
+    end else begin
       for (int i = 0; i < 9; i++) begin
         if (reg_addr[5:2] == 4'(i)) begin
           pose_r_q[16*i +: 16] <= reg_wdata[15:0];
@@ -270,7 +308,7 @@ module regs (
   end
 
   // result copy and track count
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_r_q <= IDENTITY;
       result_t_q <= 96'd0;
@@ -280,7 +318,7 @@ module regs (
       result_pairs_q <= 10'd0;
       result_residual_q <= 20'd0;
       track_count_q <= 16'd0;
-    end else if (result_we) begin
+    end else begin
       result_r_q <= pose_we ? pose_r_new : pose_r_q;
       result_t_q <= pose_we ? pose_t_new : pose_t_q;
       result_stop_q <= result_stop;
