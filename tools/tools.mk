@@ -9,8 +9,12 @@ run_synth = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn --run-record $(BUILD)/logs/$(
 # constraint that matches nothing. STA-9790 is the SRAM Liberty's
 # default_connection_class, which the reader passes by.
 run_layout = LAYOUT_HOOKS=tools/layout_hooks.tcl LAYOUT_STAGE=$(1) laypnr -threads $(LAYOUT_THREADS) -no_splash \
-	--run-record $(BUILD)/logs/$(1).json --no-guess --allow STA-9790 \
+	--run-record $(BUILD)/logs/$(1).json --no-guess --allow STA-9790$(3) \
 	-log $(BUILD)/logs/$(1).log -exit $(2) > /dev/null || (tail -20 $(BUILD)/logs/$(1).log; exit 1)
+
+# The router's own guard stops at an unclocked register pin that is not
+# constant (STA-9762). A bad case passes it, to reach the flow's own check.
+ALLOW_UNCLOCKED = ,STA-9762
 
 # Equivalence with the RTL, in two proofs: the synthesized netlist against
 # the RTL, guided by the synthesis stages, and the layout's netlist against
