@@ -179,6 +179,21 @@ floorplan-cases: $(BUILD)/1_synth.v $(TECH)
 		test $$? = 1
 	grep -q 'FLOW-FAIL: the macro columns take one master, the design has 2' $(BUILD)/logs/two_masters.log
 
+# An SRAM port 1 clock that is fed by a data net in place of its tie must
+# stop the floorplan as an unclocked register pin.
+DATA_CLOCK_CASE = $(BUILD)/cases/port1_data_clock
+
+floorplan-cases: floorplan-data-clock-case
+
+floorplan-data-clock-case: $(BUILD)/1_synth.v $(TECH)
+	rm -rf $(DATA_CLOCK_CASE) && mkdir -p $(DATA_CLOCK_CASE) $(BUILD)/reports && cp -r $(BUILD)/tech $(DATA_CLOCK_CASE)/
+	sed -f tests/cases/floorplan/port1_data_clock.sed $(BUILD)/1_synth.v > $(DATA_CLOCK_CASE)/1_synth.v
+	! cmp -s $(BUILD)/1_synth.v $(DATA_CLOCK_CASE)/1_synth.v
+	BUILD=$(DATA_CLOCK_CASE) $(call run_layout,port1_data_clock,flow/floorplan.tcl,$(ALLOW_UNCLOCKED)) \
+		> $(BUILD)/reports/port1_data_clock.out 2>&1; test $$? = 1
+	grep -qx 'unclocked register pin u_voxel_index.u_ram_1.u_macro/clk1' $(BUILD)/logs/port1_data_clock.log
+	grep -q 'clock pins held constant: 7' $(BUILD)/logs/port1_data_clock.log
+
 # each bad case must fail the check on its own finding
 check-floorplan-cases: $(BUILD)/3_place.odb
 	sed -f tests/cases/floorplan/south_macro_in_r0.sed $(BUILD)/3_place.def > $(BUILD)/reports/south_macro_in_r0.def

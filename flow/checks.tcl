@@ -7,8 +7,9 @@ proc fail {message} {
 # An input port that drives nothing has no path to constrain, but the timer
 # lists it as an unconstrained endpoint once its delay has a reference pin.
 proc check_constraints {} {
-    with_output_to_variable report {check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks}
+    with_output_to_variable report {check_setup -verbose -multiple_clock -loops -generated_clocks}
     set text [string trim $report]
+    append text [held_clock_pins]
     lassign [unconstrained_endpoints] count names
     set open $count
     foreach name $names {
@@ -24,6 +25,45 @@ proc check_constraints {} {
         puts $text
         fail "constraints are incomplete"
     }
+}
+
+# Unclocked register pins, less those tied to a constant. The SRAMs' port 1
+# clock is held low on purpose, and the timer lists it as unclocked all the
+# same.
+proc held_clock_pins {} {
+    with_output_to_variable report {check_setup -verbose -no_clock}
+    set lines {}
+    foreach line [split [string trim $report] \n] {
+        if {![regexp {^\[(WARNING|INFO) [A-Z]+-[0-9]+\]} $line]} { lappend lines $line }
+    }
+    if {![llength $lines] || [lindex $lines 0] eq ""} { return "" }
+    if {![regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} [lindex $lines 0] -> count]
+        || [llength $lines] != $count + 1} {
+        return "\n[string trim $report]"
+    }
+    set text ""
+    set held 0
+    foreach line [lrange $lines 1 end] {
+        set name [string trim $line]
+        set pin [get_pins -quiet $name]
+        set constant 0
+        if {$pin ne ""} {
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $::tech_tie_cell} { set constant 1 }
+                }
+            }
+        }
+        if {$constant} {
+            incr held
+        } else {
+            append text "\nunclocked register pin $name"
+        }
+    }
+    puts "clock pins held constant: $held"
+    return $text
 }
 
 # macros inside the core, on the grid, apart and fixed
