@@ -57,7 +57,7 @@ GDS_INPUTS = flow/gds.py $(BUILD)/9_final.def $(GDS_LEFS) $(GDS_CELLS)
 digest = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all tech tech-cases floorplan-cases synth floorplan place detail cts groute route eco final gds ci equiv check-floorplan check-floorplan-cases clean \
+.PHONY: all tech tech-cases floorplan-cases floorplan-data-clock-case sram-wrapper sram-wrapper-cases synth floorplan place detail cts groute route eco final gds ci equiv check-floorplan check-floorplan-cases clean \
 	clocks clock-cases reset-cases scan-shift-final check-floorplan-routed signoff signoff-100 check-tools \
 	model-check function early picture xcheck xcheck-cases scan-shift scan-shift-cases FORCE
 .DELETE_ON_ERROR:
@@ -246,6 +246,32 @@ xcheck-cases:
 		$(BUILD)/reports/xcheck_started_not_reset.log); test $$? = 1
 	grep -q 'BENCH FAIL .*depth_ready=x' $(BUILD)/reports/xcheck_started_not_reset.log
 
+# SRAM wrapper against the same macro with a free clock and a read data
+# register loaded every cycle, in the cycle after each read and under test
+# enable, on random traffic
+SRAM_WRAPPER_FILES = rtl/clock_gate.sv rtl/sram_512x32.sv verif/tb_sram_wrapper.sv
+
+sram-wrapper:
+	mkdir -p $(BUILD)/reports
+	$(call run_sim,tb_sram_wrapper,$(SRAM_WRAPPER_FILES),$(BUILD)/reports/sram_wrapper.log)
+	grep '^sram wrapper:' $(BUILD)/reports/sram_wrapper.log
+	grep -qx 'BENCH PASS' $(BUILD)/reports/sram_wrapper.log
+
+# a read data register that never loads, and a macro clock that never stops,
+# must each fail on its own count
+sram-wrapper-cases:
+	mkdir -p $(BUILD)/reports $(BUILD)/cases
+	for name in read_data_never_loaded macro_clock_free; do \
+		sed -f tests/cases/sram_wrapper/$$name.sed rtl/sram_512x32.sv > $(BUILD)/cases/sram_$$name.sv; \
+		! cmp -s rtl/sram_512x32.sv $(BUILD)/cases/sram_$$name.sv || exit 1; \
+	done
+	$(call run_sim,tb_sram_wrapper,$(subst rtl/sram_512x32.sv,$(BUILD)/cases/sram_read_data_never_loaded.sv,$(SRAM_WRAPPER_FILES)),\
+		$(BUILD)/reports/sram_read_data_never_loaded.log); test $$? = 1
+	grep -Eq '^sram wrapper: [0-9]+ reads compared, [1-9][0-9]* mismatches' $(BUILD)/reports/sram_read_data_never_loaded.log
+	$(call run_sim,tb_sram_wrapper,$(subst rtl/sram_512x32.sv,$(BUILD)/cases/sram_macro_clock_free.sv,$(SRAM_WRAPPER_FILES)),\
+		$(BUILD)/reports/sram_macro_clock_free.log); test $$? = 1
+	awk '/^sram wrapper:/ { found = 1; same = ($$8 == $$13) } END { exit (!found || same) }' $(BUILD)/reports/sram_macro_clock_free.log
+
 # a pattern through every scan chain of the stitched netlist, out after exactly its reported length
 SCAN_NETLIST ?= $(BUILD)/3_place.v
 SCAN_CHAINS = $(BUILD)/reports/3_scan_chains.rpt
@@ -275,7 +301,7 @@ check-tools:
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-ci: model-check function tech-cases floorplan-cases perf-cases xcheck xcheck-cases check-floorplan check-floorplan-cases scan-shift scan-shift-cases clock-cases \
+ci: model-check function sram-wrapper sram-wrapper-cases tech-cases floorplan-cases perf-cases xcheck xcheck-cases check-floorplan check-floorplan-cases scan-shift scan-shift-cases clock-cases \
 	reset-cases equiv early
 
 # skew, insertion delay and the port registers' distance from the mean

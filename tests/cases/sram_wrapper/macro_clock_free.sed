@@ -1,0 +1,1 @@
+s/\.enable(cs)/.enable(1'b1)/

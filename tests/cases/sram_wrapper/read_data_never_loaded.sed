@@ -1,0 +1,1 @@
+s/\.enable(read_q)/.enable(1'b0)/
