@@ -434,9 +434,81 @@ input. In the ``shift`` mode both clocks run at 20 MHz, ``scan_en`` and ``scan_m
 gate passes its clock and ``scan_mode`` routes ``core_rst_n`` past the reset synchronizer. In the ``func``
 mode both are 0.
 
-Clock gates stand at unit level for the intake, the transform and search, the accumulator and the solver.
-Each gate's enable is high whenever its unit has work or holds a value that changes, and ``scan_en`` forces
-it open.
+Clock gating
+~~~~~~~~~~~~
+
+Every gate is the clock gate wrapper (a latch-based integrated gate, ``sky130_fd_sc_hd__sdlclkp``) with
+``scan_en`` as its test enable, so in the ``shift`` mode every gate passes its clock. A gate's enable is
+sampled while the clock is low and must meet the latch's setup at the gate's own clock pin, which sees the
+clock one gate delay ahead of the registers behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 36 26
+
+   * - Gate
+     - Flip-flops
+     - Enable
+     - Clock
+   * - Intake
+     - 592
+     - unit has work
+     - ``core_clk``
+   * - Transform and search
+     - 1,389
+     - unit has work
+     - ``core_clk``
+   * - Accumulator
+     - 72
+     - unit has work
+     - ``core_clk``
+   * - Solver
+     - 1,843
+     - unit has work
+     - ``core_clk``
+   * - Configuration registers
+     - 220
+     - register write, or core reset
+     - ``core_clk``
+   * - Running pose
+     - 240
+     - solver pose update or register write to the pose, or core reset
+     - ``core_clk``
+   * - Result copy and track count
+     - 295
+     - result write, or core reset
+     - ``core_clk``
+   * - Accumulator pair sums
+     - 147
+     - iteration start or pair taken
+     - accumulator gate
+   * - Accumulator product sums
+     - 261
+     - iteration start or products taken
+     - accumulator gate
+   * - SRAM port 0 clock, one for each macro
+     - macro
+     - the macro's select
+     - ``core_clk``
+   * - SRAM read data, one for each macro
+     - 32 (16 for the z word)
+     - a read in the cycle before
+     - ``core_clk``
+
+Of the 5,756 flip-flops of the synthesized netlist, 284 on ``core_clk`` and 113 on ``fabric_clk`` stay
+ungated. A register group has its own gate where it holds its value in most cycles of the workload and has at least
+32 flip-flops. A gate draws about as much as two flip-flops that never stop, so a group below that size saves
+little, and each gate adds a branch that the clock tree must balance. The register groups' gates open while
+the core reset is asserted. Their registers reset asynchronously, but a group that sees no clock edge during
+reset would keep its power-up content in a two-state simulation in which the reset was already low at time
+zero.
+
+Each SRAM macro draws its clock-pin energy on every edge, selected or not. The wrapper holds the port 1 clock
+low, and clocks port 0 through a gate whose enable is the macro's select, so the macro sees a rising edge only
+at the end of a cycle in which it is selected. Its read data register is loaded through a second gate whose
+enable is a flip-flop set by a read in the cycle before. Read data therefore reaches the unit in the same
+cycle as before. Between reads the register holds the last word read, where it used to load the macro's
+output, which is undefined after a cycle without a read, and no unit reads it then.
 
 Crossing
 --------
@@ -489,7 +561,7 @@ Memories
      - {VALID, 0, Z, Y, X}
      - candidate k of each of 512 rows
 
-Only port 0 (read and write) of each macro is used, and port 1 is tied inactive. Read data is valid after
+Only port 0 (read and write) of each macro is used. Port 1 is tied inactive and its clock is held low. Read data is valid after
 the falling edge of the read cycle, and is registered beside the macro at the next rising edge with no logic
 before the register. While no track runs, firmware owns the index and bank macros through the control port,
 and the intake owns the point buffer. During a track the tracker owns all eight.
