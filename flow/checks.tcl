@@ -27,6 +27,22 @@ proc check_constraints {} {
     }
 }
 
+# a net driven by a tie cell, directly or through buffers that repair added
+proc tied_net {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {$master eq $::tech_tie_cell} { return 1 }
+        if {![regexp {__(buf|clkbuf)_[0-9]+$} $master]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 # Unclocked register pins, less those tied to a constant. The SRAMs' port 1
 # clock is held low on purpose, and the timer lists it as unclocked all the
 # same.
@@ -48,13 +64,7 @@ proc held_clock_pins {} {
         set pin [get_pins -quiet $name]
         set constant 0
         if {$pin ne ""} {
-            set iterm [sta::sta_to_db_pin $pin]
-            set net [$iterm getNet]
-            if {$net ne "NULL"} {
-                foreach other [$net getITerms] {
-                    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $::tech_tie_cell} { set constant 1 }
-                }
-            }
+            set constant [tied_net [[sta::sta_to_db_pin $pin] getNet]]
         }
         if {$constant} {
             incr held
