@@ -15,3 +15,8 @@ name = ["scan_en", "scan_mode", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# the implementation's own power bound, on the sign-off's workload at 100 MHz
+[[goal]]
+figure = "power_mw"
+max = 102

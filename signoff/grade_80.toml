@@ -15,3 +15,8 @@ name = ["scan_en", "scan_mode", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+# the implementation's own power bound, on the sign-off's workload at 80 MHz
+[[goal]]
+figure = "power_mw"
+max = 95
