@@ -191,7 +191,7 @@ floorplan-data-clock-case: $(BUILD)/1_synth.v $(TECH)
 	! cmp -s $(BUILD)/1_synth.v $(DATA_CLOCK_CASE)/1_synth.v
 	BUILD=$(DATA_CLOCK_CASE) $(call run_layout,port1_data_clock,flow/floorplan.tcl,$(ALLOW_UNCLOCKED)) \
 		> $(BUILD)/reports/port1_data_clock.out 2>&1; test $$? = 1
-	grep -qx 'unclocked register pin u_voxel_index.u_ram_1.u_macro/clk1' $(BUILD)/logs/port1_data_clock.log
+	grep -q '^unclocked register pin u_voxel_index.u_ram_1.u_macro/clk1, driven by ' $(BUILD)/logs/port1_data_clock.log
 	grep -q 'clock pins held constant: 7' $(BUILD)/logs/port1_data_clock.log
 
 # each bad case must fail the check on its own finding

@@ -27,20 +27,23 @@ proc check_constraints {} {
     }
 }
 
-# a net driven by a tie cell, directly or through buffers that repair added
+# a net driven by a tie cell, directly or through buffers and inverters that
+# repair added
 proc tied_net {net} {
+    set path {}
     for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
         }
-        if {$driver eq ""} { return 0 }
+        if {$driver eq ""} { return [list 0 "[$net getName] has no driver"] }
         set master [[$driver getMaster] getName]
-        if {$master eq $::tech_tie_cell} { return 1 }
-        if {![regexp {__(buf|clkbuf)_[0-9]+$} $master]} { return 0 }
+        lappend path "[$driver getName] ($master)"
+        if {$master eq $::tech_tie_cell} { return [list 1 $path] }
+        if {![regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} $master]} { return [list 0 $path] }
         set net [[$driver findITerm A] getNet]
     }
-    return 0
+    return [list 0 $path]
 }
 
 # Unclocked register pins, less those tied to a constant. The SRAMs' port 1
@@ -62,14 +65,15 @@ proc held_clock_pins {} {
     foreach line [lrange $lines 1 end] {
         set name [string trim $line]
         set pin [get_pins -quiet $name]
-        set constant 0
+        lassign {0 {}} constant path
         if {$pin ne ""} {
-            set constant [tied_net [[sta::sta_to_db_pin $pin] getNet]]
+            lassign [tied_net [[sta::sta_to_db_pin $pin] getNet]] constant path
         }
         if {$constant} {
             incr held
         } else {
             append text "\nunclocked register pin $name"
+            if {[llength $path]} { append text ", driven by [join $path { from }]" }
         }
     }
     puts "clock pins held constant: $held"
