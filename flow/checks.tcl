@@ -31,7 +31,7 @@ proc check_constraints {} {
 # repair added
 proc tied_net {net} {
     set path {}
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
