@@ -103,6 +103,7 @@ module regs (
   logic [31:0]  page_rdata;
   logic [2:0]   events_clear;
   logic [2:0]   events_set;
+  logic         in_reset_q;
   logic         config_enable;
   logic         pose_enable;
   logic         result_enable;
@@ -201,12 +202,22 @@ module regs (
   // register group clocks
   // Configuration, pose and result registers hold for all but a few cycles of
   // a track, so each group is clocked only in a cycle that writes it. Each gate
-  // also opens while the core reset is asserted, so that a group leaves reset
-  // with its reset value even where the reset was already low at power-up and
-  // gave its asynchronous input no edge.
-  assign config_enable = write_en | ~rst_n;
-  assign pose_enable = pose_we | (write_en & pose_hit) | ~rst_n;
-  assign result_enable = result_we | ~rst_n;
+  // also opens while the core reset is asserted and for one cycle after, so
+  // that a group leaves reset with its reset value even where the reset was
+  // already low at power-up and gave its asynchronous input no edge. The
+  // reset reaches the gates through a flip-flop, since the reset tree drives
+  // reset pins alone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset_q <= 1'b1;
+    end else begin
+      in_reset_q <= 1'b0;
+    end
+  end
+
+  assign config_enable = write_en | in_reset_q;
+  assign pose_enable = pose_we | (write_en & pose_hit) | in_reset_q;
+  assign result_enable = result_we | in_reset_q;
 
   clock_gate u_cg_config (
     .clk(clk),
@@ -247,7 +258,7 @@ module regs (
       pivot_floor_q <= 16'h0001;
       step_max_q <= 32'hFFFFFFFF;
       step_eps_q <= 32'h00400040;
-    end else begin
+    end else if (write_en) begin
       case (reg_addr[7:2])
         6'h04: ctrl_q <= reg_wdata[1:0];
         6'h07: irq_enable_q <= reg_wdata[0];
@@ -293,7 +304,7 @@ module regs (
     end else if (pose_we) begin
       pose_r_q <= pose_r_new;
       pose_t_q <= pose_t_new;
-    end else begin
+    end else if (write_en & pose_hit) begin
       for (int i = 0; i < 9; i++) begin
         if (reg_addr[5:2] == 4'(i)) begin
           pose_r_q[16*i +: 16] <= reg_wdata[15:0];
@@ -318,7 +329,7 @@ module regs (
       result_pairs_q <= 10'd0;
       result_residual_q <= 20'd0;
       track_count_q <= 16'd0;
-    end else begin
+    end else if (result_we) begin
       result_r_q <= pose_we ? pose_r_new : pose_r_q;
       result_t_q <= pose_we ? pose_t_new : pose_t_q;
       result_stop_q <= result_stop;
