@@ -24,7 +24,7 @@ TECH_RC = $(addprefix $(BUILD)/tech/,cuts.tcl rc_min.tcl rc_nom.tcl rc_max.tcl)
 # equivalence checks. Make writes this file first when it is missing or out
 # of date, and then reads the Makefile again.
 MACROS_MK = $(BUILD)/tech/macros.mk
-NO_TECH_GOALS = clean check-tools
+NO_TECH_GOALS = clean check-tools power-breakdown power-breakdown-cases
 ifneq ($(filter-out $(NO_TECH_GOALS),$(or $(MAKECMDGOALS),all)),)
 include $(MACROS_MK)
 endif
@@ -302,7 +302,7 @@ check-tools:
 	done
 
 ci: model-check function sram-wrapper sram-wrapper-cases tech-cases floorplan-cases perf-cases xcheck xcheck-cases check-floorplan check-floorplan-cases scan-shift scan-shift-cases clock-cases \
-	reset-cases equiv early
+	reset-cases power-breakdown-cases equiv early
 
 # skew, insertion delay and the port registers' distance from the mean
 # arrival, on the final database
@@ -351,6 +351,51 @@ $(GRADE_100_DESIGN): $(DESIGN_JSON) scripts/grade_design.py
 
 signoff-100: gds $(GRADE_100_DESIGN)
 	signoff run signoff/$(DESIGN_TOP).toml -D grade=100 $(SIGNOFF_FLAGS)
+
+# Power of a sign-off run by cell class, SRAM macro and flip-flop block.
+# GRADE picks the run of a speed grade, and POWER_RUN any other run folder.
+GRADE ?= 80
+POWER_RUN ?= $(BUILD)/signoff/$(DESIGN_TOP)-$(GRADE)
+POWER_CASES = $(BUILD)/cases/power
+power_breakdown = $(PYTHON) scripts/power_breakdown.py $(POWER_CASES)/$(1) > $(POWER_CASES)/$(1).rpt
+power_refused = $(call power_breakdown,$(1)); test $$? = 1 && test $$(wc -l < $(POWER_CASES)/$(1).rpt) = 1
+power_case = rm -rf $(POWER_CASES)/$(1) && cp -r tests/cases/power/run $(POWER_CASES)/$(1) && \
+	sed -i -f tests/cases/power/$(1).sed $(POWER_CASES)/$(1)/$(2) && \
+	! cmp -s tests/cases/power/run/$(2) $(POWER_CASES)/$(1)/$(2)
+
+.PHONY: power-breakdown power-breakdown-cases
+
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN)
+
+# The hand-written run must pass with its known figures. A missing column, a
+# number that does not parse, a missing activity file, a macro without chip
+# select activity and a report without the power figure must each fail on
+# their own one-line message.
+power-breakdown-cases:
+	rm -rf $(POWER_CASES) && mkdir -p $(POWER_CASES)
+	cp -r tests/cases/power/run $(POWER_CASES)/run
+	$(call power_breakdown,run)
+	grep -Eq '^instance table +12 +8\.171 +0\.036 +8\.207$$' $(POWER_CASES)/run.rpt
+	grep -Eq '^not in the instance table +16\.000$$' $(POWER_CASES)/run.rpt
+	grep -Eq '^u_search\.g_lane\[0\]\.u_bank\.u_macro +4\.022 +50\.0% +160\.00 +no activity entry$$' $(POWER_CASES)/run.rpt
+	$(call power_case,missing_column,power/instances.tsv)
+	$(call power_refused,missing_column)
+	grep -q 'instances.tsv:1: no column leakage_w$$' $(POWER_CASES)/missing_column.rpt
+	$(call power_case,unparsed_row,power/instances.tsv)
+	$(call power_refused,unparsed_row)
+	grep -q 'instances.tsv:5: unparsed line: ' $(POWER_CASES)/unparsed_row.rpt
+	rm -rf $(POWER_CASES)/missing_file && cp -r tests/cases/power/run $(POWER_CASES)/missing_file
+	rm $(POWER_CASES)/missing_file/activity/activity.tcl
+	$(call power_refused,missing_file)
+	grep -q 'missing .*/missing_file/activity/activity.tcl$$' $(POWER_CASES)/missing_file.rpt
+	$(call power_case,no_chip_select,activity/activity.tcl)
+	$(call power_refused,no_chip_select)
+	grep -q 'no entry for u_search.g_lane\[0\].u_bank.u_macro.csb0, the macro of .*instances.tsv:3$$' \
+		$(POWER_CASES)/no_chip_select.rpt
+	$(call power_case,no_power_figure,report.json)
+	$(call power_refused,no_power_figure)
+	grep -q 'report.json: no checks.power.figures.power_mw.value$$' $(POWER_CASES)/no_power_figure.rpt
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/logs $(BUILD)/reports $(BUILD)/digests $(BUILD)/[0-9]_* $(BUILD)/cases $(BUILD)/scan_shift \

@@ -1,0 +1,1 @@
+1s/\tleakage_w//

@@ -1,0 +1,1 @@
+/u_bank\.u_macro\.csb0)/d

@@ -1,0 +1,1 @@
+s/"power_mw"/"power_uw"/

@@ -108,7 +108,7 @@ Open:
 | `constraints/` | SDC by mode, and the layout SDC |
 | `flow/` | technology set-up and one script per layout stage, stage settings with their margins |
 | `tools/` | everything that names a particular tool: synthesis script, tool commands, versions |
-| `scripts/` | the floorplan and scan check, the chain length reader, RC correlation and fit, stage margins, route demand and congestion map, the views, timing model and abstract checks |
+| `scripts/` | the floorplan and scan check, the chain length reader, RC correlation and fit, stage margins, route demand and congestion map, the views, timing model and abstract checks, the power breakdown |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -124,6 +124,8 @@ which is the project's sign-off.
     make signoff       # the build, the whole sign-off at 80 MHz and the project's own checks
                        # (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
     make signoff-100   # the same build signed off at the 100 MHz grade
+    make power-breakdown GRADE=100
+                       # a sign-off run's power by cell class, SRAM macro and block (GRADE=80 by default)
     make perf-limit    # the workload at ITER_LIMIT 31, at 12.5 and 10 ns
     make ci            # the CI checks
     make rc-correlation stage-margins route-demand congestion-map
@@ -142,5 +144,5 @@ views the kit lacks or holds several of, the floorplan refusing a second macro m
 check of every bench run and the bad inputs of the performance registers, the pass end and the iteration
 limit, the flow through detailed placement with the floorplan and scan check and its bad inputs, the
 four-state X check and the scan shift simulation with their bad inputs, the clock and reset reports refusing
-a database without their trees, equivalence of the placed netlist with the RTL, and the early sign-off on the
-placed DEF.
+a database without their trees, the power breakdown on a small run and its bad inputs, equivalence of the
+placed netlist with the RTL, and the early sign-off on the placed DEF.
