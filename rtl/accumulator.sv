@@ -176,10 +176,11 @@ module accumulator (
   end
 
   // sum clocks
-  // The sums change only when an iteration starts and when a pair or its
-  // products are taken, at most one cycle in five.
+  // The sums change only when an iteration starts, when a pair is taken, and
+  // in the four product slots of a taken pair. The accept flag holds from one
+  // pair to the next, so the product gate also needs a slot.
   assign sum_enable = iter_start | take;
-  assign product_enable = iter_start | product_take_q;
+  assign product_enable = iter_start | (product_take_q & (|slot_q));
 
   clock_gate u_cg_sum (
     .clk(clk),
