@@ -111,6 +111,53 @@ foreach macro [$block getInsts] {
 global_connect
 puts "sram drivers: $drivers"
 
+# clock gates at their loads
+# An SRAM port 0 gate takes the row slot facing the macro's clock pin, like
+# the pin drivers, and every other gate the centroid of the clock pins that it
+# drives, so that no branch behind a gate is longer than its registers' spread.
+set gates 0
+foreach gate [$block getInsts] {
+    if {![regexp $clock_gate_cells [[$gate getMaster] getName]]} continue
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} { lappend sinks $iterm }
+    }
+    if {![llength $sinks]} { fail "clock gate [$gate getName] drives nothing" }
+    set driver_width [[$gate getMaster] getWidth]
+    set first [lindex $sinks 0]
+    if {[llength $sinks] == 1 && [[[$first getInst] getMaster] isBlock]} {
+        set box [[$first getInst] getBBox]
+        lassign [$first getAvgXY] found x y
+        if {$x - [$box xMin] < $y - [$box yMin] && $x - [$box xMin] < [$box yMax] - $y} {
+            set slot [driver_slot [expr {[$box xMin] - $halo - $driver_width}] [expr {$y - $row_height / 2}] \
+                [expr {-$driver_width}] 0]
+        } elseif {$y - [$box yMin] < [$box yMax] - $y} {
+            set slot [driver_slot [expr {$x - $driver_width / 2}] [expr {[$box yMin] - $halo - $row_height}] \
+                0 [expr {-$row_height}]]
+        } else {
+            set slot [driver_slot [expr {$x - $driver_width / 2}] [expr {[$box yMax] + $halo + $row_height - 1}] \
+                0 $row_height]
+        }
+        lassign $slot x y orient
+        $gate setOrient $orient
+        $gate setLocation $x $y
+        $gate setPlacementStatus FIRM
+    } else {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $sinks]
+        $gate setLocation [expr {$sum_x / $count - $driver_width / 2}] [expr {$sum_y / $count}]
+        $gate setPlacementStatus PLACED
+    }
+    incr gates
+}
+puts "clock gates placed at their loads: $gates"
+
 detailed_placement
 check_placement -verbose
 
