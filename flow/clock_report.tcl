@@ -42,6 +42,44 @@ proc clock_sinks {net} {
     return $sinks
 }
 
+# tree below a clock port: levels of cells to each clock pin, and the tree's
+# buffers and inverters, with those that drive one pin alone
+proc clock_structure {clock_name} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $clock_name] getNet]
+    set depths {}
+    set cells 0
+    set single 0
+    set gates 0
+    set stack [list [list $net 0]]
+    while {[llength $stack]} {
+        lassign [lindex $stack end] net depth
+        set stack [lrange $stack 0 end-1]
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? [continue] : $iterm}}]
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set gate [regexp $::clock_gate_cells $master]
+            if {$gate && [[$iterm getMTerm] getName] ne "CLK"} continue
+            if {!$gate && ([$iterm isClocked] || [[$inst getMaster] isBlock])} {
+                lappend depths $depth
+            } elseif {$gate || [regexp {__(clk)?(buf|inv)} $master]} {
+                if {$gate} { incr gates } else { incr cells }
+                foreach out [$inst getITerms] {
+                    if {[$out getIoType] ne "OUTPUT" || [$out getNet] eq "NULL"} continue
+                    set fanout [expr {[llength [[$out getNet] getITerms]] - 1}]
+                    if {$fanout == 1 && ![regexp $::clock_gate_cells $master]} { incr single }
+                    lappend stack [list [$out getNet] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    if {![llength $depths]} { fail "clock $clock_name reaches no clock pin" }
+    return [format "%-10s tree  clock pins %5d  levels %.1f / %d (mean / max)  buffers and inverters %d, %d of them driving one pin  gates %d" \
+        $clock_name [llength $depths] [expr {[tcl::mathop::+ {*}$depths] / double([llength $depths])}] \
+        [tcl::mathfunc::max {*}$depths] $cells $single $gates]
+}
+
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
 proc report_clocks {stage} {
@@ -80,6 +118,7 @@ proc report_clocks {stage} {
     foreach clock [all_clocks] {
         set clock_name [get_name $clock]
         check_tree $clock_name
+        puts $report [clock_structure $clock_name]
         foreach corner $::corners {
             set registers {}
             foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
