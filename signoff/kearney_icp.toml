@@ -45,9 +45,10 @@ the pin; these pins read 0.064 to 0.080 ns at ss and 0.042 to 0.051 ns at tt, an
 1.5 ns instead"""
 
 [[timing.macro_pin]]
-name = ["u_search.g_lane[1].u_bank.u_macro/addr1[*]", "u_search.g_lane[3].u_bank.u_macro/addr1[*]"]
-reason = """port 1 is unused and its address pins are tied to a constant, so they never switch; on the east
-column the tie net runs round the macro, and the pins read up to 0.089 ns at ss"""
+name = ["*.u_macro/addr1[*]"]
+reason = """port 1 is unused and its clock is held low, and its address pins are tied to a constant, so they
+never switch; they lie on the macro's edge against the core boundary, where the tie net reaches them round the
+macro, and read up to 0.28 ns at ss on the east column and 0.10 ns elsewhere"""
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
