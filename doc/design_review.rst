@@ -3,8 +3,9 @@ Kearney-ICP design review
 
 The plan of the block was reviewed against its requirements before design work started, again when a
 second set of cases was raised against the plan, a third time against the first full sign-off (CR rows), a
-fourth time against release 1.0 (RR rows), and a fifth time against the plan as changed for the 100 MHz grade
-and the band's rail connections (GR rows). Each finding below is a failing case worked through the
+fourth time against release 1.0 (RR rows), a fifth time against the plan as changed for the 100 MHz grade
+and the band's rail connections (GR rows), and a sixth time against the clock gating of release 1.4 (PR
+rows). Each finding below is a failing case worked through the
 plan, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by
 their ``+test=`` argument.
 
@@ -298,3 +299,52 @@ their ``+test=`` argument.
        80 MHz (79,556 cycles), and all 31 at 100 MHz (0.881 ms).
      - ``make perf-limit`` (measured 88,084 cycles to ``irq_pose_done``, listed in ``signoff/pending`` for
        the testbench's own latency check)
+   * - PR-1
+     - The register groups' gate enables took the synchronized core reset (``write_en | ~rst_n``), so the
+       reset net reached logic pins. The reset tree drives reset pins alone and stops the clock tree stage
+       on any other load (build S2's first attempt stopped there).
+     - serious
+     - A flip-flop reset by the core reset holds the three gates open during reset and one cycle after, and
+       each register block keeps its own write condition, so that the extra open cycle writes nothing.
+     - The reset tree of every stage; bench ``+test=core_reset`` and ``+test=protocol``; X check
+   * - PR-2
+     - Port 1's clock held low leaves eight macro clock pins unclocked, which the timer lists and which a
+       clean constraint check must not hide.
+     - serious
+     - The flow's constraint check passes an unclocked register pin only when its net traces back to a tie
+       cell through buffers and inverters, and names the drivers of any other. Sign-off's constraint and
+       clock checks pass with the pins tied (build S2). The clock was not given to port 1, which would cost
+       about 5 mW.
+     - ``make floorplan-cases`` (a port 1 clock fed from a data net fails on that pin); sign-off
+       ``constrained`` and ``clocks``
+   * - PR-3
+     - At 10 ns the SRAM select reached lanes 2 and 3 with +0.755 and +0.789 ns (release 1.3). The port 0
+       gate samples the select one gate delay (0.35 ns at ss) ahead of the macro's clock pin, with a latch
+       setup of 0.31 to 0.55 ns against 0.10 ns at ``csb0``, which leaves -0.06 to +0.21 ns.
+     - serious at 100 MHz
+     - The gate takes the select ahead of the strong pin driver, and the flow places the gate in the row
+       slot facing the macro's clock pin. On build S3 at 10 ns the worst gate enable has +1.03 ns (the
+       flow's timer on the final database) and sign-off's worst setup path, +0.599 ns, ends at the register
+       read select.
+     - Sign-off setup at ss in the 100 MHz grade; the clock report's gate lines
+   * - PR-4
+     - The accumulator's accept flag holds from one pair to the next, so the product-sum gate opened on 67%
+       of the accumulator's clock edges instead of in the four product slots.
+     - minor
+     - The gate's enable also takes a product slot, as every write behind it already did. Product clock
+       edges fell from 1.07e8 to 7.67e7 a second (builds S2 and S3).
+     - Bench; equivalence; the sign-off's workload activity
+   * - PR-5
+     - The read data flip-flops were the worst hold endpoints at ff (+0.100 ns) and now sit behind a gate,
+       which moves their capture about 0.1 ns later unless the tree absorbs it.
+     - minor
+     - The tree balances the gate branches. Hold at sign-off is +0.080 ns on build S3 (release 1.3:
+       +0.096 ns).
+     - Sign-off hold at ff in both modes
+   * - PR-6
+     - The specification still put the SRAM clock pins on the register tree and counted 5,756 flip-flops,
+       where its own table adds to 5,696.
+     - minor
+     - Corrected.
+     - None
+

@@ -495,7 +495,7 @@ clock one gate delay ahead of the registers behind it.
      - a read in the cycle before
      - ``core_clk``
 
-Of the 5,756 flip-flops of the synthesized netlist, 284 on ``core_clk`` and 113 on ``fabric_clk`` stay
+Of the 5,696 flip-flops of the synthesized netlist, 284 on ``core_clk`` and 113 on ``fabric_clk`` stay
 ungated. A register group has its own gate where it holds its value in most cycles of the workload and has at least
 32 flip-flops. A gate draws about as much as two flip-flops that never stop, so a group below that size saves
 little, and each gate adds a branch that the clock tree must balance. The register groups' gates open while
@@ -621,8 +621,9 @@ ends of the met5 straps, which are the block's supply pins. Static drop is held 
 met5 and 1% through met4, the vias and the rails. About 52 mA per rail fed from both ends of the strip needs
 at least 50 um of met5 per net across the height for the first 1%, and the grid has 104 um.
 
-Both clocks enter at the north edge of the logic column. ``core_clk`` has one tree over the whole strip,
-with the SRAM clock pins on the register tree. Full scan uses 8 chains of balanced length, stitched by
+Both clocks enter at the north edge of the logic column. ``core_clk`` has one tree over the whole strip.
+Each SRAM's port 0 clock pin is the only load of its gate, which is placed in the row slot facing the pin, and
+every other gate stands at the centroid of the clock pins that it drives. Full scan uses 8 chains of balanced length, stitched by
 location, with a lockup latch wherever a chain changes clock. The stages of each synchronizer are stitched one
 after another, and a chain changes clock or ends only after a synchronizer's last stage or an ordinary
 flip-flop.
@@ -640,15 +641,19 @@ view's access time with its 10% derate. Standard cells slow about two times from
 have only a typical view, so the design is held to read data at about 7.3 ns, with the access time doubled.
 That leaves about 4.5 ns to a capture flip-flop beside the macro, with no logic before it. At 10 ns the
 falling edge comes at 5.0 ns, read data at about 5.6 ns, and with the access doubled about 6.1 ns, which
-leaves about 3.3 ns. Figures that rest on the typical-only SRAM view are estimates.
+leaves about 3.3 ns. The port 0 gate delays the macro's clock by 0.33 to 0.40 ns at ss, which the clock tree
+takes into its balance, so read data keeps its place in the cycle. The gate samples the select that much
+ahead of the macro, and its latch needs 0.3 to 0.55 ns of setup against the macro's 0.1 ns, so the select
+path has about 0.6 ns less than it had at the macro's pin. Figures that rest on the typical-only SRAM view
+are estimates.
 
 The SRAM address, mask and control pins carry a 0.04 ns slew limit that ordinary repair does not meet at
 ss. Each such pin is driven by a strong driver that the flow places at the pin. That brings the mask and
 control pins within the limit, but the address pins read 0.064 to 0.080 ns at ss and 0.042 to 0.051 ns at tt.
 They are listed as macro pins for sign-off and held to the design's own slew limit instead, which the
-constraints set at the library's default of 1.5 ns on every pin. The unused port 1 has its address pins tied
-to a constant. On the east column the tie net runs round the macro, so those pins are listed too, although
-they never switch. The write-data pins, whose
+constraints set at the library's default of 1.5 ns on every pin. The unused port 1 has its clock held low and its
+address pins tied to a constant. They face the core boundary, where the tie net reaches them round the macro,
+so they are listed too, although they never switch. The write-data pins, whose
 nets run up to 1.5 mm along the strip, each get a buf_4 at the pin as well, so that repair does not leave them
 unbuffered. The read-data capture flip-flops are fixed in the first free row beside each macro's data pins,
 and their nets are kept out of repair.
@@ -698,3 +703,47 @@ Wires are estimated with per-layer resistance and capacitance from the PDK's ext
 factors fitted to extraction on this block (run *RC fit and stage margins*). The resistance comes from the
 rules' resistance tables and the capacitance assumes a neighbour on the next track. Cuts take the kit's
 nominal resistance in every stage.
+
+Power
+-----
+
+Power is judged on the bench's workload run, in which firmware loads the model and index tables over the
+control port and two frames are tracked, the second arriving while the first is tracked (1.93 ms at 80 MHz).
+The activity comes from a zero-delay simulation of the final netlist, and the cells are taken at the typical
+corner (tt, 1.80 V, 25 C). The macros' Liberty gives only their clock-pin energy, 13.8 pJ per edge of each
+clock pin, so the 8 mW that the requirements take for each macro is added on top of it. The implementation
+holds itself to 95 mW at 80 MHz and 102 mW at 100 MHz, as goals of its own sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Share
+     - 80 MHz
+     - 100 MHz
+   * - SRAM macros, the requirements' 8 mW each
+     - 64.0 mW
+     - 64.0 mW
+   * - SRAM clock pins, from their Liberty
+     - 5.3 mW
+     - 6.3 mW
+   * - Flip-flops
+     - 7.7 mW
+     - 9.2 mW
+   * - Clock buffers and inverters
+     - 6.6 mW
+     - 8.0 mW
+   * - Clock gates and latches
+     - 0.1 mW
+     - 0.1 mW
+   * - Other cells
+     - 5.7 mW
+     - 6.8 mW
+   * - Total
+     - 89.3 mW
+     - 94.5 mW
+
+Port 0 of each macro is selected on 12.6% of the workload's cycles in the point buffer, 48.4% in the model
+banks, and 1.4% and 11.3% in the two index macros. Those shares set the macros' clock-pin power, which was
+35.5 mW at 80 MHz with both ports clocked every cycle. The figures are from release 1.4 and are estimates,
+since they rest on the macros' typical-only view.
