@@ -36,7 +36,8 @@ Stages
    * - Detailed placement
      - ``4_detail``
      - A strong driver fixed at every switching SRAM address, mask and control pin and a ``buf_4`` at every
-       write-data pin, then repair and legalization
+       write-data pin, each SRAM port 0 clock gate fixed facing its macro's clock pin and every other clock
+       gate moved to the centroid of its loads, then repair and legalization
    * - Clock tree
      - ``5_cts``
      - One tree for each clock, the reset tree (section Reset tree), constraints read again against the
@@ -69,8 +70,13 @@ the fast corner, so that hold is repaired at the fast one. The SRAM has a typica
 both corners read.
 
 Each stage reports its timing into ``build/reports/N_stage_timing.rpt``, and the stages from the clock tree
-on report the clock trees and the reset tree as well. A stage ends with an error when a constraint matches nothing, a register
-is unclocked, an endpoint is untimed, a macro is illegal or a supply pin is open.
+on report the clock trees and the reset tree as well. The clock report gives each tree's levels, its
+buffers and inverters and how many of them drive one pin, then insertion and skew at each corner, each gate
+branch's offset from the clock's mean and each gate's lead. A stage ends with an error when a constraint
+matches nothing, a register is unclocked, an endpoint is untimed, a macro is illegal or a supply pin is open.
+An unclocked register pin passes only when its net leads back to a tie cell through buffers and inverters,
+which is the case of the SRAMs' port 1 clock. The stage log counts those pins and names the drivers of any
+other.
 
 Scan
 ~~~~

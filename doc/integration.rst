@@ -205,9 +205,24 @@ Clocks and resets
 asynchronous and need no phase relation. Both grades are the same layout, and a chip that clocks the block at
 100 MHz must hold ``core_rst_n`` and the crossings to the 10 ns bounds below in place of 12.5 ns. Both enter at
 the north edge of the logic column, and each has its own tree in the block. The core tree spans the strip. Its
-insertion delay is 4.96 ns at ss at the registers' mean (4.83 to 5.22 ns), with 0.39 ns of skew, and 1.80 ns
-at ff, on release 1.1 (the flow's clock report on the final database). The fabric tree inserts 0.94 ns at ss
-and 0.36 ns at ff. The timing models give these latencies, and the top's tree must allow for them.
+insertion delay is 5.07 ns at ss at the registers' mean (4.92 to 5.17 ns), with 0.25 ns of skew, and 1.84 ns
+at ff, on release 1.4 (the flow's clock report on the final database). The fabric tree inserts 1.15 ns at ss
+and 0.44 ns at ff. The timing models give these latencies, and the top's tree must allow for them.
+
+Inside the block 25 latch-based clock gates (``sky130_fd_sc_hd__sdlclkp``) stop ``core_clk`` to the units,
+register groups and SRAM macros that have no work, and the fabric logic is not gated. Every gate takes
+``scan_en`` as its test enable, so the shift mode clocks every flip-flop and macro on each tester edge, and the
+tester needs no other control. The gates leave the ports' timing and the cycle-level behaviour unchanged.
+
+The SRAM wrapper differs from a plain instance of the macro in three ways that matter to anyone who reuses it:
+
+- Port 1 is never used. Its clock is held low, its select high and its address at 0, so the timer lists its
+  clock pin as unclocked and its address pins as tied.
+- Port 0's clock comes through a gate enabled by the macro's select, so the macro sees a rising edge only at
+  the end of a cycle in which it is selected, and its clock-pin energy follows its use.
+- The read data register beside the macro loads only in the cycle after a read, and holds the last word read
+  in between. A unit that reads it in the cycle after a read gets exactly what a free-running register gave.
+  ``make sram-wrapper`` compares the wrapper with a free-clock macro on random traffic.
 
 ``core_rst_n`` may be asserted and released at any time, with ``core_clk`` running or stopped. Its
 assertion clears the block's two-stage reset synchronizer, which resets the core logic at once, and the core
@@ -280,9 +295,9 @@ and outputs for a 10 fF load.
 In the func mode ``scan_en`` and ``scan_mode`` are held at 0 and the scan inputs are unused. In the shift mode
 both clock ports take one 20 MHz tester clock, ``scan_en`` and ``scan_mode`` are 1, and both resets must be
 held high, since ``scan_mode`` takes ``core_rst_n`` past the reset synchronizer straight to the core
-flip-flops. The tester drives ``scan_in`` and samples ``scan_out`` within 5 ns of the shift edge. Each of the
-8 chains holds 711 flip-flops, with 16 lockup latches where the chains change clock. A chain may start or end
-in either clock domain, and the block's constraints time a chain port into the other domain only within the
+flip-flops. The tester drives ``scan_in`` and samples ``scan_out`` within 5 ns of the shift edge. Seven of
+the 8 chains hold 712 flip-flops and one holds 713, with 16 lockup latches where the chains change clock. A
+chain may start or end in either clock domain, and the block's constraints time a chain port into the other domain only within the
 12.5 ns crossing bound, so a later tester edge is not covered.
 
 Depth stream
