@@ -297,6 +297,33 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - 0
      - 412,287 (45.82%)
      - ee054b2
+   * - `Power recovery`_ (S1)
+     - GDS, signoff --only power,slack at both grades
+     - +2.653 at 12.5 ns, +0.153 at 10 ns (sign-off ss); 94.0 and 100.3 mW
+     - 0 / 0
+     - +0.093
+     - 1,345 gcells
+     - not run
+     - n/a
+     - 913dfc8 with the constraint check as of e55350d
+   * - `Power recovery`_ (S2)
+     - GDS, signoff --only power,slack at both grades; full sign-off at 80 MHz
+     - +2.840 at 12.5 ns, +0.340 at 10 ns; 89.0 and 94.1 mW
+     - 0 / 0
+     - +0.103
+     - not kept
+     - 1 (m3.7)
+     - 425,240 sign-off cell area
+     - 7e71006
+   * - `Power recovery`_ (S3)
+     - GDS, signoff --only power,slack at both grades, electrical and DRC at 80 MHz
+     - +3.099 at 12.5 ns, +0.599 at 10 ns; 89.3 and 94.5 mW
+     - 0 / 0
+     - +0.080
+     - 721 gcells
+     - 0
+     - n/a
+     - 1b778ed (the same final DEF as 95b55af)
 
 .. _Synthesis cell count: synthesis-cell-count.rst
 .. _Placement at the estimated outline: placement-estimated-outline.rst
@@ -316,3 +343,4 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
 .. _Release 1.2: release-1.2.rst
 .. _100 MHz grade: speed-grade.rst
 .. _Release 1.3: release-1.3.rst
+.. _Power recovery: power-recovery.rst
