@@ -57,7 +57,7 @@ GDS_INPUTS = flow/gds.py $(BUILD)/9_final.def $(GDS_LEFS) $(GDS_CELLS)
 digest = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all tech tech-cases floorplan-cases floorplan-data-clock-case sram-wrapper sram-wrapper-cases synth floorplan place detail cts groute route eco final gds ci equiv check-floorplan check-floorplan-cases clean \
+.PHONY: all tech tech-cases floorplan-cases floorplan-data-clock-case sram-wrapper sram-wrapper-cases reset-write reset-write-cases synth floorplan place detail cts groute route eco final gds ci equiv check-floorplan check-floorplan-cases clean \
 	clocks clock-cases reset-cases scan-shift-final check-floorplan-routed signoff signoff-100 check-tools \
 	model-check function early picture xcheck xcheck-cases scan-shift scan-shift-cases FORCE
 .DELETE_ON_ERROR:
@@ -272,6 +272,24 @@ sram-wrapper-cases:
 		$(BUILD)/reports/sram_macro_clock_free.log); test $$? = 1
 	awk '/^sram wrapper:/ { found = 1; same = ($$8 == $$13) } END { exit (!found || same) }' $(BUILD)/reports/sram_macro_clock_free.log
 
+# A core reset alone straight after a register write leaves that register at
+# its reset value, although the crossing still holds the write, for each of
+# the 14 configuration registers. The case lets the configuration block write
+# in every clocked cycle, as the gate's open cycle after reset would then do,
+# and must fail on every one of them.
+reset-write:
+	mkdir -p $(BUILD)/reports
+	$(call run_sim,tb_core_reset_write,$(SYNTH_FILES) verif/tb_core_reset_write.sv,$(BUILD)/reports/reset_write.log)
+	grep -qx 'BENCH PASS' $(BUILD)/reports/reset_write.log
+
+reset-write-cases:
+	mkdir -p $(BUILD)/reports $(BUILD)/cases
+	sed -f tests/cases/reset_write/config_write_always.sed rtl/regs.sv > $(BUILD)/cases/regs_write_always.sv
+	! cmp -s rtl/regs.sv $(BUILD)/cases/regs_write_always.sv
+	$(call run_sim,tb_core_reset_write,$(patsubst rtl/regs.sv,$(BUILD)/cases/regs_write_always.sv,$(SYNTH_FILES)) \
+		verif/tb_core_reset_write.sv,$(BUILD)/reports/reset_write_always.log); test $$? = 1
+	test $$(grep -c '^after core reset: 0x00[1-7][0-9a-f] read ' $(BUILD)/reports/reset_write_always.log) = 14
+
 # a pattern through every scan chain of the stitched netlist, out after exactly its reported length
 SCAN_NETLIST ?= $(BUILD)/3_place.v
 SCAN_CHAINS = $(BUILD)/reports/3_scan_chains.rpt
@@ -301,7 +319,7 @@ check-tools:
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-ci: model-check function sram-wrapper sram-wrapper-cases tech-cases floorplan-cases perf-cases xcheck xcheck-cases check-floorplan check-floorplan-cases scan-shift scan-shift-cases clock-cases \
+ci: model-check function sram-wrapper sram-wrapper-cases reset-write reset-write-cases tech-cases floorplan-cases perf-cases xcheck xcheck-cases check-floorplan check-floorplan-cases scan-shift scan-shift-cases clock-cases \
 	reset-cases power-breakdown-cases equiv early
 
 # skew, insertion delay and the port registers' distance from the mean

@@ -92,3 +92,10 @@ reason = "held address, write flag and data of a request; the core half takes th
 scheme = "qualified"
 from = ["u_bridge.rdata_q", "u_bridge.err_q"]
 reason = "held read data and error flag of an answer; the fabric half takes them only once it sees the synchronized acknowledge, and they do not change until the request falls"
+
+# a core reset alone straight after a register write, which the locked bench
+# does not make
+[[extra_bench]]
+top = "tb_core_reset_write"
+files = ["verif/tb_core_reset_write.sv"]
+plusargs = ["+test=core_reset_write"]
