@@ -26,6 +26,11 @@ estimate_parasitics -placement
 # repair
 repair_design
 repair_timing -setup -setup_margin $clock_setup_margin
+
+# Cells that placement upsized beyond what the built tree needs go back down,
+# keeping the stage's margin, so that repair's area stays within the outline's
+# utilization.
+repair_timing -recover_power 100 -setup_margin $clock_setup_margin
 repair_hold $clock_hold_margin
 detailed_placement
 check_placement -verbose

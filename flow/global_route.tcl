@@ -26,6 +26,11 @@ repair_antennas $tech_diode_cell -ratio_margin $antenna_ratio_margin
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
+
+# Cells that the earlier stages upsized beyond what the routed estimate needs
+# go back down, keeping the stage's margin, so that repair's area stays
+# within the outline's utilization.
+repair_timing -recover_power 100 -setup_margin $route_setup_margin
 set_forecast fast
 estimate_parasitics -global_routing
 repair_hold $route_hold_margin
