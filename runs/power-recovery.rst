@@ -76,7 +76,23 @@ S3
     pair to the next (PR-4), and detailed placement sets each SRAM port 0 gate in the row slot facing the
     macro's clock pin and every other gate at the centroid of its loads. The flow's extraction gives +1.03 ns
     to the worst gate enable at 10 ns (the lane 1 and index 0 macro gates), and sign-off's worst path at
-    10 ns ends at the register read select, +0.599 ns.
+    10 ns ends at the register read select, +0.599 ns. A full sign-off of the same layout (rebuilt from
+    95b55af with the same final DEF) passed every check, but the project's floorplan check failed: the routed
+    cells took 46.9% of the free core, over a point from the outline's 45%. The global route's repair had
+    added 16,800 um2 (release 1.3: 7,900), most of it in passes that chased one endpoint below the stage's
+    margin.
+
+S4a, S4b
+    Aiming the stages up to the detailed route at 10.75 and 11 ns in place of 10.5 ns gave 46.4% with
+    +0.244 ns at 10 ns, and 46.0% with -0.046 ns. A later aim takes area out of every stage, but the ECO
+    stage cannot win back the register read select at 10 ns.
+
+S5a, S5b, S5c, S6a
+    After its setup repair, a stage gives spare slack back as area with ``repair_timing -recover_power``,
+    keeping its own margin. At the global route alone (S5a, 10.5 ns) the routed cells took 46.5% with
+    +0.396 ns at 10 ns, at 10.75 ns (S5b) 46.3% with +0.275 ns, at the clock tree and the global route (S5c,
+    10.5 ns) 45.99% with +0.295 ns, and at detailed placement too (S6a) 46.1%. S5c is the only build that
+    meets the outline, and it is kept.
 
 .. list-table::
    :header-rows: 1
@@ -117,10 +133,53 @@ S3
      - +0.599 ns
      - +0.080 ns
      - 721
+   * - S4a, 10.75 ns aim
+     - 89.8 mW
+     - 95.1 mW
+     - +2.744 ns
+     - +0.244 ns
+     - +0.097 ns
+     - not read
+   * - S4b, 11 ns aim
+     - 89.7 mW
+     - 94.9 mW
+     - +2.454 ns
+     - -0.046 ns
+     - +0.091 ns
+     - not read
+   * - S5a
+     - 89.2 mW
+     - 94.3 mW
+     - +2.896 ns
+     - +0.396 ns
+     - +0.084 ns
+     - not read
+   * - S5b
+     - 89.8 mW
+     - 95.0 mW
+     - +2.775 ns
+     - +0.275 ns
+     - +0.096 ns
+     - not read
+   * - S5c
+     - 88.9 mW
+     - 94.0 mW
+     - +2.795 ns
+     - +0.295 ns
+     - +0.080 ns
+     - not read
 
 Power is sign-off's ``power_mw`` at tt on the workload, and setup and hold are sign-off's at ss and ff.
 Overflow counts the gcells over the adjusted capacity at the global route. S2's database was rebuilt as S3
-before its overflow was read.
+before its overflow was read. Routed utilization, by the project's floorplan check: S3 46.9%, S4a 46.38%,
+S4b 45.99%, S5a 46.48%, S5b 46.33%, S5c 45.99%, S6a 46.06%; release 1.3 had 45.82%.
+
+Every build from S4a on varies by a few tenths of a point and a few tenths of a nanosecond with any change
+upstream, because placement moves. The design sits at the outline's upper edge at the 10.5 ns aim, as release
+1.3 did, and the 100 MHz grade's worst path, the register read select, is one whose long nets the flow's
+extraction reads about 0.28 ns more optimistic than sign-off (run *100 MHz grade*), so the ECO stage does not
+see it miss. The setup target of +0.30 ns at 10 ns and the outline's 46% were not met together in these
+attempts.
 
 .. list-table::
    :header-rows: 1

@@ -324,6 +324,60 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - 0
      - n/a
      - 1b778ed (the same final DEF as 95b55af)
+   * - `Power recovery`_ (S4a)
+     - GDS, signoff --only power,slack at both grades
+     - +2.744 at 12.5 ns, +0.244 at 10 ns; stages aimed at 10.75 ns
+     - 0 / 0
+     - +0.097
+     - not read
+     - not run
+     - 46.38% routed
+     - ab0b428 with a 10.75 ns aim
+   * - `Power recovery`_ (S4b)
+     - GDS, signoff --only power,slack at both grades
+     - +2.454 at 12.5 ns, -0.046 at 10 ns; stages aimed at 11 ns
+     - 0 / 0
+     - +0.091
+     - not read
+     - not run
+     - 45.99% routed
+     - ab0b428 with an 11 ns aim
+   * - `Power recovery`_ (S5a)
+     - GDS, signoff --only power,slack at both grades
+     - +2.896 at 12.5 ns, +0.396 at 10 ns; recovery at the global route
+     - 0 / 0
+     - +0.084
+     - not read
+     - not run
+     - 46.48% routed
+     - ab0b428 with the global route's recovery
+   * - `Power recovery`_ (S5b)
+     - GDS, signoff --only power,slack at both grades
+     - +2.775 at 12.5 ns, +0.275 at 10 ns; as S5a, aimed at 10.75 ns
+     - 0 / 0
+     - +0.096
+     - not read
+     - not run
+     - 46.33% routed
+     - ab0b428 with S5a's recovery and a 10.75 ns aim
+   * - `Power recovery`_ (S5c)
+     - GDS, signoff --only power,slack at both grades
+     - +2.795 at 12.5 ns, +0.295 at 10 ns; recovery at the clock tree and the global route
+     - 0 / 0
+     - +0.080
+     - not read
+     - not run
+     - 45.99% routed
+     - 00d4e9b
+   * - `Power recovery`_ (S6a)
+     - GDS, floorplan check
+     - +0.901 at 10.5 ns (flow); S5c with recovery at detailed placement too
+     - 0 / 0
+     - n/a
+     - not read
+     - not run
+     - 46.06% routed
+     - 00d4e9b with recovery at detailed placement
 
 .. _Synthesis cell count: synthesis-cell-count.rst
 .. _Placement at the estimated outline: placement-estimated-outline.rst
