@@ -41,11 +41,11 @@ Stages
    * - Clock tree
      - ``5_cts``
      - One tree for each clock, the reset tree (section Reset tree), constraints read again against the
-       built trees, setup and hold repair
+       built trees, setup repair, recovery of spare slack as area, hold repair
    * - Global route
      - ``6_groute``
-     - Global route, antenna diodes, repair on the routed estimate, and a fresh global route of the whole
-       design
+     - Global route, antenna diodes, repair on the routed estimate with recovery of spare slack as area,
+       and a fresh global route of the whole design
    * - Detailed route
      - ``7_route``
      - Detailed route of the global route's netlist and placement, with no repair, then fill and extraction
@@ -64,6 +64,11 @@ Stages
      - ``views/``
      - Abstract, timing models, parasitics, mode constraints, netlist and GDS for the chip
        (*Kearney-ICP integration notes*, section Hand-off views)
+
+After setup repair, the clock tree and global route stages size cells down wherever slack exceeds the
+stage's margin, so that the area that earlier stages spent on paths the new wires no longer need is given
+back. Without it the clock-gated design took 46.9% of the free core, over the outline's point around 45%
+(run *Power recovery*).
 
 Placement repairs setup at the slow corner alone. From the clock tree on, every stage loads the slow and
 the fast corner, so that hold is repaired at the fast one. The SRAM has a typical timing view only, which
