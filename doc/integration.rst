@@ -187,8 +187,14 @@ end only drops four times as much at its far end as one fed at both does at its 
 whole length over the macros, so the block needs no other connection.
 
 The block's share of the static IR-drop budget is 2% per rail, counted from these pins, with 8 mW taken for
-each SRAM macro. Sign-off measured 0.52% (9.41 mV) on VPWR and 0.60% (10.8 mV) on VGND at 127.3 mW on release 1.1. The chip's own drop up to the pins comes
-on top of the block's.
+each SRAM macro. Sign-off measured 0.41% (7.34 mV) on VPWR and 0.38% (6.80 mV) on VGND at 88.9 mW at 80 MHz,
+and 0.48% (8.64 mV) and 0.46% (8.22 mV) at 94.0 mW at 100 MHz, on release 1.4. The chip's own drop up to the
+pins comes on top of the block's.
+
+The block draws 88.9 mW at 80 MHz and 94.0 mW at 100 MHz on the sign-off's workload (tables loaded, two frames
+tracked, typical corner), of which 64 mW is the 8 mW per SRAM macro that the requirements take. The macros'
+Liberty adds 5.3 and 6.3 mW of clock-pin power, which follows how often each macro is selected. The
+specification's section Power gives the shares.
 
 Keep-outs
 ---------
@@ -205,7 +211,7 @@ Clocks and resets
 asynchronous and need no phase relation. Both grades are the same layout, and a chip that clocks the block at
 100 MHz must hold ``core_rst_n`` and the crossings to the 10 ns bounds below in place of 12.5 ns. Both enter at
 the north edge of the logic column, and each has its own tree in the block. The core tree spans the strip. Its
-insertion delay is 5.07 ns at ss at the registers' mean (4.92 to 5.17 ns), with 0.25 ns of skew, and 1.84 ns
+insertion delay is 5.14 ns at ss at the registers' mean (4.97 to 5.23 ns), with 0.26 ns of skew, and 1.86 ns
 at ff, on release 1.4 (the flow's clock report on the final database). The fabric tree inserts 1.15 ns at ss
 and 0.44 ns at ff. The timing models give these latencies, and the top's tree must allow for them.
 

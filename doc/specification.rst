@@ -731,17 +731,17 @@ holds itself to 95 mW at 80 MHz and 102 mW at 100 MHz, as goals of its own sign-
      - 7.7 mW
      - 9.2 mW
    * - Clock buffers and inverters
-     - 6.6 mW
-     - 8.0 mW
+     - 6.5 mW
+     - 7.9 mW
    * - Clock gates and latches
      - 0.1 mW
      - 0.1 mW
    * - Other cells
-     - 5.7 mW
-     - 6.8 mW
+     - 5.3 mW
+     - 6.4 mW
    * - Total
-     - 89.3 mW
-     - 94.5 mW
+     - 88.9 mW
+     - 94.0 mW
 
 Port 0 of each macro is selected on 12.6% of the workload's cycles in the point buffer, 48.4% in the model
 banks, and 1.4% and 11.3% in the two index macros. Those shares set the macros' clock-pin power, which was

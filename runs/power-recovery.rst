@@ -310,6 +310,11 @@ is one layout):
      - 4.92 / 5.07 / 5.17 ns
      - 0.251 ns
 
+Release 1.4 is S5c's layout, whose tree is S3's (the recovery comes after the tree is built): 13.0 / 15
+levels, 439 buffers and inverters, 49 driving one pin, insertion 4.97 / 5.14 / 5.23 ns and skew 0.256 ns at
+ss, 1.86 ns and 0.130 ns at ff. Its clock network (buffers, inverters and gates) draws 6.65 mW at 80 MHz and
+8.06 mW at 100 MHz, against 9.48 and 11.60 mW on release 1.3.
+
 Placing the gates at their loads took S3's tree to fewer buffers, fewer single-pin ones and less skew than
 S2, and gave the 100 MHz grade +0.26 ns more, so it was kept. It did not give fewer levels or less insertion.
 The insertion is set by the branches behind the search and solver gates, whose registers span 2.4 and 1.6 mm
@@ -326,3 +331,5 @@ Not done or not checked
 - The read data register's gating is checked by ``make sram-wrapper`` against a free-clock macro on random
   traffic, not by a proof, and not inside the sign-off's bench, which may not reach into the design.
 - Fewer levels and less insertion were not reached (see above).
+- Setup at 10 ns on release 1.4 is +0.295 ns, 5 ps under the +0.30 ns aim, set by the register read select.
+  Four attempts (S4a, S4b, S5a, S5b) and S6a traded it against the outline's utilization, and none met both.

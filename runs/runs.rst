@@ -378,6 +378,15 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - not run
      - 46.06% routed
      - 00d4e9b with recovery at detailed placement
+   * - `Release 1.4`_
+     - GDS, SIGNOFF PASS at 80 and 100 MHz (release bars)
+     - +2.795 at 12.5 ns, +0.295 at 10 ns (sign-off ss); 88.9 and 94.0 mW
+     - 0 / 0
+     - +0.080
+     - 600 gcells over the adjusted capacity, none over the tracks
+     - 0
+     - 413,826 (45.99%)
+     - 00d4e9b
 
 .. _Synthesis cell count: synthesis-cell-count.rst
 .. _Placement at the estimated outline: placement-estimated-outline.rst
@@ -398,3 +407,4 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
 .. _100 MHz grade: speed-grade.rst
 .. _Release 1.3: release-1.3.rst
 .. _Power recovery: power-recovery.rst
+.. _Release 1.4: release-1.4.rst
