@@ -302,7 +302,8 @@ In the func mode ``scan_en`` and ``scan_mode`` are held at 0 and the scan inputs
 both clock ports take one 20 MHz tester clock, ``scan_en`` and ``scan_mode`` are 1, and both resets must be
 held high, since ``scan_mode`` takes ``core_rst_n`` past the reset synchronizer straight to the core
 flip-flops. The tester drives ``scan_in`` and samples ``scan_out`` within 5 ns of the shift edge. Seven of
-the 8 chains hold 712 flip-flops and one holds 713, with 16 lockup latches where the chains change clock. A
+the 8 chains hold 712 flip-flops and one holds 713, with 16 lockup latches where the chains change clock.
+These are release 1.4's lengths. Release 1.5 adds its 17 + 1 flip-flops to the chains. A
 chain may start or end in either clock domain, and the block's constraints time a chain port into the other domain only within the
 12.5 ns crossing bound, so a later tester edge is not covered.
 
@@ -310,7 +311,9 @@ Depth stream
 ------------
 
 The receiver must tolerate ``depth_ready`` low for the length of a track (up to 0.75 ms with 20 iterations
-of 512 points at 80 MHz, 1.10 ms with 31 at 80 MHz and 0.881 ms with 31 at 100 MHz) after each frame that is tracked, and during a core reset. The block loses no pixel that it
+of 512 points at 80 MHz, 0.881 ms with 31 at 100 MHz, and at 80 MHz with 31 either 1.10 ms without a track
+budget or under 1 ms with the budget of section Track budget) after each frame that is tracked, and during a
+core reset. The block loses no pixel that it
 has taken. A receiver that cannot stall should send frames no faster than the tracker runs.
 
 Hand-off views
@@ -419,13 +422,10 @@ Firmware
 1. After a reset of either domain, wait until ``LINK.CORE_READY`` is set before a core register or table is
    accessed.
 2. With ``CTRL`` clear, load the voxel index and model banks, and program the intrinsics, frame size,
-   stride, depth range, gate and solver parameters, and an initial pose.
+   stride, depth range, gate and solver parameters, the track budget, and an initial pose.
 3. Set ``IRQ_ENABLE.POSE_DONE``, then ``CTRL.INTAKE_EN`` and ``CTRL.TRACK_EN``.
 4. On each interrupt, read ``RESULT_TRACK``, the result words, and ``RESULT_TRACK`` again, and repeat if the
    two differ. Clear ``EVENTS.POSE_DONE`` by writing 1.
-
-A track must end within the guidance loop's 1 ms, so ``ITER_LIMIT`` is set to at most 28 at 80 MHz. At
-100 MHz every value up to 31 fits (0.881 ms).
 
 The model tables are prepared off line. For each voxel, firmware lists up to 16 model points nearest to the
 voxel, nearest first, packed four to a row in banks 0 to 3, and points the voxel's index entry at its first
@@ -439,3 +439,39 @@ Frame geometry, depth range and intrinsics should be changed with ``CTRL.INTAKE_
 parameters between tracks. The running pose is kept from track to track. Its rotation is not
 re-orthonormalized by the block, so firmware that tracks for long periods can write an orthonormalized
 estimate between tracks.
+
+Track budget
+------------
+
+The guidance loop needs ``irq_pose_done`` within 1 ms of the frame's last transfer. ``TRACK_BUDGET`` bounds
+the track's cycle count, and the specification's section Interrupt latency derives the value for each grade
+as 1 ms of core cycles less the interrupt's worst-case latency:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Grade
+     - 1 ms
+     - Latency
+     - ``TRACK_BUDGET``
+   * - 80 MHz
+     - 80,000 cycles
+     - 5 cycles
+     - 79,995 (0x1387B)
+   * - 100 MHz
+     - 100,000 cycles
+     - 7 cycles
+     - 99,993 (0x18699)
+
+With the budget programmed, ``ITER_LIMIT`` can take any value up to 31 at either grade. On the workload's
+512-point frames at ``ITER_LIMIT`` 31, the budget ends the track after 28 iterations at 80 MHz, and at
+100 MHz the limit ends it after 31 first. The budget is not a timer. It stops a track only between
+iterations, and the first iteration always runs, so a track whose first iteration alone is longer than the
+budget still runs that iteration.
+
+A track stopped by the budget reports ``RESULT_STATUS.STOP`` = 2 with ``RESULT_STATUS.BUDGET`` set. Its
+result is written as at the limit, after fewer iterations than ``ITER_LIMIT`` allows
+(``RESULT_STATUS.ITERATIONS`` gives the count). Every other stop clears ``BUDGET``. A write to
+``TRACK_BUDGET`` during a track applies from that track's next check. A core reset clears it to 0, which is
+no budget, so firmware programs it again with the other registers. A fabric reset leaves it.

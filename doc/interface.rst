@@ -196,7 +196,9 @@ read after a write to the same address returns the written value.
 Register map
 ------------
 
-Offsets are within the block's 64 KiB window. Reserved bits read 0 and are ignored on write. Reset values
+Offsets are within the block's 64 KiB window. Reserved bits read 0 and are ignored on write. ``TRACK_BUDGET``
+(0x007C) and ``RESULT_STATUS.BUDGET`` are new in release 1.5. Release 1.4 does not name 0x007C and answers
+it with a two-cycle ERROR. Reset values
 are those after a reset of the domain that holds the register (``ID`` and ``LINK`` are fabric side, all
 others core side).
 
@@ -332,6 +334,11 @@ others core side).
      - 0x00400040
      - [15:0] ``ROT``, [31:16] ``TRANS``: a track has converged when every increment component is below
        these
+   * - 0x007C
+     - ``TRACK_BUDGET``
+     - RW
+     - 0
+     - [16:0] Budget of a track in ``core_clk`` cycles, counted as ``PERF_TRACK`` counts. 0 is no budget
    * - 0x0080 to 0x00A0
      - ``POSE_R00`` to ``POSE_R22``
      - RW
@@ -357,9 +364,10 @@ others core side).
      - ``RESULT_STATUS``
      - RO
      - 0
-     - [1:0] ``STOP``: 0 none yet, 1 converged, 2 iteration limit, 3 error.
+     - [1:0] ``STOP``: 0 none yet, 1 converged, 2 iteration limit or budget, 3 error.
        [3:2] ``ERROR``: 0 none, 1 fewer than six pairs, 2 pivot below floor, 3 increment above maximum.
-       [8:4] ``ITERATIONS`` run, the failing one included. [25:16] ``PAIRS`` accepted in the last iteration
+       [8:4] ``ITERATIONS`` run, the failing one included. [9] ``BUDGET``: the track stopped at
+       ``TRACK_BUDGET`` (``STOP`` is 2). [25:16] ``PAIRS`` accepted in the last iteration
    * - 0x00F4
      - ``RESULT_RESIDUAL``
      - RO
@@ -441,6 +449,9 @@ Requests that meet
        ``CTRL.INTAKE_EN`` clear
    * - Write to a tracking parameter while a track runs
      - Takes effect at once. The results of that track are undefined
+   * - Write to ``TRACK_BUDGET`` while a track runs
+     - Takes effect at the track's next budget check, after the iteration that is running. The results of
+       that track are defined (*Kearney-ICP specification*, section Stopping)
    * - Write of 1 to an ``EVENTS`` bit in the cycle in which its event occurs
      - The new event is kept (set wins over clear)
    * - Table or ``POSE_*`` access that reaches the core in the cycle in which a track starts

@@ -343,10 +343,28 @@ performance registers of a track therefore read
 and a frame with no point gives ``PERF_TRACK = 9`` and 0 in the other two. For 512 points and 20
 iterations every iteration but the last takes 2,841 cycles, the last 2,830, and ``PERF_TRACK`` is 56,828.
 A track of N iterations over 512 points therefore ends 19 + 2,841 (N - 1) + 2,830 cycles after its frame.
-Within the guidance loop's 1 ms, ``ITER_LIMIT`` may be at most 28 at 80 MHz (79,556 cycles), and any value up
-to 31 at 100 MHz (88,079 cycles, 0.881 ms).
+At ``ITER_LIMIT`` 31 that is 88,079 cycles, 1.101 ms at 80 MHz and 0.881 ms at 100 MHz. The guidance loop's
+1 ms is kept at both grades by the track budget that *Interrupt latency* gives, whatever ``ITER_LIMIT`` is.
 The interrupt level is set one cycle after the track ends and reaches ``irq_pose_done`` as *Crossing*
 describes.
+
+The budget check of step 7 in *Stopping* uses the same counts. After iteration ``k`` (counted from 0), with
+``TRACK_BUDGET`` = ``B`` not 0:
+
+.. code-block:: none
+
+   t   = the PERF_TRACK that the track would give if it stopped after iteration k
+   L_k = 5 Np + S_k + 31        iteration k's count up to the next iteration's first point
+   the track stops if t + L_k > B
+
+``t + L_k`` is the ``PERF_TRACK`` that the track would reach if its next iteration were its last and took
+as many cycles as iteration ``k``. A check follows only an iteration whose solve ran to the end, and no
+later iteration is longer, so ``PERF_TRACK`` exceeds the budget only when the first iteration alone does.
+For equal solve lengths the prediction is exact: a budget equal to a track's ``PERF_TRACK`` lets the track
+run, and one cycle less stops it one iteration earlier. For example, 512 points at ``ITER_LIMIT`` 2 give
+``PERF_TRACK`` = 19 + 2,841 + 2,830 = 5,690. At the check after the first iteration, t = 19 + 2,830 = 2,849
+and ``L_0`` = 2,841, so ``t + L_0`` = 5,690. A budget of 5,690 runs both iterations, and 5,689 stops the
+track after the first, with ``PERF_TRACK`` 2,849.
 
 Stopping
 --------
@@ -359,12 +377,24 @@ After the last pair of an iteration is summed, in this order:
 4. The increment is composed into the running pose.
 5. Every ``|x_i|`` below ``STEP_EPS.ROT`` (i < 3) or ``STEP_EPS.TRANS`` (i >= 3): the track stops, converged.
 6. The iteration's index plus one reaches ``ITER_LIMIT``: the track stops at the limit.
-7. Otherwise the next iteration starts, with ``S_prev = S`` and ``N_prev = N``.
+7. ``TRACK_BUDGET`` is not 0 and ``t + L_k`` of *Solver timing* is above it: the track stops at the budget.
+8. Otherwise the next iteration starts, with ``S_prev = S`` and ``N_prev = N``.
 
 An error leaves the running pose as the previous iteration left it. When a track stops, the running pose,
 the stop cause, the iteration count, ``N`` and ``S`` are copied to the result registers, ``TRACK_COUNT``
 is incremented and ``EVENTS.POSE_DONE`` is set, all in one cycle. A frame with no point ends its first
 iteration with error "few pairs".
+
+The budget is checked only after an iteration, so the first iteration always runs, and a stop that steps
+1 to 6 find in the same iteration wins over it. A budget stop ends the track exactly as a limit stop does,
+with ``RESULT_STATUS.STOP`` = 2, and also sets ``RESULT_STATUS.BUDGET``. Every other stop writes ``BUDGET``
+as 0. With ``TRACK_BUDGET`` at 0 there is no budget, and step 7 never stops a track.
+
+The comparison of step 7 is registered one cycle ahead of the check, from the counters' values of the next
+cycle, so each check uses ``TRACK_BUDGET`` as it stood in the cycle before the check. A write during a track
+therefore takes effect at that track's next check, and a write that lands in the cycle of a check takes
+effect at the check after it. A core reset clears the register, and the first access that is answered
+OKAY after the reset reads 0. A fabric reset alone leaves it unchanged.
 
 Pipeline and throughput
 -----------------------
@@ -510,6 +540,10 @@ enable is a flip-flop set by a read in the cycle before. Read data therefore rea
 cycle as before. Between reads the register holds the last word read, where it used to load the macro's
 output, which is undefined after a cycle without a read, and no unit reads it then.
 
+The flip-flop counts in this section are release 1.4's. Release 1.5 adds 17 + 1 flip-flops:
+``TRACK_BUDGET`` in the configuration registers' group and ``RESULT_STATUS.BUDGET`` in the result group,
+each behind its group's gate.
+
 Crossing
 --------
 
@@ -536,6 +570,68 @@ flip-flop, which drives ``irq_pose_done``.
 
 Every crossing signal is a single bit that is stable while its partner waits, so each is bounded by
 ``set_max_delay`` of one core period and needs no other exception.
+
+Interrupt latency
+~~~~~~~~~~~~~~~~~
+
+A track ends on the core edge that writes its result registers, ``PERF_TRACK`` cycles after the frame's
+last transfer, and the interrupt level is set on the next core edge. The first synchronizer stage takes the
+level at the first ``fabric_clk`` edge after it, up to one fabric period (20 ns) later, and the second stage
+and the output flip-flop take it on the next two edges. ``irq_pose_done`` therefore rises more than 40 ns
+and at most 60 ns after the level. The latency below is counted in core cycles from the track's end to the
+core cycle in which ``irq_pose_done`` is first seen high. The testbench predicts it from the edge times: a
+``fabric_clk`` edge at the same time as the level's core edge misses the level, and a core edge at the same
+time as the rise sees it. Swept over every phase of ``fabric_clk`` in 1 ps steps, that arithmetic gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 24 16 28
+
+   * - Grade
+     - Core period
+     - Latency, cycles
+     - Worst case
+     - ``TRACK_BUDGET`` for 1 ms
+   * - 80 MHz
+     - 12.5 ns
+     - 4 or 5
+     - 5
+     - 79,995
+   * - 100 MHz
+     - 10 ns
+     - 5 or 6, 7 with coincident edges
+     - 7
+     - 99,993
+
+At 10 ns the latency reaches 7 only when a ``fabric_clk`` edge coincides with the core edge that sets the
+level. The bench measures ``irq_pose_done`` 88,084 cycles after the frame's last transfer for a track of
+``PERF_TRACK`` 88,079 at 12.5 ns (run *100 MHz grade*), a latency of 5 cycles, which the prediction gives
+for that phase.
+
+For ``irq_pose_done`` to be seen within 1 ms of the frame's last transfer, that is within 80,000 cycles at
+12.5 ns and 100,000 at 10 ns, ``TRACK_BUDGET`` is programmed to those counts less the worst-case latency.
+Since ``PERF_TRACK`` stays within the budget once the first iteration fits, the interrupt then comes in
+time for any ``ITER_LIMIT``. The workload's first frame (512 points) at ``ITER_LIMIT`` 31 gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 34 14 24
+
+   * - Grade
+     - Budget
+     - Stop
+     - ``PERF_TRACK``
+     - ``irq_pose_done`` after the frame
+   * - 80 MHz
+     - 79,995
+     - budget after 28 iterations (``STOP`` 2, ``BUDGET`` 1): 79,556 + 2,841 is above 79,995
+     - 79,556
+     - 79,560 or 79,561 cycles (0.995 ms at most)
+   * - 100 MHz
+     - 99,993
+     - limit after 31 iterations (``STOP`` 2, ``BUDGET`` 0)
+     - 88,079
+     - 88,084 to 88,086 cycles (0.881 ms at most)
 
 Memories
 --------

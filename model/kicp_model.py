@@ -23,7 +23,13 @@ RESET_VALUES = {
     "POSE_R10": 0, "POSE_R11": 0x4000, "POSE_R12": 0,
     "POSE_R20": 0, "POSE_R21": 0, "POSE_R22": 0x4000,
     "POSE_T0": 0, "POSE_T1": 0, "POSE_T2": 0,
+    "TRACK_BUDGET": 0,
 }
+
+# reserved bits that read 0
+CONFIG_MASKS = {"TRACK_BUDGET": 0x1FFFF}
+
+BUDGET_NAME = "TRACK_BUDGET"
 
 CTRL_INTAKE_EN = 1
 CTRL_TRACK_EN = 2
@@ -41,6 +47,8 @@ ERROR_STEP = 3
 EVENT_POSE_DONE = 1
 EVENT_SHORT_FRAME = 2
 EVENT_OVERFLOW = 4
+
+STATUS_BUDGET = 1 << 9
 
 MAX_POINTS = 512
 GRID_CENTRE = 512
@@ -240,6 +248,18 @@ def track_cycles(points, solves):
     return point, max(iterations), FIRST_POINT_CYCLES + sum(iterations)
 
 
+# PERF_TRACK that the track would reach if one more iteration as long as the last one ended it
+def budget_forecast(points, solves):
+    spent = track_cycles(points, solves)[2]
+    return spent + POINT_CYCLES * points + solves[-1] + ITERATION_EXTRA_CYCLES
+
+
+# TRACK_BUDGET follows the other words of config.hex only when it is set, so that a case without a budget
+# keeps its 24 words
+def config_file_names(config):
+    return CONFIG_NAMES + ((BUDGET_NAME,) if config.get(BUDGET_NAME, 0) else ())
+
+
 def compose(rotation, translation, increment):
     w = increment[:3]
     t = increment[3:]
@@ -276,9 +296,7 @@ class Block:
         self.config["CTRL"] = CTRL_INTAKE_EN | CTRL_TRACK_EN
         if config:
             for name, value in config.items():
-                if name not in self.config:
-                    raise KeyError(f"unknown register {name}")
-                self.config[name] = word32(value)
+                self.write_config(name, value)
         self.tables = tables
         self.rotation = [to_signed(self.config[f"POSE_R{i}{j}"], 16) for i in range(3) for j in range(3)]
         self.translation = [to_signed(self.config[f"POSE_T{i}"], 32) for i in range(3)]
@@ -307,6 +325,11 @@ class Block:
 
     def field(self, name, low, width):
         return (self.config[name] >> low) & ((1 << width) - 1)
+
+    def write_config(self, name, value):
+        if name not in self.config:
+            raise KeyError(f"unknown register {name}")
+        self.config[name] = word32(value) & CONFIG_MASKS.get(name, 0xFFFFFFFF)
 
     # intake
 
@@ -446,7 +469,12 @@ class Block:
 
     # track
 
-    def track(self, points):
+    # budget_changes maps an iteration index k to a value that TRACK_BUDGET takes during iteration k, before
+    # the check that follows it; a change for an iteration that the track does not reach lands after the track
+    def track(self, points, budget_changes=None):
+        changes = dict(budget_changes or {})
+        if any(not isinstance(k, int) or k < 0 for k in changes):
+            raise ValueError("budget changes need iteration indices from 0")
         rotation = list(self.rotation)
         translation = list(self.translation)
         limit = self.field("ITER_LIMIT", 0, 5)
@@ -483,19 +511,33 @@ class Block:
                         stop = STOP_CONVERGED
                     elif iteration + 1 >= limit:
                         stop = STOP_LIMIT
+
+            # budget, after every other stop
+            if iteration in changes:
+                self.write_config(BUDGET_NAME, changes.pop(iteration))
+            budget = self.field(BUDGET_NAME, 0, 17)
+            budget_stop = stop == STOP_NONE and budget != 0 and budget_forecast(len(points), solves) > budget
+            if budget_stop:
+                stop = STOP_LIMIT
+
             step["rotation"] = list(rotation)
             step["translation"] = list(translation)
-            step["stop"], step["error"] = stop, error
+            step["stop"], step["error"], step["budget_stop"] = stop, error, budget_stop
             if stop != STOP_NONE:
                 break
             s_prev, n_prev = sums["S"], sums["N"]
             iteration += 1
+
+        for k in sorted(changes):
+            self.write_config(BUDGET_NAME, changes[k])
 
         # result copy, all in one cycle
         self.rotation, self.translation = rotation, translation
         self.result_rotation = list(rotation)
         self.result_translation = list(translation)
         self.result_status = stop | (error << 2) | (((iteration + 1) & 0x1F) << 4) | ((sums["N"] & 0x3FF) << 16)
+        if budget_stop:
+            self.result_status |= STATUS_BUDGET
         self.result_residual = sums["S"] & 0xFFFFF
         self.track_count = (self.track_count + 1) & 0xFFFF
         self.result_track = self.track_count
@@ -504,7 +546,7 @@ class Block:
         self.perf_point, self.perf_iter, self.perf_track = track_cycles(len(points), solves)
         return {
             "points": points, "frame_points": len(points), "stop": stop, "error": error,
-            "iterations": iteration + 1, "pairs": sums["N"], "residual": sums["S"],
+            "iterations": iteration + 1, "budget_stop": budget_stop, "pairs": sums["N"], "residual": sums["S"],
             "initial_rotation": initial_pose[0], "initial_translation": initial_pose[1],
             "rotation": list(rotation), "translation": list(translation), "trace": trace,
             "perf": (self.perf_point, self.perf_iter, self.perf_track),
@@ -655,7 +697,7 @@ def load_case(directory):
     from pathlib import Path
     directory = Path(directory)
     tables = Tables.from_flat(read_hex(directory / "index.hex"), read_hex(directory / "banks.hex"))
-    config = dict(zip(CONFIG_NAMES, read_hex(directory / "config.hex")))
+    config = dict(zip(CONFIG_NAMES + (BUDGET_NAME,), read_hex(directory / "config.hex")))
     frames = []
     number = 0
     while (directory / f"frame{number}.hex").exists():

@@ -322,6 +322,94 @@ def test_replay_fails_on_changed_expect():
         shutil.rmtree(copy.parent)
 
 
+
+# track budget, on the workload's first frame (512 points, 2,841 cycles an iteration, 2,830 for the last)
+
+def workload_points():
+    cases = Path(__file__).resolve().parent.parent / "tests" / "cases"
+    config, tables, frames, _ = model.load_case(cases / "workload")
+    block = model.Block(config, tables)
+    block.write_ctrl(model.CTRL_INTAKE_EN)
+    block.feed(frames[0])
+    return config, tables, list(block.points)
+
+
+def budget_track(settings, budget_changes=None):
+    config, tables, points = workload_points()
+    block = model.Block({**config, **settings}, tables)
+    record = block.track(points, budget_changes)
+    status = block.result_status
+    outcome = (status & 3, (status >> 2) & 3, (status >> 4) & 0x1F, (status >> 9) & 1, block.perf_track)
+    assert record["budget_stop"] == bool(status & model.STATUS_BUDGET)
+    return outcome, block
+
+
+def test_budget_at_the_end_of_twenty_iterations():
+    assert budget_track({"ITER_LIMIT": 20, "TRACK_BUDGET": 56828})[0] == (2, 0, 20, 0, 56828)
+    assert budget_track({"ITER_LIMIT": 20, "TRACK_BUDGET": 56827})[0] == (2, 0, 19, 1, 53987)
+    assert budget_track({"ITER_LIMIT": 20, "TRACK_BUDGET": 0})[0] == (2, 0, 20, 0, 56828)
+
+
+def test_budget_at_the_end_of_two_iterations():
+    assert budget_track({"ITER_LIMIT": 20, "TRACK_BUDGET": 5690})[0] == (2, 0, 2, 1, 5690)
+    assert budget_track({"ITER_LIMIT": 20, "TRACK_BUDGET": 5689})[0] == (2, 0, 1, 1, 2849)
+    assert budget_track({"ITER_LIMIT": 2, "TRACK_BUDGET": 5690})[0] == (2, 0, 2, 0, 5690)
+    assert budget_track({"ITER_LIMIT": 2, "TRACK_BUDGET": 5689})[0] == (2, 0, 1, 1, 2849)
+
+
+def test_budget_below_one_iteration():
+    assert budget_track({"ITER_LIMIT": 20, "TRACK_BUDGET": 1})[0] == (2, 0, 1, 1, 2849)
+    assert budget_track({"ITER_LIMIT": 20, "TRACK_BUDGET": 2848})[0] == (2, 0, 1, 1, 2849)
+
+
+def test_convergence_and_error_win_over_budget():
+    # converges in its fourth iteration, where 11,372 + 2,841 is over the budget
+    converged = {"ITER_LIMIT": 20, "STEP_EPS": 27 | (49 << 16)}
+    assert budget_track({**converged, "TRACK_BUDGET": 11372})[0] == (1, 0, 4, 0, 11372)
+    assert budget_track({**converged, "TRACK_BUDGET": 11371})[0] == (2, 0, 3, 1, 8531)
+
+    # a gate of 0 leaves two pairs in the second iteration, where 5,690 + 2,841 is over the budget
+    few = {"ITER_LIMIT": 20, "GATE_MULT": 0, "GATE_FLOOR": 0}
+    assert budget_track({**few, "TRACK_BUDGET": 5690})[0] == (3, 1, 2, 0, 5439)
+    assert budget_track({**few, "TRACK_BUDGET": 5689})[0] == (2, 0, 1, 1, 2849)
+
+
+def test_budget_write_during_a_track():
+    outcome, block = budget_track({"ITER_LIMIT": 20, "TRACK_BUDGET": 0}, {4: 5000})
+    assert outcome == (2, 0, 5, 1, 14213)
+    assert block.config["TRACK_BUDGET"] == 5000
+    outcome, block = budget_track({"ITER_LIMIT": 20, "TRACK_BUDGET": 5000}, {0: 0})
+    assert outcome == (2, 0, 20, 0, 56828)
+    assert block.config["TRACK_BUDGET"] == 0
+    outcome, block = budget_track({"ITER_LIMIT": 20, "TRACK_BUDGET": 0}, {6: 8531, 7: 0})
+    assert outcome == (2, 0, 7, 1, 19895)
+    assert block.config["TRACK_BUDGET"] == 0
+    outcome, block = budget_track({"ITER_LIMIT": 3, "TRACK_BUDGET": 0}, {1: 0, 9: 77})
+    assert outcome == (2, 0, 3, 0, 8531)
+    assert block.config["TRACK_BUDGET"] == 77
+
+
+def test_budget_register_field():
+    block = model.Block({"TRACK_BUDGET": 0xFFFFFFFF}, None)
+    assert block.config["TRACK_BUDGET"] == 0x1FFFF
+    block.write_config("TRACK_BUDGET", 0x20000)
+    assert block.config["TRACK_BUDGET"] == 0
+    assert model.Block({}, None).config["TRACK_BUDGET"] == 0
+    assert budget_track({"ITER_LIMIT": 20, "TRACK_BUDGET": 0x20000})[0] == (2, 0, 20, 0, 56828)
+    assert budget_track({"ITER_LIMIT": 20, "TRACK_BUDGET": 0xFFFE0000 | 5689})[0] == (2, 0, 1, 1, 2849)
+
+
+def test_budget_at_each_grade():
+    # 1 ms less the interrupt's worst-case latency: 80,000 - 5 and 100,000 - 7 cycles
+    assert budget_track({"ITER_LIMIT": 31, "TRACK_BUDGET": 79995})[0] == (2, 0, 28, 1, 79556)
+    assert budget_track({"ITER_LIMIT": 31, "TRACK_BUDGET": 99993})[0] == (2, 0, 31, 0, 88079)
+
+
+def test_budget_leaves_config_file_alone():
+    assert model.config_file_names(model.RESET_VALUES) == model.CONFIG_NAMES
+    assert model.config_file_names({"TRACK_BUDGET": 5690})[-1] == "TRACK_BUDGET"
+
+
 def main():
     tests = [(name, function) for name, function in sorted(globals().items())
              if name.startswith("test_") and callable(function)]
