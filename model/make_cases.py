@@ -365,12 +365,23 @@ class Case:
         self.overlap = ()
         self.must_detect = ()
         self.checks = []
+        self.setup = {}
+        self.budget_writes = {}
+        self.core_resets = ()
+        self.unread = ()
 
     def expectations(self, block_factory):
         block = block_factory()
         expects, records, logs = {}, {}, {}
         pending = None
         for number, words in enumerate(self.frames):
+            if number in self.core_resets:
+                block = block_factory()
+            write_registers(block, self.setup.get(number, {}))
+            if number in self.budget_writes:
+                track = block.track
+                changes = self.budget_writes[number]
+                block.track = lambda points: track(points, budget_changes=changes)
             logged = len(block.frame_log)
             if pending is not None:
                 # the testbench reads the previous frame's result once this frame has started
@@ -380,9 +391,11 @@ class Case:
                 words = words[1:]
                 pending = None
             found = block.feed(words)
+            block.__dict__.pop("track", None)
             logs[number] = block.frame_log[logged:]
             if found:
                 records[number] = found[-1]
+            if found and number not in self.unread:
                 if number + 1 in self.overlap:
                     pending = number
                 else:
@@ -392,6 +405,21 @@ class Case:
             expects[pending] = block.expected_registers()
         self.logs = logs
         return expects, records, block
+
+
+# offsets of the registers that a case writes before a frame
+REGISTER_ADDRESSES = {name: 0x40 + 4 * i for i, name in enumerate(model.CONFIG_NAMES[:5])}
+REGISTER_ADDRESSES.update({name: 0x60 + 4 * i for i, name in enumerate(model.CONFIG_NAMES[5:12])})
+REGISTER_ADDRESSES.update({name: 0x80 + 4 * i for i, name in enumerate(model.CONFIG_NAMES[12:])})
+REGISTER_ADDRESSES["TRACK_BUDGET"] = 0x7C
+
+
+# a register write between tracks; the pose registers set the running pose
+def write_registers(block, settings):
+    for name, value in settings.items():
+        block.write_config(name, value)
+    if any(name.startswith("POSE_") for name in settings):
+        block.rotation, block.translation = fixed_pose(block.config)
 
 
 def write_hex(path, words):
@@ -414,6 +442,8 @@ def iterations_text(count):
 def stop_text(record):
     stops = {1: "converged", 2: "iteration limit", 3: "error"}
     errors = {0: "", 1: " (few pairs)", 2: " (pivot)", 3: " (step)"}
+    if record.get("budget_stop"):
+        return "track budget"
     return stops[record["stop"]] + errors[record["error"]]
 
 
@@ -442,6 +472,11 @@ def write_case(case, root):
         write_hex(directory / f"frame{number}.hex", [len(words)] + words)
     for number, words in expects.items():
         write_hex(directory / f"expect{number}.hex", words)
+    for number, settings in case.setup.items():
+        write_hex(directory / f"setup{number}.hex",
+                  [word for name, value in settings.items() for word in (REGISTER_ADDRESSES[name], value)])
+    for number, changes in case.budget_writes.items():
+        write_hex(directory / f"midtrack{number}.hex", [word for item in changes.items() for word in item])
 
     lines = [HEADER.replace("// ", ""), "", f"Case {case.name}: {case.purpose}", ""]
     lines += case.notes
@@ -454,6 +489,16 @@ def write_case(case, root):
     lines.append("")
     for number, words in enumerate(case.frames):
         lines.append(f"frame{number}: {len(words)} pixel words. {case.frame_text.get(number, '')}".rstrip())
+        if number in case.core_resets:
+            lines.append("  core reset before this frame, then config.hex written again")
+        if number in case.setup:
+            settings = case.setup[number]
+            written = [f"{name} {value:#x}" for name, value in settings.items() if not name.startswith("POSE_")]
+            if any(name.startswith("POSE_") for name in settings):
+                written.insert(0, "the running pose")
+            lines.append("  written before the frame: " + ", ".join(written))
+        for iteration, value in case.budget_writes.get(number, {}).items():
+            lines.append(f"  TRACK_BUDGET {value:#x} written during iteration {iteration}")
         for entry in logs[number]:
             if entry["event"] == "short":
                 lines.append(f"  an earlier frame was cut at line {entry['line']} with {entry['points']} points "
@@ -469,7 +514,8 @@ def write_case(case, root):
                 x = "none" if step["x"] is None else " ".join(str(value) for value in step["x"])
                 lines.append(f"    iteration {step['iteration']}: N {step['N']} S {step['S']} x {x}")
             lines += pose_lines(case, number, record)
-            lines.append(f"  expect{number}: " + " ".join(f"{word:08x}" for word in expects[number]))
+            if number in expects:
+                lines.append(f"  expect{number}: " + " ".join(f"{word:08x}" for word in expects[number]))
     lines.append("")
     lines.append("Faulty variants that change the expected registers: " + (", ".join(detected) or "none"))
     (directory / "meta.txt").write_text("\n".join(lines) + "\n")
@@ -1024,11 +1070,199 @@ def limit_case(limit):
     return case
 
 
+# track budget cases
+
+# the specification's worst-case core cycles from the end of a track to irq_pose_done, per speed grade in MHz,
+# and the budget that keeps irq_pose_done within 1 ms of the frame's last transfer
+IRQ_LATENCY = {80: 5, 100: 7}
+GRADE_BUDGET = {grade: 1000 * grade - latency for grade, latency in IRQ_LATENCY.items()}
+
+
+# PERF_TRACK of a track of full iterations; as a budget it is the lowest that lets them all run
+def track_length(points, iterations):
+    return model.track_cycles(points, [model.SOLVE_CYCLES] * iterations)[2]
+
+
+def budget_tracks(case, frame, plans):
+    base = case.config
+    pose = {name: base[name] for name in model.CONFIG_NAMES[12:]}
+    programmed = dict(base)
+    outcomes = []
+    for number, plan in enumerate(plans):
+        wanted = {**base, **plan.get("settings", {})}
+        writes = {name: wanted[name] for name in model.CONFIG_NAMES[:12] if wanted[name] != programmed[name]}
+        writes.update(pose)
+        writes["TRACK_BUDGET"] = plan["budget"]
+        programmed = wanted
+        case.setup[number] = writes
+        if "write" in plan:
+            case.budget_writes[number] = plan["write"]
+        case.frames.append(frame)
+        case.frame_text[number] = plan["text"]
+        outcomes.append(plan["outcome"])
+
+    def check(records, expects):
+        for number, (stop, error, iterations, budget) in enumerate(outcomes):
+            record = records[number]
+            assert (record["stop"], record["error"], record["iterations"], record["budget_stop"]) == \
+                (stop, error, iterations, budget), f"{case.name} frame{number}"
+            assert (expects[number][12] >> 9) & 1 == budget
+    case.checks.append(check)
+
+
+def budget_notes():
+    full = track_length(BUDGET_POINTS, 2) - track_length(BUDGET_POINTS, 1)
+    last = track_length(BUDGET_POINTS, 1) - model.FIRST_POINT_CYCLES
+    return [
+        "Every frame is the same, and the running pose is written back to config.hex's pose before each, so "
+        "every track starts alike. After iteration k the track stops at TRACK_BUDGET when the PERF_TRACK it "
+        f"would give by stopping there, plus iteration k's own count, is above the budget. With "
+        f"{BUDGET_POINTS} points a full iteration counts {full} cycles and a last one {last}, so n iterations "
+        f"give PERF_TRACK {model.FIRST_POINT_CYCLES} + {full} (n - 1) + {last}, and a budget of exactly that "
+        f"lets all n run."]
+
+
+LIMIT_STOP = (model.STOP_LIMIT, model.ERROR_NONE)
+BUDGET_POINTS = 12
+
+
+def budget_stops_case():
+    limit = limit_case(20)
+    case = Case("budget_stops", "track budgets below one iteration and exactly at and one cycle under the end of "
+                                "two- and twenty-iteration tracks, the limit, errors and convergence in the "
+                                "iteration after which the budget would stop the track, and TRACK_BUDGET written "
+                                "during a track")
+    case.tables, case.config = limit.tables, limit.config
+    points = BUDGET_POINTS
+    step = track_length(points, 2) - track_length(points, 1)
+    few = (model.STOP_ERROR, model.ERROR_FEW)
+    converged = (model.STOP_CONVERGED, model.ERROR_NONE)
+    plans = [
+        {"budget": 1, "outcome": (*LIMIT_STOP, 1, 1), "text": "Budget 1, below one iteration."},
+        {"settings": {"ITER_LIMIT": 2}, "budget": track_length(points, 2), "outcome": (*LIMIT_STOP, 2, 0),
+         "text": "ITER_LIMIT 2, budget at the end of the track."},
+        {"settings": {"ITER_LIMIT": 2}, "budget": track_length(points, 2) - 1, "outcome": (*LIMIT_STOP, 1, 1),
+         "text": "ITER_LIMIT 2, budget one cycle under the end of the track."},
+        {"budget": track_length(points, 20), "outcome": (*LIMIT_STOP, 20, 0),
+         "text": "ITER_LIMIT 20, budget at the end of the track."},
+        {"budget": track_length(points, 20) - 1, "outcome": (*LIMIT_STOP, 19, 1),
+         "text": "ITER_LIMIT 20, budget one cycle under the end of the track."},
+        {"settings": {"ITER_LIMIT": 7}, "budget": track_length(points, 7) + step - 1, "outcome": (*LIMIT_STOP, 7, 0),
+         "text": "ITER_LIMIT 7, the largest budget that would stop the track after its seventh iteration: "
+                 "the limit stops it there first."},
+        {"budget": 0x1FFFF, "outcome": (*LIMIT_STOP, 20, 0), "text": "ITER_LIMIT 20, the largest budget."},
+        {"budget": 0, "write": {4: 1}, "outcome": (*LIMIT_STOP, 5, 1),
+         "text": "No budget at the start, budget 1 written during iteration 4."},
+        {"budget": track_length(points, 4) - 1, "write": {1: 0}, "outcome": (*LIMIT_STOP, 20, 0),
+         "text": "A budget that would stop the track after iteration 2, cleared during iteration 1."},
+        {"settings": {"PIVOT_FLOOR": 0xFFFF}, "budget": 1, "outcome": (model.STOP_ERROR, model.ERROR_PIVOT, 1, 0),
+         "text": "PIVOT_FLOOR 0xFFFF and budget 1: error pivot in the first iteration."},
+        {"settings": {"STEP_MAX": 0x00010001}, "budget": 1, "outcome": (model.STOP_ERROR, model.ERROR_STEP, 1, 0),
+         "text": "STEP_MAX 1, 1 and budget 1: error step in the first iteration."},
+        {"settings": {"GATE_FIRST": 0, "GATE_FLOOR": 0}, "budget": 1, "outcome": (*few, 1, 0),
+         "text": "GATE_FIRST and GATE_FLOOR 0 and budget 1: error few pairs in the first iteration."},
+        {"settings": {"GATE_MULT": 0, "GATE_FLOOR": 0}, "budget": track_length(points, 2), "outcome": (*few, 2, 0),
+         "text": "GATE_MULT and GATE_FLOOR 0: error few pairs in the second iteration, with the budget at the "
+                 "end of a two-iteration track."},
+        {"settings": {"STEP_EPS": 0xFFFFFFFF}, "budget": 1, "outcome": (*converged, 1, 0),
+         "text": "STEP_EPS at its largest and budget 1: converged in the first iteration."},
+        {"settings": {"STEP_EPS": 0x00800080}, "budget": track_length(points, 5), "outcome": (*converged, 5, 0),
+         "text": "STEP_EPS 0x80, 0x80: converged in the fifth iteration, with the budget at the end of a "
+                 "five-iteration track."},
+    ]
+    budget_tracks(case, limit.frames[0], plans)
+    case.notes = constructed_notes() + limit.notes[1:] + budget_notes()
+    return case
+
+
+def frame_points(case, frame):
+    return model.Block(case.config, case.tables).run_frame(frame)["frame_points"]
+
+
+# the core_reset run ends on the ties case, so this one keeps its tables and frame
+def budget_core_reset_case():
+    ties = ties_case()
+    case = Case("budget_core_reset", "a core reset in the middle of a track with a budget set")
+    case.tables, case.config = ties.tables, ties.config
+    points = frame_points(ties, ties.frames[0])
+    case.setup = {0: {"ITER_LIMIT": 20, "TRACK_BUDGET": track_length(points, 6) - 1}, 1: {"ITER_LIMIT": 20}}
+    case.frames = [ties.frames[0], ties.frames[0]]
+    case.unread = (0,)
+    case.core_resets = (1,)
+    case.frame_text = {0: "Its track would stop at the budget after five iterations. The core is reset during "
+                          "its third.",
+                       1: "Sent after the core reset, with no budget: the track runs to ITER_LIMIT 20."}
+    case.notes = constructed_notes() + [ties.notes[-1], "STEP_EPS is 0, so no track converges."]
+
+    def check(records, expects):
+        assert records[0]["budget_stop"] and records[0]["iterations"] == 5 and 0 not in expects
+        assert not records[1]["budget_stop"] and records[1]["iterations"] == 20
+        assert expects[1][14] == 1
+    case.checks = [check]
+    return case
+
+
+# the fabric_reset run starts with the converge case, so this one keeps its tables and frame
+def budget_fabric_reset_case(quads, tables, stats):
+    converge = converge_case(quads, tables, stats)
+    case = Case("budget_fabric_reset", "a fabric reset in the middle of a track with a budget set")
+    case.tables, case.config = tables, converge.config
+    points = frame_points(converge, converge.frames[0])
+    case.setup = {0: {"TRACK_BUDGET": track_length(points, 6) - 1}}
+    case.frames = [converge.frames[0]]
+    case.true_poses = converge.true_poses
+    case.frame_text = {0: "Without a budget its track converges after seven iterations. The budget stops it after "
+                          "five, and the fabric is held in reset from the second iteration to the fourth."}
+    case.notes = converge.notes
+
+    def check(records, expects):
+        assert records[0]["budget_stop"] and records[0]["iterations"] == 5
+        assert model.Block(case.config, tables).run_frame(case.frames[0])["iterations"] == 7
+    case.checks = [check]
+    return case
+
+
+def budget_workload_case(quads, tables, stats, grade):
+    workload = workload_case(quads, tables, stats, limit=LIMIT_MAX)
+    case = Case(f"budget_workload{grade}", f"the specification's workload at ITER_LIMIT {LIMIT_MAX} with the "
+                                           f"{grade} MHz grade's track budget, then the two-iteration example")
+    case.tables, case.config = tables, workload.config
+    pose = {name: case.config[name] for name in model.CONFIG_NAMES[12:]}
+    example = track_length(model.MAX_POINTS, 2)
+    case.frames = [workload.frames[0]] * 3
+    case.setup = {0: {"TRACK_BUDGET": GRADE_BUDGET[grade]},
+                  1: {"ITER_LIMIT": 2, **pose, "TRACK_BUDGET": example},
+                  2: {"ITER_LIMIT": 2, **pose, "TRACK_BUDGET": example - 1}}
+    case.true_poses = {number: workload.true_poses[0] for number in range(3)}
+    case.frame_text = {
+        0: f"Budget {GRADE_BUDGET[grade]}: {1000 * grade} core cycles in 1 ms less the worst-case interrupt "
+           f"latency of {IRQ_LATENCY[grade]} cycles.",
+        1: f"ITER_LIMIT 2 from the same pose, budget {example} at the end of the track.",
+        2: f"ITER_LIMIT 2 from the same pose, budget {example - 1}, one cycle under.",
+    }
+    case.notes = target_notes(stats) + [
+        "frame0 has more than 512 valid pixels on the sampling grid (STRIDE 1, 1), so the cap keeps the first 512 "
+        "and sets EVENTS.OVERFLOW. STEP_EPS is 0, so only the limit and the budget stop a track. The running pose "
+        "is written back to config.hex's pose before frame1 and frame2."]
+
+    def check(records, expects):
+        first = records[0]
+        assert first["frame_points"] == model.MAX_POINTS
+        assert first["perf"][2] <= GRADE_BUDGET[grade]
+        assert first["budget_stop"] == (track_length(model.MAX_POINTS, LIMIT_MAX) > GRADE_BUDGET[grade])
+        assert example == 5690 and expects[1][20] == example and records[1]["iterations"] == 2
+        assert not records[1]["budget_stop"] and records[2]["budget_stop"] and records[2]["iterations"] == 1
+    case.checks = [check]
+    return case
+
+
 def all_cases():
     quads, tables, stats = docking_target()
     return [workload_case(quads, tables, stats), converge_case(quads, tables, stats),
             frames_case(quads, tables, stats), step_case(quads, tables, stats),
-            pivot_case(), few_case(), skewed_case(), ties_case()] + [limit_case(limit) for limit in LIMITS]
+            pivot_case(), few_case(), skewed_case(), ties_case()] + [limit_case(limit) for limit in LIMITS] + \
+        [budget_workload_case(quads, tables, stats, grade) for grade in GRADE_BUDGET] + \
+        [budget_stops_case(), budget_core_reset_case(), budget_fabric_reset_case(quads, tables, stats)]
 
 
 def main():

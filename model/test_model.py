@@ -291,7 +291,11 @@ def replay(directory):
 
 def test_case_files_replay():
     cases = Path(__file__).resolve().parent.parent / "tests" / "cases"
-    directories = sorted(path for path in cases.iterdir() if (path / "config.hex").exists())
+    # The budget cases write registers before and during their tracks, which a
+    # replay from config.hex alone does not follow; make_cases.py --check
+    # generates them again from the model instead.
+    directories = sorted(path for path in cases.iterdir()
+                         if (path / "config.hex").exists() and not path.name.startswith("budget_"))
     assert len(directories) == 13
     problems = [problem for directory in directories for problem in replay(directory)]
     assert problems == [], problems
