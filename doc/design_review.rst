@@ -4,8 +4,10 @@ Kearney-ICP design review
 The plan of the block was reviewed against its requirements before design work started, again when a
 second set of cases was raised against the plan, a third time against the first full sign-off (CR rows), a
 fourth time against release 1.0 (RR rows), a fifth time against the plan as changed for the 100 MHz grade
-and the band's rail connections (GR rows), and a sixth time against the clock gating of release 1.4 (PR
-rows). Each finding below is a failing case worked through the
+and the band's rail connections (GR rows), a sixth time against the clock gating of release 1.4 (PR
+rows), and a seventh time against the plan of release 1.5's track cycle budget, made as an ECO on release
+1.4's layout (EC rows from the review of the plan, RV rows from a second review of the ECO plan by working
+its cases). Each finding below is a failing case worked through the
 plan, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by
 their ``+test=`` argument.
 
@@ -347,4 +349,110 @@ their ``+test=`` argument.
      - minor
      - Corrected.
      - None
-
+   * - EC-1
+     - Release 1.4 routes at 45.99% against the floorplan check's 46.00%, about 93 um2 of room. 21 scan
+       flip-flops with reset add 657 um2 and the logic takes the ECO to about 46.1%.
+     - serious
+     - The ECO gives back at least the area that it adds by sizing base gates down in place where the
+       10 ns slack allows, and the floorplan check runs on the ECO's routed database.
+     - ``make eco-check-floorplan-routed``; the area table of run record *Track cycle budget ECO*
+   * - EC-2
+     - 512 points, ``ITER_LIMIT`` 20, budget 5,680: a check that predicts from the longest iteration so far
+       lets iteration 2 run and the track ends at 5,690, 10 cycles late.
+     - minor
+     - The next iteration is taken as long as the one just ended, up to the next first point, which is
+       fixed in cycles after the check.
+     - ``limits +budget`` (budgets at and one cycle under the end of 2- and 20-iteration tracks);
+       the model's self-checks
+   * - EC-3
+     - The 10 ns worst path is the register read select (+0.295 ns); one more gate level on it costs about
+       0.43 ns at ss.
+     - serious
+     - The budget fields are decoded apart from the select and join the read data register's load after
+       release 1.4's, which the patch keeps as a named net, so the ECO adds no level to the select.
+     - Sign-off setup at ss in the 100 MHz grade on the ECO's database
+   * - RV-1
+     - The protocol run lists 0x007C as unmapped and expects a two-cycle ERROR, which the patched design
+       answers OKAY.
+     - serious
+     - The test patch moves the unmapped probe to 0x0058 and tests 0x007C as a register. The interface
+       says 0x007C is new in release 1.5.
+     - ``protocol +budget``
+   * - RV-2
+     - The stop is decided one cycle before ``result_we``, while the result gate is closed, so a BUDGET flag
+       behind that gate never loads.
+     - serious
+     - The flag is a core_clk flip-flop in control, like its other result flags; the copy in the register
+       block loads behind the result gate at ``result_we``. Every new flip-flop and its clock branch is listed
+       in the ECO's frozen exceptions.
+     - ``limits +budget`` and ``converge +budget`` on the RTL and the netlists (gatesim); sign-off ``frozen``
+   * - RV-3
+     - A write to 0x007C opens the configuration clock gate only if its enable changes too, and no existing
+       flip-flop's next state changes with it, so a patch of flip-flop cones alone leaves the new register
+       unwritable.
+     - serious
+     - The ECO compares clock gate enables as well as flip-flops, and replaces the configuration gate's
+       enable cone.
+     - ``protocol +budget`` on the final netlist (gatesim); sign-off ``equiv``
+   * - RV-4
+     - The read data bits 13, 5 and 1 have 0.30 to 0.41 ns at 10 ns, and a new synthesis of their cone would
+       replace the routed and repaired select with cells at synthesis sizes.
+     - serious
+     - As EC-3: release 1.4's load of the read data stays as a kept net, which equals the routed
+       database's, so the ECO cuts there and adds only the new term.
+     - Sign-off setup at ss in the 100 MHz grade
+   * - RV-5
+     - Locked base cells leave no room to upsize in place, so ordinary repair would move cells.
+     - serious
+     - Base cells are held during repair, which sizes new cells and buffers only the patch's nets. Base
+       gates are only sized down, to cells no wider, at their own origin.
+     - ``cells_moved`` goal and sign-off ``frozen`` placement
+   * - RV-6
+     - A budget compare of a 20-bit sum in the stop logic is several levels too deep for the path into
+       ``iter_start_q`` (+0.927 ns at 10 ns).
+     - serious
+     - The compare is registered one cycle ahead (``budget_over_q``), and the check uses the register's
+       value of the cycle before it, which the specification says.
+     - Sign-off setup at ss in both grades; ``limits +budget``
+   * - RV-7
+     - The bench has twelve runs already, and the locked pose-latency bound holds on the workload run.
+     - serious
+     - The workload run is unchanged; the budget cases are phases of five existing runs, after their own
+       checks.
+     - Sign-off ``bench`` and ``goals`` of the ECO's configuration
+   * - RV-8
+     - At 100 MHz the workload at ``ITER_LIMIT`` 31 ends at the limit (88,079 cycles), so its budget run
+       never makes a budget stop.
+     - minor
+     - The bench checks the interrupt count against the model's prediction at both grades, and the 80 MHz
+       run and ``limits +budget`` make budget stops. The 100 MHz figure is a limit stop, which the
+       specification's table says.
+     - ``converge +budget`` at both grades; goal ``bench_budget_irq_cycles``
+   * - RV-9
+     - Wording: the first access after a core reset gets ERROR until ``LINK.CORE_READY``; the "write to a
+       tracking parameter while a track runs" row makes a budget write undefined; a write in the check cycle
+       has no stated outcome; the plan counted iterations from 1.
+     - minor
+     - The specification and the interface say the first access answered OKAY reads 0, give
+       ``TRACK_BUDGET`` its own row, state that a write in the check cycle counts from the next check, and
+       count iterations from 0.
+     - ``core_reset +budget``; documents
+   * - RV-10
+     - The review took the interrupt predictor for integer arithmetic with no fault.
+     - minor
+     - Not taken: the clock periods are reals, the added half made the core period 12,501 ps, and
+       ``make perf-limit`` failed with 88,083 and 88,085 predicted where the design gives 88,084. It passes
+       since the fix.
+     - ``make perf-limit`` at 12.5 and 10 ns
+   * - RV-11
+     - An exception for fill cells in the frozen table matches nothing, since the check skips fill and taps,
+       and an unmatched exception fails.
+     - minor
+     - The frozen table lists no fill.
+     - Sign-off ``frozen``
+   * - RV-12
+     - The model had no budget, so budget cases had no expected values.
+     - minor
+     - The model is updated in place (a budget of 0 is release 1.4's behaviour) and generates the budget
+       cases.
+     - ``make model-check``
