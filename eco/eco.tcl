@@ -7,7 +7,7 @@ source $::env(ECO_EDITS)
 # Down-sizing takes base gates with at least this setup slack at 10 ns, and
 # gives back the ECO's added area and this much more, so that the routed
 # utilization ends below the start's.
-set eco_downsize_slack 1.0
+set eco_downsize_slack 0.4
 set eco_area_reserve 400.0
 
 read_db $base/9_final.odb
@@ -63,6 +63,12 @@ proc attach {iterm net} {
     $iterm connect $net
 }
 
+# Names from the netlists keep their bus brackets escaped in the database,
+# as the base's own do.
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 # nets of the patch
 # A net of the resynthesized netlist is a base net where the two carry the
 # same values, the base net through a new inverter where they are opposite,
@@ -104,6 +110,8 @@ proc eco_net {name} {
     } elseif {$source ne ""} {
         set net [$block findNet $source]
         if {$net eq "NULL"} { fail "patch names base net $source, which is missing" }
+    } elseif {[string index $name 0] ne "_" && [$block findNet $name] eq "NULL"} {
+        set net [odb::dbNet_create $block [escaped $name]]
     } else {
         set net [odb::dbNet_create $block eco_net_[dict size $new_nets]]
     }
@@ -127,7 +135,7 @@ set new_registers {}
 foreach register $eco_registers {
     lassign $register name master pins clock
     if {![dict exists $tech_scan_pairs $master]} { fail "new register $name is a $master, which has no scan twin" }
-    set inst [odb::dbInst_create $block [$db findMaster [dict get $tech_scan_pairs $master]] $name]
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $tech_scan_pairs $master]] [escaped $name]]
     foreach {pin net} $pins {
         if {$pin eq "CLK"} continue
         attach [$inst findITerm $pin] [eco_net $net]
@@ -214,6 +222,57 @@ while {[llength $candidates]} {
 set patched_area [std_area]
 puts "eco: [llength $added_cells] cells added, [llength $removed_cells] swept, $changed_pins pins reconnected"
 
+# leaves
+# A new flop's clock joins the nearest leaf net below its gate or port, and
+# its reset the nearest buffered copy of its reset net, so no tree is
+# rebuilt and none of its nets gains a long branch.
+proc distance {inst other} {
+    lassign [$inst getLocation] x y
+    lassign [$other getLocation] u v
+    return [expr {abs($x - $u) + abs($y - $v)}]
+}
+
+proc buffered_copies {net pattern} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp $pattern [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    return $found
+}
+
+proc nearest_copy {inst net pattern pin} {
+    set best $net
+    set best_distance ""
+    foreach copy [buffered_copies $net $pattern] {
+        set sinks 0
+        set driver ""
+        foreach iterm [$copy getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            if {[[$iterm getMTerm] getName] eq $pin} { incr sinks }
+        }
+        if {!$sinks || $driver eq ""} continue
+        set d [distance $inst $driver]
+        if {$best_distance eq "" || $d < $best_distance} {
+            set best $copy
+            set best_distance $d
+        }
+    }
+    return $best
+}
+
+set clock_buffer_pattern {__clk(buf|inv)_}
+set buffer_pattern {__(buf|clkbuf)_}
+
 # Every start cell is locked around a placement step, whatever its status,
 # and gets that status back after it.
 proc lock_base {} {
@@ -269,62 +328,26 @@ for {set pass 0} {$pass < 20} {incr pass} {
 foreach inst $added_cells {
     if {[$inst getPlacementStatus] eq "NONE"} { fail "new cell [$inst getName] has no placed neighbour" }
 }
+# A new flip-flop stands at the driver of the nearest leaf of its clock,
+# held there while the placer spreads the gates, so that its clock wire is
+# short.
+foreach inst $new_registers {
+    set leaf [nearest_copy $inst [[$inst findITerm CLK] getNet] $clock_buffer_pattern CLK]
+    attach [$inst findITerm CLK] $leaf
+    lappend touched [$leaf getName]
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} { $inst setLocation {*}[[$iterm getInst] getLocation] }
+    }
+    $inst setPlacementStatus LOCKED
+}
 lock_base
 global_placement -incremental -skip_io -density 0.6
+foreach inst $new_registers { $inst setPlacementStatus PLACED }
 detailed_placement
 unlock_base
 check_placement -verbose
 
 # leaves
-# A new flop's clock joins the nearest leaf net below its gate or port, and
-# its reset the nearest buffered copy of its reset net, so no tree is
-# rebuilt and none of its nets gains a long branch.
-proc distance {inst other} {
-    lassign [$inst getLocation] x y
-    lassign [$other getLocation] u v
-    return [expr {abs($x - $u) + abs($y - $v)}]
-}
-
-proc buffered_copies {net pattern} {
-    set found {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        lappend found $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {![regexp $pattern [[$inst getMaster] getName]]} continue
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-            }
-        }
-    }
-    return $found
-}
-
-proc nearest_copy {inst net pattern pin} {
-    set best $net
-    set best_distance ""
-    foreach copy [buffered_copies $net $pattern] {
-        set sinks 0
-        set driver ""
-        foreach iterm [$copy getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-            if {[[$iterm getMTerm] getName] eq $pin} { incr sinks }
-        }
-        if {!$sinks || $driver eq ""} continue
-        set d [distance $inst $driver]
-        if {$best_distance eq "" || $d < $best_distance} {
-            set best $copy
-            set best_distance $d
-        }
-    }
-    return $best
-}
-
-set clock_buffer_pattern {__clk(buf|inv)_}
-set buffer_pattern {__(buf|clkbuf)_}
 foreach inst $new_registers {
     foreach {pin pattern} [list CLK $clock_buffer_pattern RESET_B $buffer_pattern SET_B $buffer_pattern] {
         set iterm [$inst findITerm $pin]
@@ -405,7 +428,7 @@ foreach inst $new_registers {
     attach [$inst findITerm SCE] $enable
     lappend touched [$scan_in getName] [[[$inst findITerm Q] getNet] getName] [$enable getName]
     # the next flop stays usable, with the new one as its neighbour
-    dict set chains $shortest [linsert $entries $best [list flop [$inst getName] 0]]
+    dict set chains $shortest [linsert $entries $best [list flop [string map {\\ ""} [$inst getName]] 0]]
     puts [format "scan: %s into chain %s before %s, %.1f um away" [$inst getName] $shortest [$next getName] \
         [expr {$best_distance / double($dbu)}]]
 }
@@ -428,24 +451,10 @@ puts "scan: chain lengths $lengths"
 
 # routing of the touched nets
 global_connect
+# The incremental global route takes the wires off every net whose pins
+# changed, and the detailed route wires those nets again.
 set touched [lsort -unique $touched]
-set rerouted 0
-foreach name $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
-}
-foreach inst $added_cells {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
-}
+set rerouted [llength $touched]
 global_route -end_incremental
 detailed_route -output_drc $build/reports/8_eco_patch_drc.rpt -verbose 1
 dict for {name _} $held_nets {
@@ -496,13 +505,35 @@ puts "eco: $put_back base cells put back at their start"
 # it stays legal between its locked neighbours; only its nets are routed
 # again. Clock cells, held cells, latches and outputs of more than sixteen
 # loads are left alone. A batch that leaves setup below the stage's margin,
-# or below the slack before it where that is lower, is put back.
+# or below the slack before it where that is lower, or that adds a slew or
+# capacitance violation, is put back.
 set before_recovery [std_area]
+
+# buffers and inverters that lead to a clock pin, tied ones too, count as
+# clock tree and keep their size
+set clock_cells {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {CLK CLK_N clk0 clk1}} continue
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+            if {$driver eq "" || [dict exists $clock_cells [$driver getName]]} break
+            if {![regexp {__(clk)?(buf|inv|dlygate|dlymetal)} [[$driver getMaster] getName]]} break
+            dict set clock_cells [$driver getName] 1
+            set net ""
+            foreach other [$driver getITerms] { if {[$other isInputSignal]} { set net [$other getNet] } }
+            if {$net eq ""} break
+        }
+    }
+}
+puts "eco: [dict size $clock_cells] buffers and inverters lead to clock pins"
 set needed [expr {$before_recovery - $start_area + $eco_area_reserve}]
 set candidates {}
 foreach name $base_cells {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $clock_cells $name]} continue
     set master [$inst getMaster]
     if {[$master isSequential] && ![string match *__sdf* [$master getName]]} continue
     if {[lsearch -exact $tech_clock_buffers [$master getName]] >= 0} continue
@@ -532,6 +563,8 @@ set candidates [lsort -real -decreasing -index 0 $candidates]
 set given_back 0.0
 set downsized {}
 set floor [expr {min([lindex $eco_setup_margins end], [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
 set potential 0.0
 foreach entry $candidates { set potential [expr {$potential + [lindex $entry 4]}] }
 
@@ -541,7 +574,9 @@ proc try_sizes {entries} {
         lassign $entry slack name from to saved
         [$::block findInst $name] swapMaster [$::db findMaster $to]
     }
-    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $::floor} { return 1 }
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $::floor
+        && [sta::max_slew_violation_count] <= $::slew_violations
+        && [sta::max_capacitance_violation_count] <= $::cap_violations} { return 1 }
     foreach entry $entries {
         lassign $entry slack name from to saved
         [$::block findInst $name] swapMaster [$::db findMaster $from]
