@@ -9,6 +9,10 @@ source $::env(ECO_EDITS)
 # utilization ends below the start's.
 set eco_downsize_slack 0.4
 set eco_area_reserve 400.0
+# A down-sized gate must keep this much slack at 10 ns on every path through
+# it, since the flow reads the register read select about 0.28 ns better
+# than sign-off.
+set eco_downsize_keep 0.5
 
 read_db $base/9_final.odb
 read_sdc $eco_constraints
@@ -250,10 +254,11 @@ proc buffered_copies {net pattern} {
     return $found
 }
 
-proc nearest_copy {inst net pattern pin} {
+proc nearest_copy {inst net pattern pin {limit 0}} {
     set best $net
     set best_distance ""
     foreach copy [buffered_copies $net $pattern] {
+        if {$limit && [dict exists $::leaf_use [$copy getName]] && [dict get $::leaf_use [$copy getName]] >= $limit} continue
         set sinks 0
         set driver ""
         foreach iterm [$copy getITerms] {
@@ -328,11 +333,14 @@ for {set pass 0} {$pass < 20} {incr pass} {
 foreach inst $added_cells {
     if {[$inst getPlacementStatus] eq "NONE"} { fail "new cell [$inst getName] has no placed neighbour" }
 }
-# A new flip-flop stands at the driver of the nearest leaf of its clock,
+set leaf_use {}
+# A new flip-flop stands at the driver of the nearest leaf of its clock
+# that has fewer than six new sinks,
 # held there while the placer spreads the gates, so that its clock wire is
 # short.
 foreach inst $new_registers {
-    set leaf [nearest_copy $inst [[$inst findITerm CLK] getNet] $clock_buffer_pattern CLK]
+    set leaf [nearest_copy $inst [[$inst findITerm CLK] getNet] $clock_buffer_pattern CLK 6]
+    dict incr leaf_use [$leaf getName]
     attach [$inst findITerm CLK] $leaf
     lappend touched [$leaf getName]
     foreach iterm [$leaf getITerms] {
@@ -349,7 +357,7 @@ check_placement -verbose
 
 # leaves
 foreach inst $new_registers {
-    foreach {pin pattern} [list CLK $clock_buffer_pattern RESET_B $buffer_pattern SET_B $buffer_pattern] {
+    foreach {pin pattern} [list RESET_B $buffer_pattern SET_B $buffer_pattern] {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
         set net [nearest_copy $inst [$iterm getNet] $pattern $pin]
@@ -505,8 +513,9 @@ puts "eco: $put_back base cells put back at their start"
 # it stays legal between its locked neighbours; only its nets are routed
 # again. Clock cells, held cells, latches and outputs of more than sixteen
 # loads are left alone. A batch that leaves setup below the stage's margin,
-# or below the slack before it where that is lower, or that adds a slew or
-# capacitance violation, is put back.
+# or below the slack before it where that is lower, that leaves a down-sized
+# gate with less than eco_downsize_keep on a path through it, or that adds a
+# slew or capacitance violation, is put back.
 set before_recovery [std_area]
 
 # buffers and inverters that lead to a clock pin, tied ones too, count as
@@ -562,6 +571,7 @@ foreach name $base_cells {
 set candidates [lsort -real -decreasing -index 0 $candidates]
 set given_back 0.0
 set downsized {}
+set downsized_sorted {}
 set floor [expr {min([lindex $eco_setup_margins end], [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
 set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
@@ -574,7 +584,17 @@ proc try_sizes {entries} {
         lassign $entry slack name from to saved
         [$::block findInst $name] swapMaster [$::db findMaster $to]
     }
-    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $::floor
+    set kept 1
+    foreach entry $entries {
+        set name [lindex $entry 1]
+        set inst [$::block findInst $name]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set slack [get_property [get_pins "$name/[[$iterm getMTerm] getName]"] slack_max]
+            if {$slack ne "" && $slack < $::eco_downsize_keep} { set kept 0 }
+        }
+    }
+    if {$kept && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $::floor
         && [sta::max_slew_violation_count] <= $::slew_violations
         && [sta::max_capacitance_violation_count] <= $::cap_violations} { return 1 }
     foreach entry $entries {
@@ -602,9 +622,38 @@ while {$given_back < $needed && $index < [llength $candidates]} {
         lappend downsized $name
     }
 }
+set downsized_sorted [lsort $downsized]
 puts [format "eco: setup floor %.3f ns, %d down-sizings refused, %.2f um2 within reach" $floor $refused $potential]
 puts [format "eco: %d of %d candidates sized down, %.2f um2 given back against %.2f needed" \
     [llength $downsized] [llength $candidates] $given_back $needed]
+
+# The flow reads the register read select about 0.28 ns better than
+# sign-off, so paths that down-sizing brought near the floor are repaired
+# back to the stage's full margin by sizing the down-sized cells alone, and
+# the slew and load limits by buffers on the nets of any cell; every other
+# base cell is held. A cell that comes out wider than at the start, or off
+# its place, gets its start master and place back.
+set held {}
+foreach name $base_cells {
+    if {[lsearch -exact -sorted $downsized_sorted $name] < 0 && [$block findInst $name] ne "NULL"} { lappend held $name }
+}
+set_dont_touch [get_cells $held]
+repair_timing -setup -sequence size -setup_margin [lindex $eco_setup_margins 0]
+repair_design -slew_margin 5 -cap_margin 5
+unset_dont_touch [get_cells $held]
+set put_back 0
+dict for {name start} $start_cells {
+    lassign $start location master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set start_master [$db findMaster $master]
+    if {[$inst getLocation] eq $location && [[$inst getMaster] getWidth] <= [$start_master getWidth]} continue
+    $inst swapMaster $start_master
+    $inst setLocation {*}$location
+    incr put_back
+}
+puts "eco: $put_back resized base cells put back at their start master and place"
+set given_back [expr {$before_recovery - [std_area]}]
 
 lock_base
 detailed_placement

@@ -388,6 +388,69 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - 413,826 (45.99%)
      - 00d4e9b
 
+   * - `Track cycle budget ECO`_ (E1)
+     - ECO stage, repair
+     - repair 0.45 ns short of its 0.5 ns aim at 10 ns (flow)
+     - not read
+     - not read
+     - not read
+     - 0
+     - +7,071 um2 net
+     - working tree before 73c0cc6
+   * - `Track cycle budget ECO`_ (E2)
+     - ECO stage, repair
+     - repair 3.5 ns short of its aim at 10 ns (flow)
+     - not read
+     - not read
+     - not read
+     - 0
+     - +6,265 um2 net
+     - working tree before 73c0cc6
+   * - `Track cycle budget ECO`_ (E3)
+     - ECO stage, detailed route
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - 2,667 (router)
+     - n/a
+     - working tree before 73c0cc6
+   * - `Track cycle budget ECO`_ (E4)
+     - ECO stage, GDS
+     - repair met at 10 ns (flow)
+     - 0 / 0
+     - not read
+     - not read
+     - 0
+     - -2,370 um2 net, 75 cells moved
+     - working tree before 73c0cc6
+   * - `Track cycle budget ECO`_ (E5)
+     - ECO GDS, sign-off at 80 MHz
+     - +2.249 at 12.5 ns (sign-off ss)
+     - 0 / 0
+     - not read
+     - not read
+     - not read
+     - -250 um2 net
+     - working tree before 73c0cc6
+   * - `Track cycle budget ECO`_ (E6)
+     - ECO GDS, sign-off at 80 MHz
+     - +2.494 at 12.5 ns (sign-off ss)
+     - 0 / 0
+     - +0.069
+     - not read
+     - 1 (m3.7)
+     - -239 um2 net, 45.97%
+     - 73c0cc6
+   * - `Track cycle budget ECO`_ (E7)
+     - ECO GDS, slack, clocks, electrical
+     - +2.075 at 12.5 ns (sign-off ss)
+     - 0 / 0
+     - not read
+     - not read
+     - not run
+     - -43 um2 net
+     - 73c0cc6 with repair of down-sized gates
 .. _Synthesis cell count: synthesis-cell-count.rst
 .. _Placement at the estimated outline: placement-estimated-outline.rst
 .. _Placement at the measured outline: placement-measured-outline.rst
@@ -408,3 +471,4 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
 .. _Release 1.3: release-1.3.rst
 .. _Power recovery: power-recovery.rst
 .. _Release 1.4: release-1.4.rst
+.. _Track cycle budget ECO: track-budget-eco.rst
