@@ -589,6 +589,40 @@ configuration takes the grade as a variable: ``make signoff`` judges 80 MHz agai
 the 10 ns period, so that the testbench and the workload for power run at it. A block that needs only one
 grade sets ``functional_core_period`` in ``flow.sdc`` to its period and reads ``flow.sdc`` in the ECO stage.
 
+Functional ECO
+--------------
+
+A functional change to a released block is made on its routed database, and the block's RTL and stage
+scripts stay as they were, so that make still rebuilds that database. Release 1.5's track cycle budget is
+such a change. ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to a copy of ``rtl/`` and ``tb/`` under
+``build/eco/src``, the copy is synthesized with the unchanged synthesis script into ``build/eco/1_synth.v``,
+and two steps follow.
+
+``eco/cones.py`` simulates the patched netlist and the base's final netlist on the same random values of
+every register, port and macro output, with half the patterns holding each bus small or large so that
+address decodes fire. A register or clock gate whose next state or enable differs has changed. Its cone is
+taken from the patched netlist down to nets whose values equal those of a base net, or its inverse through
+a new inverter, and written as Tcl lists for the layout step. The cut is found by simulation, and the
+sign-off's equivalence check of the final netlist against the patched netlist proves it. Where the patch
+keeps a value that the base already computes, as the budget patch keeps the read data register's next
+state, the cone ends there and the routed logic is reused.
+
+``eco/eco.tcl`` runs on the base's final database: it creates the cone's gates and the new registers as
+scan flip-flops, reconnects the changed pins, sweeps base gates left driving nothing, places the new cells
+with the placer while every base cell is locked, joins each new flip-flop to the nearest clock leaf that
+has fewer than six new sinks, to the nearest buffered copy of its reset and to the shortest scan chains,
+and routes the nets whose pins changed. Repair on extracted wires then sizes new cells and buffers the
+patch's nets with base cells held, and the area that the ECO added is given back by sizing base gates down
+in place to narrower drives where their paths keep their slack (settings at the top of the script). A base
+cell never moves: a resize that would move or widen it is put back. The stage writes
+``build/eco/8_eco.odb``, its chain report and a record (``8_eco_record.rpt``) of cells added, swept,
+resized and moved and of the area, and the final stage, GDS and views then run in ``build/eco``.
+
+The ECO's sign-off configuration (``signoff/kearney_icp_eco.toml``) shares the block's settings, points its
+design file at the patched sources and the ECO's bench runs, and freezes ports, pins, pin order, outline,
+placement, clock tree and met5 against the base's final DEF, with the swept gates and the new flip-flops
+excepted. ``make signoff`` and ``make signoff-100`` sign off the base and the ECO.
+
 Stage margins
 -------------
 
