@@ -303,7 +303,8 @@ both clock ports take one 20 MHz tester clock, ``scan_en`` and ``scan_mode`` are
 held high, since ``scan_mode`` takes ``core_rst_n`` past the reset synchronizer straight to the core
 flip-flops. The tester drives ``scan_in`` and samples ``scan_out`` within 5 ns of the shift edge. Seven of
 the 8 chains hold 712 flip-flops and one holds 713, with 16 lockup latches where the chains change clock.
-These are release 1.4's lengths. Release 1.5 adds its 17 + 1 flip-flops to the chains. A
+These are release 1.4's lengths. Release 1.5 adds its 20 flip-flops to the shortest chains, which then
+hold 715 (five chains) and 714 (three). A
 chain may start or end in either clock domain, and the block's constraints time a chain port into the other domain only within the
 12.5 ns crossing bound, so a later tester edge is not covered.
 

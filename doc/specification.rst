@@ -540,9 +540,9 @@ enable is a flip-flop set by a read in the cycle before. Read data therefore rea
 cycle as before. Between reads the register holds the last word read, where it used to load the macro's
 output, which is undefined after a cycle without a read, and no unit reads it then.
 
-The flip-flop counts in this section are release 1.4's. Release 1.5 adds 17 + 1 flip-flops:
-``TRACK_BUDGET`` in the configuration registers' group and ``RESULT_STATUS.BUDGET`` in the result group,
-each behind its group's gate.
+The flip-flop counts in this section are release 1.4's. Release 1.5 adds 20 flip-flops: ``TRACK_BUDGET``
+(17) in the configuration registers' group and ``RESULT_STATUS.BUDGET`` in the result group, each behind its
+group's gate, and the control unit's budget flag and registered budget compare on the free core clock.
 
 Crossing
 --------
