@@ -450,7 +450,35 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - not read
      - not run
      - -43 um2 net
-     - 73c0cc6 with repair of down-sized gates
+     - working tree after 73c0cc6
+   * - `Track cycle budget ECO`_ (E8)
+     - ECO GDS, sign-off at 80 MHz
+     - +2.508 at 12.5 ns (sign-off ss)
+     - 0 / 0
+     - +0.070
+     - not read
+     - 0
+     - +1,005 um2 net, 46.11%
+     - 952b4ea
+   * - `Track cycle budget ECO`_ (E9)
+     - ECO GDS, slack, clocks, electrical
+     - +2.495 at 12.5 ns (sign-off ss)
+     - 0 / 0
+     - not read
+     - not read
+     - not run
+     - +602 um2 net, 46.06%
+     - working tree after 952b4ea
+   * - `Release 1.5`_
+     - base SIGNOFF PASS at 80 and 100 MHz; ECO SIGNOFF FAIL (electrical, goals) at both
+     - base +2.795, ECO +2.508 at 12.5 ns (sign-off ss), +0.295 and +0.008 at 10 ns
+     - 0 / 0
+     - +0.080 / +0.070
+     - not read
+     - 0
+     - 413,826 (45.99%) / 414,930 (46.11%)
+     - 952b4ea
+
 .. _Synthesis cell count: synthesis-cell-count.rst
 .. _Placement at the estimated outline: placement-estimated-outline.rst
 .. _Placement at the measured outline: placement-measured-outline.rst
@@ -472,3 +500,4 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
 .. _Power recovery: power-recovery.rst
 .. _Release 1.4: release-1.4.rst
 .. _Track cycle budget ECO: track-budget-eco.rst
+.. _Release 1.5: release-1.5.rst

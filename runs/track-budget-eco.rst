@@ -6,8 +6,9 @@ functional ECO on its routed database. The RTL and flow of release 1.4 are uncha
 database; ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to a copy of the tree, the patched RTL is
 synthesized with the same script, ``eco/cones.py`` finds what changed between that netlist and the final one,
 and ``eco/eco.tcl`` brings it into the database. The builds below ran on the release 1.4 database of the main
-build folder, 4 layout threads, and were judged with the flow's own reports and, for builds E5 and E6, with
-``signoff run signoff/kearney_icp_eco.toml`` at 80 MHz.
+build folder, 4 layout threads, and were judged with the flow's own reports and, for builds E5 to E9, with the sign-off
+command on the ECO's configuration at 80 MHz (whole runs for E5, E6 and E8, slack, clocks and electrical
+alone for E7 and E9). Build E8 is release 1.5's.
 
 Cone of the patch
 -----------------
@@ -88,22 +89,67 @@ Placement, repair and area
      - sign-off at 80 MHz: equiv, frozen, power, IR, LVS pass; setup +2.494 ns, 23 slew and 6 load
        misses, clock slew 157.5 ps at tt on 58 pins, one m3.7 hole
    * - E7
-     - down-sized cells on paths that fell near the floor sized back up by repair at 0.5 ns, buffers
-       for slew and load, at most three new flip-flops a clock leaf
-     - see *Release 1.5*
-     -
-     -
-     -
+     - down-sized gates near the floor sized back up by repair at 0.5 ns, buffers for slew and load, at
+       most three new flip-flops a clock leaf
+     - 694
+     - 0
+     - -43
+     - the spread flip-flops lengthened the patch's links, repair ended 0.55 ns short, and down-sizing was
+       allowed down to that floor: +2.075 ns at 80 MHz; clock check passes
+   * - E8
+     - as E7 with at most six new flip-flops a leaf, and every path through a down-sized gate kept at
+       0.5 ns (release 1.5, commit 952b4ea)
+     - 683
+     - 0
+     - +1,005
+     - sign-off at 80 MHz: 28 checks pass; +2.508 ns; 7 slew and 2 load misses; 46.11% routed
+   * - E9
+     - as E8, no register down-sized, a down-sized gate kept at 0.3 ns or sized one step only, repair of
+       slew and load at a 20% margin
+     - 816
+     - 0
+     - +602
+     - 3 electrical misses, clock slew 154 ps at tt on 27 pins, +2.495 ns; not taken
 
 The added cells are the patch's 181 gates and 20 flip-flops, 8 inverters and a tie cell, and what repair
 adds for the new logic's long links: the patch's sources and sinks lie up to 1.4 mm apart (the solver's done
 flag, the control registers, the bridge and the configuration registers), and the new gates come out of
 synthesis at the smallest drives. No attempt brought the added cells under the goal of 402, twice the patch's
-own 201 cells; the best is E5's 521, which missed setup.
+own 201 cells; the fewest is E5's 521, which missed setup.
 
-Release 1.4's routed utilization was 45.99% against the floorplan check's bound of 46.00%. Build E6 added
-1,948 um2 of patch and 3,004 um2 of repair, swept 216 um2, and gave back 5,155 um2 by sizing 2,196 base
-gates down in place (no wider, same origin): net -239 um2, routed utilization 45.97% (floorplan check PASS).
+Release 1.4's routed utilization was 45.99% against the floorplan check's bound of 46.00%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Area, um2 (the stage's own count)
+     - E6
+     - E8 (release 1.5)
+   * - added by the patch (181 gates, 20 flip-flops, 8 inverters, a tie)
+     - 1,948
+     - 1,948
+   * - added by repair
+     - 3,004
+     - 3,194
+   * - swept
+     - 216
+     - 216
+   * - given back by sizing base gates down
+     - 5,155 (2,196 gates)
+     - 4,179 (1,805 gates)
+   * - net
+     - -239
+     - +1,005
+   * - routed utilization (floorplan check)
+     - 45.97%, PASS
+     - 46.11%, FAIL
+
+E6 kept only the worst slack at 10 ns while it gave area back, and the sign-off then read the register read
+select 0.3 ns lower than before (+2.494 ns at 80 MHz), because the flow reads those paths about 0.28 ns
+better than sign-off. E8 keeps 0.5 ns on every path through a down-sized gate, which holds the select
+(+2.508 ns) but leaves 1,147 um2 of the needed area ungiven. No build met the area, the setup goals and the
+electrical limits together.
 
 Not done
 --------
