@@ -607,16 +607,32 @@ sign-off's equivalence check of the final netlist against the patched netlist pr
 keeps a value that the base already computes, as the budget patch keeps the read data register's next
 state, the cone ends there and the routed logic is reused.
 
-``eco/eco.tcl`` runs on the base's final database: it creates the cone's gates and the new registers as
-scan flip-flops, reconnects the changed pins, sweeps base gates left driving nothing, places the new cells
-with the placer while every base cell is locked, joins each new flip-flop to the nearest clock leaf that
-has fewer than six new sinks, to the nearest buffered copy of its reset and to the shortest scan chains,
-and routes the nets whose pins changed. Repair on extracted wires then sizes new cells and buffers the
-patch's nets with base cells held, and the area that the ECO added is given back by sizing base gates down
-in place to narrower drives where their paths keep their slack (settings at the top of the script). A base
-cell never moves: a resize that would move or widen it is put back. The stage writes
-``build/eco/8_eco.odb``, its chain report and a record (``8_eco_record.rpt``) of cells added, swept,
-resized and moved and of the area, and the final stage, GDS and views then run in ``build/eco``.
+``eco/cones.py`` also finds where the patch only ORs a new read term into the read data register's next
+state. The base gate that drives that register's D pin takes the term instead, on one of its inputs with at
+least 1 ns of setup slack (or a pair of them) through a new gate on each, or as the same cell with one
+input more where its row has room. The register read select, the worst path at 10 ns, then gets no deeper.
+
+``eco/eco.tcl`` runs on the base's final database: it creates the cone's gates, the read terms and the new
+registers as scan flip-flops, reconnects the changed pins, sweeps base gates left driving nothing, places
+the new cells with the placer while every base cell is locked, joins each new flip-flop to the nearest clock
+leaf that has fewer than five new sinks (never the clock gate's own output), to the nearest buffered copy
+of its reset and to the shortest scan chains, and routes the nets whose pins changed. A base net that the
+patch loads more than 80 um from its driver, on a branch with at least 1 ns of slack, is tapped through a
+buffer beside the driver, so that its base paths keep their delay. Repair on extracted wires then sizes new
+cells and buffers the patch's nets with base cells held, at a price of 20% of area for 1% of the period
+since the patch's cells are few. The area that the ECO added is then given back by sizing base gates down in
+place to narrower drives where every path through them keeps 0.25 ns at 10 ns and their output slew stays
+under 1.25 ns. The read select is never sized down.
+
+After the detailed route the stage extracts again and checks its own work. A down-sized gate that drives a
+slew or load miss, whose slew exceeds 1.3 ns or that lies on a path under 0.2 ns at 10 ns gets its start
+master back. Cells on the worst paths are sized up in place where their rows have room. A changed net whose
+driver's slew still exceeds 1.3 ns is repaired once more with 15% of each limit in hand, since sign-off's
+extraction read one such net a tenth slower than the flow's. The changed nets are then routed again. The
+settings stand at the top of the script with their reasons. A base cell never moves: a resize that would
+move or widen it past its row's free sites is put back. The stage writes ``build/eco/8_eco.odb``, its chain
+report and a record (``8_eco_record.rpt``) of cells added, swept, resized and moved, of the area, and of the
+read terms, taps and repairs, and the final stage, GDS and views then run in ``build/eco``.
 
 The ECO's sign-off configuration (``signoff/kearney_icp_eco.toml``) shares the block's settings, points its
 design file at the patched sources and the ECO's bench runs, and freezes ports, pins, pin order, outline,

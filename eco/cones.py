@@ -15,6 +15,7 @@ import argparse
 import re
 import sys
 from collections import defaultdict, deque
+from itertools import combinations, permutations, product
 
 import numpy as np
 
@@ -50,6 +51,8 @@ def block_at(text, start):
 
 def parse_cell(body):
     cell = {"pins": {}, "state": None, "kind": "logic"}
+    area = re.search(r'\barea\s*:\s*([0-9.]+)', body)
+    cell["area"] = float(area.group(1)) if area else 0.0
     if "clock_gating_integrated_cell" in body:
         cell["kind"] = "clock_gate"
     for match in re.finditer(r'\b(ff|latch)\s*\(\s*"?(\w+)"?\s*,\s*"?(\w+)"?\s*\)\s*\{', body):
@@ -413,6 +416,106 @@ class Sources:
         return uniform
 
 
+# truth tables
+
+UNUSABLE = re.compile(r"__(probe|lpflow|einv|ebuf|dly|clk|bleeder|conb|macro|diode|fill|tap|decap)")
+
+
+def inputs_of(cell):
+    return sorted(pin for pin, info in cell["pins"].items() if info["direction"] == "input")
+
+
+def output_of(cell):
+    outputs = [pin for pin, info in cell["pins"].items() if info["direction"] == "output" and info["function"]]
+    return outputs[0] if len(outputs) == 1 else None
+
+
+def truth_table(cell, values, size):
+    """The output of a one-output logic cell as a bit mask over 2**size patterns."""
+    mask = (1 << (1 << size)) - 1
+    expression = compile_function(cell["pins"][output_of(cell)]["function"])
+    return eval(expression, {"v": values, "ONES": mask, "ZERO": 0}) & mask
+
+
+def input_masks(size):
+    return [sum(1 << pattern for pattern in range(1 << size) if pattern >> index & 1) for index in range(size)]
+
+
+def one_output_logic(cells, name):
+    cell = cells.get(name)
+    return cell is not None and cell["kind"] == "logic" and output_of(cell) is not None
+
+
+def matching_cell(cells, table, size):
+    """The smallest drive-1 cell with size inputs that computes table, with its pin order."""
+    masks = input_masks(size)
+    best = None
+    for name, cell in cells.items():
+        if not name.endswith("_1") or UNUSABLE.search(name) or not one_output_logic(cells, name):
+            continue
+        pins = inputs_of(cell)
+        if len(pins) != size:
+            continue
+        for order in permutations(range(size)):
+            values = {pin: masks[index] for pin, index in zip(pins, order)}
+            if truth_table(cell, values, size) == table:
+                if best is None or cell["area"] < best[1]["area"]:
+                    best = (name, cell, dict(zip(pins, order)))
+                break
+    return best
+
+
+def extended_cell(cells, master):
+    """A cell of the same drive with one input more, whose output is master's ORed with that input or its inverse."""
+    old = cells[master]
+    pins = inputs_of(old)
+    drive = master.rsplit("_", 1)[-1]
+    size = len(pins) + 1
+    masks = input_masks(size)
+    best = None
+    for name, cell in cells.items():
+        if name.rsplit("_", 1)[-1] != drive or UNUSABLE.search(name) or not one_output_logic(cells, name):
+            continue
+        new_pins = inputs_of(cell)
+        extra = [pin for pin in new_pins if pin not in pins]
+        if len(new_pins) != size or len(extra) != 1 or output_of(cell) != output_of(old):
+            continue
+        values = {pin: masks[index] for index, pin in enumerate(pins)}
+        before = truth_table(old, values, size)
+        values[extra[0]] = masks[-1]
+        after = truth_table(cell, values, size)
+        full = (1 << (1 << size)) - 1
+        for inverted in (False, True):
+            term = masks[-1] ^ full if inverted else masks[-1]
+            if after == before | term and (best is None or cell["area"] < best[0]["area"]):
+                best = (cell, name, extra[0], inverted)
+    return None if best is None else best[1:]
+
+
+def substitutions(cells, master):
+    """Inputs of master that, each passed through p | T (or) or p & !T (andnot), give master's output ORed with T.
+
+    Single inputs come first, then pairs, each option a list of (pin, kind).
+    """
+    cell = cells[master]
+    pins = inputs_of(cell)
+    size = len(pins) + 1
+    masks = input_masks(size)
+    full = (1 << (1 << size)) - 1
+    term = masks[-1]
+    plain = truth_table(cell, {pin: masks[index] for index, pin in enumerate(pins)}, size)
+    found = []
+    for count in (1, 2):
+        for chosen in combinations(range(len(pins)), count):
+            for kinds in product(("or", "andnot"), repeat=count):
+                values = {pin: masks[index] for index, pin in enumerate(pins)}
+                for index, kind in zip(chosen, kinds):
+                    values[pins[index]] = masks[index] | term if kind == "or" else masks[index] & (term ^ full)
+                if truth_table(cell, values, size) == plain | term:
+                    found.append([(pins[index], kind) for index, kind in zip(chosen, kinds)])
+    return found
+
+
 def register_key(name):
     """A register's name without the cell kind that synthesis appends ($_DFFE_PP_)."""
     return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
@@ -446,6 +549,18 @@ def tcl_edits(edits):
     lines.append("set eco_changed {")
     for register in edits["changed"]:
         lines.append("    {" + tcl_word(register["name"]) + " " + pins(register["pins"]) + "}")
+    lines.append("}")
+    lines.append("set eco_absorbed {")
+
+    def gate_list(gates, key):
+        return "{" + " ".join("{" + tcl_list([gate[key], gate["master"]]) + " " + pins(gate["pins"]) + "}"
+                              for gate in gates) + "}"
+
+    for entry in edits["absorbed"]:
+        lines.append("    {" + tcl_list([entry["register"], entry["base_cell"], entry["master"], entry["pin"],
+                                         entry["term_net"], entry["gate"], entry["output"]]) + " "
+                     + gate_list(entry["term"], "pin") + " " + gate_list(entry["gates"], "name") + " {"
+                     + " ".join(gate_list(option, "pin") for option in entry["options"]) + "}}")
     lines.append("}")
     lines.append("set eco_base_nets {")
     for net, source in sorted(edits["base_nets"].items()):
@@ -594,6 +709,153 @@ def main():
             if info["direction"] == "input" and pin in pins:
                 work.append(pins[pin][0])
 
+    # read terms joined into a base select's last gate
+    # Where a changed register's new next state is its base D net ORed with
+    # new terms, and that net feeds the register alone, the base gate that
+    # drives it takes the terms, on an input with slack or as a cell with
+    # one input more, so the select is no deeper than before. The new
+    # gates that drive D (up to three, each feeding the next alone) are the
+    # ones replaced; the layout step keeps them where no way serves.
+    cone_uses = defaultdict(int)
+    for inst in cone_cells:
+        master, pins = patched.insts[inst]
+        for pin, info in cells[master]["pins"].items():
+            if info["direction"] == "input" and pin in pins:
+                cone_uses[pins[pin][0]] += 1
+
+    def d_gates(net):
+        """The new gates that drive net, each feeding the next alone, and their leaf nets."""
+        gates, leaves, queue = [], [], [net]
+        while queue:
+            current = queue.pop(0)
+            driver = patched_model.driver.get(current)
+            inside = (driver and driver[0] in seen_cells and one_output_logic(cells, patched.insts[driver[0]][0])
+                      and mapping.get(current) is None and len(gates) < 3
+                      and (current == net or len(patched_model.loads[current]) == 1))
+            if not inside:
+                if current not in leaves:
+                    leaves.append(current)
+                continue
+            gates.append(driver[0])
+            master, pins = patched.insts[driver[0]]
+            queue += [pins[pin][0] for pin in inputs_of(cells[master]) if pin in pins]
+        return gates, leaves
+
+    def d_table(gates, net, values, size):
+        """net's value over the leaves' masks, through gates."""
+        known = dict(values)
+        for inst in reversed(gates):
+            master, pins = patched.insts[inst]
+            cell = cells[master]
+            known[pins[output_of(cell)][0]] = truth_table(
+                cell, {pin: known[pins[pin][0]] for pin in inputs_of(cell) if pin in pins}, size)
+        return known[net]
+
+    absorbed = []
+    for name in changed:
+        pins = patched.insts[name][1]
+        if "D" not in pins or len(patched_model.loads[pins["D"][0]]) != 1:
+            continue
+        net = pins["D"][0]
+        gates, leaves = d_gates(net)
+        if not gates or len(leaves) > 6:
+            continue
+        size = len(leaves)
+        masks = input_masks(size)
+        table = d_table(gates, net, dict(zip(leaves, masks)), size)
+        for index, leaf in enumerate(leaves):
+            source = mapping.get(leaf)
+            if source is None or source.startswith(("!", "1'b")) or table & masks[index] != masks[index]:
+                continue
+            base_driver = base_model.driver.get(source)
+            if base_driver is None or base_driver[0] == "assign" or cone_uses[leaf] != 1:
+                continue
+            base_master = base.insts[base_driver[0]][0]
+            if not one_output_logic(cells, base_master) or base_model.loads[source] != [(base_name[name], "D")]:
+                continue
+            others = [other for other in leaves if other != leaf]
+            sub_masks = input_masks(len(others))
+            values = dict(zip(others, sub_masks))
+            values[leaf] = 0
+            full = (1 << (1 << len(others))) - 1
+            rest = d_table(gates, net, values, len(others))
+            gate = gates[0]
+            entry = {"register": base_name[name], "base_cell": base_driver[0], "gate": gate, "output": net,
+                     "gates": [{"name": inst, "master": patched.insts[inst][0],
+                                "pins": {pin: nets[0] for pin, nets in patched.insts[inst][1].items()}}
+                               for inst in gates]}
+
+            def term_gate(table, label):
+                """A cell that computes table over the other leaves, with its output net."""
+                match = matching_cell(cells, table, len(others))
+                if match is None:
+                    return None
+                term_master, term_cell, order = match
+                term_pins = {term_pin: others[position] for term_pin, position in order.items()}
+                term_pins[output_of(term_cell)] = f"absorb{gate}{label}"
+                return {"pin": "", "master": term_master, "pins": term_pins}
+
+            # the wider cell
+            extension = extended_cell(cells, base_master)
+            entry.update(master="", pin="", term=[], term_net="")
+            if extension:
+                new_master, extra_pin, inverted = extension
+                term_table = rest ^ (full if inverted else 0)
+                if len(others) == 1 and term_table == sub_masks[0]:
+                    entry.update(master=new_master, pin=extra_pin, term_net=others[0])
+                else:
+                    term = term_gate(term_table, "")
+                    if term:
+                        entry.update(master=new_master, pin=extra_pin, term=[term], term_net=term["pins"][
+                            output_of(cells[term["master"]])])
+
+            # inputs of the base gate: one cell for each, or the term and a cell for each
+            options = []
+            for option in substitutions(cells, base_master):
+                gates_of_option = []
+                shared = None
+                for base_pin, kind in option:
+                    size_with = len(others) + 1
+                    spread = 0
+                    for pattern in range(1 << size_with):
+                        if rest >> (pattern >> 1) & 1:
+                            spread |= 1 << pattern
+                    own = input_masks(size_with)[0]
+                    full_with = (1 << (1 << size_with)) - 1
+                    table_with = own | spread if kind == "or" else own & (spread ^ full_with)
+                    match = matching_cell(cells, table_with, size_with)
+                    if match:
+                        sub_master, sub_cell, order = match
+                        inputs = ["=" + base_pin] + others
+                        sub_pins = {sub_pin: inputs[position] for sub_pin, position in order.items()}
+                    else:
+                        if shared is None:
+                            shared = term_gate(rest, "_term")
+                            if shared is None:
+                                break
+                            gates_of_option.insert(0, shared)
+                        shared_net = shared["pins"][output_of(cells[shared["master"]])]
+                        two = input_masks(2)
+                        table_two = two[0] | two[1] if kind == "or" else two[0] & (two[1] ^ 15)
+                        match = matching_cell(cells, table_two, 2)
+                        if match is None:
+                            break
+                        sub_master, sub_cell, order = match
+                        inputs = ["=" + base_pin, shared_net]
+                        sub_pins = {sub_pin: inputs[position] for sub_pin, position in order.items()}
+                    sub_pins[output_of(sub_cell)] = f"absorb{gate}_{base_pin}"
+                    gates_of_option.append({"pin": base_pin, "master": sub_master, "pins": sub_pins})
+                else:
+                    options.append(gates_of_option)
+            if not entry["master"] and not options:
+                continue
+            entry["options"] = options
+            absorbed.append(entry)
+            break
+    absorbed_gates = {gate["name"] for entry in absorbed for gate in entry["gates"]}
+    absorbed_registers = {entry["register"] for entry in absorbed}
+    cone_cells = [inst for inst in cone_cells if inst not in absorbed_gates]
+
     # clock pins of new registers: the base net of the same clock gate output or port
     clocks = {}
     for name in added:
@@ -617,6 +879,8 @@ def main():
             info = cells[patched.insts[name][0]]["pins"][pin]
             if pin == "CLK" or info["direction"] == "output" or pin not in base_pins:
                 continue
+            if pin == "D" and base_name[name] in absorbed_registers:
+                continue
             new = patched_model.values.get(nets[0])
             old = base_model.values.get(base_pins[pin][0])
             if new is None or old is None or signature(new) != signature(old):
@@ -631,6 +895,7 @@ def main():
                        "pins": {pin: nets[0] for pin, nets in patched.insts[name][1].items()},
                        "clock": clocks[name]} for name in added],
         "changed": [{"name": base_name[name], "pins": changed_pins(name)} for name in changed],
+        "absorbed": absorbed,
         "base_nets": {net: source for net, source in mapping.items() if source is not None},
         "removed_registers": removed,
     }
@@ -650,6 +915,8 @@ def main():
         f"registers removed: {len(removed)}",
         *[f"  removed {name}" for name in removed],
         f"cone cells brought in: {len(cone_cells)}",
+        f"read terms joined into base gates: {len(absorbed)}",
+        *[f"  {entry['base_cell']} ({entry['master'] or 'inputs only'}) for {entry['register']}" for entry in absorbed],
         f"cone inputs taken from base nets: {cut}, {inverted} of them through a new inverter",
     ]
     masters = defaultdict(int)
@@ -658,7 +925,7 @@ def main():
     lines += [f"  {count:4d} {master}" for master, count in sorted(masters.items())]
     with open(args.report, "w") as out:
         out.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:6] + lines[-3 - len(masters):-len(masters)]))
+    print("\n".join(line for line in lines if not line.startswith("  ")))
     if removed:
         print("registers removed, which the patch must not do", file=sys.stderr)
         return 1
