@@ -16,6 +16,11 @@ run_layout = LAYOUT_HOOKS=tools/layout_hooks.tcl LAYOUT_STAGE=$(1) laypnr -threa
 # constant (STA-9762). A bad case passes it, to reach the flow's own check.
 ALLOW_UNCLOCKED = ,STA-9762
 
+# The ECO stage times the base's pins on its own extraction before it edits,
+# and its new pins on those nets are estimated until it extracts again
+# (STA-3192).
+ECO_ALLOW = ,STA-3192
+
 # Equivalence with the RTL, in two proofs: the synthesized netlist against
 # the RTL, guided by the synthesis stages, and the layout's netlist against
 # the synthesized one. Both hold scan_en at 0 and start from both resets. The
