@@ -865,7 +865,7 @@ $(ECO)/edits.tcl: $(BUILD)/digests/eco_edits
 		--edits $@.new --report $(ECO)/reports/cones.rpt && mv $@.new $@
 
 $(ECO)/8_eco.odb: $(BUILD)/digests/eco_layout
-	ECO_BASE=$(BUILD) ECO_EDITS=$(ECO)/edits.tcl BUILD=$(ECO) $(call run_layout,eco_8_eco,eco/eco.tcl)
+	ECO_BASE=$(BUILD) ECO_EDITS=$(ECO)/edits.tcl BUILD=$(ECO) $(call run_layout,eco_8_eco,eco/eco.tcl,$(ECO_ALLOW))
 	cat $(ECO)/reports/8_eco_record.rpt
 
 eco-gds: $(ECO)/8_eco.odb $(ECO)/tech/tech.tcl
