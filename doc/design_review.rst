@@ -368,9 +368,13 @@ their ``+test=`` argument.
      - The 10 ns worst path is the register read select (+0.295 ns); one more gate level on it costs about
        0.43 ns at ss.
      - serious
-     - The budget fields are decoded apart from the select and join the read data register's load after
-       release 1.4's, which the patch keeps as a named net, so the ECO adds no level to the select.
-     - Sign-off setup at ss in the 100 MHz grade on the ECO's database
+     - The budget fields are decoded apart from the select, and the patch keeps release 1.4's load of the
+       read data as a named net. The ECO stage folds the new term into the select's last base gate, on an
+       input with at least 1 ns of slack or a pair of them, so the select gets no deeper. Bit 9, where
+       ``RESULT_STATUS.BUDGET`` shares the term, keeps the patch's own gates after the select, on a path
+       with 1.3 ns of slack. A first ECO with the term in a gate after the select read +0.008 ns.
+     - Sign-off setup at ss in the 100 MHz grade on the ECO's database: +0.136 ns, against the ECO's goal
+       of +0.25 ns (open)
    * - RV-1
      - The protocol run lists 0x007C as unmapped and expects a two-cycle ERROR, which the patched design
        answers OKAY.
@@ -405,7 +409,8 @@ their ``+test=`` argument.
      - Locked base cells leave no room to upsize in place, so ordinary repair would move cells.
      - serious
      - Base cells are held during repair, which sizes new cells and buffers only the patch's nets. Base
-       gates are only sized down, to cells no wider, at their own origin.
+       gates are sized at their own origin: down to cells no wider, and up only where the row has free
+       sites to the right.
      - ``cells_moved`` goal and sign-off ``frozen`` placement
    * - RV-6
      - A budget compare of a 20-bit sum in the stop logic is several levels too deep for the path into

@@ -469,7 +469,34 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - not run
      - +602 um2 net, 46.06%
      - working tree after 952b4ea
-   * - `Release 1.5`_
+   * - `Track cycle budget ECO`_ (E13)
+     - ECO GDS, slack, electrical, frozen at 100 MHz
+     - +0.129 at 10 ns (sign-off ss)
+     - 0 / 0
+     - +0.068
+     - not read
+     - not run
+     - -83 um2 net, 45.99%
+     - working tree after 09c0fb5
+   * - `Track cycle budget ECO`_ (E16)
+     - ECO GDS, ten checks at 100 MHz
+     - +0.170 at 10 ns (flow, slow corner)
+     - 0 / 0
+     - not read
+     - not read
+     - 0
+     - -81 um2 net, 45.99%
+     - working tree after 09c0fb5
+   * - `Track cycle budget ECO`_ (E20)
+     - ECO GDS, ten checks at 100 MHz
+     - +0.136 at 10 ns (sign-off ss)
+     - 0 / 0
+     - +0.068
+     - not read
+     - 0
+     - -175 um2 net, 45.98%
+     - 01cf405
+   * - `Release 1.5`_ (first run, E8)
      - base SIGNOFF PASS at 80 and 100 MHz; ECO SIGNOFF FAIL (electrical, goals) at both
      - base +2.795, ECO +2.508 at 12.5 ns (sign-off ss), +0.295 and +0.008 at 10 ns
      - 0 / 0
@@ -478,6 +505,16 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - 0
      - 413,826 (45.99%) / 414,930 (46.11%)
      - 952b4ea
+   * - `Release 1.5`_ (E20)
+     - base SIGNOFF PASS at 80 and 100 MHz; ECO: every check passes, its goals miss (cells added; setup
+       at 100 MHz)
+     - base +2.795, ECO +2.636 at 12.5 ns (sign-off ss), +0.295 and +0.136 at 10 ns
+     - 0 / 0
+     - +0.080 / +0.068
+     - not read
+     - 0
+     - 413,826 (45.99%) / 413,753 (45.98%)
+     - fbab7b6
 
 .. _Synthesis cell count: synthesis-cell-count.rst
 .. _Placement at the estimated outline: placement-estimated-outline.rst

@@ -15,37 +15,37 @@ two SRAM macros, and the central band between the macro rows.
 **Release 1.5. Status: not signed off.** Release 1.5 adds a track cycle budget (`TRACK_BUDGET`,
 `RESULT_STATUS.BUDGET`) that ends a track in time for the guidance loop, made as a functional ECO on release
 1.4's routed database (`eco/`, run record *Track cycle budget ECO*). The release figures come from a clean
-rebuild of commit 952b4ea from a fresh clone with an empty build folder, beside the specification's locked
-limits (run record *Release 1.5*). That build rebuilds release 1.4's database unchanged, and the sign-off
-command gives it SIGNOFF PASS at both grades, and at 80 MHz with the release bars as well (30 passed). The ECO's database gives SIGNOFF FAIL at 80 MHz
-on two checks, 28 passing: seven pins over the slew limit and two over their load limits, and the ECO's own
-goal on added cells (683 against 402). At 100 MHz it fails the same two checks, and its setup of +0.008 ns at ss misses the ECO's own goal of +0.25 ns. Its own floorplan check also fails: 46.11% routed
-against 46.00%. The RC correlation of requirement 6 stays open on the base. Later commits add only records
-and documents.
+rebuild of commit fbab7b6 from a fresh clone with an empty build folder, beside the specification's locked
+limits, signed off with the pending list of commit 589342f (run record *Release 1.5*). That build rebuilds
+release 1.4's database unchanged, and the sign-off command gives it SIGNOFF PASS at both grades. On the
+ECO's database every check of the command passes at both grades; what is left are the ECO's own goals. It
+adds 663 cells against its goal of 402 (SIGNOFF OPEN at 80 MHz), and at 100 MHz its setup of +0.136 ns at
+ss misses its goal of +0.25 ns. Its own floorplan check passes at 45.98%. The RC correlation of requirement 6
+stays open on the base. Later commits add only records and documents.
 
 ## Targets and results
 
-Figures come from the release 1.5 run (*Release 1.5*, `runs/signoff.csv`): the ECO's database, with the
+Figures come from the release 1.5 run (*Release 1.5*, `runs/signoff.csv`, commit fbab7b6): the ECO's database, with the
 base's (release 1.4's layout) where they differ. The 100 MHz grade keeps every target of the specification
 but the core period. The power bounds, the ECO's setup bounds and its bound on added cells are the
 implementation's own goals.
 
 | Target | Specification (80 MHz) | ECO at 80 MHz | 100 MHz grade | ECO at 100 MHz |
 |---|---|---|---|---|
-| Core clock, setup at ss | 12.5 ns, 0.4 ns uncertainty, 5% OCV; the ECO's goal +2.5 ns | +2.508 ns (base +2.795); tt +5.103, ff +5.190 | 10.0 ns; the ECO's goal +0.25 ns | +0.008 ns (goal missed); tt +2.883, ff +3.591 (base +0.295) |
+| Core clock, setup at ss | 12.5 ns, 0.4 ns uncertainty, 5% OCV; the ECO's goal +2.5 ns | +2.636 ns (base +2.795); tt +5.041, ff +5.187 | 10.0 ns; the ECO's goal +0.25 ns | +0.136 ns (goal missed); tt +3.143, ff +3.724 (base +0.295) |
 | Fabric clock, setup | 20 ns, 0.6 ns uncertainty | met at every corner | the same | met |
-| Hold at ss and ff | met, 0.05 ns uncertainty | +0.070 ns worst (base +0.080) | the same | +0.070 ns |
-| Shift mode (20 MHz) | met | setup +3.928 ns at ss (base +4.365) | the same | setup +1.428 ns at ss (base +1.865) |
-| Power on the workload | at most 95 mW (own goal) | 89.0 mW (base 88.9), of which 64 mW is the 8 mW per macro taken | at most 102 mW | 94.1 mW (base 94.0) |
+| Hold at ss and ff | met, 0.05 ns uncertainty | +0.068 ns worst (base +0.080) | the same | +0.068 ns |
+| Shift mode (20 MHz) | met | setup +4.425 ns at ss (base +4.365) | the same | setup +1.925 ns at ss (base +1.865) |
+| Power on the workload | at most 95 mW (own goal) | 89.0 mW (base 88.9), of which 64 mW is the 8 mW per macro taken | at most 102 mW | 94.0 mW (base 94.0) |
 | Track at ITER_LIMIT 31 | the guidance loop's 1 ms | `TRACK_BUDGET` 79,995: 28 iterations, interrupt 79,561 cycles (0.995 ms); release 1.4's 88,084 cycles (1.101 ms) measured by `make perf-limit` | `TRACK_BUDGET` 99,993 | limit stop after 31 iterations, 88,084 cycles (0.881 ms) |
 | Point interval, iteration, 20 iterations | 5 cycles; 3,000; 60,000 | 5; 2,841; 56,833 | the same | 5; 2,841; 56,834 |
 | Size | at most 76,000 cells by the limits | 34,590 cells in the patched synthesis (base 34,885) | the same | same layout |
-| ECO: cells moved, added | none moved; at most 402 added (own goal) | 0 moved; 683 added (miss), 38 removed, 1,797 resized, 7,481 nets routed again | the same | same layout |
-| Outline | 3:1 strip, 45% utilization routed (within a point) | 46.11% routed (miss, base 45.99%); die 3,185.50 x 1,074.40 um | the same | same layout |
-| Static IR drop | 2% per rail, met5 strap ends as sources, 8 mW a macro | 0.41% on VPWR (7.34 mV) | at the grade's own workload | 0.48% on VPWR (8.64 mV) |
+| ECO: cells moved, added | none moved; at most 402 added (own goal) | 0 moved; 663 added (miss), 38 removed, 2,081 resized, 8,805 nets routed again | the same | same layout |
+| Outline | 3:1 strip, 45% utilization routed (within a point) | 45.98% routed (base 45.99%); die 3,185.50 x 1,074.40 um | the same | same layout |
+| Static IR drop | 2% per rail, met5 strap ends as sources, 8 mW a macro | 0.41% on VPWR (7.33 mV) | at the grade's own workload | 0.48% on VPWR (8.62 mV) |
 | Scan | 8 chains, balanced | 5 x 715 and 3 x 714 flip-flops, 16 lockup latches, shift simulation of the final netlist passes | the same | same layout |
 | Clock tree | port registers near the mean arrival | core latency 5.29 ns mean arrival at ss; the new flip-flops on existing leaves, clock check passes | the same | passes |
-| Electrical | Liberty's and the SDC's limits | 7 slew and 2 load misses at ss (base: met) | the same | the same 7 slew and 2 load misses |
+| Electrical | Liberty's and the SDC's limits | met | the same | met |
 | Bench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 12 runs pass (budget phases in 5); 100% lines, 99.32% branches; 28 of 30 and 20 of 20 | bench at 10 ns | 12 runs pass at 10 ns; 28 of 30 and 20 of 20 |
 | Gate-level simulation, equivalence, structure, crossings, frozen | pass | pass (equivalence against the patched netlist; frozen ports, pins, outline, placement, clock tree, met5) | the same | pass |
 | RC correlation after global route (requirement 6) | 10% median, 25% 95th percentile, 0.3 ns WNS | base: 13.2% median and 42.0% 95th percentile: fail; WNS gap met | the same | same layout |
@@ -74,8 +74,8 @@ read), of the register groups and of the accumulator's sums meets the power goal
 of the flip-flops behind a gate (*Power recovery*). The track cycle budget is specified, modelled and tested
 (bench phases against the model in five runs, 28 of 30 mutants), the interrupt comes within 1 ms at both
 grades with the specification's budget, and the ECO stage brings it into release 1.4's routed database with
-no base cell moved; its equivalence, frozen layout, gate-level simulation, timing, power, IR, DRC and LVS pass
-at 80 MHz. `make perf-limit` passes since the testbench's interrupt predictor was fixed. `doc/flow.rst`
+no base cell moved and without deepening the register read select; every check of the sign-off command and
+the project's own checks pass on the ECO's database at both grades, the floorplan check at 45.98%. `make perf-limit` passes since the testbench's interrupt predictor was fixed. `doc/flow.rst`
 describes the flow and the ECO stage as the template for later blocks.
 
 RTL: the RTL was frozen at commit f7beda9 and changed after it only for the clock gating of release 1.4, which
@@ -87,14 +87,14 @@ and its budget runs are a patch (`eco/tb.patch`).
 
 Open:
 
-- The ECO's electrical check at ss: seven pins over the 1.5 ns slew limit (worst 1.98 ns) and two over
-  their load limits, from base registers that the patch loads and repair holds at their size, and from
-  drivers that the area give-back took to their smallest drive (*Release 1.5*).
-- The ECO adds 683 cells against its own goal of 402, twice the patch's 201 cells: repair buffers the new
-  logic's links of up to 1.4 mm. Seven builds are recorded; the fewest, 521, missed setup.
-- The ECO's routed utilization is 46.11% against the floorplan check's 46.00%: down-sizing that keeps
-  0.5 ns on each path through a down-sized gate gave back 4,179 of the 5,326 um2 needed. Keeping only the
-  worst slack met the area (45.97%, build E6) but missed the ECO's setup goal at 80 MHz (+2.494 ns).
+- The ECO adds 663 cells against its own goal of 402, twice the patch's 201 cells. Besides the patch's cells
+  they are 39 taps that keep the delay of base nets the patch loads far away, and repair's buffers on the
+  new logic's links of up to 1.4 mm. Twenty builds are recorded; the fewest, 466 (E14), missed setup at
+  100 MHz.
+- The ECO's setup at 100 MHz is +0.136 ns against its own goal of +0.25 ns (release 1.4: +0.295 ns). The
+  budget read term joins the register read select's last gates on inputs with slack, so the select is no
+  deeper, but the new wires add coupling to its long nets, and the budget compare (a 21-bit sum and compare
+  in one cycle) moves by about 0.2 ns with the places of the new flip-flops (*Track cycle budget ECO*).
 - Requirement 6 (RC correlation): 13.2% median and 42.0% 95th percentile wire delay error against limits of
   10% and 25%; the WNS gap of -0.061 ns meets its 0.3 ns. The estimate foretells extraction from the PDK's
   rules with factors fitted on release 1.1. The 95th percentile is set by long nets that the layer plan
