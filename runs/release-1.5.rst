@@ -73,8 +73,8 @@ Sign-off at 80 MHz (12 minutes, after the pending list's correction):
             hold_slack_ns=0.06818
    SIGNOFF OPEN kearney_icp-eco-80 (not signed off): 29 passed; open: goals
 
-Sign-off at 100 MHz (12 minutes): every check passes but the goals, where the ECO's setup goal and the
-added cells are missed.
+Sign-off at 100 MHz (12 minutes, with the first correction): every check passes but the goals, where the
+ECO's setup goal and the added cells are missed.
 
 .. code-block:: none
 
@@ -84,7 +84,12 @@ added cells are missed.
    figures: bench_budget_irq_cycles=88084 power_mw=94.031 setup_slack_ns=0.13561 hold_slack_ns=0.06818
    SIGNOFF FAIL kearney_icp-eco-100 (not signed off): 29 passed; failed: goals
 
-RERUN_100
+After the pending list's second correction the same run (14 minutes) reports both misses as open:
+
+.. code-block:: none
+
+   OPEN  goals        8 of 10 items passed
+   SIGNOFF OPEN kearney_icp-eco-100 (not signed off): 29 passed; open: goals
 
 The project's own checks on the ECO's database:
 
@@ -100,7 +105,19 @@ The project's own checks on the ECO's database:
 Release runs
 ------------
 
-RELEASE_RUNS
+Each configuration and grade with ``--release`` on the same build, in its own output folder (11 to 15
+minutes each):
+
+.. code-block:: none
+
+   signoff run signoff/kearney_icp.toml --release                  SIGNOFF PASS kearney_icp-80: 30 passed, record 18 of 18
+   signoff run signoff/kearney_icp.toml -D grade=100 --release     SIGNOFF PASS kearney_icp-100: 30 passed, record 18 of 18
+   signoff run signoff/kearney_icp_eco.toml --release              SIGNOFF FAIL kearney_icp-eco-80: 30 passed, record 19 of 19;
+                                                                   failed: goals (cells_added 663, at most 402)
+   signoff run signoff/kearney_icp_eco.toml -D grade=100 --release SIGNOFF FAIL kearney_icp-eco-100: 30 passed, record 19 of 19;
+                                                                   failed: goals (cells_added; setup 0.13561, at least 0.25)
+
+The release bars admit no open item, so the ECO's open goal on added cells fails them as well.
 
 Figures
 -------

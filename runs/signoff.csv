@@ -35,33 +35,33 @@ kearney_icp-eco-100,bench_budget_irq_cycles,88084
 kearney_icp-eco-100,bench_iteration_cycles,2841
 kearney_icp-eco-100,bench_point_interval_cycles,5
 kearney_icp-eco-100,bench_pose_latency_cycles,56834
-kearney_icp-eco-100,cell_area_um2,414925
+kearney_icp-eco-100,cell_area_um2,413753
 kearney_icp-eco-100,core_area_um2,3.33188e+06
 kearney_icp-eco-100,die_area_um2,3.4225e+06
 kearney_icp-eco-100,excepted_endpoints,2756
 kearney_icp-eco-100,exceptions,8
-kearney_icp-eco-100,hold_slack_ns,0.069641
+kearney_icp-eco-100,hold_slack_ns,0.06818
 kearney_icp-eco-100,max_delays_ns,10
 kearney_icp-eco-100,period_ns,10
-kearney_icp-eco-100,power_mw,94.0616
-kearney_icp-eco-100,setup_slack_ns,0.008122
+kearney_icp-eco-100,power_mw,94.0306
+kearney_icp-eco-100,setup_slack_ns,0.135607
 kearney_icp-eco-100,synth_cells,34590
 kearney_icp-eco-100,timed_endpoints,26001
-kearney_icp-eco-100,wire_length_um,2.56737e+06
+kearney_icp-eco-100,wire_length_um,2.57268e+06
 kearney_icp-eco-80,bench_budget_irq_cycles,79561
 kearney_icp-eco-80,bench_iteration_cycles,2841
 kearney_icp-eco-80,bench_point_interval_cycles,5
 kearney_icp-eco-80,bench_pose_latency_cycles,56833
-kearney_icp-eco-80,cell_area_um2,414925
+kearney_icp-eco-80,cell_area_um2,413753
 kearney_icp-eco-80,core_area_um2,3.33188e+06
 kearney_icp-eco-80,die_area_um2,3.4225e+06
 kearney_icp-eco-80,excepted_endpoints,2756
 kearney_icp-eco-80,exceptions,8
-kearney_icp-eco-80,hold_slack_ns,0.069641
+kearney_icp-eco-80,hold_slack_ns,0.06818
 kearney_icp-eco-80,max_delays_ns,12.5
 kearney_icp-eco-80,period_ns,12.5
-kearney_icp-eco-80,power_mw,88.9867
-kearney_icp-eco-80,setup_slack_ns,2.50812
+kearney_icp-eco-80,power_mw,88.9608
+kearney_icp-eco-80,setup_slack_ns,2.63561
 kearney_icp-eco-80,synth_cells,34590
 kearney_icp-eco-80,timed_endpoints,26001
-kearney_icp-eco-80,wire_length_um,2.56737e+06
+kearney_icp-eco-80,wire_length_um,2.57268e+06
