@@ -7,7 +7,9 @@ fourth time against release 1.0 (RR rows), a fifth time against the plan as chan
 and the band's rail connections (GR rows), a sixth time against the clock gating of release 1.4 (PR
 rows), and a seventh time against the plan of release 1.5's track cycle budget, made as an ECO on release
 1.4's layout (EC rows from the review of the plan, RV rows from a second review of the ECO plan by working
-its cases). Each finding below is a failing case worked through the
+its cases), and an eighth time against the plan of release 2.0, which lays the block out again with the
+budget in the RTL (NR rows from the review of the plan, RV2 rows from a second review of the specification
+change by working its cases before the RTL was written). Each finding below is a failing case worked through the
 plan, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by
 their ``+test=`` argument.
 
@@ -461,3 +463,89 @@ their ``+test=`` argument.
      - The model is updated in place (a budget of 0 is release 1.4's behaviour) and generates the budget
        cases.
      - ``make model-check``
+   * - NR-1
+     - Release 1.4 routes 93 um2 under the utilization bound. The budget logic (about 2,000 um2), a 21-bit
+       count (about 500 um2) and seven spare clusters (about 3,000 um2) add 0.59 points, to about 46.6%.
+       Giving 0.59 points back costs about 0.44 ns of 10 ns slack and leaves -0.15 ns against the +0.25 ns
+       goal.
+     - serious
+     - An area ledger in the specification, with measured figures. The read select's decode moves ahead of
+       its address register. The spare count beyond one cluster in reach of each group is set by the area
+       that is left.
+     - Floorplan check on the routed release build; the ledger in run *Area ledger*; sign-off setup at
+       100 MHz
+   * - NR-2
+     - A spare flip-flop that is not a scan flip-flop, or one on no chain, fails the floorplan and scan
+       check, and a metal-only change that uses it adds an unscanned flip-flop.
+     - serious
+     - Spare flip-flops are scan flip-flops on the chains, clocked from the core clock with D tied and not
+       held. The chains stay within two flip-flops of each other.
+     - Floorplan and scan check in CI and on the routed build; ``make scan-shift-final``
+   * - NR-3
+     - A later register read joined to the read select costs about 0.46 ns at 10 ns, and a metal-only change
+       can neither resize nor tap, so it fails the 100 MHz grade.
+     - serious
+     - A registered one-hot select makes the read data one AND-OR tree behind registers. Release 1.5's kept
+       ``rdata_next`` is not carried over.
+     - Sign-off setup at ss at 100 MHz; run *Registered read select*
+   * - NR-4
+     - A clock gate per macro column repeats build B10, which lost 0.185 ns at global route to OCV on the
+       unshared clock path, and no recorded tree with this clock pin reached 4.5 ns of insertion.
+     - serious
+     - The clock structure stays as in release 1.4, with the reason in the specification.
+     - None (no change)
+   * - NR-5
+     - Banks 1 and 3 leave no legal site beside their port 1 pins, so the tie net still runs about 0.5 mm.
+     - minor
+     - A macro takes its own tie cell where a legal site lies within 50 um of its port 1 pins. The others
+       stay listed with their measured slew.
+     - Sign-off electrical check; the listed pins in the sign-off configuration
+   * - RV2-1
+     - The ledger's start used 932,783 um2 of free core, where the floorplan check divides by 932,677 um2,
+       so release 1.4 reads 45.99% and leaves 111 um2, not 160.
+     - serious
+     - The ledger quotes the check's own free area.
+     - Floorplan check on the routed release build
+   * - RV2-2
+     - Items were planned under their library areas: seven clusters take 3,179 um2, not 3,000, and the read
+       select's flip-flops alone 1,393 um2, not 1,200, since no decode is removed.
+     - serious
+     - The ledger plans at library area and fills in the routed figures.
+     - Run *Area ledger*
+   * - RV2-3
+     - The row "given back by the flow" assumed 0.54 ns freed at 10 ns, but 495 endpoints outside the bridge
+       sit under 0.835 ns and the worst is at +0.346 ns, so the select frees about 0.05 ns.
+     - serious
+     - The row is measured on the release build, not planned.
+     - Run *Area ledger*; sign-off setup at 100 MHz
+   * - RV2-4
+     - One cluster cannot build an 8-bit register with its read terms: it had four a22o_1 and no flip-flop
+       for the register's select bit.
+     - minor
+     - A cluster holds eight a22o_1, and its ninth flip-flop serves the status bit or the select bit.
+     - Spare mix in the specification
+   * - RV2-5
+     - Every macro already has a tie within 4 um of ``addr1[7:8]``, and ``addr1[0:1]`` in columns 1 to 3 lie
+       94.7 um from any row, so a rule per macro lists the wrong pins.
+     - serious
+     - The rule is per pin: a pin takes its own tie cell where a legal site lies within 50 um, and the
+       others stay listed with their measured slew.
+     - Sign-off electrical check at both grades
+   * - RV2-6
+     - "The count against TRACK_BUDGET alone" drops the rule that a budget of 0 means no budget.
+     - minor
+     - The specification says the compare is made only when the budget is not 0.
+     - Every bench run's own test, which runs with ``TRACK_BUDGET`` at its reset value 0
+   * - RV2-7
+     - A saturation at 2^17 can never act, since the longest track takes the count to 90,926, so its logic
+       is dead and no bench covers it.
+     - minor
+     - A 17-bit count without saturation, with the bound in the specification.
+     - Coverage in sign-off
+   * - RV2-8
+     - All spare flip-flops are on the core clock, and one moved to the fabric clock would sit in a core
+       chain with no lockup latch.
+     - minor
+     - The cluster nearest the AHB slave holds fabric-clock spare flip-flops, stitched in the fabric
+       domain's part of the chains.
+     - Floorplan and scan check

@@ -366,6 +366,19 @@ run, and one cycle less stops it one iteration earlier. For example, 512 points 
 and ``L_0`` = 2,841, so ``t + L_0`` = 5,690. A budget of 5,690 runs both iterations, and 5,689 stops the
 track after the first, with ``PERF_TRACK`` 2,849.
 
+The sum ``t + L_k`` is not formed in the cycle of the comparison, so that no adder lies in the check's last
+cycle. A 17-bit budget count is loaded in the cycle in which an iteration's first point is issued, with the
+value that the track count plus the iteration count plus 15 takes in the next cycle, which is the track count
+plus 17. While the track runs, both counts step by one each cycle, so the budget count steps by two. From an
+iteration's first point to its check the count therefore equals ``t + L_k`` as the check of the next cycle
+sees it, and the registered comparison is the count against ``TRACK_BUDGET`` alone, made only when
+``TRACK_BUDGET`` is not 0. The check's cycle and outcome are those of release 1.5. The longest track,
+31 iterations of 512 points, ends at 88,079 cycles and takes the count to at most 90,926, so a 17-bit count
+never wraps between a load and its check and needs no saturation. Outside that span its value is not used.
+For the example above, the count is loaded with 19 + 17 = 36 when the first point is issued 19 cycles after
+the frame, steps by two over the iteration's 2,827 remaining cycles up to the cycle before the check, and
+holds 5,690 there.
+
 Stopping
 --------
 
@@ -571,6 +584,24 @@ flip-flop, which drives ``irq_pose_done``.
 Every crossing signal is a single bit that is stable while its partner waits, so each is bounded by
 ``set_max_delay`` of one core period and needs no other exception.
 
+Register read select
+~~~~~~~~~~~~~~~~~~~~
+
+The core half decodes a request's address as it takes the request. In the cycle in which it takes a request
+it registers the held address, write flag and data, and from the same held address a one-hot select of 48
+bits, one for each register that a read returns, with four registered access flags: a mapped register, a pose
+register, the index table and the model banks. In the next cycle the read data is an AND-OR of each
+register's value with its select bit, with no decode before it, and the table data joins it in the same way
+two cycles later. An access to an address that maps to no register reads 0 and ends with ERROR. A register
+that is added later takes one more select bit and one more term of the OR. Writes keep their decode of the
+registered address, and the access flags give the error and write-enable terms. An access takes as many core
+cycles as before: a register access is answered in the cycle after the core half takes it, and a table read
+two cycles after that.
+
+The decode lies between the fabric half's held address and the core half's select register. The select is
+loaded only on the synchronized request, and the address does not change until the acknowledge returns, so
+it is held data of the crossing like the address itself.
+
 Interrupt latency
 ~~~~~~~~~~~~~~~~~
 
@@ -691,6 +722,51 @@ inside the core take 2,399,096 um2, so the core is 3,165.26 x 1,052.64 um (3,331
 10.12 um and 10.88 um margins to the die on whole sites and rows, the die is 3,185.50 x 1,074.40 um, or
 3,422,501 um2. The routed build at the fixed outline holds 417,113 um2 of cells, or 44.7%.
 
+Area ledger
+~~~~~~~~~~~
+
+The routed utilization, spare cells included, stays within the floorplan check's bound of one point over the
+45% target. The check measures release 1.4's routed database at 428,920 um2 of cells over a free core of
+932,677 um2, or 45.99%, so one point is 9,327 um2 and the bound leaves 111 um2. Release 2.0 adds the track
+budget, the registered read select and the spare cells. The planned figures below are library areas before
+the growth that repair and the clock tree bring, and the measured figures are the routed release build's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Item
+     - Planned, um2
+     - Measured, um2
+   * - Release 1.4, routed cells
+     - 428,920
+     - 428,920
+   * - ``TRACK_BUDGET``, ``RESULT_STATUS.BUDGET`` and the check (release 1.5's ECO: 20 flip-flops and
+       181 gates)
+     - 2,000
+     -
+   * - Budget count (17 scan flip-flops with reset and an incrementer, less release 1.5's 21-bit adder)
+     - 600
+     -
+   * - Read select (52 scan flip-flops; the read decode moves ahead of them and the write decode stays)
+     - 1,370
+     -
+   * - Spare cells (clusters of about 490 um2)
+     - 2,450 to 2,940
+     -
+   * - Given back by the flow
+     -
+     -
+   * - Release 2.0, routed cells
+     -
+     -
+
+The planned additions come to 6,400 to 6,900 um2, about 0.7 points, against 111 um2 of room. Release 1.4's
+slack at 10 ns does not pay for them: with the read select registered, the next endpoints (the transform's
+product halves, +0.35 ns on the flow's extraction) leave about 0.1 ns over the 100 MHz grade's +0.25 ns goal,
+which buys about 0.1 point at the recorded rate of 0.39 points for 0.29 ns. The given-back row is measured on
+the release build.
+
 .. code-block:: none
 
     north: ahb_*, irq_pose_done, clocks, resets
@@ -724,6 +800,38 @@ location, with a lockup latch wherever a chain changes clock. The stages of each
 after another, and a chain changes clock or ends only after a synchronizer's last stage or an ordinary
 flip-flop.
 
+Spare cells
+~~~~~~~~~~~
+
+Clusters of spare gates and spare scan flip-flops stand in free sites of the logic column and the central
+band, so that a late change can be made in metal alone. The mix of a cluster covers the changes that a block
+like this one usually needs after freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Cells it takes
+   * - A register's reset value
+     - two inverters, on the flip-flop's D and Q
+   * - An enable term
+     - a two-input gate or a multiplexer
+   * - A status bit
+     - a flip-flop and an OR or AND-OR term
+   * - A register of up to 8 bits
+     - 8 flip-flops, a multiplexer for each bit's write enable, a decode of its word address and a read
+       term for each bit
+
+One cluster therefore holds 9 scan flip-flops with reset (sdfrtp_1), 8 mux2_1, 2 inv_2, 2 nand2_1,
+2 nor2_1, an and4_1, a nor4_1, 4 a22o_1, an or2_1 and a tie cell, about 450 um2. Each instance name begins
+with ``spare_``. The gates' inputs are tied and the gates are held from repair. The flip-flops are scan
+flip-flops on the chains, clocked from ``core_clk`` and reset by the core reset, with D tied low. They are
+not held, since the clock tree builder must take them as sinks, and the chains stay within two flip-flops
+of each other. At least one cluster lies within 300 um of the flip-flop centroid of every unit in the logic
+column and of the band segment of each macro column, and the area ledger sets the count beyond that. The
+floorplan and scan check reports the count and the reach.
+
 Timing budget
 -------------
 
@@ -748,8 +856,10 @@ ss. Each such pin is driven by a strong driver that the flow places at the pin. 
 control pins within the limit, but the address pins read 0.064 to 0.080 ns at ss and 0.042 to 0.051 ns at tt.
 They are listed as macro pins for sign-off and held to the design's own slew limit instead, which the
 constraints set at the library's default of 1.5 ns on every pin. The unused port 1 has its clock held low and its
-address pins tied to a constant. They face the core boundary, where the tie net reaches them round the macro,
-so they are listed too, although they never switch. The write-data pins, whose
+address pins tied to a constant. A macro whose port 1 pins have a legal site within 50 um takes its own tie
+cell there. Banks 1 and 3 sit against the core's east edge with their gap equal to the halo, so their pins
+keep the shared tie net, which reaches them round the macro. Those pins are listed too, with their measured
+slew, although they never switch. The write-data pins, whose
 nets run up to 1.5 mm along the strip, each get a buf_4 at the pin as well, so that repair does not leave them
 unbuffered. The read-data capture flip-flops are fixed in the first free row beside each macro's data pins,
 and their nets are kept out of repair.
