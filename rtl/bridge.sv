@@ -15,6 +15,8 @@ module bridge (
   output logic        reg_write,
   output logic [15:2] reg_addr,
   output logic [31:0] reg_wdata,
+  output logic        reg_take,
+  output logic [15:2] reg_take_addr,
   input  logic        reg_done,
   input  logic [31:0] reg_rdata,
   input  logic        reg_err
@@ -126,5 +128,7 @@ module bridge (
   assign reg_write = reg_write_q;
   assign reg_addr = reg_addr_q;
   assign reg_wdata = reg_wdata_q;
+  assign reg_take = start;
+  assign reg_take_addr = br_addr;
 
 endmodule

@@ -30,6 +30,8 @@ module control (
   output logic [7:0]  perf_point,
   output logic [15:0] perf_iter,
   output logic [19:0] perf_track,
+  input  logic [16:0] track_budget,
+  output logic        result_budget,
   output logic        search_enable,
   output logic        accumulator_enable,
   output logic        solver_enable
@@ -37,6 +39,13 @@ module control (
 
   // cycles from the transfer that ends a frame to the first cycle of its track
   localparam logic [19:0] FRAME_LATENCY = 20'd8;
+
+  // The budget check stops the track when t + L > TRACK_BUDGET, with t + L the
+  // track count plus the iteration count plus 15 in the cycle before the check.
+  // The budget count holds that sum: at an iteration's first point it loads the
+  // sum of the next cycle, the track count plus 17, and it then steps by two.
+  // The longest track (31 iterations of 512 points) keeps it below 2^17.
+  localparam logic [16:0] BUDGET_LOAD = 17'd17;
 
   localparam logic [1:0] STOP_CONVERGED = 2'd1;
   localparam logic [1:0] STOP_LIMIT = 2'd2;
@@ -56,6 +65,8 @@ module control (
   logic [1:0]  result_stop_q;
   logic [1:0]  result_error_q;
   logic [4:0]  result_iterations_q;
+  logic        result_budget_q;
+  logic        budget_over_q;
 
   logic        track_begin;
   logic        pass_end;
@@ -64,6 +75,7 @@ module control (
   logic        stop;
   logic [1:0]  stop_code;
   logic [1:0]  error_code;
+  logic        budget_stop;
   logic        next_iteration;
 
   logic [7:0]  point_gap_q;
@@ -74,6 +86,7 @@ module control (
   logic        iter_timing_q;
   logic [19:0] track_cycles_q;
   logic [15:0] iter_final;
+  logic [16:0] budget_count_q;
   logic [7:0]  perf_point_q;
   logic [15:0] perf_iter_q;
   logic [19:0] perf_track_q;
@@ -88,6 +101,7 @@ module control (
     stop = 1'b0;
     stop_code = STOP_ERROR;
     error_code = 2'd0;
+    budget_stop = 1'b0;
     next_iteration = 1'b0;
     if (pass_end && few_pairs) begin
       stop = 1'b1;
@@ -102,6 +116,10 @@ module control (
       end else if (at_limit) begin
         stop = 1'b1;
         stop_code = STOP_LIMIT;
+      end else if (budget_over_q) begin
+        stop = 1'b1;
+        stop_code = STOP_LIMIT;
+        budget_stop = 1'b1;
       end else begin
         next_iteration = 1'b1;
       end
@@ -124,6 +142,7 @@ module control (
       result_stop_q <= 2'd0;
       result_error_q <= 2'd0;
       result_iterations_q <= 5'd0;
+      result_budget_q <= 1'b0;
     end else begin
       iter_start_q <= track_begin | next_iteration;
       solve_start_q <= pass_end & ~few_pairs;
@@ -160,7 +179,26 @@ module control (
         result_stop_q <= stop_code;
         result_error_q <= error_code;
         result_iterations_q <= iteration_q + 5'd1;
+        result_budget_q <= budget_stop;
       end
+    end
+  end
+
+  // track budget, one cycle ahead
+  // The check sees TRACK_BUDGET as it stood in the cycle before the check, so
+  // a write that reaches the register in the check cycle counts from the next
+  // check on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      budget_count_q <= 17'd0;
+      budget_over_q <= 1'b0;
+    end else begin
+      if (tp_valid && !point_seen_q) begin
+        budget_count_q <= track_cycles_q[16:0] + BUDGET_LOAD;
+      end else if (busy_q) begin
+        budget_count_q <= budget_count_q + 17'd2;
+      end
+      budget_over_q <= (track_budget != 17'd0) && (budget_count_q > track_budget);
     end
   end
 
@@ -239,6 +277,7 @@ module control (
   assign result_stop = result_stop_q;
   assign result_error = result_error_q;
   assign result_iterations = result_iterations_q;
+  assign result_budget = result_budget_q;
   assign result_pairs = n_prev_q;
   assign result_residual = s_prev_q;
   assign perf_point = perf_point_q;

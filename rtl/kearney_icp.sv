@@ -58,6 +58,8 @@ module kearney_icp (
   logic [31:0]  reg_wdata;
   logic         reg_done;
   logic [31:0]  reg_rdata;
+  logic         reg_take;
+  logic [15:2]  reg_take_addr;
   logic         reg_err;
   logic         tbl_req;
   logic         tbl_write;
@@ -88,6 +90,7 @@ module kearney_icp (
   logic [15:0]  trans_max;
   logic [15:0]  rot_eps;
   logic [15:0]  trans_eps;
+  logic [16:0]  track_budget;
   logic [143:0] pose_r;
   logic [95:0]  pose_t;
 
@@ -125,6 +128,7 @@ module kearney_icp (
   logic [4:0]   result_iterations;
   logic [9:0]   result_pairs;
   logic [19:0]  result_residual;
+  logic         result_budget;
   logic [7:0]   perf_point;
   logic [15:0]  perf_iter;
   logic [19:0]  perf_track;
@@ -284,6 +288,8 @@ module kearney_icp (
     .reg_write(reg_write),
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
+    .reg_take(reg_take),
+    .reg_take_addr(reg_take_addr),
     .reg_done(reg_done),
     .reg_rdata(reg_rdata),
     .reg_err(reg_err)
@@ -297,6 +303,8 @@ module kearney_icp (
     .reg_write(reg_write),
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
+    .reg_take(reg_take),
+    .reg_take_addr(reg_take_addr),
     .reg_done(reg_done),
     .reg_rdata(reg_rdata),
     .reg_err(reg_err),
@@ -348,6 +356,8 @@ module kearney_icp (
     .perf_point(perf_point),
     .perf_iter(perf_iter),
     .perf_track(perf_track),
+    .track_budget(track_budget),
+    .result_budget(result_budget),
     .irq_level(irq_level)
   );
 
@@ -384,6 +394,8 @@ module kearney_icp (
     .perf_point(perf_point),
     .perf_iter(perf_iter),
     .perf_track(perf_track),
+    .track_budget(track_budget),
+    .result_budget(result_budget),
     .search_enable(search_enable),
     .accumulator_enable(accumulator_enable),
     .solver_enable(solver_enable)

@@ -6,6 +6,8 @@ module regs (
   input  logic         reg_write,
   input  logic [15:2]  reg_addr,
   input  logic [31:0]  reg_wdata,
+  input  logic         reg_take,
+  input  logic [15:2]  reg_take_addr,
   output logic         reg_done,
   output logic [31:0]  reg_rdata,
   output logic         reg_err,
@@ -57,8 +59,20 @@ module regs (
   input  logic [7:0]   perf_point,
   input  logic [15:0]  perf_iter,
   input  logic [19:0]  perf_track,
+  output logic [16:0]  track_budget,
+  input  logic         result_budget,
   output logic         irq_level
 );
+
+  // word offsets of the registers that a read returns
+  localparam int READS = 48;
+  localparam logic [5:0] READ_WORD [READS] = '{
+    6'h04, 6'h05, 6'h06, 6'h07, 6'h08, 6'h09, 6'h0A, 6'h0B,
+    6'h10, 6'h11, 6'h12, 6'h13, 6'h14,
+    6'h18, 6'h19, 6'h1A, 6'h1B, 6'h1C, 6'h1D, 6'h1E, 6'h1F,
+    6'h20, 6'h21, 6'h22, 6'h23, 6'h24, 6'h25, 6'h26, 6'h27, 6'h28, 6'h29, 6'h2A, 6'h2B,
+    6'h30, 6'h31, 6'h32, 6'h33, 6'h34, 6'h35, 6'h36, 6'h37, 6'h38, 6'h39, 6'h3A, 6'h3B, 6'h3C, 6'h3D, 6'h3E
+  };
 
   localparam logic [143:0] IDENTITY = {16'h4000, 16'h0000, 16'h0000, 16'h0000, 16'h4000, 16'h0000, 16'h0000, 16'h0000, 16'h4000};
 
@@ -80,6 +94,7 @@ module regs (
   logic [15:0]  pivot_floor_q;
   logic [31:0]  step_max_q;
   logic [31:0]  step_eps_q;
+  logic [16:0]  track_budget_q;
   logic [143:0] pose_r_q;
   logic [95:0]  pose_t_q;
   logic [143:0] result_r_q;
@@ -89,18 +104,24 @@ module regs (
   logic [4:0]   result_iterations_q;
   logic [9:0]   result_pairs_q;
   logic [19:0]  result_residual_q;
+  logic         result_budget_q;
   logic [1:0]   table_read_q;
 
-  logic         page_hit;
-  logic         index_hit;
-  logic         bank_hit;
   logic         table_hit;
-  logic         pose_hit;
-  logic         mapped;
   logic         fault;
   logic         table_read;
   logic         write_en;
   logic [31:0]  page_rdata;
+  logic [READS-1:0] read_select;
+  logic [READS-1:0] read_select_q;
+  logic [31:0]  read_value [READS];
+  logic         take_page;
+  logic         take_index;
+  logic         take_bank;
+  logic         mapped_q;
+  logic         pose_q;
+  logic         index_q;
+  logic         bank_q;
   logic [2:0]   events_clear;
   logic [2:0]   events_set;
   logic         in_reset_q;
@@ -111,77 +132,98 @@ module regs (
   logic         pose_clk;
   logic         result_clk;
 
-  // address decode
-  assign page_hit = (reg_addr[15:8] == 8'd0);
-  assign index_hit = (reg_addr[15:12] == 4'b0100);
-  assign bank_hit = (reg_addr[15:13] == 3'b100);
-  assign table_hit = index_hit | bank_hit;
-  assign pose_hit = page_hit & (reg_addr[7:2] >= 6'h20) & (reg_addr[7:2] <= 6'h2B);
+  // registered read select
+  // The read address is decoded as the bridge takes the request, from the
+  // fabric half's held address, so that the read data is one AND-OR behind
+  // registers. The held address is stable until the acknowledge returns.
+  assign take_page = (reg_take_addr[15:8] == 8'd0);
+  assign take_index = (reg_take_addr[15:12] == 4'b0100);
+  assign take_bank = (reg_take_addr[15:13] == 3'b100);
+
+  always_comb begin
+    for (int i = 0; i < READS; i++) begin
+      read_select[i] = take_page & (reg_take_addr[7:2] == READ_WORD[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_take) begin
+      read_select_q <= read_select;
+      mapped_q <= |read_select;
+      pose_q <= take_page & (reg_take_addr[7:2] >= 6'h20) & (reg_take_addr[7:2] <= 6'h2B);
+      index_q <= take_index;
+      bank_q <= take_bank;
+    end
+  end
+
+  assign table_hit = index_q | bank_q;
+
+  // register read values, in READ_WORD order
+  assign read_value[0] = {30'd0, ctrl_q};
+  assign read_value[1] = {6'd0, frame_points, 3'd0, iteration, 6'd0, in_frame, busy};
+  assign read_value[2] = {29'd0, events_q};
+  assign read_value[3] = {31'd0, irq_enable_q};
+  assign read_value[4] = {16'd0, track_count_q};
+  assign read_value[5] = {24'd0, perf_point};
+  assign read_value[6] = {16'd0, perf_iter};
+  assign read_value[7] = {12'd0, perf_track};
+  assign read_value[8] = {22'd0, frame_q};
+  assign read_value[9] = {24'd0, stride_q};
+  assign read_value[10] = depth_q;
+  assign read_value[11] = {6'd0, cy_q, 6'd0, cx_q};
+  assign read_value[12] = focal_q;
+  assign read_value[13] = {27'd0, iter_limit_q};
+  assign read_value[14] = {21'd0, gate_first_q};
+  assign read_value[15] = {21'd0, gate_floor_q};
+  assign read_value[16] = {24'd0, gate_mult_q};
+  assign read_value[17] = {16'd0, pivot_floor_q};
+  assign read_value[18] = step_max_q;
+  assign read_value[19] = step_eps_q;
+  assign read_value[20] = {15'd0, track_budget_q};
+  assign read_value[21] = {{16{pose_r_q[15]}}, pose_r_q[15:0]};
+  assign read_value[22] = {{16{pose_r_q[31]}}, pose_r_q[31:16]};
+  assign read_value[23] = {{16{pose_r_q[47]}}, pose_r_q[47:32]};
+  assign read_value[24] = {{16{pose_r_q[63]}}, pose_r_q[63:48]};
+  assign read_value[25] = {{16{pose_r_q[79]}}, pose_r_q[79:64]};
+  assign read_value[26] = {{16{pose_r_q[95]}}, pose_r_q[95:80]};
+  assign read_value[27] = {{16{pose_r_q[111]}}, pose_r_q[111:96]};
+  assign read_value[28] = {{16{pose_r_q[127]}}, pose_r_q[127:112]};
+  assign read_value[29] = {{16{pose_r_q[143]}}, pose_r_q[143:128]};
+  assign read_value[30] = pose_t_q[31:0];
+  assign read_value[31] = pose_t_q[63:32];
+  assign read_value[32] = pose_t_q[95:64];
+  assign read_value[33] = {{16{result_r_q[15]}}, result_r_q[15:0]};
+  assign read_value[34] = {{16{result_r_q[31]}}, result_r_q[31:16]};
+  assign read_value[35] = {{16{result_r_q[47]}}, result_r_q[47:32]};
+  assign read_value[36] = {{16{result_r_q[63]}}, result_r_q[63:48]};
+  assign read_value[37] = {{16{result_r_q[79]}}, result_r_q[79:64]};
+  assign read_value[38] = {{16{result_r_q[95]}}, result_r_q[95:80]};
+  assign read_value[39] = {{16{result_r_q[111]}}, result_r_q[111:96]};
+  assign read_value[40] = {{16{result_r_q[127]}}, result_r_q[127:112]};
+  assign read_value[41] = {{16{result_r_q[143]}}, result_r_q[143:128]};
+  assign read_value[42] = result_t_q[31:0];
+  assign read_value[43] = result_t_q[63:32];
+  assign read_value[44] = result_t_q[95:64];
+  assign read_value[45] = {6'd0, result_pairs_q, 6'd0, result_budget_q, result_iterations_q, result_error_q, result_stop_q};
+  assign read_value[46] = {12'd0, result_residual_q};
+  assign read_value[47] = {16'd0, track_count_q};
 
   // register read mux
   always_comb begin
-    mapped = 1'b1;
     page_rdata = 32'd0;
-    case (reg_addr[7:2])
-      6'h04: page_rdata = {30'd0, ctrl_q};
-      6'h05: page_rdata = {6'd0, frame_points, 3'd0, iteration, 6'd0, in_frame, busy};
-      6'h06: page_rdata = {29'd0, events_q};
-      6'h07: page_rdata = {31'd0, irq_enable_q};
-      6'h08: page_rdata = {16'd0, track_count_q};
-      6'h09: page_rdata = {24'd0, perf_point};
-      6'h0A: page_rdata = {16'd0, perf_iter};
-      6'h0B: page_rdata = {12'd0, perf_track};
-      6'h10: page_rdata = {22'd0, frame_q};
-      6'h11: page_rdata = {24'd0, stride_q};
-      6'h12: page_rdata = depth_q;
-      6'h13: page_rdata = {6'd0, cy_q, 6'd0, cx_q};
-      6'h14: page_rdata = focal_q;
-      6'h18: page_rdata = {27'd0, iter_limit_q};
-      6'h19: page_rdata = {21'd0, gate_first_q};
-      6'h1A: page_rdata = {21'd0, gate_floor_q};
-      6'h1B: page_rdata = {24'd0, gate_mult_q};
-      6'h1C: page_rdata = {16'd0, pivot_floor_q};
-      6'h1D: page_rdata = step_max_q;
-      6'h1E: page_rdata = step_eps_q;
-      6'h20: page_rdata = {{16{pose_r_q[15]}}, pose_r_q[15:0]};
-      6'h21: page_rdata = {{16{pose_r_q[31]}}, pose_r_q[31:16]};
-      6'h22: page_rdata = {{16{pose_r_q[47]}}, pose_r_q[47:32]};
-      6'h23: page_rdata = {{16{pose_r_q[63]}}, pose_r_q[63:48]};
-      6'h24: page_rdata = {{16{pose_r_q[79]}}, pose_r_q[79:64]};
-      6'h25: page_rdata = {{16{pose_r_q[95]}}, pose_r_q[95:80]};
-      6'h26: page_rdata = {{16{pose_r_q[111]}}, pose_r_q[111:96]};
-      6'h27: page_rdata = {{16{pose_r_q[127]}}, pose_r_q[127:112]};
-      6'h28: page_rdata = {{16{pose_r_q[143]}}, pose_r_q[143:128]};
-      6'h29: page_rdata = pose_t_q[31:0];
-      6'h2A: page_rdata = pose_t_q[63:32];
-      6'h2B: page_rdata = pose_t_q[95:64];
-      6'h30: page_rdata = {{16{result_r_q[15]}}, result_r_q[15:0]};
-      6'h31: page_rdata = {{16{result_r_q[31]}}, result_r_q[31:16]};
-      6'h32: page_rdata = {{16{result_r_q[47]}}, result_r_q[47:32]};
-      6'h33: page_rdata = {{16{result_r_q[63]}}, result_r_q[63:48]};
-      6'h34: page_rdata = {{16{result_r_q[79]}}, result_r_q[79:64]};
-      6'h35: page_rdata = {{16{result_r_q[95]}}, result_r_q[95:80]};
-      6'h36: page_rdata = {{16{result_r_q[111]}}, result_r_q[111:96]};
-      6'h37: page_rdata = {{16{result_r_q[127]}}, result_r_q[127:112]};
-      6'h38: page_rdata = {{16{result_r_q[143]}}, result_r_q[143:128]};
-      6'h39: page_rdata = result_t_q[31:0];
-      6'h3A: page_rdata = result_t_q[63:32];
-      6'h3B: page_rdata = result_t_q[95:64];
-      6'h3C: page_rdata = {6'd0, result_pairs_q, 7'd0, result_iterations_q, result_error_q, result_stop_q};
-      6'h3D: page_rdata = {12'd0, result_residual_q};
-      6'h3E: page_rdata = {16'd0, track_count_q};
-      default: mapped = 1'b0;
-    endcase
+    for (int i = 0; i < READS; i++) begin
+      page_rdata = page_rdata | (read_value[i] & {32{read_select_q[i]}});
+    end
   end
 
   // access outcome
-  assign fault = table_hit ? busy : (~(page_hit & mapped) | (pose_hit & reg_write & busy));
+  assign fault = table_hit ? busy : (~mapped_q | (pose_q & reg_write & busy));
   assign table_read = reg_req & table_hit & ~reg_write & ~busy;
-  assign write_en = reg_req & reg_write & page_hit & ~fault;
+  assign write_en = reg_req & reg_write & ~table_hit & ~fault;
 
   assign reg_done = (reg_req & ~table_read) | table_read_q[1];
   assign reg_err = reg_req & fault;
-  assign reg_rdata = table_hit ? (reg_addr[15] ? bank_tbl_rdata : idx_tbl_rdata) : page_rdata;
+  assign reg_rdata = page_rdata | (idx_tbl_rdata & {32{index_q}}) | (bank_tbl_rdata & {32{bank_q}});
 
   // table port, driven from the held request
   assign tbl_req = reg_req & table_hit & ~busy;
@@ -216,7 +258,7 @@ module regs (
   end
 
   assign config_enable = write_en | in_reset_q;
-  assign pose_enable = pose_we | (write_en & pose_hit) | in_reset_q;
+  assign pose_enable = pose_we | (write_en & pose_q) | in_reset_q;
   assign result_enable = result_we | in_reset_q;
 
   clock_gate u_cg_config (
@@ -258,6 +300,7 @@ module regs (
       pivot_floor_q <= 16'h0001;
       step_max_q <= 32'hFFFFFFFF;
       step_eps_q <= 32'h00400040;
+      track_budget_q <= 17'd0;
     end else if (write_en) begin
       case (reg_addr[7:2])
         6'h04: ctrl_q <= reg_wdata[1:0];
@@ -277,6 +320,7 @@ module regs (
         6'h1C: pivot_floor_q <= reg_wdata[15:0];
         6'h1D: step_max_q <= reg_wdata;
         6'h1E: step_eps_q <= reg_wdata;
+        6'h1F: track_budget_q <= reg_wdata[16:0];
         default: ;
       endcase
     end
@@ -304,7 +348,7 @@ module regs (
     end else if (pose_we) begin
       pose_r_q <= pose_r_new;
       pose_t_q <= pose_t_new;
-    end else if (write_en & pose_hit) begin
+    end else if (write_en & pose_q) begin
       for (int i = 0; i < 9; i++) begin
         if (reg_addr[5:2] == 4'(i)) begin
           pose_r_q[16*i +: 16] <= reg_wdata[15:0];
@@ -328,6 +372,7 @@ module regs (
       result_iterations_q <= 5'd0;
       result_pairs_q <= 10'd0;
       result_residual_q <= 20'd0;
+      result_budget_q <= 1'b0;
       track_count_q <= 16'd0;
     end else if (result_we) begin
       result_r_q <= pose_we ? pose_r_new : pose_r_q;
@@ -337,6 +382,7 @@ module regs (
       result_iterations_q <= result_iterations;
       result_pairs_q <= result_pairs;
       result_residual_q <= result_residual;
+      result_budget_q <= result_budget;
       track_count_q <= track_count_q + 16'd1;
     end
   end
@@ -361,6 +407,7 @@ module regs (
   assign trans_max = step_max_q[31:16];
   assign rot_eps = step_eps_q[15:0];
   assign trans_eps = step_eps_q[31:16];
+  assign track_budget = track_budget_q;
   assign pose_r = pose_r_q;
   assign pose_t = pose_t_q;
   assign irq_level = irq_level_q;
