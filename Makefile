@@ -319,7 +319,7 @@ check-tools:
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-ci: model-check function eco-function sram-wrapper sram-wrapper-cases reset-write reset-write-cases tech-cases floorplan-cases perf-cases xcheck xcheck-cases check-floorplan check-floorplan-cases scan-shift scan-shift-cases clock-cases \
+ci: model-check function sram-wrapper sram-wrapper-cases reset-write reset-write-cases tech-cases floorplan-cases perf-cases xcheck xcheck-cases check-floorplan check-floorplan-cases scan-shift scan-shift-cases clock-cases \
 	reset-cases power-breakdown-cases equiv early
 
 # skew, insertion delay and the port registers' distance from the mean
@@ -342,15 +342,13 @@ reset-cases: $(BUILD)/4_detail.odb
 
 ECO = $(BUILD)/eco
 ECO_SRC = $(ECO)/src
-ECO_PATCHES = eco/rtl.patch eco/tb.patch
+ECO_PATCHES = $(wildcard eco/*.patch)
 ECO_FILES = $(addprefix $(ECO_SRC)/,$(SYNTH_FILES))
 ECO_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_LIBERTY)
-ECO_DESIGNS = $(ECO)/grade_80/design.json $(ECO)/grade_100/design.json
 ECO_SYNTH_INPUTS = tools/synth.tcl flow/settings.tcl $(CONSTRAINTS) $(ECO)/tech/tech.tcl $(ECO_SRC)/stamp
 ECO_LAYOUT_INPUTS = eco/eco.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(ECO)/edits.tcl $(BUILD)/9_final.odb \
 	$(BUILD)/reports/3_scan_chains.rpt
 eco_make = $(MAKE) --no-print-directory BUILD=$(ECO) -o $(ECO)/8_eco.odb
-ECO_OWN_CHECKS = eco-xcheck eco-scan-shift eco-check-floorplan-routed eco-clocks eco-stage-margins eco-views
 
 # The whole sign-off: the build from synthesis to GDS, the command on it,
 # and the project's own checks on the same build. Every part runs, and any
@@ -362,14 +360,10 @@ OWN_CHECKS = xcheck scan-shift-final check-floorplan check-floorplan-routed cloc
 scan-shift-final: $(BUILD)/9_final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/9_final.v
 
-signoff: gds eco-gds $(ECO_DESIGNS)
+signoff: gds
 	@status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
-	done; \
-	signoff run signoff/$(DESIGN_TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(ECO_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status
@@ -383,11 +377,8 @@ $(GRADE_100_DESIGN): $(DESIGN_JSON) scripts/grade_design.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/grade_design.py --design $(DESIGN_JSON) --period 10.0 --sdc constraints/func_100.sdc $@
 
-signoff-100: gds eco-gds $(GRADE_100_DESIGN) $(ECO_DESIGNS)
-	@status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml -D grade=100 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(DESIGN_TOP)_eco.toml -D grade=100 $(SIGNOFF_FLAGS) || status=1; \
-	exit $$status
+signoff-100: gds $(GRADE_100_DESIGN)
+	signoff run signoff/$(DESIGN_TOP).toml -D grade=100 $(SIGNOFF_FLAGS)
 
 # Power of a sign-off run by cell class, SRAM macro and flip-flop block.
 # GRADE picks the run of a speed grade, and POWER_RUN any other run folder.
@@ -824,14 +815,15 @@ perf-limit-cases:
 	test $$(grep -c '  <>' $(BUILD)/reports/perf_limit_track_plus_one.log) = 1
 	grep -q "pose latency of [0-9]* cycles, the model's track of 88080 cycles" $(BUILD)/reports/perf_limit_track_plus_one.log
 
-# Release 1.5: the track cycle budget, as a functional ECO on release 1.4's
-# routed database, which the stages above still build. The RTL and test
-# patches are applied to a copy of the tree, the patched RTL is synthesized
-# with the same script, eco/cones.py finds the cones that changed between
-# that netlist and the final one, and eco/eco.tcl brings them into the
-# database. The final stage, GDS and views then run on the ECO's folder.
+# Functional ECO on the routed database, for a change made after the layout
+# is frozen. The RTL and test patches in eco/ are applied to a copy of the
+# tree, the patched RTL is synthesized with the same script, eco/cones.py
+# finds the cones that changed between that netlist and the final one, and
+# eco/eco.tcl brings them into the database. The final stage, GDS and views
+# then run on the ECO's folder. With no patch in eco/ there is nothing to
+# bring in, and the targets stop.
 
-.PHONY: eco-src eco-synth eco-gds eco-function eco-xcheck eco-scan-shift eco-check-floorplan-routed eco-clocks \
+.PHONY: eco-src eco-synth eco-gds eco-xcheck eco-scan-shift eco-check-floorplan-routed eco-clocks \
 	eco-stage-margins eco-views
 
 $(BUILD)/digests/eco_src: $(ECO_PATCHES) $(SYNTH_FILES) tb/tb_kearney_icp.sv tb/tb_port_checker.sv FORCE
@@ -844,6 +836,7 @@ $(BUILD)/digests/eco_layout: $(ECO_LAYOUT_INPUTS) FORCE
 	@$(call digest,$(ECO_LAYOUT_INPUTS),$(value run_layout))
 
 $(ECO_SRC)/stamp: $(BUILD)/digests/eco_src
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
@@ -870,20 +863,6 @@ $(ECO)/8_eco.odb: $(BUILD)/digests/eco_layout
 
 eco-gds: $(ECO)/8_eco.odb $(ECO)/tech/tech.tcl
 	$(eco_make) gds
-
-$(ECO)/grade_80/design.json: $(DESIGN_JSON) scripts/grade_design.py eco/bench.json
-	mkdir -p $(@D)
-	$(PYTHON) scripts/grade_design.py --design $(DESIGN_JSON) --period 12.5 --sdc constraints/func.sdc \
-		--source-root $(ECO_SRC) --bench-runs eco/bench.json $@
-$(ECO)/grade_100/design.json: $(DESIGN_JSON) scripts/grade_design.py eco/bench.json
-	mkdir -p $(@D)
-	$(PYTHON) scripts/grade_design.py --design $(DESIGN_JSON) --period 10.0 --sdc constraints/func_100.sdc \
-		--source-root $(ECO_SRC) --bench-runs eco/bench.json $@
-
-# sign-off of the patched sources, at both grades' periods
-eco-function: $(ECO_SRC)/stamp $(ECO_DESIGNS)
-	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench,mutants,coverage
-	signoff run signoff/$(DESIGN_TOP)_eco.toml -D grade=100 --only lock,design,bench
 
 # the project's own checks on the ECO's sources and database
 eco-xcheck: $(ECO_SRC)/stamp

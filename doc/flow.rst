@@ -593,10 +593,11 @@ Functional ECO
 --------------
 
 A functional change to a released block is made on its routed database, and the block's RTL and stage
-scripts stay as they were, so that make still rebuilds that database. Release 1.5's track cycle budget is
-such a change. ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to a copy of ``rtl/`` and ``tb/`` under
-``build/eco/src``, the copy is synthesized with the unchanged synthesis script into ``build/eco/1_synth.v``,
-and two steps follow.
+scripts stay as they were, so that make still rebuilds that database. Release 1.5's track cycle budget was
+made this way, and release 2.0 took it into the RTL. The machinery stays for the next change: RTL and test
+patches placed in ``eco/`` are applied to a copy of ``rtl/`` and ``tb/`` under ``build/eco/src``, the copy
+is synthesized with the unchanged synthesis script into ``build/eco/1_synth.v``, and two steps follow
+(``make eco-gds``). With no patch in ``eco/`` the targets stop with a message.
 
 ``eco/cones.py`` simulates the patched netlist and the base's final netlist on the same random values of
 every register, port and macro output, with half the patterns holding each bus small or large so that
@@ -634,10 +635,11 @@ move or widen it past its row's free sites is put back. The stage writes ``build
 report and a record (``8_eco_record.rpt``) of cells added, swept, resized and moved, of the area, and of the
 read terms, taps and repairs, and the final stage, GDS and views then run in ``build/eco``.
 
-The ECO's sign-off configuration (``signoff/kearney_icp_eco.toml``) shares the block's settings, points its
-design file at the patched sources and the ECO's bench runs, and freezes ports, pins, pin order, outline,
-placement, clock tree and met5 against the base's final DEF, with the swept gates and the new flip-flops
-excepted. ``make signoff`` and ``make signoff-100`` sign off the base and the ECO.
+An ECO needs a sign-off configuration of its own, which shares the block's settings, points its design
+file at the patched sources and freezes ports, pins, pin order, outline, placement, clock tree and met5
+against the base's final DEF, with the swept gates and the new flip-flops excepted. Release 1.5's
+configuration and patches stand in its own commit, which the README names. A change that must be made in
+metal alone uses the spare cells of the floorplan instead of new cells (see the integration notes).
 
 Stage margins
 -------------

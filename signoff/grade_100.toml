@@ -20,3 +20,14 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "power_mw"
 max = 102
+
+# the setup bound at the slow corner
+[[goal]]
+figure = "setup_slack_func_ss_100C_1v60_ns"
+min = 0.25
+
+# irq_pose_done within 1 ms of the frame's last transfer on the workload at
+# ITER_LIMIT 31, with the budget that the specification gives for the grade
+[[goal]]
+figure = "bench_budget_irq_cycles"
+max = 100000

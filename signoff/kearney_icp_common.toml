@@ -1,4 +1,4 @@
-# the block's settings, which the release 1.4 layout and its ECO share
+# the block's settings at both speed grades
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
