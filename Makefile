@@ -39,7 +39,7 @@ TECH_INPUTS = flow/tech_setup.py flow/rc_scale.tsv $(DESIGN_JSON)
 SYNTH_INPUTS = tools/synth.tcl flow/settings.tcl $(CONSTRAINTS) $(TECH) $(DESIGN_JSON) $(SYNTH_FILES)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) \
 	$(TECH) $(BUILD)/1_synth.v
-PLACE_INPUTS = flow/global_place.tcl flow/sram_capture.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/2_floorplan.odb
+PLACE_INPUTS = flow/global_place.tcl flow/sram_capture.tcl flow/spare_cells.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/2_floorplan.odb
 DETAIL_INPUTS = flow/detail_place.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/3_place.odb
 CTS_INPUTS = flow/clock_tree.tcl flow/reset_tree.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/4_detail.odb
 GROUTE_INPUTS = flow/global_route.tcl flow/layer_plan.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/5_cts.odb
@@ -206,6 +206,14 @@ check-floorplan-cases: $(BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --routed --settings tests/cases/floorplan/target_forty_percent.tcl \
 		> $(BUILD)/reports/target_forty_percent.rpt; test $$? = 1
 	grep -q "is more than a point off the target" $(BUILD)/reports/target_forty_percent.rpt
+	sed -f tests/cases/floorplan/spare_cluster_moved.sed $(BUILD)/3_place.def > $(BUILD)/reports/spare_cluster_moved.def
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --def $(BUILD)/reports/spare_cluster_moved.def \
+		> $(BUILD)/reports/spare_cluster_moved.rpt; test $$? = 1
+	grep -q "has no spare cluster within 300 um" $(BUILD)/reports/spare_cluster_moved.rpt
+	sed -f tests/cases/floorplan/spare_input_open.sed $(BUILD)/3_place.def > $(BUILD)/reports/spare_input_open.def
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --def $(BUILD)/reports/spare_input_open.def \
+		> $(BUILD)/reports/spare_input_open.rpt; test $$? = 1
+	grep -q "spare gate spare_0_nand2_0 has unconnected inputs B" $(BUILD)/reports/spare_input_open.rpt
 
 equiv: $(BUILD)/3_place.odb
 	$(call run_equiv,3_place_equiv,$(BUILD)/3_place.odb)

@@ -522,8 +522,9 @@ their ``+test=`` argument.
      - One cluster cannot build an 8-bit register with its read terms: it had four a22o_1 and no flip-flop
        for the register's select bit.
      - minor
-     - A cluster holds eight a22o_1, and its ninth flip-flop serves the status bit or the select bit.
-     - Spare mix in the specification
+     - A cluster holds eight a21o_1, one to join each read data bit to the read data's OR, and a ninth
+       multiplexer, so that its ninth flip-flop can serve the register's select bit with its load enable.
+     - Spare mix in the specification; floorplan and scan check
    * - RV2-5
      - Every macro already has a tie within 4 um of ``addr1[7:8]``, and ``addr1[0:1]`` in columns 1 to 3 lie
        94.7 um from any row, so a rule per macro lists the wrong pins.
@@ -546,6 +547,7 @@ their ``+test=`` argument.
      - All spare flip-flops are on the core clock, and one moved to the fabric clock would sit in a core
        chain with no lockup latch.
      - minor
-     - The cluster nearest the AHB slave holds fabric-clock spare flip-flops, stitched in the fabric
-       domain's part of the chains.
-     - Floorplan and scan check
+     - Not taken in release 2.0: every spare flip-flop is on ``core_clk``. A change in the fabric domain
+       takes flip-flops from the spare cells only with a new clock net and a lockup latch, which a
+       metal-only change cannot add, and is listed as open.
+     - None

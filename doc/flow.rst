@@ -31,12 +31,13 @@ Stages
        every flip-flop for its scan twin with ``SCE`` on ``scan_en``
    * - Global placement
      - ``3_place``
-     - SRAM read-data capture flip-flops fixed beside the macros, timing-driven placement, scan chains
-       stitched by location, port buffers, repair, legalization
+     - SRAM read-data capture flip-flops fixed beside the macros, timing-driven placement, spare cell
+       clusters, scan chains stitched by location, port buffers, repair, legalization
    * - Detailed placement
      - ``4_detail``
      - A strong driver fixed at every switching SRAM address, mask and control pin and a ``buf_4`` at every
-       write-data pin, each SRAM port 0 clock gate fixed facing its macro's clock pin and every other clock
+       write-data pin, a tie cell beside each macro's port 1 pins where a site lies within reach, each SRAM
+       port 0 clock gate fixed facing its macro's clock pin and every other clock
        gate moved to the centroid of its loads, then repair and legalization
    * - Clock tree
      - ``5_cts``
@@ -108,6 +109,25 @@ in the first free row slot facing each switching pin. Write-data pins get a ``bu
 bit runs from one register to six macros and repair leaves nets into a macro unbuffered. B6 has 328 of these
 drivers. The address pins still read 0.064 to 0.080 ns at ss with a ``buf_16`` (B2), and are listed as
 macro pins for sign-off with that reason.
+
+The unused port 1 pins (``addr1``, ``csb1``, ``clk1``) are tied. The detailed placement stage gives each
+macro a tie cell of its own in the nearest free row slot within 50 um of the pins' mean position, held from
+repair, and moves the pins to it. A macro with no such slot keeps the tie net that synthesis made. The
+stage log names the macros of each kind.
+
+Spare cells
+~~~~~~~~~~~
+
+``flow/spare_cells.tcl`` runs in the global placement stage, after placement and before the chains are
+stitched, so that the spare flip-flops join the chains like any other. It finds the logic column and the
+band from the macros' boxes and places one cluster in the middle of the logic column at each height that
+``spare_logic_rows`` gives, and one in the middle of the band under each macro column. A cluster's cells,
+the mix of ``spare_mix``, are set FIRM in free sites around the anchor, the largest first, so that
+legalization moves the cells around them and not the cluster. The flip-flops take the ``core_clk`` port
+net, the core reset net of the registers on it, ``scan_en`` and the cluster's tie cell on D. The gates take
+the tie cell on every input, and they, the tie cell and its nets are held from repair. The floorplan and scan
+check counts the clusters against the mix, fails a spare gate with an open input, and measures the reach from
+each cluster's centre to the flip-flop centroid of every unit in the logic column and of every band segment.
 
 Reset tree
 ~~~~~~~~~~

@@ -417,6 +417,56 @@ integrator treats the port as asynchronous, and a recovery arc at the pin would 
 relation with ``core_clk`` that the design does not need. What the top must meet is given in section Clocks
 and resets.
 
+Spare cells
+-----------
+
+The layout holds seven clusters of spare cells for a change made in metal alone. Three stand in the middle of
+the logic column at one sixth, one half and five sixths of the core height, and one in the central band under
+the middle of each macro column, so that every unit's flip-flops in the logic column and every macro column's
+band segment have a cluster within 300 um. Each cluster holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sky130_fd_sc_hd__sdfrtp_1``
+     - 9
+     - eight register bits and a status bit or the register's read select bit
+   * - ``sky130_fd_sc_hd__mux2_1``
+     - 9
+     - load enables of the register bits and of the read select bit
+   * - ``sky130_fd_sc_hd__a21o_1``
+     - 8
+     - read terms, each joining one bit to the read data's OR
+   * - ``sky130_fd_sc_hd__and4_1``, ``sky130_fd_sc_hd__nor4_1``
+     - 1 each
+     - decode of a word address
+   * - ``sky130_fd_sc_hd__nand2_1``, ``sky130_fd_sc_hd__nor2_1``
+     - 2 each
+     - enable terms
+   * - ``sky130_fd_sc_hd__inv_2``
+     - 2
+     - a changed reset value, on a flip-flop's D and Q
+   * - ``sky130_fd_sc_hd__or2_1``
+     - 1
+     - a sticky status bit
+   * - ``sky130_fd_sc_hd__conb_1``
+     - 1
+     - the cluster's tie cell
+
+A cluster takes 491 um2. The spare flip-flops are clocked by ``core_clk`` through the clock tree, reset by the
+core reset tree and stitched into the scan chains, with D tied low, so they shift and capture like any other
+flip-flop. The spare gates have every input tied to the cluster's tie cell and are held from repair. Every
+instance name begins with ``spare_`` and names its cluster (``spare_<cluster>_<cell>_<n>``). A metal-only
+change finds its cells by that name, moves the inputs that it needs from the tie nets to the functional nets,
+connects the outputs, and routes again only the nets that it touched, so no base cell moves. A new register
+read joins the registered one-hot read select of *Kearney-ICP specification* with one spare flip-flop for its
+select bit and one ``a21o`` for each data bit. The floorplan and scan check reports the clusters and their
+reach.
+
 Firmware
 --------
 

@@ -287,7 +287,8 @@ proc report_reset_tree {stage} {
     foreach {iterm depth} $sinks {
         set pin [[$iterm getMTerm] getName]
         if {$pin ni $::reset_pins} { fail "the core reset reaches [[$iterm getInst] getName]/$pin, no reset pin" }
-        dict incr units [lindex [split [[$iterm getInst] getName] .] 0]
+        # the spare flops count as one unit
+        dict incr units [regsub {^(spare)_.*} [lindex [split [[$iterm getInst] getName] .] 0] {\1}]
         dict incr kinds $pin
     }
     puts $report "    pins $kinds"

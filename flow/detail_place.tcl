@@ -28,28 +28,33 @@ foreach inst [$block getInsts] {
     }
 }
 
+# the row slot of width at (x, y) if it is free, else nothing
+proc free_slot {x y width} {
+    upvar #0 rows rows taken taken site site core core row_height height
+    set slot_x [expr {[$core xMin] + $site * (($x - [$core xMin]) / $site)}]
+    set slot_y [expr {[$core yMin] + $height * (($y - [$core yMin]) / $height)}]
+    if {![dict exists $rows $slot_y]} { return "" }
+    set free 0
+    foreach segment [dict get $rows $slot_y] {
+        lassign $segment low high orient
+        if {$slot_x >= $low && $slot_x + $width <= $high} { set free 1; break }
+    }
+    if {!$free} { return "" }
+    foreach other [dict get [dict merge [list $slot_y {}] $taken] $slot_y] {
+        lassign $other low high
+        if {$slot_x < $high && $low < $slot_x + $width} { return "" }
+    }
+    return [list $slot_x $slot_y $orient]
+}
+
 proc driver_slot {x y step_x step_y} {
-    upvar rows rows taken taken driver_width width site site core core row_height height
+    upvar taken taken driver_width width
     for {set try 0} {$try < 40} {incr try} {
-        set slot_x [expr {[$core xMin] + $site * (($x - [$core xMin]) / $site)}]
-        set slot_y [expr {[$core yMin] + $height * (($y - [$core yMin]) / $height)}]
-        set free [dict exists $rows $slot_y]
-        if {$free} {
-            set free 0
-            foreach segment [dict get $rows $slot_y] {
-                lassign $segment low high orient
-                if {$slot_x >= $low && $slot_x + $width <= $high} { set free 1; break }
-            }
-        }
-        if {$free} {
-            foreach other [dict get [dict merge [list $slot_y {}] $taken] $slot_y] {
-                lassign $other low high
-                if {$slot_x < $high && $low < $slot_x + $width} { set free 0 }
-            }
-        }
-        if {$free} {
+        set slot [free_slot $x $y $width]
+        if {$slot ne ""} {
+            lassign $slot slot_x slot_y
             dict lappend taken $slot_y [list $slot_x [expr {$slot_x + $width}]]
-            return [list $slot_x $slot_y $orient]
+            return $slot
         }
         incr x $step_x
         incr y $step_y
@@ -110,6 +115,129 @@ foreach macro [$block getInsts] {
 }
 global_connect
 puts "sram drivers: $drivers"
+
+# port 1 ties
+# A macro takes a tie cell of its own for its tied port 1 pins where a free
+# slot lies within reach of their mean position, kept from repair with its
+# nets like the drivers. Otherwise the pins keep the shared tie net, which
+# repair buffers round the macro. Drivers of the old nets that are left
+# without loads are removed.
+proc tie_level {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[[$driver getInst] getMaster] getName]
+        if {$master eq $::tech_tie_cell} { return [expr {([[$driver getMTerm] getName] eq "HI") ^ $inverted}] }
+        if {[regexp {__(clk)?inv_[0-9]+$} $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {__(clk)?buf_[0-9]+$} $master]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+proc sweep_net {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]] && ![$net isDoNotTouch]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} return
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        odb::dbNet_destroy $net
+        if {$driver eq "" || [$driver isDoNotTouch]} return
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} return
+        }
+        set input [$driver findITerm A]
+        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        odb::dbInst_destroy $driver
+        incr ::swept
+    }
+}
+
+set tie_master [[ord::get_db] findMaster $tech_tie_cell]
+set driver_width [expr {[$tie_master getWidth] + 2 * $site}]
+set tie_reach [expr {round($sram_tie_reach * $dbu)}]
+set ties 0
+set swept 0
+set shared {}
+foreach macro [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }] {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$macro getITerms] {
+        if {![regexp $sram_tied_pins [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set level [tie_level [$iterm getNet]]
+        if {$level eq ""} continue
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins $iterm $level
+    }
+    if {![llength $pins]} continue
+    set mean_x [expr {$sum_x * 2 / [llength $pins]}]
+    set mean_y [expr {$sum_y * 2 / [llength $pins]}]
+
+    set best ""
+    foreach {step_x step_y} [list $site 0 -$site 0 0 $row_height 0 -$row_height] {
+        set x [expr {$mean_x - $driver_width / 2}]
+        set y [expr {$mean_y - $row_height / 2}]
+        while {abs($x + $driver_width / 2 - $mean_x) + abs($y + $row_height / 2 - $mean_y) <= $tie_reach} {
+            set slot [free_slot $x $y $driver_width]
+            if {$slot ne ""} {
+                lassign $slot slot_x slot_y
+                set distance [expr {abs($slot_x + $driver_width / 2 - $mean_x) + abs($slot_y + $row_height / 2 - $mean_y)}]
+                if {$distance <= $tie_reach && ($best eq "" || $distance < [lindex $best 0])} {
+                    set best [list $distance {*}$slot]
+                }
+                break
+            }
+            incr x $step_x
+            incr y $step_y
+        }
+    }
+    if {$best eq ""} {
+        lappend shared [$macro getName]
+        continue
+    }
+
+    lassign $best distance x y orient
+    dict lappend taken $y [list $x [expr {$x + $driver_width}]]
+    set name "sram_tie_$ties"
+    set tie [odb::dbInst_create $block $tie_master $name]
+    $tie setOrient $orient
+    $tie setLocation [expr {$x + $site}] $y
+    $tie setPlacementStatus FIRM
+    set old_nets {}
+    foreach {iterm level} $pins {
+        set output [expr {$level ? "HI" : "LO"}]
+        set net [[$tie findITerm $output] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "${name}_[string tolower $output]"]
+            [$tie findITerm $output] connect $net
+        }
+        lappend old_nets [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    foreach net [lsort -unique $old_nets] { sweep_net $net }
+    set_dont_touch [get_cells $name]
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set_dont_touch [get_nets [[$iterm getNet] getName]] }
+    }
+    puts [format "sram ties: %s takes %s, %.1f um from its %d port 1 pins" [regsub -all {\\} [$macro getName] {}] $name \
+        [expr {$distance / double($dbu)}] [expr {[llength $pins] / 2}]]
+    incr ties
+}
+global_connect
+puts "sram ties: $ties macros with their own tie cell, [llength $shared] on the shared tie net\
+    ([join [lmap name $shared { regsub -all {\\} $name {} }] {, }]), $swept old drivers removed"
 
 # clock gates at their loads
 # An SRAM port 0 gate takes the row slot facing the macro's clock pin, like

@@ -5,6 +5,7 @@ source flow/sram_capture.tcl
 
 global_placement -density $place_density -timing_driven
 
+source flow/spare_cells.tcl
 source flow/scan_stitch.tcl
 
 buffer_ports

@@ -75,12 +75,40 @@ set place_density 0.55
 set sram_capture_pins {^dout0\[}
 set capture_reach 6.0
 
+# spare cells
+# A cluster holds an 8-bit register with its write enables, word decode and
+# read terms, a ninth flip-flop for its read select or a status bit, and
+# gates for a changed reset value or enable
+# (area in um2).
+set spare_mix {
+    {sky130_fd_sc_hd__sdfrtp_1 9 281.52}
+    {sky130_fd_sc_hd__mux2_1   9 101.35}
+    {sky130_fd_sc_hd__inv_2    2   7.51}
+    {sky130_fd_sc_hd__nand2_1  2   7.51}
+    {sky130_fd_sc_hd__nor2_1   2   7.51}
+    {sky130_fd_sc_hd__and4_1   1   8.76}
+    {sky130_fd_sc_hd__nor4_1   1   6.26}
+    {sky130_fd_sc_hd__a21o_1   8  60.06}
+    {sky130_fd_sc_hd__or2_1    1   6.26}
+    {sky130_fd_sc_hd__conb_1   1   3.75}
+}
+set spare_clock core_clk
+# Clusters sit at these fractions of the core height in the middle of the
+# logic column, and one in the middle of the band under each macro column.
+# Three up the column keep every point of it within the reach.
+set spare_logic_rows {0.1667 0.5 0.8333}
+set spare_reach 300.0
+
 # detailed placement
 set sram_driven_pins {^(addr0|wmask0)\[|^(csb0|web0)$}
 # Write data gets drivers of its own too, smaller ones since its pins have
 # no tight slew limit: a write-data bit runs to six macros from one bridge
 # register, and repair leaves nets into the macros unbuffered.
 set sram_data_pins {^din0\[}
+# The unused port 1 inputs are tied. A macro gets a tie cell of its own
+# where a free site lies within the reach of their mean position.
+set sram_tied_pins {^(addr1\[|csb1$|clk1$)}
+set sram_tie_reach 50.0
 # still no clock tree, so the margin of global placement stays
 set detail_setup_margin 1.0
 

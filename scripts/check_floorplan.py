@@ -41,6 +41,8 @@ def read_settings(path, tech):
                                      [interpreter.splitlist(item) for item in listed("pin_sides")[1::2]]))
     settings["tech_scan_pairs"] = listed("tech_scan_pairs")
     settings["tech_macro_lefs"] = listed("tech_macro_lefs")
+    settings["spare_mix"] = [interpreter.splitlist(item) for item in listed("spare_mix")]
+    settings["spare_logic_rows"] = [float(item) for item in listed("spare_logic_rows")]
     return settings
 
 
@@ -178,6 +180,7 @@ def main():
         figures["band_um"] = (columns[order[0]]["north"][1] - columns[order[0]]["south"][3]) / dbu
     else:
         logic_right = core[2]
+        failures.check(False, "no macro columns")
 
     # keep-outs
     hard, soft = [], []
@@ -286,18 +289,14 @@ def main():
         figures[f"met5_{net}_um"] = width / dbu
         failures.check(width / dbu >= MET5_PER_NET_UM, f"{net} has {width / dbu:.1f} um of met5 across the strip")
 
-    check_chains(settings, cells, components, sections, failures, figures)
+    nets, net_of, ports = read_nets(sections)
+    if order:
+        check_spares(settings, cells, components, nets, net_of, core, columns, logic_right, dbu, failures, figures)
+    check_chains(settings, cells, components, nets, net_of, ports, failures, figures)
     return report(failures, figures)
 
 
-def check_chains(settings, cells, components, sections, failures, figures):
-    pairs = settings["tech_scan_pairs"]
-    plain = set(pairs[0::2])
-    scan = set(pairs[1::2])
-    lockup = settings["tech_lockup_latch"].rsplit("_", 1)[0]
-    unscanned = [name for name, item in components.items() if item["master"] in plain]
-    failures.check(not unscanned, f"{len(unscanned)} flops are not scan flops, such as {unscanned[:3]}")
-
+def read_nets(sections):
     nets = {}
     net_of = {}
     ports = {}
@@ -311,6 +310,110 @@ def check_chains(settings, cells, components, sections, failures, figures):
                 ports[pin] = name
             else:
                 net_of[(instance, pin)] = name
+    return nets, net_of, ports
+
+
+def centre(box):
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def check_spares(settings, cells, components, nets, net_of, core, columns, logic_right, dbu, failures, figures):
+    scan = set(settings["tech_scan_pairs"][1::2])
+    tie = settings["tech_tie_cell"]
+    mix = {master: int(count) for master, count, _ in settings["spare_mix"]}
+    clusters = defaultdict(dict)
+    for name, item in components.items():
+        found = re.fullmatch(r"spare_(\d+)_[a-z0-9]+_\d+", name)
+        if found:
+            clusters[int(found.group(1))][name] = item
+    order = sorted(columns)
+    band_bottom = max(columns[column]["south"][3] for column in order)
+    band_top = min(columns[column]["north"][1] for column in order)
+    planned = len(settings["spare_logic_rows"]) + len(order)
+    if not failures.check(clusters, "the design has no spare cells"):
+        return
+
+    # count, mix and area
+    spares = [item for cluster in clusters.values() for item in cluster.values()]
+    flops = [item for item in spares if item["master"] in scan]
+    gates = {name: item for cluster in clusters.values() for name, item in cluster.items()
+             if item["master"] not in scan and item["master"] != tie}
+    figures["spare_clusters"] = len(clusters)
+    figures["spare_flops"] = len(flops)
+    figures["spare_gates"] = len(gates)
+    figures["spare_area_um2"] = sum(area(item["box"]) for item in spares) / dbu ** 2
+    failures.check(len(clusters) == planned, f"{len(clusters)} spare clusters, {planned} planned")
+    for number, cluster in sorted(clusters.items()):
+        held = defaultdict(int)
+        for item in cluster.values():
+            held[item["master"]] += 1
+        failures.check(held == mix, f"spare cluster {number} holds {dict(held)}, not the mix")
+
+    # tied gate inputs
+    for name, item in sorted(gates.items()):
+        loose = []
+        for pin, direction in cells[item["master"]]["pins"].items():
+            if direction != "INPUT":
+                continue
+            net = net_of.get((name, pin))
+            driven = net is not None and any(
+                instance == "PIN" or cells[components[instance]["master"]]["pins"].get(other) == "OUTPUT"
+                for instance, other in nets[net] if instance == "PIN" or instance in components)
+            if not driven:
+                loose.append(pin)
+        failures.check(not loose, f"spare gate {name} has unconnected inputs {', '.join(loose)}")
+
+    # anchors
+    logic_x = (core[0] + logic_right) / 2
+    anchors = [(logic_x, core[1] + fraction * (core[3] - core[1])) for fraction in settings["spare_logic_rows"]]
+    anchors += [((columns[column]["north"][0] + columns[column]["north"][2]) / 2, (band_bottom + band_top) / 2)
+                for column in order]
+    centres = {}
+    offsets = []
+    for number, cluster in sorted(clusters.items()):
+        boxes = [item["box"] for item in cluster.values()]
+        centres[number] = centre((min(box[0] for box in boxes), min(box[1] for box in boxes),
+                                  max(box[2] for box in boxes), max(box[3] for box in boxes)))
+        if number < len(anchors):
+            offsets.append(abs(centres[number][0] - anchors[number][0]) + abs(centres[number][1] - anchors[number][1]))
+    if offsets:
+        figures["spare_anchor_offset_um"] = max(offsets) / dbu
+
+    # reach, Manhattan from a cluster centre to a register group's centroid
+    groups = defaultdict(list)
+    for name, item in components.items():
+        found = re.match(r"(u_[^.]+)\.", name)
+        if item["master"] not in scan or not found:
+            continue
+        x, y = centre(item["box"])
+        if x < logic_right:
+            groups[found.group(1)].append((x, y))
+        elif band_bottom < y < band_top:
+            for column in order:
+                if columns[column]["north"][0] <= x < columns[column]["north"][2]:
+                    groups[f"column {column}"].append((x, y))
+    # a band segment without flip-flops is measured from its middle
+    for column in order:
+        if f"column {column}" not in groups:
+            groups[f"column {column}"].append(anchors[len(settings["spare_logic_rows"]) + order.index(column)])
+    reach = float(settings["spare_reach"])
+    distances = {}
+    for group, points in sorted(groups.items()):
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        distances[group] = min(abs(x - cx) + abs(y - cy) for cx, cy in centres.values()) / dbu
+        failures.check(distances[group] <= reach,
+                       f"{group} has no spare cluster within {reach:.0f} um, the nearest is {distances[group]:.0f} um away")
+    figures["spare_reach_um"] = ", ".join(f"{group} {distance:.0f}" for group, distance in distances.items())
+
+
+def check_chains(settings, cells, components, nets, net_of, ports, failures, figures):
+    pairs = settings["tech_scan_pairs"]
+    plain = set(pairs[0::2])
+    scan = set(pairs[1::2])
+    lockup = settings["tech_lockup_latch"].rsplit("_", 1)[0]
+    unscanned = [name for name, item in components.items() if item["master"] in plain]
+    failures.check(not unscanned, f"{len(unscanned)} flops are not scan flops, such as {unscanned[:3]}")
 
     def direction(instance, pin):
         return cells[components[instance]["master"]]["pins"].get(pin, "INPUT")

@@ -1,0 +1,1 @@
+s/ ( spare_0_nand2_0 B )//
