@@ -631,8 +631,9 @@ def main():
                 base_name[name] = name
                 break
     removed = sorted(name for key, name in base_model.by_key.items() if key not in patched_model.by_key)
+    # lockup latches and the floorplan's spare flip-flops have no RTL of their own
     removed = [name for name in removed if cells[base.insts[name][0]]["kind"] == "flop"
-               and not name.startswith("scan_lockup")]
+               and not name.startswith(("scan_lockup", "spare_"))]
 
     # cones, cut at nets that the base already has
     def base_source(net):
