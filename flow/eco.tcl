@@ -5,6 +5,17 @@ load_stage 7_route $eco_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
+# read data register
+# Sign-off's extraction reads the long nets into the register read data about
+# 0.25 ns slower than this stage's own (build R5: +0.201 ns at sign-off where
+# the stage read +0.443 ns), and no other endpoint under 0.5 ns differs by
+# more than 0.18 ns. Its paths are repaired with that much more in hand.
+set read_data_margin 0.25
+set read_data_clocks [get_pins -hierarchical {u_bridge.rdata_q*/CLK}]
+if {[llength $read_data_clocks] != 32} { fail "eco: [llength $read_data_clocks] read data clock pins, 32 expected" }
+# the core clock's own setup uncertainty is the specification's 0.4 ns
+set_clock_uncertainty -setup [expr {0.4 + $read_data_margin}] $read_data_clocks
+
 # repair on extracted wires
 # Each round repairs slew, setup and hold on the extracted routed wires.
 # Cells that it leaves alone are locked, so only new and resized cells
