@@ -1,4 +1,4 @@
-/step_eps_q <= 32'h00400040;/{
+/track_budget_q <= 17'd0;/{
 n
 s/end else if (write_en) begin/end else if (1'b1) begin/
 }
