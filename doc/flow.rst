@@ -111,9 +111,11 @@ drivers. The address pins still read 0.064 to 0.080 ns at ss with a ``buf_16`` (
 macro pins for sign-off with that reason.
 
 The unused port 1 pins (``addr1``, ``csb1``, ``clk1``) are tied. The detailed placement stage gives each
-macro a tie cell of its own in the nearest free row slot within 50 um of the pins' mean position, held from
-repair, and moves the pins to it. A macro with no such slot keeps the tie net that synthesis made. The
-stage log names the macros of each kind.
+macro a tie cell of its own in the free row slot that lies within 50 um of the most of its pins, held from
+repair with its nets, and moves those pins to it. The other pins keep the tie net
+that synthesis made, which repair buffers and the antenna repair can protect: a held tie net that ran round
+the macro to ``addr1[0]`` broke the antenna rule on four macros (build R6). The stage log names the macros
+with a tie of their own and the pins left on the shared net.
 
 Spare cells
 ~~~~~~~~~~~

@@ -859,10 +859,11 @@ ss. Each such pin is driven by a strong driver that the flow places at the pin. 
 control pins within the limit, but the address pins read 0.064 to 0.080 ns at ss and 0.042 to 0.051 ns at tt.
 They are listed as macro pins for sign-off and held to the design's own slew limit instead, which the
 constraints set at the library's default of 1.5 ns on every pin. The unused port 1 has its clock held low and its
-address pins tied to a constant. A macro whose port 1 pins have a legal site within 50 um takes its own tie
-cell there. Banks 1 and 3 sit against the core's east edge with their gap equal to the halo, so their pins
-keep the shared tie net, which reaches them round the macro. Those pins are listed too, with their measured
-slew, although they never switch. The write-data pins, whose
+address pins tied to a constant. Each macro takes a tie cell of its own in the free site that lies within
+50 um of the most of its port 1 pins, and those pins move to it. The other pins keep the shared tie net, which
+reaches them round the macro. Banks 1 and 3 sit against the core's east edge with their gap equal to the
+halo, so their own tie serves only the pins on their west side. Every port 1 address pin stays listed for
+sign-off with its measured slew, although none ever switches. The write-data pins, whose
 nets run up to 1.5 mm along the strip, each get a buf_4 at the pin as well, so that repair does not leave them
 unbuffered. The read-data capture flip-flops are fixed in the first free row beside each macro's data pins,
 and their nets are kept out of repair.

@@ -117,11 +117,13 @@ global_connect
 puts "sram drivers: $drivers"
 
 # port 1 ties
-# A macro takes a tie cell of its own for its tied port 1 pins where a free
-# slot lies within reach of their mean position, kept from repair with its
-# nets like the drivers. Otherwise the pins keep the shared tie net, which
-# repair buffers round the macro. Drivers of the old nets that are left
-# without loads are removed.
+# A macro takes a tie cell of its own in the free slot that lies within reach
+# of the most of its tied port 1 pins, kept from repair with its nets like the
+# drivers, and each pin within reach of that slot moves to it. The other pins
+# keep the shared tie net, which repair buffers round the macro: a tie net
+# held from repair that ran 330 um round the macro to addr1[0] broke the
+# antenna rule on four macros (build R6). Drivers of the old nets that are
+# left without loads are removed.
 proc tie_level {net} {
     set inverted 0
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -167,39 +169,52 @@ set tie_reach [expr {round($sram_tie_reach * $dbu)}]
 set ties 0
 set swept 0
 set shared {}
+set far_pins {}
 foreach macro [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }] {
     set pins {}
-    set sum_x 0
-    set sum_y 0
     foreach iterm [$macro getITerms] {
         if {![regexp $sram_tied_pins [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
         set level [tie_level [$iterm getNet]]
         if {$level eq ""} continue
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
         lappend pins $iterm $level
     }
     if {![llength $pins]} continue
-    set mean_x [expr {$sum_x * 2 / [llength $pins]}]
-    set mean_y [expr {$sum_y * 2 / [llength $pins]}]
 
-    set best ""
-    foreach {step_x step_y} [list $site 0 -$site 0 0 $row_height 0 -$row_height] {
-        set x [expr {$mean_x - $driver_width / 2}]
-        set y [expr {$mean_y - $row_height / 2}]
-        while {abs($x + $driver_width / 2 - $mean_x) + abs($y + $row_height / 2 - $mean_y) <= $tie_reach} {
-            set slot [free_slot $x $y $driver_width]
-            if {$slot ne ""} {
-                lassign $slot slot_x slot_y
-                set distance [expr {abs($slot_x + $driver_width / 2 - $mean_x) + abs($slot_y + $row_height / 2 - $mean_y)}]
-                if {$distance <= $tie_reach && ($best eq "" || $distance < [lindex $best 0])} {
-                    set best [list $distance {*}$slot]
+    # candidate slots: the nearest free slot to each pin, searched along the
+    # rows and columns from it; the one that serves the most pins wins
+    set candidates {}
+    foreach {iterm level} $pins {
+        lassign [$iterm getAvgXY] found origin_x origin_y
+        foreach {step_x step_y} [list $site 0 -$site 0 0 $row_height 0 -$row_height] {
+            set x [expr {$origin_x - $driver_width / 2}]
+            set y [expr {$origin_y - $row_height / 2}]
+            while {abs($x + $driver_width / 2 - $origin_x) + abs($y + $row_height / 2 - $origin_y) <= $tie_reach} {
+                set slot [free_slot $x $y $driver_width]
+                if {$slot ne ""} {
+                    lappend candidates $slot
+                    break
                 }
-                break
+                incr x $step_x
+                incr y $step_y
             }
-            incr x $step_x
-            incr y $step_y
+        }
+    }
+    set best ""
+    foreach slot [lsort -unique $candidates] {
+        lassign $slot slot_x slot_y
+        set served 0
+        set distance 0
+        foreach {iterm level} $pins {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set reach [expr {abs($pin_x - $slot_x - $driver_width / 2) + abs($pin_y - $slot_y - $row_height / 2)}]
+            if {$reach <= $tie_reach} {
+                incr served
+                incr distance $reach
+            }
+        }
+        if {$served && ($best eq "" || $served > [lindex $best 0] ||
+                        ($served == [lindex $best 0] && $distance < [lindex $best 1]))} {
+            set best [list $served $distance {*}$slot]
         }
     }
     if {$best eq ""} {
@@ -207,7 +222,8 @@ foreach macro [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ?
         continue
     }
 
-    lassign $best distance x y orient
+    lassign $best served distance x y orient
+    set distance [expr {$distance / $served}]
     dict lappend taken $y [list $x [expr {$x + $driver_width}]]
     set name "sram_tie_$ties"
     set tie [odb::dbInst_create $block $tie_master $name]
@@ -215,7 +231,16 @@ foreach macro [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ?
     $tie setLocation [expr {$x + $site}] $y
     $tie setPlacementStatus FIRM
     set old_nets {}
+    set moved 0
+    set centre_x [expr {$x + $driver_width / 2}]
+    set centre_y [expr {$y + $row_height / 2}]
     foreach {iterm level} $pins {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {abs($pin_x - $centre_x) + abs($pin_y - $centre_y) > $tie_reach} {
+            lappend far_pins "[regsub -all {\\} [$macro getName] {}]/[[$iterm getMTerm] getName]"
+            continue
+        }
+        incr moved
         set output [expr {$level ? "HI" : "LO"}]
         set net [[$tie findITerm $output] getNet]
         if {$net eq "NULL"} {
@@ -226,18 +251,24 @@ foreach macro [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ?
         $iterm disconnect
         $iterm connect $net
     }
+    if {!$moved} {
+        odb::dbInst_destroy $tie
+        lappend shared [$macro getName]
+        continue
+    }
     foreach net [lsort -unique $old_nets] { sweep_net $net }
     set_dont_touch [get_cells $name]
     foreach iterm [$tie getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set_dont_touch [get_nets [[$iterm getNet] getName]] }
     }
-    puts [format "sram ties: %s takes %s, %.1f um from its %d port 1 pins" [regsub -all {\\} [$macro getName] {}] $name \
-        [expr {$distance / double($dbu)}] [expr {[llength $pins] / 2}]]
+    puts [format "sram ties: %s takes %s, %.1f um from its pins on average, for %d of %d pins" \
+        [regsub -all {\\} [$macro getName] {}] $name [expr {$distance / double($dbu)}] $moved [expr {[llength $pins] / 2}]]
     incr ties
 }
 global_connect
 puts "sram ties: $ties macros with their own tie cell, [llength $shared] on the shared tie net\
     ([join [lmap name $shared { regsub -all {\\} $name {} }] {, }]), $swept old drivers removed"
+puts "sram ties: [llength $far_pins] pins beyond reach keep the shared tie net: [join $far_pins {, }]"
 
 # clock gates at their loads
 # An SRAM port 0 gate takes the row slot facing the macro's clock pin, like
