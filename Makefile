@@ -220,10 +220,13 @@ equiv: $(BUILD)/3_place.odb
 
 # layout picture for the README, from the final routed database
 picture: $(BUILD)/9_final.odb
-	rm -f doc/images/layout.png
+	rm -f doc/images/layout.png doc/images/spare_cells.png
 	QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) STAGE=9_final PICTURE=doc/images/layout.png \
 		openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	test -s doc/images/layout.png
+	QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) STAGE=9_final PICTURE=doc/images/spare_cells.png \
+		timeout 600 openroad -gui -no_init flow/picture_spares.tcl > $(BUILD)/logs/picture_spares.log 2>&1
+	test -s doc/images/spare_cells.png
 
 # reference model self-checks, and the committed cases equal a fresh generation
 model-check:
