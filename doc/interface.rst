@@ -198,7 +198,8 @@ Register map
 
 Offsets are within the block's 64 KiB window. Reserved bits read 0 and are ignored on write. ``TRACK_BUDGET``
 (0x007C) and ``RESULT_STATUS.BUDGET`` are new in release 1.5. Release 1.4 does not name 0x007C and answers
-it with a two-cycle ERROR. Reset values
+it with a two-cycle ERROR. Release 2.0 keeps release 1.5's map, and every access, register and interrupt
+behaves as in release 1.5, to the cycle. Reset values
 are those after a reset of the domain that holds the register (``ID`` and ``LINK`` are fabric side, all
 others core side).
 
