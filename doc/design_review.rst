@@ -522,8 +522,10 @@ their ``+test=`` argument.
      - One cluster cannot build an 8-bit register with its read terms: it had four a22o_1 and no flip-flop
        for the register's select bit.
      - minor
-     - A cluster holds eight a21o_1, one to join each read data bit to the read data's OR, and a ninth
-       multiplexer, so that its ninth flip-flop can serve the register's select bit with its load enable.
+     - A cluster holds eight a21o_1, one to join each read data bit to the read data's OR. The ninth
+       multiplexer for the select bit's load enable did not fit the placed utilization bound (45.05% on
+       build T2), so the enable takes a nor2, an inverter and an a21o, and one cluster serves a register of
+       up to 7 bits with its read term.
      - Spare mix in the specification; floorplan and scan check
    * - RV2-5
      - Every macro already has a tie within 4 um of ``addr1[7:8]``, and ``addr1[0:1]`` in columns 1 to 3 lie

@@ -436,8 +436,8 @@ band segment have a cluster within 300 um. Each cluster holds:
      - 9
      - eight register bits and a status bit or the register's read select bit
    * - ``sky130_fd_sc_hd__mux2_1``
-     - 9
-     - load enables of the register bits and of the read select bit
+     - 8
+     - load enables of the register bits
    * - ``sky130_fd_sc_hd__a21o_1``
      - 8
      - read terms, each joining one bit to the read data's OR
@@ -457,14 +457,15 @@ band segment have a cluster within 300 um. Each cluster holds:
      - 1
      - the cluster's tie cell
 
-A cluster takes 491 um2. The spare flip-flops are clocked by ``core_clk`` through the clock tree, reset by the
+A cluster takes 479 um2. The spare flip-flops are clocked by ``core_clk`` through the clock tree, reset by the
 core reset tree and stitched into the scan chains, with D tied low, so they shift and capture like any other
 flip-flop. The spare gates have every input tied to the cluster's tie cell and are held from repair. Every
 instance name begins with ``spare_`` and names its cluster (``spare_<cluster>_<cell>_<n>``). A metal-only
 change finds its cells by that name, moves the inputs that it needs from the tie nets to the functional nets,
 connects the outputs, and routes again only the nets that it touched, so no base cell moves. A new register
 read joins the registered one-hot read select of *Kearney-ICP specification* with one spare flip-flop for its
-select bit and one ``a21o`` for each data bit. The floorplan and scan check reports the clusters and their
+select bit, loaded through a ``nor2``, an ``inv_2`` and an ``a21o``, and one ``a21o`` for each data bit, so one
+cluster holds a register of up to 7 bits with its read term, or 8 bits without it. The floorplan and scan check reports the clusters and their
 reach.
 
 Firmware

@@ -751,8 +751,8 @@ the growth that repair and the clock tree bring, and the measured figures are th
    * - Read select (52 scan flip-flops; the read decode moves ahead of them and the write decode stays)
      - 1,370
      -
-   * - Spare cells (seven clusters of 491 um2)
-     - 3,434
+   * - Spare cells (seven clusters of 479 um2)
+     - 3,355
      -
    * - Given back by the flow
      -
@@ -761,7 +761,7 @@ the growth that repair and the clock tree bring, and the measured figures are th
      -
      -
 
-The planned additions come to about 7,400 um2, 0.8 points, against 111 um2 of room. Release 1.4's
+The planned additions come to about 7,300 um2, 0.8 points, against 111 um2 of room. Release 1.4's
 slack at 10 ns does not pay for them: with the read select registered, the next endpoints (the transform's
 product halves, +0.35 ns on the flow's extraction) leave about 0.1 ns over the 100 MHz grade's +0.25 ns goal,
 which buys about 0.1 point at the recorded rate of 0.39 points for 0.29 ns. The given-back row is measured on
@@ -823,15 +823,16 @@ like this one usually needs after freeze:
      - 8 flip-flops, a multiplexer for each bit's write enable, a decode of its word address and a read
        term for each bit
 
-One cluster therefore holds 9 scan flip-flops with reset (sdfrtp_1), 9 mux2_1, 8 a21o_1, 2 inv_2,
-2 nand2_1, 2 nor2_1, an and4_1, a nor4_1, an or2_1 and a tie cell, 491 um2. The ninth flip-flop serves the
-register's read select bit or a status bit, the ninth multiplexer its load enable, and each a21o_1 joins one
-read data bit to the OR of the read data. Each instance name begins with ``spare_``. The gates' inputs are
+One cluster therefore holds 9 scan flip-flops with reset (sdfrtp_1), 8 mux2_1, 8 a21o_1, 2 inv_2,
+2 nand2_1, 2 nor2_1, an and4_1, a nor4_1, an or2_1 and a tie cell, 479 um2. The ninth flip-flop serves the
+register's read select bit or a status bit, and each a21o_1 joins one read data bit to the OR of the read
+data. A select bit's load enable takes a nor2_1 and an inv_2 before its own a21o_1, so a register with its
+read term uses the multiplexers of up to 8 bits and the a21o_1 of up to 7. Each instance name begins with ``spare_``. The gates' inputs are
 tied and the gates are held from repair. The flip-flops are scan flip-flops on the chains, clocked from
 ``core_clk`` and reset by the core reset, with D tied low. They are not held, since the clock tree builder
 must take them as sinks, and the chains stay within two flip-flops of each other. Three clusters stand in
 the middle of the logic column at one sixth, one half and five sixths of its height, and one in the middle
-of the band under each macro column, seven in all (3,434 um2). That puts a cluster within 300 um of the
+of the band under each macro column, seven in all (3,355 um2). That puts a cluster within 300 um of the
 flip-flop centroid of every unit in the logic column and of every band segment, and the area ledger leaves
 no room for more. The floorplan and scan check reports the count and the reach.
 

@@ -30,7 +30,7 @@ foreach margin $eco_setup_margins {
         if {[$inst getPlacementStatus] eq "PLACED"} { dict set unchanged [$inst getName] [$inst getMaster] }
     }
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup -setup_margin $margin
     repair_hold $eco_hold_margin
     write_setup_slacks $build/reports/8_eco_round${round}_slack.tsv

@@ -82,7 +82,7 @@ set capture_reach 6.0
 # (area in um2).
 set spare_mix {
     {sky130_fd_sc_hd__sdfrtp_1 9 281.52}
-    {sky130_fd_sc_hd__mux2_1   9 101.35}
+    {sky130_fd_sc_hd__mux2_1   8  90.09}
     {sky130_fd_sc_hd__inv_2    2   7.51}
     {sky130_fd_sc_hd__nand2_1  2   7.51}
     {sky130_fd_sc_hd__nor2_1   2   7.51}
@@ -204,3 +204,8 @@ set route_hold_margin 0.05
 set eco_constraints constraints/flow_grade.sdc
 set eco_setup_margins {0.5 0.3}
 set eco_hold_margin 0.0
+# Sign-off's extraction read a repair buffer's load 1.1% over its limit and
+# four pins' slew 0.7% over after this stage's repair, which had met both on
+# its own extraction (build T2), so slew and load keep a tenth in hand.
+set eco_slew_margin 10
+set eco_cap_margin 10
