@@ -2,6 +2,7 @@ module iter_max (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [4:0]  iter_limit,
+  input  logic [16:0] track_budget,
   input  logic        frame_done,
   input  logic        frame_track,
   input  logic [9:0]  frame_points,
@@ -40,6 +41,7 @@ module iter_max (
   logic        search_enable;
   logic        accumulator_enable;
   logic        solver_enable;
+  logic        result_budget;
 
   control u_control (.*);
 

@@ -81,6 +81,8 @@ module port_unit (
   logic         reg_write;
   logic [15:2]  reg_addr;
   logic [31:0]  reg_wdata;
+  logic         reg_take;
+  logic [15:2]  reg_take_addr;
   logic         reg_done;
   logic [31:0]  reg_rdata;
   logic         reg_err;

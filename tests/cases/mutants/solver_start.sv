@@ -3,6 +3,7 @@ module solver_start (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [4:0]   iter_limit,
+  input  logic [16:0]  track_budget,
   input  logic         frame_done,
   input  logic         frame_track,
   input  logic [9:0]   frame_points,

@@ -3,6 +3,7 @@ module solver_unit (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [4:0]   iter_limit,
+  input  logic [16:0]  track_budget,
   input  logic         frame_done,
   input  logic         frame_track,
   input  logic [9:0]   frame_points,
@@ -58,6 +59,7 @@ module solver_unit (
 
   logic       solver_clk;
   logic       solver_enable;
+  logic       result_budget;
   logic       solve_start;
   logic       solve_done;
   logic [1:0] solve_error;
