@@ -192,20 +192,3 @@ set route_hold_margin 0.05
 # detailed route
 # no repair here, so no setup margin of its own: the routed wires of the
 # global route's netlist are extracted as they are
-
-# eco
-# The ECO repairs against the 100 MHz grade's own 10 ns core period, which
-# the earlier stages, aiming at 10.5 ns, leave with little slack. The flow's
-# extraction takes the same rules and cut resistance as sign-off, but read
-# the register read path 0.28 ns more optimistic on its long wires (build
-# V105: +0.31 ns against sign-off's +0.034 ns), so the last round keeps
-# 0.3 ns, and the first 0.5 ns, because the nets that it touches are routed
-# again and can come out longer.
-set eco_constraints constraints/flow_grade.sdc
-set eco_setup_margins {0.5 0.3}
-set eco_hold_margin 0.0
-# Sign-off's extraction read a repair buffer's load 1.1% over its limit and
-# four pins' slew 0.7% over after this stage's repair, which had met both on
-# its own extraction (build T2), so slew and load keep a tenth in hand.
-set eco_slew_margin 10
-set eco_cap_margin 10
