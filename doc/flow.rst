@@ -53,7 +53,9 @@ Stages
    * - ECO
      - ``8_eco``
      - Repair of slew, setup and hold on the extracted routed wires, with the untouched cells locked, and
-       incremental routing of the nets it changes
+       incremental routing of the nets it changes; then an electrical close-out that sizes up the driver of
+       every net within 5% of a slew or load limit (or splits the net where the driver is at its largest
+       drive) and routes again, until extraction leaves none
    * - Final
      - ``9_final``
      - Checkpoint written before extraction, then extraction at each corner (``9_final_slow.spef``,
@@ -611,6 +613,16 @@ configuration takes the grade as a variable: ``make signoff`` judges 80 MHz agai
 the 10 ns period, so that the testbench and the workload for power run at it. A block that needs only one
 grade sets ``functional_core_period`` in ``flow.sdc`` to its period and reads ``flow.sdc`` in the ECO stage.
 
+The ECO stage keeps its settings in its own script (``flow/eco.tcl``), so that a change to them redoes that
+stage and those after it, not the layout from synthesis. Its repair rounds route again the nets that they
+touch, and in a crowded region the detailed router can draw such a net far longer than the global route
+foretold: on release 2.0's layout one 256 um connection was routed with 381 fF of wire, and a third round
+of repair left pins at 2.16 ns of slew against 1.5 ns (builds V2 and C1 of *Release 2.0*). The close-out
+therefore changes no connection where it can help it: a larger drive of the same cell keeps its net's
+route, and only where the driver is already at its largest drive does a buffer halfway to the loads split
+the net. It ran four passes, sized up seven drivers and split one net on build C3, after which sign-off's
+electrical check passed at both grades.
+
 Functional ECO
 --------------
 
@@ -698,17 +710,19 @@ is not checked.
      - Still no clock tree
      - none under 1 ns at the 10.5 ns aim (R13A) and at 10 ns (A10); 0.764 ns (R10), none under 1 ns (B6)
    * - Clock tree
-     - 0.5 ns, hold 0.1 ns
+     - 0.8 ns, hold 0.1 ns
      - Routing and extraction are still to come. Repair also resizes cells that meet timing, for area, down
        to the margin, and 0.4 ns here with 0.35 ns at the global route cost 0.19 ns of routed slack and
-       tripled the global route's overflow (R12B)
+       tripled the global route's overflow (R12B). Release 2.0 raised it and the global route's from 0.5 ns,
+       since its solver paths in the crowded band reached sign-off at +0.11 ns at 10 ns with 0.5 ns (C3)
+       and +0.308 ns with 0.8 ns (A3)
      - 0.285 ns under 1 ns of slack at the 10.5 ns aim (R13A), 0.421 ns at 10 ns (A10); 0.372 ns within 1.5
        ns of critical at 12.5 ns (R12A); 0.486 ns (R5)
    * - Global route
-     - 0.5 ns, hold 0.05 ns
+     - 0.8 ns, hold 0.05 ns
      - The estimate foretells extraction from the rules, with the layer plan holding the long nets' layers,
        but does not see the vias of the detailed router's track changes. As at the clock tree, the margin
-       also bounds the resizing for area
+       also bounds the resizing for area, and release 2.0 raised it from 0.5 ns with the clock tree's
      - 0.157 ns under 1 ns of slack at the 10.5 ns aim (R13A), 0.164 ns at 10 ns (A10); 0.329 ns within 1.5
        ns of critical at 12.5 ns (R12A); before the forecast -0.651 ns (1.1), 0.473 ns (D)
    * - Detailed route

@@ -30,7 +30,9 @@ set eco_cap_margin 10
 # C1: a 16-drive buffer whose 256 um connection was routed with 381 fF of
 # wire).
 set eco_limit_margin 5
-set eco_electrical_passes 4
+# A split net's first half can itself come out long (build A2: 2.1 ns at the
+# new buffer after the fourth pass), so the close-out has passes to spare.
+set eco_electrical_passes 6
 set eco_split_buffer sky130_fd_sc_hd__buf_8
 
 load_stage 7_route $eco_constraints

@@ -119,10 +119,14 @@ set detail_setup_margin 1.0
 # here to extraction, and at 10 ns (A10) 0.421 ns. Repair also resizes cells that meet timing,
 # for area, down to the margin, and with 0.4 ns here and 0.35 ns at the
 # global route (R12B) the routed slack fell by 0.19 ns and the global
-# route's overflow tripled, so repair keeps 0.5 ns. Hold gets 0.1 ns over
-# the derates.
+# route's overflow tripled, so repair keeps 0.5 ns. Release 2.0's layout
+# draws the solver into the crowded band, where its paths at 10 ns came out
+# of the ECO stage at +0.11 ns (build C3), which the stage's repair on the
+# routed wires could not raise (+0.12 ns with 0.5 ns in both rounds, A1).
+# With 0.8 ns here and at the global route sign-off read +0.308 ns (A3),
+# for 0.6 points more utilization. Hold gets 0.1 ns over the derates.
 set clock_max_skew 0.15
-set clock_setup_margin 0.5
+set clock_setup_margin 0.8
 set clock_hold_margin 0.1
 set clock_gate_cells {dlclkp}
 # clocks, the asynchronous reset and the test controls that every mode holds
@@ -185,8 +189,9 @@ set route_cap_margin 20
 # endpoints under 1 ns of slack lost at most 0.157 ns from here to
 # extraction, at 10 ns (A10) 0.164 ns, and at 12.5 ns (R12A) those within
 # 1.5 ns of critical 0.329 ns. As at the clock tree, the margin also bounds the resizing for area
-# (R12B), so repair keeps 0.5 ns.
-set route_setup_margin 0.5
+# (R12B), so repair kept 0.5 ns until release 2.0, which keeps 0.8 ns here
+# and at the clock tree (A3; with 0.8 ns here alone, A2, +0.298 ns).
+set route_setup_margin 0.8
 set route_hold_margin 0.05
 
 # detailed route
