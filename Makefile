@@ -738,7 +738,7 @@ mutant-formal-cases:
 	sed -f tests/cases/mutants/start_while_solving.sed rtl/control.sv > $(FORMAL)/start_while_solving/control.sv
 	! cmp -s rtl/control.sv $(FORMAL)/start_while_solving/control.sv
 	($(call run_formal,start_while_solving,solver_start,prove)); test $$? = 2
-	grep -q 'failed assertion solver_start\..*solver_start.sv:79\.' $(FORMAL)/start_while_solving/prove.log
+	grep -q 'failed assertion solver_start\..*solver_start.sv:80\.' $(FORMAL)/start_while_solving/prove.log
 	$(call formal_case,ready_during_reset,$(PORT_FORMAL))
 	sed -f tests/cases/mutants/ready_during_reset.sed rtl/bridge.sv > $(FORMAL)/ready_during_reset/bridge_mutated.sv
 	! cmp -s rtl/bridge.sv $(FORMAL)/ready_during_reset/bridge_mutated.sv
@@ -749,7 +749,7 @@ mutant-formal-cases:
 	sed -f tests/cases/mutants/iter_bit4_low.sed rtl/control.sv > $(FORMAL)/iter_bit4_low/control.sv
 	! cmp -s rtl/control.sv $(FORMAL)/iter_bit4_low/control.sv
 	($(call run_formal,iter_bit4_low,iter_max,prove)); test $$? = 2
-	grep -q 'failed assertion iter_max\..*iter_max.sv:153\.' $(FORMAL)/iter_bit4_low/prove.log
+	grep -q 'failed assertion iter_max\..*iter_max.sv:155\.' $(FORMAL)/iter_bit4_low/prove.log
 
 # Every bench run on the RTL with the iteration timing check, which reads the control
 # unit inside the design and so stays out of the runs on a flattened design or a netlist
