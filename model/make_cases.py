@@ -1222,28 +1222,39 @@ def budget_fabric_reset_case(quads, tables, stats):
     return case
 
 
+LONG_ITERATIONS = 23
+
+
 def budget_workload_case(quads, tables, stats, grade):
     workload = workload_case(quads, tables, stats, limit=LIMIT_MAX)
     case = Case(f"budget_workload{grade}", f"the specification's workload at ITER_LIMIT {LIMIT_MAX} with the "
-                                           f"{grade} MHz grade's track budget, then the two-iteration example")
+                                           f"{grade} MHz grade's track budget, then the two-iteration example "
+                                           f"and a budget stop above 2^16 cycles")
     case.tables, case.config = tables, workload.config
     pose = {name: case.config[name] for name in model.CONFIG_NAMES[12:]}
     example = track_length(model.MAX_POINTS, 2)
-    case.frames = [workload.frames[0]] * 3
+    # a budget stop after iteration 23, whose check compares counts above 2^16, which the grade's own
+    # budget does not reach at 100 MHz, where the limit ends the workload's track first
+    long_budget = track_length(model.MAX_POINTS, LONG_ITERATIONS + 1) - 1
+    case.frames = [workload.frames[0]] * 4
     case.setup = {0: {"TRACK_BUDGET": GRADE_BUDGET[grade]},
                   1: {"ITER_LIMIT": 2, **pose, "TRACK_BUDGET": example},
-                  2: {"ITER_LIMIT": 2, **pose, "TRACK_BUDGET": example - 1}}
-    case.true_poses = {number: workload.true_poses[0] for number in range(3)}
+                  2: {"ITER_LIMIT": 2, **pose, "TRACK_BUDGET": example - 1},
+                  3: {"ITER_LIMIT": LIMIT_MAX, **pose, "TRACK_BUDGET": long_budget}}
+    case.true_poses = {number: workload.true_poses[0] for number in range(4)}
     case.frame_text = {
         0: f"Budget {GRADE_BUDGET[grade]}: {1000 * grade} core cycles in 1 ms less the worst-case interrupt "
            f"latency of {IRQ_LATENCY[grade]} cycles.",
         1: f"ITER_LIMIT 2 from the same pose, budget {example} at the end of the track.",
         2: f"ITER_LIMIT 2 from the same pose, budget {example - 1}, one cycle under.",
+        3: f"ITER_LIMIT {LIMIT_MAX} from the same pose, budget {long_budget}, one cycle under the end of a "
+           f"{LONG_ITERATIONS + 1}-iteration track: the budget stops it after {LONG_ITERATIONS} iterations, "
+           f"with the count above 2^16.",
     }
     case.notes = target_notes(stats) + [
         "frame0 has more than 512 valid pixels on the sampling grid (STRIDE 1, 1), so the cap keeps the first 512 "
         "and sets EVENTS.OVERFLOW. STEP_EPS is 0, so only the limit and the budget stop a track. The running pose "
-        "is written back to config.hex's pose before frame1 and frame2."]
+        "is written back to config.hex's pose before frame1, frame2 and frame3."]
 
     def check(records, expects):
         first = records[0]
@@ -1252,6 +1263,7 @@ def budget_workload_case(quads, tables, stats, grade):
         assert first["budget_stop"] == (track_length(model.MAX_POINTS, LIMIT_MAX) > GRADE_BUDGET[grade])
         assert example == 5690 and expects[1][20] == example and records[1]["iterations"] == 2
         assert not records[1]["budget_stop"] and records[2]["budget_stop"] and records[2]["iterations"] == 1
+        assert long_budget > 0xFFFF and records[3]["budget_stop"] and records[3]["iterations"] == LONG_ITERATIONS
     case.checks = [check]
     return case
 
