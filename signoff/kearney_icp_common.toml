@@ -35,8 +35,9 @@ the pin; these pins read 0.064 to 0.080 ns at ss and 0.042 to 0.051 ns at tt, an
 [[timing.macro_pin]]
 name = ["*.u_macro/addr1[*]"]
 reason = """port 1 is unused and its clock is held low, and its address pins are tied to a constant, so they
-never switch; they lie on the macro's edge against the core boundary, where the tie net reaches them round the
-macro, and read up to 0.28 ns at ss on the east column and 0.10 ns elsewhere"""
+never switch; they lie on the macro's edge against the core boundary; each macro's own tie cell serves the pins
+within 50 um of a free site, and the 22 beyond its reach (2 to 7 a macro) keep the shared tie net, which
+reaches them round the macro and reads up to 0.24 ns at ss and 0.15 ns at tt on release 2.0"""
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
