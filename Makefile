@@ -643,13 +643,14 @@ views-cases: $(VIEW_FILES) $(VIEW_PORTS)
 MUTANTS = $(BUILD)/mutants
 comma := ,
 SOLVER_UNIT = rtl/clock_gate.sv rtl/control.sv rtl/solver.sv tests/cases/mutants/solver_unit.sv
-PORT_UNIT = rtl/sync_2ff.sv rtl/reset_sync.sv rtl/ahb_slave.sv rtl/bridge.sv rtl/regs.sv tests/cases/mutants/port_unit.sv
+PORT_UNIT = rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/ahb_slave.sv rtl/bridge.sv rtl/regs.sv \
+	tests/cases/mutants/port_unit.sv
 SOLVER_CLOCKS = core_clk
 SOLVER_RESETS = rst_n: 0
 SOLVER_HELD = scan_en: 0
 PORT_CLOCKS = core_clk$(comma) fabric_clk
 PORT_RESETS = core_rst_n: 0$(comma) fabric_rst_n: 0
-PORT_HELD = scan_mode: 0
+PORT_HELD = scan_mode: 0$(comma) test_enable: 0
 BLOCK_CLOCKS = $(PORT_CLOCKS)
 BLOCK_RESETS = $(PORT_RESETS)
 BLOCK_HELD = scan_en: 0$(comma) scan_mode: 0

@@ -4,6 +4,7 @@ module port_unit (
   input  logic         fabric_clk,
   input  logic         fabric_rst_n,
   input  logic         scan_mode,
+  input  logic         test_enable,
   input  logic         hsel,
   input  logic [15:0]  haddr,
   input  logic [1:0]   htrans,
@@ -62,7 +63,9 @@ module port_unit (
   input  logic [19:0]  result_residual,
   input  logic [7:0]   perf_point,
   input  logic [15:0]  perf_iter,
-  input  logic [19:0]  perf_track
+  input  logic [19:0]  perf_track,
+  output logic [16:0]  track_budget,
+  input  logic         result_budget
 );
 
   logic         core_rst_sync_n;
