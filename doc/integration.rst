@@ -211,9 +211,9 @@ Clocks and resets
 asynchronous and need no phase relation. Both grades are the same layout, and a chip that clocks the block at
 100 MHz must hold ``core_rst_n`` and the crossings to the 10 ns bounds below in place of 12.5 ns. Both enter at
 the north edge of the logic column, and each has its own tree in the block. The core tree spans the strip. Its
-insertion delay is 5.14 ns at ss at the registers' mean (4.97 to 5.23 ns), with 0.26 ns of skew, and 1.86 ns
-at ff, on release 1.4 (the flow's clock report on the final database). The fabric tree inserts 1.15 ns at ss
-and 0.44 ns at ff. The timing models give these latencies, and the top's tree must allow for them.
+insertion delay is 5.86 ns at ss at the registers' mean (5.62 to 6.02 ns), with 0.40 ns of skew, and 2.09 ns
+at ff (2.00 to 2.16 ns), on release 2.0 (the flow's clock report on the final database; release 1.4: 5.14 ns
+and 1.86 ns). The fabric tree inserts 0.94 ns at ss and 0.35 ns at ff. The timing models give these latencies, and the top's tree must allow for them.
 
 Inside the block 25 latch-based clock gates (``sky130_fd_sc_hd__sdlclkp``) stop ``core_clk`` to the units,
 register groups and SRAM macros that have no work, and the fabric logic is not gated. Every gate takes
@@ -301,10 +301,9 @@ and outputs for a 10 fF load.
 In the func mode ``scan_en`` and ``scan_mode`` are held at 0 and the scan inputs are unused. In the shift mode
 both clock ports take one 20 MHz tester clock, ``scan_en`` and ``scan_mode`` are 1, and both resets must be
 held high, since ``scan_mode`` takes ``core_rst_n`` past the reset synchronizer straight to the core
-flip-flops. The tester drives ``scan_in`` and samples ``scan_out`` within 5 ns of the shift edge. Seven of
-the 8 chains hold 712 flip-flops and one holds 713, with 16 lockup latches where the chains change clock.
-These are release 1.4's lengths. Release 1.5 adds its 20 flip-flops to the shortest chains, which then
-hold 715 (five chains) and 714 (three). A
+flip-flops. The tester drives ``scan_in`` and samples ``scan_out`` within 5 ns of the shift edge. In release 2.0
+seven of the 8 chains hold 731 flip-flops and one holds 730, with 16 lockup latches where the chains change
+clock; the 63 spare flip-flops are among them. A
 chain may start or end in either clock domain, and the block's constraints time a chain port into the other domain only within the
 12.5 ns crossing bound, so a later tester edge is not covered.
 

@@ -744,28 +744,34 @@ the growth that repair and the clock tree bring, and the measured figures are th
    * - ``TRACK_BUDGET``, ``RESULT_STATUS.BUDGET`` and the check (release 1.5's ECO: 20 flip-flops and
        181 gates)
      - 2,000
-     -
+     - 1,469 for the three RTL rows together, as synthesized (324,549 against release 1.4's 323,080)
    * - Budget count (17 scan flip-flops with reset and an incrementer, less release 1.5's 21-bit adder)
      - 600
-     -
+     - in the row above
    * - Read select (52 scan flip-flops; the read decode moves ahead of them and the write decode stays)
      - 1,370
-     -
+     - in the row above
    * - Spare cells (seven clusters of 479 um2)
      - 3,355
-     -
+     - 3,354
    * - Given back by the flow
      -
-     -
+     - none: repair, the clock tree and hold repair added 22,337
    * - Release 2.0, routed cells
      -
-     -
+     - 456,080 (48.90%, over the bound)
 
 The planned additions come to about 7,300 um2, 0.8 points, against 111 um2 of room. Release 1.4's
 slack at 10 ns does not pay for them: with the read select registered, the next endpoints (the transform's
 product halves, +0.35 ns on the flow's extraction) leave about 0.1 ns over the 100 MHz grade's +0.25 ns goal,
 which buys about 0.1 point at the recorded rate of 0.39 points for 0.29 ns. The given-back row is measured on
 the release build.
+
+The measured column is release 2.0's clean rebuild. The additions cost about what was planned, but the flow
+gave nothing back: the placer draws the release 2.0 netlist into another arrangement, with the solver in the
+band, whose global route overflows by about 7,100 tracks, and the repair of the detoured nets, a clock tree
+whose leaves serve about half as many flip-flops, and hold repair between them add 22,337 um2. The routed utilization is 48.90%, 2.9
+points over the bound; this stays open, with the attempts recorded in the run record *Area ledger*.
 
 .. code-block:: none
 

@@ -17,6 +17,7 @@ not in the new cells:
    S1     release 1.4 with spare cells         46.73%        435,810     1,115 tracks
    R1     release 2.0, no spare cells          48.25%        450,049     7,579 tracks
    R6     release 2.0 with spare cells         48.46%        451,977     8,089 tracks
+   2.0    the release build (A3)               48.90%        456,080     7,141 tracks
 
 Synthesis of the release 2.0 RTL gives 1,469 um2 more than release 1.4's (324,549 against 323,080 um2), and
 the spare cells take 3,433 um2. The rest of the 23,057 um2 that R6 holds over release 1.4 comes from repair
@@ -109,7 +110,13 @@ Each was built to GDS, or to the global route where that failed, on its own copy
      - Clock leaves of 20 sinks, as release 1.4's tree had.
      - 738 clock buffers against 708; leaves are bounded by slew on the spread flip-flops.
    * - F1
-     - The read select register held at the register block's place in the band during global placement.
-     - See below.
+     - The read select register held at the register block's place in the band during global placement,
+       in case its 48 nets drew the register block west.
+     - The same arrangement (all 318 of the transform's flip-flops in the logic column, 18 of the solver's);
+       stopped after placement.
 
-Release 2.0's figures are in *Release 2.0*. The ledger's measured column in the specification takes them.
+The release build keeps R6's arrangement. Its clock tree and global route repair keep 0.8 ns of setup
+margin in place of 0.5 ns, for the 100 MHz grade's setup goal (*Release 2.0*), which costs 0.44 points over R6:
+456,080 um2, 48.90%, 27,160 um2 over release 1.4 and 2.9 points over the floorplan check's bound. The routed
+bound stays open. Release 2.0's figures are in *Release 2.0*, and the ledger's measured column in the
+specification takes them.

@@ -401,3 +401,27 @@ What the proof leaves open
   makes the mutant reachable, and the timing check would fail first.
 - The sign-off command still lists the mutant as a survivor, since it does not read these proofs.
 - The ``limits`` run is not part of the design's own run list, so it does not bind at a release.
+
+Release 2.0
+-----------
+
+Release 2.0's RTL gives the control unit the budget's ports and the bridge the register take's outputs, so the
+harnesses ``tests/cases/mutants/solver_unit.sv``, ``port_unit.sv``, ``iter_max.sv`` and ``solver_start.sv``
+connect them, with the budget left free (commit 47f0020). On the release RTL ``make mutant-formal`` proved all
+three survivors harmless and reached every cover (2 min 37 s), and ``make mutant-formal-cases`` found each of
+its three bad inputs on its assertion, once the expected assertion lines followed the harnesses' new ports
+(line 80 of ``solver_start.sv``, line 155 of ``iter_max.sv``; the first run stopped on the stale line number
+while the checker had found the failure). ``make mutant-proofs`` first could not build the crossing's harness,
+whose reference lacked the register block's clock gate and the budget ports (since release 1.4's clock
+gating); commit b54c634 adds them. The equivalence checker then gave no answer on any of the three
+(``start_kept`` and ``ack_never_reset`` used up their share of the budget at 267 s and 259 s,
+``iter_bit3_low`` reached its wall budget), so the make target fails, as it must without a proof, and its bad
+input (``make mutant-proofs-cases``, the core's readiness set during reset) was found not equivalent on
+``hresp``. The verdict lines are kept in the tool log excerpts (``tools/logs/mutant_proofs.txt``).
+
+The sign-off's mutant run at 100 MHz found a new survivor in the control set, the budget count's bit 16 stuck
+at 0 (survivor 93), since at 10 ns the grade's budget of 99,993 cycles is never reached: the iteration limit
+ends the workload's track after 88,084. The generated budget cases now hold a fourth frame at each grade,
+ITER_LIMIT 31 from the same pose with a budget of 68,191 cycles, one under the end of a 24-iteration track, so
+the budget stops it after 23 iterations with its count above 2^16. With it the sign-off's run at 100 MHz
+(``--only bench,mutants,coverage``) catches survivor 93, and the control set reads 95% as at 80 MHz.

@@ -29,25 +29,34 @@ repairs the read data register's paths with 0.25 ns more in hand (``flow/eco.tcl
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Sign-off at 10 ns, ss
      - Release 1.4
      - Release 1.5 (ECO)
      - Release 2.0 build R6
+     - Release 2.0
    * - Worst read data path
      - +0.295 ns
      - +0.136 ns
      - +0.427 ns
+     - +0.467 ns (index table capture register)
+   * - Worst path from the read select
+     - (no select register)
+     - (no select register)
+     - not read
+     - +0.648 ns
    * - Worst path of the block
      - +0.295 ns (read select)
      - +0.136 ns (read select)
      - +0.321 ns (solver)
+     - +0.308 ns (search lane 1's read register)
    * - Logic levels, select to read data
      - 9
      - 9
      - 7
+     - 6, with 7 repair inverters and buffers
 
 A register added later takes one more select flip-flop, loaded like the others, and one more AND term on
-each of its bits, which joins the OR with slack in hand (+0.427 ns on R6). The release figures are in
-*Release 2.0*.
+each of its bits, which joins the OR with slack in hand (+0.427 ns on R6, +0.648 ns from the select on the
+release). The release's paths are listed in *Release 2.0*.

@@ -515,6 +515,70 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - 0
      - 413,826 (45.99%) / 413,753 (45.98%)
      - fbab7b6
+   * - `Area ledger`_ (R1)
+     - GDS, release 2.0 netlist without spare cells
+     - +0.248 at 10 ns (sign-off ss)
+     - not read
+     - not read
+     - 7,579 tracks
+     - 0
+     - 48.25% routed
+     - working tree before e0b400d
+   * - `Area ledger`_ (R6)
+     - GDS, with spare cells and a tie cell a macro
+     - +0.321 at 10 ns (sign-off ss); antenna fails on the macros' tie nets
+     - not read
+     - not read
+     - 8,089 tracks
+     - 0
+     - 48.46% routed
+     - working tree before 5ca4c3e
+   * - `Release 2.0`_ (V2)
+     - ECO stage with three repair rounds
+     - electrical fails: 2.16 ns of slew at ``rebuffer135/A`` (flow's extraction)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - working tree after 47f0020
+   * - `Release 2.0`_ (C3)
+     - ECO stage with the electrical close-out
+     - +2.610 at 12.5 ns, +0.110 at 10 ns (sign-off ss); electrical, antenna, routing pass
+     - 0 / 0
+     - +0.101
+     - 7,538 tracks
+     - 0
+     - 48.28% routed
+     - f01516f
+   * - `Release 2.0`_ (A3)
+     - clock tree and global route repair with 0.8 ns
+     - +2.808 at 12.5 ns, +0.308 at 10 ns (sign-off ss); electrical, antenna, routing pass
+     - 0 / 0
+     - +0.098
+     - 7,141 tracks
+     - 0
+     - 48.90% routed
+     - e779e07
+   * - `Release 2.0`_
+     - GDS, SIGNOFF PASS at 80 and 100 MHz (release bars); own checks fail on routed utilization and
+       requirement 6
+     - +2.808 at 12.5 ns, +0.308 at 10 ns (sign-off ss); 91.3 and 96.9 mW
+     - 0 / 0
+     - +0.098
+     - 7,141 tracks
+     - 0
+     - 440,985 (48.90%)
+     - 05d1ded
+   * - `Release 2.0`_ (rebuilt)
+     - GDS on another machine, release runs at 80 and 100 MHz: SIGNOFF PASS, record 19 of 19 at each
+     - +2.808 at 12.5 ns, +0.308 at 10 ns (sign-off ss); 91.3 and 96.9 mW
+     - 0 / 0
+     - +0.098
+     - not read
+     - 0
+     - 440,985
+     - c8341ec
 
 .. _Synthesis cell count: synthesis-cell-count.rst
 .. _Placement at the estimated outline: placement-estimated-outline.rst
@@ -538,3 +602,7 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
 .. _Release 1.4: release-1.4.rst
 .. _Track cycle budget ECO: track-budget-eco.rst
 .. _Release 1.5: release-1.5.rst
+.. _Area ledger: area-ledger.rst
+.. _Release 2.0: release-2.0.rst
+.. _Spare cells and port 1 ties: spare-cells.rst
+.. _Registered read select: registered-read-select.rst

@@ -2,131 +2,162 @@
 
 Kearney-ICP is a point-to-point ICP pose tracker for a flash-lidar docking sensor. It decimates each depth
 frame to at most 512 points, back-projects them, and matches them against a precomputed model of the docking
-target for up to 31 iterations, solving a 6x6 fixed-point normal system each time for a pose increment. It is
-one flat block, `kearney_icp`, in SystemVerilog on sky130hd with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
-macros, built for 80 MHz at the slow corner (ss, 1.60 V, 100 C), with a 100 MHz grade of the same layout,
-and an AHB-Lite control port on a 50 MHz fabric clock.
+target for up to 31 iterations, solving a 6x6 fixed-point normal system each time for a pose increment. A
+track cycle budget (`TRACK_BUDGET`) ends a track in time for the guidance loop. It is one flat block,
+`kearney_icp`, in SystemVerilog on sky130hd with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros, built for
+80 MHz at the slow corner (ss, 1.60 V, 100 C), with a 100 MHz grade of the same layout, and an AHB-Lite
+control port on a 50 MHz fabric clock. The layout holds seven clusters of spare cells for changes in metal
+alone.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed layout of release 1.5's ECO database at the fixed outline (`make picture` in its folder): the logic column at the west end, four columns of
-two SRAM macros, and the central band between the macro rows.
+The routed layout of release 2.0 at the fixed outline (`make picture`): the logic column at the west end,
+four columns of two SRAM macros, and the central band between the macro rows.
 
-**Release 1.5. Status: not signed off.** Release 1.5 adds a track cycle budget (`TRACK_BUDGET`,
-`RESULT_STATUS.BUDGET`) that ends a track in time for the guidance loop, made as a functional ECO on release
-1.4's routed database (`eco/`, run record *Track cycle budget ECO*). The release figures come from a clean
-rebuild of commit fbab7b6 from a fresh clone with an empty build folder, beside the specification's locked
-limits, signed off with the pending list of commit 589342f (run record *Release 1.5*). That build rebuilds
-release 1.4's database unchanged, and the sign-off command gives it SIGNOFF PASS at both grades. On the
-ECO's database every check of the command passes at both grades; what is left are the ECO's own goals. It
-adds 663 cells against its goal of 402 (SIGNOFF OPEN at 80 MHz), and at 100 MHz its setup of +0.136 ns at
-ss misses its goal of +0.25 ns. Its own floorplan check passes at 45.98%. The RC correlation of requirement 6
-stays open on the base. Later commits add only records and documents.
+![Spare cell clusters](doc/images/spare_cells.png)
+
+The same layout with the seven spare cell clusters in green: three up the logic column and one in the band
+under each macro column.
+
+**Release 2.0. Status: not signed off.** Release 2.0 takes release 1.5's track cycle budget into the RTL, registers the
+read select, adds spare cells and lays the block out again from synthesis in the same outline. A clean
+rebuild of commit 05d1ded from a fresh clone, beside the specification's locked limits, gives **SIGNOFF PASS
+at both grades** (and with the release bars at 80 MHz), and a rebuild of commit c8341ec on another machine gives the
+same figures with the release bars at both grades (run record *Release 2.0*); the sign-off command's every check
+passes, the setup, power and interrupt goals of both grade files among them. The block is still not signed
+off as a whole, because two of the project's own checks fail and stay open as pending rows: the routed
+utilization is 48.90% against the floorplan check's bound of 46.00% (the new placement crowds the central
+band), and the RC correlation of requirement 6 misses as in every release. Later commits change only
+records, documents and the mutant proofs' harness, which neither the build nor the sign-off reads.
 
 ## Targets and results
 
-Figures come from the release 1.5 run (*Release 1.5*, `runs/signoff.csv`, commit fbab7b6): the ECO's database, with the
-base's (release 1.4's layout) where they differ. The 100 MHz grade keeps every target of the specification
-but the core period. The power bounds, the ECO's setup bounds and its bound on added cells are the
-implementation's own goals.
+Figures come from the release 2.0 run (*Release 2.0*, `runs/signoff.csv`, commit 05d1ded). The 100 MHz
+grade keeps every target of the specification but the core period. The power, setup and interrupt bounds
+are the implementation's own goals, set in both grade files.
 
-| Target | Specification (80 MHz) | ECO at 80 MHz | 100 MHz grade | ECO at 100 MHz |
+| Target | Specification (80 MHz) | Release 2.0 at 80 MHz | 100 MHz grade | Release 2.0 at 100 MHz |
 |---|---|---|---|---|
-| Core clock, setup at ss | 12.5 ns, 0.4 ns uncertainty, 5% OCV; the ECO's goal +2.5 ns | +2.636 ns (base +2.795); tt +5.041, ff +5.187 | 10.0 ns; the ECO's goal +0.25 ns | +0.136 ns (goal missed); tt +3.143, ff +3.724 (base +0.295) |
+| Core clock, setup at ss | 12.5 ns, 0.4 ns uncertainty, 5% OCV; goal +2.5 ns | +2.808 ns (release 1.4: +2.795); tt +5.005, ff +5.115 | 10.0 ns; goal +0.25 ns | +0.308 ns (release 1.4: +0.295, 1.5: +0.136); tt +3.235, ff +3.729 |
 | Fabric clock, setup | 20 ns, 0.6 ns uncertainty | met at every corner | the same | met |
-| Hold at ss and ff | met, 0.05 ns uncertainty | +0.068 ns worst (base +0.080) | the same | +0.068 ns |
-| Shift mode (20 MHz) | met | setup +4.425 ns at ss (base +4.365) | the same | setup +1.925 ns at ss (base +1.865) |
-| Power on the workload | at most 95 mW (own goal) | 89.0 mW (base 88.9), of which 64 mW is the 8 mW per macro taken | at most 102 mW | 94.0 mW (base 94.0) |
-| Track at ITER_LIMIT 31 | the guidance loop's 1 ms | `TRACK_BUDGET` 79,995: 28 iterations, interrupt 79,561 cycles (0.995 ms); release 1.4's 88,084 cycles (1.101 ms) measured by `make perf-limit` | `TRACK_BUDGET` 99,993 | limit stop after 31 iterations, 88,084 cycles (0.881 ms) |
+| Hold at ss and ff | met, 0.05 ns uncertainty | +0.098 ns worst (ff) | the same | +0.098 ns |
+| Shift mode (20 MHz) | met | setup +4.184 ns at ss | the same | setup +1.684 ns at ss |
+| Power on the workload | at most 95 mW (own goal) | 91.3 mW (release 1.4: 88.9), of which 64 mW is the 8 mW per macro taken | at most 102 mW | 96.9 mW (release 1.4: 94.0) |
+| Track at ITER_LIMIT 31 | the guidance loop's 1 ms; interrupt within 80,000 cycles (goal) | `TRACK_BUDGET` 79,995: interrupt 79,561 cycles after the frame (0.995 ms); without a budget 88,084 cycles (1.101 ms, `make perf-limit`) | `TRACK_BUDGET` 99,993; within 100,000 cycles | limit stop after 31 iterations, 88,084 cycles (0.881 ms) |
 | Point interval, iteration, 20 iterations | 5 cycles; 3,000; 60,000 | 5; 2,841; 56,833 | the same | 5; 2,841; 56,834 |
-| Size | at most 76,000 cells by the limits | 34,590 cells in the patched synthesis (base 34,885) | the same | same layout |
-| ECO: cells moved, added | none moved; at most 402 added (own goal) | 0 moved; 663 added (miss), 38 removed, 2,081 resized, 8,805 nets routed again | the same | same layout |
-| Outline | 3:1 strip, 45% utilization routed (within a point) | 45.98% routed (base 45.99%); die 3,185.50 x 1,074.40 um | the same | same layout |
-| Static IR drop | 2% per rail, met5 strap ends as sources, 8 mW a macro | 0.41% on VPWR (7.33 mV) | at the grade's own workload | 0.48% on VPWR (8.62 mV) |
-| Scan | 8 chains, balanced | 5 x 715 and 3 x 714 flip-flops, 16 lockup latches, shift simulation of the final netlist passes | the same | same layout |
-| Clock tree | port registers near the mean arrival | core latency 5.29 ns mean arrival at ss; the new flip-flops on existing leaves, clock check passes | the same | passes |
-| Electrical | Liberty's and the SDC's limits | met | the same | met |
-| Bench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 12 runs pass (budget phases in 5); 100% lines, 99.32% branches; 28 of 30 and 20 of 20 | bench at 10 ns | 12 runs pass at 10 ns; 28 of 30 and 20 of 20 |
-| Gate-level simulation, equivalence, structure, crossings, frozen | pass | pass (equivalence against the patched netlist; frozen ports, pins, outline, placement, clock tree, met5) | the same | pass |
-| RC correlation after global route (requirement 6) | 10% median, 25% 95th percentile, 0.3 ns WNS | base: 13.2% median and 42.0% 95th percentile: fail; WNS gap met | the same | same layout |
-| Stage margins against extraction (requirement 7) | no loss above each stage's margin | base: pass (0.390 and 0.175 ns); base estimates against the ECO's extraction: pass (0.302 and 0.354 ns) | the same | same layout |
+| Size | at most 76,000 cells by the limits | 35,037 cells synthesized | the same | same layout |
+| Outline | 3:1 strip, 45% utilization routed (within a point) | die 3,185.50 x 1,074.40 um; 44.99% placed; **48.90% routed (open)** | the same | same layout |
+| Spare cells | a cluster within 300 um of every unit and band segment | 7 clusters, 63 flip-flops and 175 gates, 3,354 um2; farthest 186 um | the same | same layout |
+| Static IR drop | 2% per rail, met5 strap ends as sources, 8 mW a macro | 0.34% (6.06 mV) | at the grade's own workload | 0.40% (7.13 mV) |
+| Scan | 8 chains within two flip-flops | 7 x 731 and 1 x 730 flip-flops, 16 lockup latches; shift simulation of the final netlist passes | the same | same layout |
+| Clock tree | port registers near the mean arrival | core 5.86 ns mean insertion at ss, 0.40 ns skew; port registers within 0.098 ns of the mean | the same | passes |
+| Electrical | Liberty's and the SDC's limits | met; the macros' 0.04 ns address limit is held to 1.5 ns as listed macro pins | the same | met |
+| Bench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 12 runs pass (budget phases in 5); 100% lines, 99.26% branches; 27 of 30 and 19 of 20 by the design's bench | bench at 10 ns | 12 runs pass at 10 ns; 27 of 30 and 19 of 20 |
+| Gate-level simulation, equivalence, structure, crossings | pass | pass | the same | pass |
+| RC correlation after global route (requirement 6) | 10% median, 25% 95th percentile, 0.3 ns WNS gap | 12.8% median, 56.6% 95th percentile, -0.772 ns gap: **fail (open)** | the same | same layout |
+| Stage margins against extraction (requirement 7) | no loss above each stage's margin | pass (worst 0.496 ns against 0.8 ns at the global route) | the same | same layout |
 | Routing, antennas, LVS, DRC | clean | clean | the same | clean |
-| Hand-off views | GDS, LEF, Liberty ss/tt/ff, netlist, SPEF, SDC | built from the ECO's database and checked (`make eco-views`) | | |
+| Hand-off views | GDS, LEF, Liberty ss/tt/ff, netlist, SPEF, SDC | built and checked (`make views`) | | |
 
 Figures through the SRAM macros rest on their typical-only timing view and are estimates, and so does the
 power, since the macros carry no power model beyond their clock pins.
 
-![Global route congestion](runs/images/congestion_release_1_4.png)
+![Global route congestion](runs/images/congestion_release_2_0.png)
 
-Global route overflow of release 1.4 (`make congestion-map`): the macros in grey, overflowed gcells in
-yellow to red, in the band at the second macro column.
+Global route overflow of release 2.0 (`make congestion-map`): the macros in grey, overflowed gcells in
+yellow to red, 3,416 edges and 7,350 tracks over capacity in the band under the first two macro columns, where
+the placer draws the solver. Release 1.4's global route overflowed by 752 tracks
+(`runs/images/congestion_release_1_4.png`).
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the full RTL of every unit, the testbench
 with its throughput figures checked to the cycle, coverage and mutants (in CI), gate-level simulation and
 equivalence, the constraints of both modes at both grades, and the flow from synthesis to GDS on the
-designed floorplan with scan, clock trees, a planned core reset tree, a layer plan for long nets, routing
-and an ECO stage on the extracted wires. Every check of the sign-off command passes on the release build at
-80 MHz and at 100 MHz, and so do requirement 7 and the project's own checks other than the RC correlation.
-Clock gating of the SRAM macros (port 0 clock by select, port 1 clock held low, read data register after a
-read), of the register groups and of the accumulator's sums meets the power goals at both grades, with 93%
-of the flip-flops behind a gate (*Power recovery*). The track cycle budget is specified, modelled and tested
-(bench phases against the model in five runs, 28 of 30 mutants), the interrupt comes within 1 ms at both
-grades with the specification's budget, and the ECO stage brings it into release 1.4's routed database with
-no base cell moved and without deepening the register read select; every check of the sign-off command and
-the project's own checks pass on the ECO's database at both grades, the floorplan check at 45.98%. `make perf-limit` passes since the testbench's interrupt predictor was fixed. `doc/flow.rst`
-describes the flow and the ECO stage as the template for later blocks.
+designed floorplan with scan, clock trees, a planned core reset tree, a layer plan for long nets, routing and
+an ECO stage on the extracted wires, which ends with an electrical close-out that sizes up drivers until no
+net is within 5% of a slew or load limit. Release 2.0 takes release 1.5's track cycle budget into the RTL, checked
+by a count of its own so that no adder lies in the check's last cycle, and registers the read select's
+decode ahead of the read data (run record *Registered read select*). The bench's budget phases of release 1.5
+run unchanged against the model, and the interrupt comes within 1 ms at both grades with the
+specification's budget. Seven spare cell clusters stand in reach of every unit of the logic column and every
+band segment, their flip-flops on the scan chains (*Spare cells and port 1 ties*). Each macro has a tie cell
+of its own for the port 1 pins within 50 um of a free site. Release 1.5's ECO has left the build; its cone
+finder and ECO stage stay for a later change (`make eco-gds`). `doc/flow.rst` describes the flow as the
+template for later blocks.
 
-RTL: the RTL was frozen at commit f7beda9 and changed after it only for the clock gating of release 1.4, which
-keeps every port and every register that the specification names the same cycle for cycle (bench, equivalence
-of the netlists with the new RTL, `make sram-wrapper`). Release 1.5's change is a patch (`eco/rtl.patch`)
-that make applies to a copy; `rtl/` is release 1.4's. The outline is fixed at a die of 3,185.50 x 1,074.40
-um and is a goal of the limits. The testbench is the specification's; its one fix for release 1.5 is the interrupt predictor's rounding,
-and its budget runs are a patch (`eco/tb.patch`).
+RTL: the RTL was frozen at commit f7beda9 and changed after it for the clock gating of release 1.4 and for
+release 2.0's budget and read select, each keeping every port and every register that the specification
+names the same cycle for cycle (bench, equivalence of the netlists with the RTL). The outline is fixed at a
+die of 3,185.50 x 1,074.40 um and is a goal of the limits. The testbench is the specification's; release 2.0
+adds release 1.5's budget phases to it unchanged, and its generated budget cases gain a frame at each grade
+that the budget stops with its count above 2^16, which catches a mutant of the count's top bit that the
+100 MHz grade's own budget never reaches.
 
 Open:
 
-- The ECO adds 663 cells against its own goal of 402, twice the patch's 201 cells. Besides the patch's cells
-  they are 39 taps that keep the delay of base nets the patch loads far away, and repair's buffers on the
-  new logic's links of up to 1.4 mm. Twenty builds are recorded; the fewest, 466 (E14), missed setup at
-  100 MHz.
-- The ECO's setup at 100 MHz is +0.136 ns against its own goal of +0.25 ns (release 1.4: +0.295 ns). The
-  budget read term joins the register read select's last gates on inputs with slack, so the select is no
-  deeper, but the new wires add coupling to its long nets, and the budget compare (a 21-bit sum and compare
-  in one cycle) moves by about 0.2 ns with the places of the new flip-flops (*Track cycle budget ECO*).
-- Requirement 6 (RC correlation): 13.2% median and 42.0% 95th percentile wire delay error against limits of
-  10% and 25%; the WNS gap of -0.061 ns meets its 0.3 ns. The estimate foretells extraction from the PDK's
-  rules with factors fitted on release 1.1. The 95th percentile is set by long nets that the layer plan
-  leaves without a range, which the router lays on met3 and met4 above their met1 and met2 guides, and the
-  median by the vias of the detailed router's track changes on nets that keep their layers. Five attempts
-  are recorded (*Forecast of extraction*); no further attempt is made, and each release measures it.
-- The 100 MHz grade's setup margin is +0.295 ns at ss, 5 ps under the +0.30 ns that the power recovery aimed
-  to keep, set by the register read select (`u_bridge.reg_addr_q` to `u_bridge.rdata_q`), whose long nets
-  the flow's extraction reads about 0.28 ns more optimistic than sign-off. Later aims and area recovery at
-  other stages traded it against the outline's utilization, which release 1.4 meets at 45.99%, with no room
-  left (*Power recovery*).
-- The clock tree has 13 levels on average, 15 at most, and 5.1 ns of insertion, set by the branches behind
-  the search and solver gates, whose registers span 2.4 and 1.6 mm. Placing the gates at their loads cut
-  buffers and skew, not levels or insertion.
-- The global route leaves 600 gcells over the adjusted capacity (none over the layers' tracks), at x 1,200
-  to 1,600 um in the central band, where the accumulator's sums cross to the solver's register file.
-- Mutants: survivor 97 (the configuration block's write condition) is caught only by the extra bench of a
-  core reset after a register write (`verif/tb_core_reset_write.sv`), which the release bars do not count.
-  Survivor 4, bit 3 of the iteration-cycle maximum in `control`, is proved harmless in the control unit,
-  under pass and solve timing that the bench checks but that is not itself proved (*Mutant proofs and the
-  solver's cycle count*). The mutant proofs were not run again for this release.
-- The SRAMs' port 1 pins share the synthesized tie net, which repair buffers round the macros; their slew
-  (up to 0.28 ns) is listed, and a tie cell for each macro was not made.
+- **Routed utilization** (own floorplan check, pending row `check_floorplan_routed`): 48.90% of the free
+  core, 456,080 um2 of cells, against the bound of 46.00% (one point over the 45% target); release 1.4
+  routed 45.99%. The RTL and the spare cells add no more than was planned (1,469 and 3,354 um2), but from an empty
+  start the placer draws the release 2.0 netlist with the register block and the transform in the logic
+  column and the solver in the band, whose global route then overflows by about 7,000 tracks. Repair of the
+  detoured nets, a clock tree with smaller leaves and hold repair between them add 22,337 um2 over release
+  1.4's growth, and the clock tree and global route keep 0.8 ns of setup margin, 0.6 points of it, for the
+  100 MHz goal. Six attempts on the placement are recorded (*Area ledger*); none kept release 1.4's
+  arrangement with a routable band. The outline is fixed, so the die stays as it is.
+- **Requirement 6** (RC correlation, pending row `rc_correlation`): 12.8% median and 56.6% 95th percentile
+  wire delay error against limits of 10% and 25%, and the WNS gap, met in release 1.4 (-0.061 ns), misses at
+  -0.772 ns against 0.3 ns. The global route's detours in the overflowed band are estimated far longer than
+  the routed wire. Five attempts on earlier releases are recorded (*Forecast of extraction*); none was made
+  for this release, whose cause is the placement above.
+- The clock tree has 14.4 levels on average and 17 at most, and 5.86 ns of insertion at ss (release 1.4:
+  13 and 5.1 ns). It was not reduced.
+- Mutants: survivors 21, 23 and 30 are proved harmless by model checking (`make mutant-formal`, run on this
+  RTL), which the sign-off command does not read. Survivor 97 (the configuration block's write condition) is
+  caught only by the extra bench of a core reset after a register write, which the release bars do not
+  count. The equivalence checker's mutant proofs (`make mutant-proofs`) end without an answer on all three
+  (*Mutant proofs*).
+- The SRAMs' port 1 address pins: 22 of them lie beyond the reach of their macro's own tie cell and keep the
+  shared tie net, with slews up to 0.24 ns at ss; they are listed as macro pins.
 - The global route stage repairs hold on the fast corner's rules, under which the slow corner also reads the
   fast corner's wires, so the setup that hold buffers take there is read optimistically until the ECO stage
   repairs on extraction (*Forecast of extraction*).
+
+What the sign-off's own notes leave short of a full check, on the release run:
+
+- rtl: not a full proof; 462 of 17,868 compare points rest on 20,000 random cycles (`u_accumulator.cross_q`
+  bits among them). Equivalence of the synthesized and final netlists is a full proof.
+- Timing through the SRAM macros uses their typical-only view at every corner, and the macros' power is the
+  8 mW each that the requirements take plus their Liberty's clock-pin power, so power and IR drop are
+  estimates.
+- Power comes from a run without cell delays, so glitch power is left out.
+- The 144 macro address pins are held to the design's 1.5 ns slew limit in place of the kit's 0.04 ns.
+- The router's checker skips some LEF58_ENCLOSURE rules; nets with a non-default rule were held to the LEF's
+  spacing; DRC density was not checked.
+- Equivalence and gate-level checks compare only with `scan_en` and `scan_mode` at 0; the scan outputs are
+  not compared, and the chains are checked by the project's own shift simulation of the final netlist.
+- Crossings are checked for structure only; the data's stability is left to the bench.
+
+## Releases
+
+| Release | Content | Commit that rebuilds it |
+|---|---|---|
+| 1.0 | the first full sign-off at 80 MHz, with hand-off views and integration notes | 000d5e8 |
+| 1.1 | a layer plan for long nets against requirement 6 | fb11ecf |
+| 1.2 | the layout tool's forecast of extraction against requirement 6 | 4ccd065 |
+| 1.3 | a 100 MHz grade of the same layout | ee054b2 |
+| 1.4 | power recovery at both grades | 00d4e9b |
+| 1.5 | the track cycle budget as a functional ECO on release 1.4's database | 589342f |
+| 2.0 | the budget in the RTL, registered read select, spare cells, a new layout from synthesis | 05d1ded |
+
+Each commit rebuilds its release from a clean checkout with `make signoff`; each release's run record in
+`runs/` names its build and figures.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, flow reference |
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the top-level testbench and the short own checks |
 | `verif/` | unit benches of the project's own: the SRAM wrapper against a free-clock macro, a core reset after a register write |
@@ -134,6 +165,7 @@ Open:
 | `tests/cases/` | generated cases (`model/make_cases.py`) and the bad inputs of the own checks |
 | `constraints/` | SDC by mode, and the layout SDC |
 | `flow/` | technology set-up and one script per layout stage, stage settings with their margins |
+| `eco/` | the cone finder and the ECO stage for a functional change on the routed database |
 | `tools/` | everything that names a particular tool: synthesis script, tool commands, versions |
 | `scripts/` | the floorplan and scan check, the chain length reader, RC correlation and fit, stage margins, route demand and congestion map, the views, timing model and abstract checks, the power breakdown |
 | `signoff/` | the sign-off configuration and the specification's limits |
@@ -148,32 +180,34 @@ which is the project's sign-off.
 
     make gds           # synthesis to the routed GDS, in build/
     make views         # hand-off views in build/views/
-    make eco-gds       # release 1.5's ECO: patched copy, synthesis, cones and layout change, in build/eco/
-    make signoff       # the build and the ECO, the whole sign-off of both at 80 MHz and the project's own
-                       # checks on both (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
-    make signoff-100   # both signed off at the 100 MHz grade
+    make signoff       # the build, the whole sign-off at 80 MHz and the project's own checks
+                       # (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
+    make signoff-100   # the sign-off at the 100 MHz grade
+    make picture       # the two layout pictures of doc/images
     make power-breakdown GRADE=100
                        # a sign-off run's power by cell class, SRAM macro and block (GRADE=80 by default)
     make sram-wrapper reset-write
                        # the SRAM wrapper against a free-clock macro, a core reset after each register write
-    make perf-limit    # the workload at ITER_LIMIT 31, at 12.5 and 10 ns
+    make perf-limit    # the workload at ITER_LIMIT 31 without a budget, at 12.5 and 10 ns
     make ci            # the CI checks
     make rc-correlation stage-margins route-demand congestion-map
                        # requirements 6 and 7, the router's demand and the overflow picture
-    make mutant-formal # model-checking proofs of two surviving mutants (outside CI)
+    make mutant-formal # model-checking proofs of the three surviving mutants (outside CI)
+    make eco-gds       # a functional ECO from the patches placed in eco/ (none at this release)
 
 The flow has one script per stage, each with its database and DEF: synthesis, floorplan with the grid and
-scan swap, global placement with the chain stitch, detailed placement, clock tree, global route, detailed
-route without repair, ECO on the extracted wires, and the final extraction and reports. `doc/flow.rst` is
-the flow's reference. A stage is rebuilt only when the content of its inputs changes. `build/` is best a link to a cache folder outside the checkout.
+scan swap, global placement with the spare cells and the chain stitch, detailed placement, clock tree,
+global route, detailed route without repair, ECO on the extracted wires, and the final extraction and
+reports. `doc/flow.rst` is the flow's reference. A stage is rebuilt only when the content of its inputs
+changes. `build/` is best a link to a cache folder outside the checkout.
 
 `make ci` is the test command. CI (`.ci/run`) runs it on a clean checkout: the model's self-checks, the
-function sign-off (lock, design, bench, mutants, coverage, and the bench again at the 100 MHz grade's
-period) of release 1.4's sources and, with the patches applied, of the ECO's, the technology set-up refusing a macro whose
-views the kit lacks or holds several of, the floorplan refusing a second macro master, the iteration timing
-check of every bench run and the bad inputs of the performance registers, the pass end and the iteration
-limit, the flow through detailed placement with the floorplan and scan check and its bad inputs, the
-four-state X check and the scan shift simulation with their bad inputs, the SRAM wrapper and core reset
-benches with their bad inputs, the constraint check refusing an SRAM port 1 clock fed from a data net, the clock and reset reports refusing
-a database without their trees, the power breakdown on a small run and its bad inputs, equivalence of the
-placed netlist with the RTL, and the early sign-off on the placed DEF.
+function sign-off (lock, design, bench with the budget phases, mutants, coverage, and the bench again at the
+100 MHz grade's period), the technology set-up refusing a macro whose views the kit lacks or holds several
+of, the floorplan refusing a second macro master, the iteration timing check of every bench run and the bad
+inputs of the performance registers, the pass end and the iteration limit, the flow through detailed
+placement with the floorplan and scan check (spare cells included) and its bad inputs, the four-state X check
+and the scan shift simulation with their bad inputs, the SRAM wrapper and core reset benches with their bad
+inputs, the constraint check refusing an SRAM port 1 clock fed from a data net, the clock and reset reports
+refusing a database without their trees, the power breakdown on a small run and its bad inputs, equivalence
+of the placed netlist with the RTL, and the early sign-off on the placed DEF.
