@@ -33,6 +33,12 @@ set_design_rules -same_polarity
 # and dropped 559 kept registers.
 set_tie_cells -low {sky130_fd_sc_hd__conb_1 LO} -high {sky130_fd_sc_hd__conb_1 HI}
 
+# Every module is kept for its name only: logic is optimised across the
+# borders as in a flat run, and the cells are then grouped into the units,
+# so that the flat netlist names each cell by its unit (u_solver._12_) and
+# the floorplan can find a unit's cells by query.
+set_keep_hierarchy -all -across
+
 set options [list -top $::env(SYNTH_TOP)]
 foreach folder $::env(SYNTH_INCLUDES) { lappend options -include $folder }
 read_rtl {*}$options {*}$::env(SYNTH_FILES)
@@ -47,4 +53,4 @@ report_results
 report_cell_usage > $build/reports/1_synth_cells.rpt
 report_checks -path_count 20 > $build/reports/1_synth_timing.rpt
 write_register_record $build/1_synth_registers.tsv
-write_netlist $build/1_synth.v
+write_netlist -flat -paths $build/1_synth.v
