@@ -57,7 +57,7 @@ GDS_INPUTS = flow/gds.py $(BUILD)/9_final.def $(GDS_LEFS) $(GDS_CELLS)
 digest = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all tech tech-cases floorplan-cases floorplan-data-clock-case sram-wrapper sram-wrapper-cases reset-write reset-write-cases synth floorplan place detail cts groute route eco final gds ci equiv check-floorplan check-floorplan-cases clean \
+.PHONY: long-paths clock-measures all tech tech-cases floorplan-cases floorplan-data-clock-case sram-wrapper sram-wrapper-cases reset-write reset-write-cases synth floorplan place detail cts groute route eco final gds ci equiv check-floorplan check-floorplan-cases clean \
 	clocks clock-cases reset-cases scan-shift-final check-floorplan-routed signoff signoff-100 check-tools \
 	model-check function early picture xcheck xcheck-cases scan-shift scan-shift-cases FORCE
 .DELETE_ON_ERROR:
@@ -140,6 +140,38 @@ $(BUILD)/9_final.gds: $(BUILD)/digests/10_gds
 		$(addprefix --gds ,$(GDS_CELLS)) --top $(SYNTH_TOP) --map $(BUILD)/tech/gds_layers.map $@ \
 		> $(BUILD)/logs/10_gds.log 2>&1 || (tail -5 $(BUILD)/logs/10_gds.log; exit 1)
 
+# nets between the units and across the band's cuts: planned on the
+# synthesized netlist in the floorplan, and measured on the global route's
+# placement
+CUT_PLAN_ARGS = --tech $(TECH) --tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(addprefix --lef ,$(MACRO_LEFS))
+.PHONY: cut-plan cut-counts
+cut-plan: $(BUILD)/2_floorplan.odb
+	$(PYTHON) scripts/cut_plan.py --def $(BUILD)/2_floorplan.def $(CUT_PLAN_ARGS) > $(BUILD)/reports/cut_plan.rpt; \
+		status=$$?; cat $(BUILD)/reports/cut_plan.rpt; test $$status = 0
+cut-counts: $(BUILD)/6_groute.odb
+	$(PYTHON) scripts/cut_plan.py --def $(BUILD)/6_groute.def --measured $(CUT_PLAN_ARGS) \
+		> $(BUILD)/reports/6_groute_cuts.rpt; status=$$?; cat $(BUILD)/reports/6_groute_cuts.rpt; test $$status = 0
+
+# what the clock tree costs on the global route and the final layout
+.PHONY: clock-measures
+CLOCK_MEASURES = $(BUILD)/reports/6_groute_clock_measures.rpt $(BUILD)/reports/9_final_clock_measures.rpt
+clock-measures: $(CLOCK_MEASURES)
+	cat $(CLOCK_MEASURES)
+$(BUILD)/reports/%_clock_measures.rpt: flow/clock_measures.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(TECH) $(BUILD)/%.odb
+	MEASURE_STAGE=$* $(call run_layout,$*_clock_measures,flow/clock_measures.tcl)
+
+# the paths that the logic column's place lengthens, timed on the detailed
+# placement at each grade's core period, a session each
+LONG_PATHS = $(BUILD)/reports/4_detail_long_paths.rpt
+long-paths: $(LONG_PATHS)
+$(LONG_PATHS): flow/long_paths.tcl constraints/flow_spec.sdc constraints/flow_grade.sdc $(FLOW_SCRIPTS) $(TECH) \
+		$(BUILD)/4_detail.odb
+	LONG_PATH_SDC=constraints/flow_spec.sdc $(call run_layout,long_paths_12p5,flow/long_paths.tcl)
+	LONG_PATH_SDC=constraints/flow_grade.sdc $(call run_layout,long_paths_10,flow/long_paths.tcl)
+	cat $(BUILD)/reports/long_paths_*.rpt > $@
+	grep -c 'worst slack' $@ | grep -qx 4
+
 check-floorplan: $(BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD)
 
@@ -199,7 +231,7 @@ check-floorplan-cases: $(BUILD)/3_place.odb
 	sed -f tests/cases/floorplan/south_macro_in_r0.sed $(BUILD)/3_place.def > $(BUILD)/reports/south_macro_in_r0.def
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --def $(BUILD)/reports/south_macro_in_r0.def \
 		> $(BUILD)/reports/south_macro_in_r0.rpt; test $$? = 1
-	grep -q "u_ram_z.u_macro is N, the south row is FS" $(BUILD)/reports/south_macro_in_r0.rpt
+	grep -q "u_ram_z.u_macro is N, column 0 south is R180" $(BUILD)/reports/south_macro_in_r0.rpt
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --settings tests/cases/floorplan/signal_layers_to_met5.tcl \
 		> $(BUILD)/reports/signal_layers_to_met5.rpt; test $$? = 1
 	grep -q "signal layers are met1-met5" $(BUILD)/reports/signal_layers_to_met5.rpt
@@ -214,6 +246,11 @@ check-floorplan-cases: $(BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --def $(BUILD)/reports/spare_input_open.def \
 		> $(BUILD)/reports/spare_input_open.rpt; test $$? = 1
 	grep -q "spare gate spare_0_nand2_0 has unconnected inputs B" $(BUILD)/reports/spare_input_open.rpt
+	sed -f tests/cases/floorplan/solver_out_of_region.sed $(BUILD)/3_place.def > $(BUILD)/reports/solver_out_of_region.def
+	! cmp -s $(BUILD)/3_place.def $(BUILD)/reports/solver_out_of_region.def
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --def $(BUILD)/reports/solver_out_of_region.def \
+		> $(BUILD)/reports/solver_out_of_region.rpt; test $$? = 1
+	grep -q "u_solver has [0-9.]*% of its [0-9]* cells in region logic, under 95%" $(BUILD)/reports/solver_out_of_region.rpt
 
 equiv: $(BUILD)/3_place.odb
 	$(call run_equiv,3_place_equiv,$(BUILD)/3_place.odb)
@@ -330,7 +367,7 @@ check-tools:
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-ci: model-check function sram-wrapper sram-wrapper-cases reset-write reset-write-cases tech-cases floorplan-cases perf-cases xcheck xcheck-cases check-floorplan check-floorplan-cases scan-shift scan-shift-cases clock-cases \
+ci: long-paths model-check function sram-wrapper sram-wrapper-cases reset-write reset-write-cases tech-cases floorplan-cases perf-cases xcheck xcheck-cases check-floorplan check-floorplan-cases scan-shift scan-shift-cases clock-cases \
 	reset-cases power-breakdown-cases equiv early
 
 # skew, insertion delay and the port registers' distance from the mean

@@ -4,6 +4,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/sram_capture.tcl
 
 global_placement -density $place_density -timing_driven
+release_unit_regions
 
 source flow/spare_cells.tcl
 source flow/scan_stitch.tcl

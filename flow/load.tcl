@@ -79,6 +79,51 @@ proc macro_cells {} {
     return $cells
 }
 
+# The strip's layout from the placed macros, in database units: the macro
+# columns as {left right} pairs from west to east, the logic column between
+# column logic_column_after - 1 and logic_column_after, and the band between
+# the macro rows.
+proc strip_geometry {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set columns {}
+    set band_bottom [$core yMin]
+    set band_top [$core yMax]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict set columns [$box xMin] [$box xMax]
+        if {[$box yMin] == [$core yMin]} {
+            set band_bottom [expr {max($band_bottom, [$box yMax])}]
+        } else {
+            set band_top [expr {min($band_top, [$box yMin])}]
+        }
+    }
+    set spans {}
+    foreach left [lsort -integer [dict keys $columns]] { lappend spans [list $left [dict get $columns $left]] }
+    if {[llength $spans] <= $::logic_column_after} { fail "the design has [llength $spans] macro columns" }
+    set logic [list [lindex $spans $::logic_column_after-1 1] [lindex $spans $::logic_column_after 0]]
+    return [dict create columns $spans logic $logic band [list $band_bottom $band_top]]
+}
+
+# The unit regions hold their units through global placement. The
+# legalizer's check closes every region to cells of no region, the taps
+# among them, and repair adds buffers of no region, so the regions go once
+# the units stand in them; later stages move cells only locally.
+proc release_unit_regions {} {
+    set block [ord::get_db_block]
+    set released 0
+    foreach group [$block getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+            incr released
+        }
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+    puts "unit regions: released $released cells"
+}
+
 # A tie cell beside some cells breaks the PDK's npc.2 spacing, so every
 # legalization keeps a site free on either side of it.
 proc load_stage {name {constraints constraints/flow.sdc}} {

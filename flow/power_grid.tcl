@@ -28,44 +28,37 @@ add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
 
-# rail connections in the central band
+# rail connections in the band
 # Each strap's via stack down to a rail closes a met3 track at that rail,
 # and the strap columns held two thirds of the global route's overflow in
 # the band. A band rail fed every 480 um drops under 4 mV even under the
 # densest cells, so there only every fourth strap of each net keeps its
-# stacks. The band's west mouth carries every net between the logic column
-# and the band, and its first straps' stacks held most of the overflow there
-# at a 10 ns core period, so the kept straps start at the third of each net.
-# The last strap of each net keeps its stacks as well, so that the band's
-# east end is not fed from one side only.
+# stacks. The band's mouths at the logic column carry every net between the
+# column and the band, and the first straps' stacks there held most of the
+# overflow at a 10 ns core period, so the kept straps start at the third of
+# each net counted from the logic column. The outermost strap of each net
+# keeps its stacks as well, so that the band's end at the core edge is not
+# fed from one side only. The logic column keeps every stack.
 set block [ord::get_db_block]
-set middle [[$block getCoreArea] yCenter]
-set band_left [[$block getCoreArea] xMax]
-set band_bottom [[$block getCoreArea] yMin]
-set band_top [[$block getCoreArea] yMax]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set band_left [expr {min($band_left, [$box xMin])}]
-    if {[$box yMax] < $middle} { set band_bottom [expr {max($band_bottom, [$box yMax])}] }
-    if {[$box yMin] > $middle} { set band_top [expr {min($band_top, [$box yMin])}] }
-}
+set geometry [strip_geometry]
+lassign [dict get $geometry logic] logic_left logic_right
+lassign [dict get $geometry band] band_bottom band_top
 # rows beside the macros' halos end at the channels and keep their stacks
 set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
 set band_bottom [expr {$band_bottom + $halo}]
 set band_top [expr {$band_top - $halo}]
 set removed 0
 foreach name {VPWR VGND} {
-    set straps {}
+    set straps {west {} east {}}
     set stacks {}
     foreach wire [[$block findNet $name] getSWires] {
         foreach box [$wire getWires] {
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {$x < $band_left || $y < $band_bottom || $y > $band_top} continue
+            if {($x >= $logic_left && $x <= $logic_right) || $y < $band_bottom || $y > $band_top} continue
             if {![$box isVia]} {
                 set layer [[$box getTechLayer] getName]
-                if {$layer eq "met4"} { lappend straps $x }
+                if {$layer eq "met4"} { dict lappend straps [expr {$x < $logic_left ? "west" : "east"}] $x }
                 if {$layer in {met2 met3}} { lappend stacks [list $x $box] }
                 continue
             }
@@ -74,14 +67,19 @@ foreach name {VPWR VGND} {
         }
     }
     set kept {}
-    set index 0
-    set band_straps [lsort -unique -integer $straps]
-    foreach x $band_straps {
-        if {$index % $band_strap_stride == $band_strap_stride / 2} { lappend kept $x }
-        incr index
+    set count 0
+    foreach side {west east} {
+        # from the logic column outward
+        set band_straps [lsort -unique -integer [dict get $straps $side]]
+        if {$side eq "west"} { set band_straps [lreverse $band_straps] }
+        incr count [llength $band_straps]
+        set index 0
+        foreach x $band_straps {
+            if {$index % $band_strap_stride == $band_strap_stride / 2} { lappend kept $x }
+            incr index
+        }
+        if {[llength $band_straps] && [lindex $band_straps end] ni $kept} { lappend kept [lindex $band_straps end] }
     }
-    # the east end of the band is fed from its last strap, not from one end only
-    if {[lindex $band_straps end] ni $kept} { lappend kept [lindex $band_straps end] }
     foreach stack $stacks {
         lassign $stack x box
         if {$x ni $kept} {
@@ -89,7 +87,7 @@ foreach name {VPWR VGND} {
             incr removed
         }
     }
-    puts "power grid: $name keeps [llength $kept] of [llength [lsort -unique $straps]] band straps on the rails"
+    puts "power grid: $name keeps [llength $kept] of $count band straps on the rails"
 }
 puts "power grid: $removed vias and pads removed from the band's rail connections"
 

@@ -127,6 +127,21 @@ for {set round 0} {$round < 1000} {incr round} {
     lset chains $longest [lrange $donor 0 end-1]
     lset chains $shortest [linsert [lindex $chains $shortest] end $last]
 }
+# The reset tree takes the core reset synchronizer's last stage as the root
+# of a net that feeds the scan bypass alone, so that stage never ends a
+# chain, where the scan output would hang on the same net. It changes place
+# with the unit before it, of the same clock.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set sequence [lindex $chains $chain]
+    set last [lindex $sequence end]
+    if {![llength [lsearch -all -regexp [lmap flop [lrange $last 1 end] {$flop getName}] $reset_synchronizer]]} continue
+    set before [lindex $sequence end-1]
+    if {[llength $sequence] < 2 || [lindex $before 0] ne [lindex $last 0]} {
+        fail "chain $chain ends at the core reset synchronizer and cannot end elsewhere"
+    }
+    lset chains $chain [concat [lrange $sequence 0 end-2] [list $last $before]]
+    puts "scan: chain $chain ends before the core reset synchronizer, not at it"
+}
 set total 0
 foreach chain $chains { incr total [flops_in $chain] }
 

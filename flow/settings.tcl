@@ -22,6 +22,60 @@ set frozen_core {3165.26 1052.64}
 set macro_halo 10.0
 set macro_channel 60.0
 set macro_columns 4
+# The logic column stands in the middle of the strip, east of this many
+# macro columns, where the data flow's two ends meet: the point buffer and
+# the index west of it, the banks east. The end columns sit flush with the
+# core's west and east edges, with no halo toward the edge, and the logic
+# column takes what the macros and two channels leave.
+set logic_column_after 2
+# Orientation by column and row. Port 0's pins lie on a macro's bottom and
+# left edges in R0. The bottom edges face the band in every column. The point
+# buffer's column is mirrored (MY north, R180 south), so that its left-edge
+# pins face the channel and not the core's west edge.
+set macro_orientations {
+    0 {north MY south R180}
+    1 {north R0 south MX}
+    2 {north R0 south MX}
+    3 {north R0 south MX}
+}
+# Units by region, found by the prefix of their cells' names: the logic
+# column takes the solver, accumulator, gate, control, register block, bridge
+# and bus slave, with the core reset synchronizer and the clock gates of the
+# solver and accumulator; the west band (under the point buffer and index
+# columns) the intake and the transform, with the point buffer's and the
+# index's own cells and the intake's clock gate; the east band the search
+# lanes and the nearest merge, between the four banks, with the search's
+# clock gate. The placer keeps every region closed to cells of no region,
+# which must then find rows outside all of them, and the regions cover the
+# core's open rows, so every cell that placement starts with belongs to one:
+# a cell of the top (inverters and ties between units) joins the region
+# whose units its nets reach most. A region holds its members (the
+# legalizer and repair keep them inside), and the cells that later stages
+# add may stand in any region.
+set unit_regions {
+    logic {u_solver u_accumulator u_gate u_control u_regs u_bridge u_ahb_slave u_core_reset u_cg_solver
+           u_cg_accumulator}
+    west {u_intake u_transform u_point_buffer u_voxel_index u_cg_intake}
+    east {u_search u_nearest u_cg_search}
+}
+# The logic region reaches this far into the band west and east of the
+# column, for logic that the column's rows cannot hold.
+set logic_band_reach {west 0.0 east 700.0}
+# The regions stop this far from the core edges where ports enter (the
+# logic column's north and south ends, the band's west end), because the
+# placer closes a region to cells of no region, and the buffers that it puts
+# on port nets belong to none.
+set region_port_margin 20.0
+# Share of each judged unit's cells that must lie inside its region, at
+# placement and on the routed design. The legalizer moves some of a full
+# column's cells past its edges once the regions are released (2.4% of the
+# solver's, build L1), and cells that repair adds are named by the tool and
+# counted with no unit.
+set region_share_min 0.95
+# the units that the plan places, whose shares the floorplan check judges;
+# the others' shares are reported
+set region_judged_units {u_solver u_accumulator u_gate u_control u_regs u_bridge u_intake u_transform
+                         u_search u_nearest}
 set macro_patterns {
     {{u_point_buffer\W+u_ram_xy\W+u_macro$} north 0}
     {{u_point_buffer\W+u_ram_z\W+u_macro$} south 0}
@@ -71,6 +125,8 @@ set sync_stage_pattern {^(.*)\Wstage_q\\?\[([0-9]+)\\?\]}
 # from it, up to 0.9 ns from scan_in to the first flip-flops of the intake
 # chains. Repair keeps 1.0 ns spare, as synthesis does.
 set place_setup_margin 1.0
+# The logic column's units fill three quarters of its rows, and the placer
+# holds every region to this density.
 set place_density 0.55
 set sram_capture_pins {^dout0\[}
 set capture_reach 6.0
@@ -94,8 +150,10 @@ set spare_mix {
 }
 set spare_clock core_clk
 # Clusters sit at these fractions of the core height in the middle of the
-# logic column, and one in the middle of the band under each macro column.
-# Three up the column keep every point of it within the reach.
+# logic column, and one at the centroid of the flip-flops in the band under
+# each macro column. Three up the column keep every point of it within the
+# reach, and a band cluster under each column keeps every band segment and
+# the units there within it.
 set spare_logic_rows {0.1667 0.5 0.8333}
 set spare_reach 300.0
 
@@ -126,7 +184,7 @@ set detail_setup_margin 1.0
 # With 0.8 ns here and at the global route sign-off read +0.308 ns (A3),
 # for 0.6 points more utilization. Hold gets 0.1 ns over the derates.
 set clock_max_skew 0.15
-set clock_setup_margin 0.8
+set clock_setup_margin 0.5
 set clock_hold_margin 0.1
 set clock_gate_cells {dlclkp}
 # clocks, the asynchronous reset and the test controls that every mode holds
@@ -191,7 +249,7 @@ set route_cap_margin 20
 # 1.5 ns of critical 0.329 ns. As at the clock tree, the margin also bounds the resizing for area
 # (R12B), so repair kept 0.5 ns until release 2.0, which keeps 0.8 ns here
 # and at the clock tree (A3; with 0.8 ns here alone, A2, +0.298 ns).
-set route_setup_margin 0.8
+set route_setup_margin 0.5
 set route_hold_margin 0.05
 
 # detailed route

@@ -6,30 +6,42 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set halo [expr {round($macro_halo * $dbu)}]
 
 # logic column, band and macro columns
+set geometry [strip_geometry]
 set columns {}
-set band_bottom [$core yMin]
-set band_top [$core yMax]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict set columns [$box xMin] [$box xMax]
-    if {[$box yMin] == [$core yMin]} {
-        set band_bottom [expr {max($band_bottom, [$box yMax])}]
-    } else {
-        set band_top [expr {min($band_top, [$box yMin])}]
-    }
-}
-if {![dict size $columns]} { fail "spare cells: the design has no macro columns" }
-set logic_right [expr {[tcl::mathfunc::min {*}[dict keys $columns]] - $halo}]
+foreach span [dict get $geometry columns] { dict set columns {*}$span }
+lassign [dict get $geometry band] band_bottom band_top
+lassign [dict get $geometry logic] logic_left logic_right
+set logic_left [expr {$logic_left + $halo}]
+set logic_right [expr {$logic_right - $halo}]
 
 # anchors
 set anchors {}
 foreach fraction $spare_logic_rows {
-    lappend anchors [list [expr {([$core xMin] + $logic_right) / 2}] \
+    lappend anchors [list [expr {($logic_left + $logic_right) / 2}] \
         [expr {round([$core yMin] + $fraction * ([$core yMax] - [$core yMin]))}]]
 }
-foreach left [lsort -integer [dict keys $columns]] {
-    lappend anchors [list [expr {($left + [dict get $columns $left]) / 2}] [expr {($band_bottom + $band_top) / 2}]]
+# A band cluster stands at the centroid of the flip-flops in the band under
+# its column, or at the column's middle where there are none.
+foreach span [dict get $geometry columns] {
+    lassign $span left right
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] eq "NULL"} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x < $left || $x >= $right || $y <= $band_bottom || $y >= $band_top} continue
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count} {
+        lappend anchors [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    } else {
+        lappend anchors [list [expr {($left + $right) / 2}] [expr {($band_bottom + $band_top) / 2}]]
+    }
 }
 
 # cluster masters, largest first
@@ -184,18 +196,15 @@ foreach anchor $anchors {
 }
 global_connect
 
-# reach of the register groups
+# reach of each unit's flip-flops and of each band segment
 set lefts [lsort -integer [dict keys $columns]]
 set groups {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL" || ![regexp {^(u_[^.]+)\.} [$inst getName] -> unit]} continue
+    if {[$inst findITerm SCD] eq "NULL"} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$x < $logic_right} {
-        dict lappend groups $unit [list $x $y]
-        continue
-    }
+    if {[regexp {^(u_[^.]+)\.} [$inst getName] -> unit]} { dict lappend groups $unit [list $x $y] }
     if {$y <= $band_bottom || $y >= $band_top} continue
     foreach left $lefts {
         if {$x >= $left && $x < [dict get $columns $left]} { dict lappend groups "column [lsearch $lefts $left]" [list $x $y] }

@@ -15,7 +15,8 @@ TOP_SIGNAL_LAYER = "met4"
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 GRID_LAYERS = {"met1", "met4", "met5"}
 MET5_PER_NET_UM = 50.0
-ORIENTATION = {"north": "N", "south": "FS"}
+# DEF names of the orientations that the settings give
+DEF_ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 
 
 class Failures:
@@ -43,6 +44,12 @@ def read_settings(path, tech):
     settings["tech_macro_lefs"] = listed("tech_macro_lefs")
     settings["spare_mix"] = [interpreter.splitlist(item) for item in listed("spare_mix")]
     settings["spare_logic_rows"] = [float(item) for item in listed("spare_logic_rows")]
+    orientations = listed("macro_orientations")
+    settings["macro_orientations"] = {int(column): dict(zip(*[iter(interpreter.splitlist(rows))] * 2))
+                                      for column, rows in zip(orientations[0::2], orientations[1::2])}
+    regions = listed("unit_regions")
+    settings["unit_regions"] = {name: [str(unit) for unit in interpreter.splitlist(units)]
+                                for name, units in zip(regions[0::2], regions[1::2])}
     return settings
 
 
@@ -157,8 +164,9 @@ def main():
         macro = macros[matched[0]]
         left, bottom, right, top = macro["box"]
         failures.check(macro["status"] in ("FIXED", "FIRM"), f"{matched[0]} is not fixed")
-        failures.check(macro["orient"] == ORIENTATION[row],
-                       f"{matched[0]} is {macro['orient']}, the {row} row is {ORIENTATION[row]}")
+        planned = settings["macro_orientations"].get(int(column), {}).get(row)
+        failures.check(planned is not None and macro["orient"] == DEF_ORIENT.get(planned),
+                       f"{matched[0]} is {macro['orient']}, column {column} {row} is {planned}")
         if row == "north":
             failures.check(top == core[3], f"{matched[0]} is not flush with the north core edge")
         else:
@@ -168,19 +176,24 @@ def main():
     for column in order:
         boxes = list(columns[column].values())
         failures.check(len({box[0] for box in boxes}) == 1, f"macro column {column} is not aligned")
+    after = int(settings["logic_column_after"])
     for first, second in zip(order, order[1:]):
+        if first == after - 1:
+            continue
         gap = columns[second]["north"][0] - columns[first]["north"][2]
         failures.check(abs(gap - channel) <= round(0.46 * dbu),
                        f"channel between columns {first} and {second} is {gap / dbu:.2f} um")
-    if order:
-        east_gap = core[2] - columns[order[-1]]["north"][2]
-        failures.check(abs(east_gap - halo) <= round(0.46 * dbu), f"east end halo is {east_gap / dbu:.2f} um")
-        logic_right = columns[order[0]]["north"][0] - halo
-        figures["logic_column_um"] = (logic_right - core[0]) / dbu
+    if len(order) > after and all(row in columns[column] for column in order for row in ("north", "south")):
+        failures.check(columns[order[0]]["north"][0] == core[0], "the west macro column is not flush with the core edge")
+        failures.check(columns[order[-1]]["north"][2] == core[2], "the east macro column is not flush with the core edge")
+        logic_left = columns[order[after - 1]]["north"][2]
+        logic_right = columns[order[after]]["north"][0]
+        figures["logic_column_um"] = (logic_right - logic_left) / dbu
+        figures["logic_column_x_um"] = f"{logic_left / dbu:.2f} to {logic_right / dbu:.2f}"
         figures["band_um"] = (columns[order[0]]["north"][1] - columns[order[0]]["south"][3]) / dbu
     else:
-        logic_right = core[2]
-        failures.check(False, "no macro columns")
+        logic_left, logic_right = core[0], core[2]
+        failures.check(False, f"the macro columns do not leave a logic column after column {after - 1}")
 
     # keep-outs
     hard, soft = [], []
@@ -198,6 +211,8 @@ def main():
         halo_boxes.append(grown)
         failures.check(any(covers(box, grown) for box in hard), f"{name} has no hard halo of {halo / dbu} um")
     for first, second in zip(order, order[1:]):
+        if first == after - 1:
+            continue
         for row in ("north", "south"):
             mouth = (columns[first][row][2], columns[first][row][1], columns[second][row][0], columns[first][row][3])
             failures.check(any(overlap(box, mouth) >= 0.9 * area(mouth) for box in soft),
@@ -264,7 +279,7 @@ def main():
             if not failures.check(on_edge[side], f"pin {name} is not on the {side} edge"):
                 continue
             if side in ("north", "south"):
-                failures.check(core[0] <= left and right <= logic_right, f"pin {name} lies outside the logic column")
+                failures.check(logic_left <= left and right <= logic_right, f"pin {name} lies outside the logic column")
 
     # routing layers
     failures.check(settings["signal_layers"] == f"met1-{TOP_SIGNAL_LAYER}",
@@ -291,7 +306,10 @@ def main():
 
     nets, net_of, ports = read_nets(sections)
     if order:
-        check_spares(settings, cells, components, nets, net_of, core, columns, logic_right, dbu, failures, figures)
+        band = (max(columns[column]["south"][3] for column in order), min(columns[column]["north"][1] for column in order))
+        check_regions(settings, components, core, band, logic_left, logic_right, dbu, failures, figures)
+        check_spares(settings, cells, components, nets, net_of, core, columns, logic_left, logic_right, dbu, failures,
+                     figures)
     check_chains(settings, cells, components, nets, net_of, ports, failures, figures)
     return report(failures, figures)
 
@@ -317,7 +335,52 @@ def centre(box):
     return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
 
 
-def check_spares(settings, cells, components, nets, net_of, core, columns, logic_right, dbu, failures, figures):
+def region_boxes(settings, core, band, logic_left, logic_right, dbu):
+    """The boxes of each unit region, as the floorplan draws them."""
+    words = str(settings["logic_band_reach"]).split()
+    reach = {side: round(float(value) * dbu) for side, value in zip(words[0::2], words[1::2])}
+    margin = round(float(settings["region_port_margin"]) * dbu)
+    boxes = {"logic": [(logic_left, core[1] + margin, logic_right, core[3] - margin)],
+             "west": [(core[0] + margin, band[0], logic_left - reach["west"], band[1])],
+             "east": [(logic_right + reach["east"], band[0], core[2], band[1])]}
+    if reach["west"] > 0:
+        boxes["logic"].append((logic_left - reach["west"], band[0], logic_left, band[1]))
+    if reach["east"] > 0:
+        boxes["logic"].append((logic_right, band[0], logic_right + reach["east"], band[1]))
+    return boxes
+
+
+def check_regions(settings, components, core, band, logic_left, logic_right, dbu, failures, figures):
+    """Each unit's share of cells inside its region."""
+    boxes = region_boxes(settings, core, band, logic_left, logic_right, dbu)
+    least = float(settings["region_share_min"])
+    judged = set(settings["region_judged_units"].split())
+    shares = []
+    for region, units in settings["unit_regions"].items():
+        if not failures.check(region in boxes, f"unit region {region} has no box"):
+            continue
+        for unit in units:
+            inside = total = 0
+            for name, item in components.items():
+                if not name.startswith(unit + "."):
+                    continue
+                total += 1
+                x, y = centre(item["box"])
+                inside += any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes[region])
+            if not failures.check(total, f"unit {unit} has no cells"):
+                continue
+            share = inside / total
+            shares.append(f"{unit} {100 * share:.1f}%")
+            if unit in judged:
+                failures.check(share >= least, f"{unit} has {100 * share:.1f}% of its {total} cells in region "
+                                               f"{region}, under {100 * least:.0f}%")
+    failures.check(judged <= {unit for units in settings["unit_regions"].values() for unit in units},
+                   f"judged units without a region: {sorted(judged)}")
+    figures["region_shares"] = ", ".join(shares)
+
+
+def check_spares(settings, cells, components, nets, net_of, core, columns, logic_left, logic_right, dbu, failures,
+                 figures):
     scan = set(settings["tech_scan_pairs"][1::2])
     tie = settings["tech_tie_cell"]
     mix = {master: int(count) for master, count, _ in settings["spare_mix"]}
@@ -364,10 +427,16 @@ def check_spares(settings, cells, components, nets, net_of, core, columns, logic
         failures.check(not loose, f"spare gate {name} has unconnected inputs {', '.join(loose)}")
 
     # anchors
-    logic_x = (core[0] + logic_right) / 2
+    logic_x = (logic_left + logic_right) / 2
     anchors = [(logic_x, core[1] + fraction * (core[3] - core[1])) for fraction in settings["spare_logic_rows"]]
-    anchors += [((columns[column]["north"][0] + columns[column]["north"][2]) / 2, (band_bottom + band_top) / 2)
-                for column in order]
+    for column in order:
+        left, right = columns[column]["north"][0], columns[column]["north"][2]
+        points = [centre(item["box"]) for item in components.values() if item["master"] in scan and
+                  left <= centre(item["box"])[0] < right and band_bottom < centre(item["box"])[1] < band_top]
+        if points:
+            anchors.append((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
+        else:
+            anchors.append(((left + right) / 2, (band_bottom + band_top) / 2))
     centres = {}
     offsets = []
     for number, cluster in sorted(clusters.items()):
@@ -382,13 +451,13 @@ def check_spares(settings, cells, components, nets, net_of, core, columns, logic
     # reach, Manhattan from a cluster centre to a register group's centroid
     groups = defaultdict(list)
     for name, item in components.items():
-        found = re.match(r"(u_[^.]+)\.", name)
-        if item["master"] not in scan or not found:
+        if item["master"] not in scan:
             continue
+        found = re.match(r"(u_[^.]+)\.", name)
         x, y = centre(item["box"])
-        if x < logic_right:
+        if found:
             groups[found.group(1)].append((x, y))
-        elif band_bottom < y < band_top:
+        if band_bottom < y < band_top:
             for column in order:
                 if columns[column]["north"][0] <= x < columns[column]["north"][2]:
                     groups[f"column {column}"].append((x, y))

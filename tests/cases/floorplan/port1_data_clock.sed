@@ -1,1 +1,1 @@
-/u_voxel_index\.u_ram_1\.u_macro /,/);/ s/\.clk1([^)]*)/.clk1(\\u_bridge.reg_wdata_q[0] )/
+/u_voxel_index\.u_ram_1\.u_macro /,/);/ s/\.clk1([^)]*)/.clk1(depth_data[0])/

@@ -1,1 +1,1 @@
-/u_ram_z\.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 /s/ FS ;$/ N ;/
+/u_ram_z\.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 /s/ S ;$/ N ;/
