@@ -9,7 +9,8 @@ rows), and a seventh time against the plan of release 1.5's track cycle budget, 
 1.4's layout (EC rows from the review of the plan, RV rows from a second review of the ECO plan by working
 its cases), and an eighth time against the plan of release 2.0, which lays the block out again with the
 budget in the RTL (NR rows from the review of the plan, RV2 rows from a second review of the specification
-change by working its cases before the RTL was written). Each finding below is a failing case worked through the
+change by working its cases before the RTL was written), and a ninth time against the plan of release 2.1,
+which moves the logic column to the middle of the strip (LC rows). Each finding below is a failing case worked through the
 plan, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by
 their ``+test=`` argument.
 
@@ -553,3 +554,36 @@ their ``+test=`` argument.
        takes flip-flops from the spare cells only with a new clock net and a lockup latch, which a
        metal-only change cannot add, and is listed as open.
      - None
+   * - LC-1
+     - The bound is 0.46 x 932,677 = 429,031 um2. Release 1.4's flow added 105,840 um2 to its 323,080 um2
+       netlist at 752 tracks of overflow. The release 2.0 netlist (+1,469 um2) and the spare cells (3,354 um2)
+       at release 1.4's growth route in 433,743 um2, 46.51%, which is release 2.0 less all 22,337 um2 of its
+       overflow cost; with the 0.8 ns margins (4,103 um2) it is 46.95%. A placement change alone cannot close
+       the bound.
+     - serious
+     - The west and east macro columns sit flush with the core edges, which adds 17,062 um2 of rows (free
+       core 949,739 um2, the same cells at 45.67%). The 0.8 ns margins are set again from the new layout's
+       paths. The area ledger starts from 433,743 um2 with planned and measured columns.
+     - The floorplan check on the routed release build (its flush-column rule and its utilization); the
+       area ledger in the specification and the run record *Release 2.1*
+   * - LC-2
+     - The run record *Core clock entry point* put the core clock pin at x 1,709 um, where the column now
+       goes: 5.04 ns mean insertion against 4.93, 806 hold buffers against 658, and -0.057 ns of global-route
+       setup against +0.224. The unit gates set the insertion, and the search gate's registers (transform,
+       index, lanes) stay on both sides of the column, so a plan that credits the centre entry with shorter
+       insertion, less OCV or fewer hold buffers fails on this case, with 0.058 ns over the 100 MHz goal.
+     - serious
+     - The move is credited with no clock saving. Insertion, the worst paths' OCV cost and the hold buffers
+       are measured on every layout against release 2.0. The 4.5 ns insertion bound is withdrawn.
+     - The clock report and the hold buffer count of every layout in the run records *Logic column layouts*
+       and *Release 2.1*; sign-off setup at 100 MHz
+   * - LC-3
+     - The point buffer macros in R0 and MX put their port 0 side pins (``clk0``, ``csb0``, ``web0``,
+       ``addr0[2..8]``, met3) on their west edge, which with the column at the core edge faces only the
+       halo. The drivers and the port 0 clock gate would stand 50 to 195 um away, and ``csb0`` and ``web0``,
+       which meet 0.04 ns only with a driver at the pin, join the listed pins.
+     - minor
+     - The point buffer macros are mirrored (MY north, R180 south) so that port 0's side pins face the
+       channel, and the floorplan check's orientation rule follows the settings' orientation of each column.
+     - Sign-off electrical check at ss; the floorplan check's macro orientation and its bad input
+       ``south_macro_in_r0`` (make check-floorplan-cases)

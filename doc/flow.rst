@@ -24,15 +24,18 @@ Stages
        Technology set-up)
    * - Synthesis
      - ``1_synth``
-     - Netlist at the slow corner, every register under its RTL name and polarity, scan cells barred
+     - Netlist at the slow corner, every register under its RTL name and polarity, every cell named by its
+       unit, scan cells barred
    * - Floorplan
      - ``2_floorplan``
-     - Outline, macro columns with halos and channel blockages, pins, tap cells, power grid, and the swap of
-       every flip-flop for its scan twin with ``SCE`` on ``scan_en``
+     - Outline, macro columns with halos and channel blockages, pins, tap cells, power grid, the swap of
+       every flip-flop for its scan twin with ``SCE`` on ``scan_en``, and the unit regions (section Unit
+       regions)
    * - Global placement
      - ``3_place``
-     - SRAM read-data capture flip-flops fixed beside the macros, timing-driven placement, spare cell
-       clusters, scan chains stitched by location, port buffers, repair, legalization
+     - SRAM read-data capture flip-flops fixed beside the macros, timing-driven placement within the unit
+       regions, which are then released, spare cell clusters, scan chains stitched by location, port
+       buffers, repair, legalization
    * - Detailed placement
      - ``4_detail``
      - A strong driver fixed at every switching SRAM address, mask and control pin and a ``buf_4`` at every
@@ -86,6 +89,43 @@ An unclocked register pin passes only when its net leads back to a tie cell thro
 which is the case of the SRAMs' port 1 clock. The stage log counts those pins and names the drivers of any
 other.
 
+Unit regions
+~~~~~~~~~~~~
+
+The floorplan sets where the units live, so that the arrangement does not depend on the placer's draw.
+Synthesis keeps every module for its name only (``set_keep_hierarchy -all -across``): logic is optimised
+across the borders as in a flat run, the cells are then grouped into the modules, and the flat netlist
+(``write_netlist -flat -paths``) names each cell by its unit, as in ``u_solver._12_``. The netlist has the
+same 35,045 cells, of the same types and area, as the flat synthesis of release 2.0, and the floorplan finds a
+unit's cells by the prefix of their names.
+
+``unit_regions`` in the settings gives three regions, each a box found from the floorplan: the logic column
+over the core height (solver, accumulator, gate, control, register block, bridge, bus slave, the core reset
+synchronizer and two clock gates), the west band under the point buffer and index columns (intake,
+transform, the point buffer's and the index's own cells and the intake's clock gate), and the east band
+between the banks (search lanes, nearest merge and the search's clock gate). ``logic_band_reach`` lets the
+logic region reach into the band on either side of the column. The layout tool's help and a trial on the
+floorplan gave its behaviour:
+
+- The global placer keeps a region's members in its boxes and closes every region to cells of no region
+  (its GPL-9040 note), which must find rows outside all of them; a region fuller than its target density
+  stops it. So every cell that placement starts with joins a region: a cell of the top (inverters and ties
+  between units) joins the region whose units its nets reach most, and the regions stop 20 um
+  (``region_port_margin``) from the core edges where ports enter, for the buffers that the placer puts on
+  port nets, which belong to no region. The placer's own repair buffers join their driver's region.
+- The legalizer keeps members in their region, and its placement check fails every cell of no region
+  inside one, the tap cells among them (8,589 cells on build L1), and the SRAM clock gates that the flow
+  fixes at their pins outside the band.
+- Repair's buffers take no region.
+
+Regions are therefore a global placement constraint here. The global placement stage releases them once
+the placer has drawn the units into them (``release_unit_regions``), and later stages move cells only by
+legalization, so the arrangement stays. The floorplan and scan check reports each unit's share of cells in
+its region on every DEF that it reads, and fails a judged unit (``region_judged_units``) under 95%; the
+legalizer moves a few percent of a full column's cells past its edges once the regions are released. Its bad
+input moves part of the solver into the west band. ``global_placement -routability_driven`` gave the same
+layout, byte for byte at global route, as the default (builds E and F of *Logic column layouts*).
+
 Scan
 ~~~~
 
@@ -98,7 +138,9 @@ the first flip-flop of a chain, and a lockup latch is placed wherever a chain pa
 other. The stages of each synchronizer stay together in stage order, so a chain changes clock or ends only
 behind a synchronizer's last stage or an ordinary flip-flop. Chains are then evened out to within one
 flip-flop. On B6 the stage swapped 5,688 flip-flops into 8 chains of 711 with 16 lockup latches, and kept 7
-synchronizers whole.
+synchronizers whole. The core reset synchronizer's last stage never ends a chain: the reset tree takes its
+output net as feeding the scan bypass alone, so where a chain would end at it, it changes place with the unit
+before it (chain 7 on build L1).
 
 SRAM pins
 ~~~~~~~~~
@@ -125,13 +167,14 @@ Spare cells
 ``flow/spare_cells.tcl`` runs in the global placement stage, after placement and before the chains are
 stitched, so that the spare flip-flops join the chains like any other. It finds the logic column and the
 band from the macros' boxes and places one cluster in the middle of the logic column at each height that
-``spare_logic_rows`` gives, and one in the middle of the band under each macro column. A cluster's cells,
+``spare_logic_rows`` gives, and one at the centroid of the flip-flops in the band under each macro column
+(the column's middle where there are none). A cluster's cells,
 the mix of ``spare_mix``, are set FIRM in free sites around the anchor, the largest first, so that
 legalization moves the cells around them and not the cluster. The flip-flops take the ``core_clk`` port
 net, the core reset net of the registers on it, ``scan_en`` and the cluster's tie cell on D. The gates take
 the tie cell on every input, and they, the tie cell and its nets are held from repair. The floorplan and scan
 check counts the clusters against the mix, fails a spare gate with an open input, and measures the reach from
-each cluster's centre to the flip-flop centroid of every unit in the logic column and of every band segment.
+each cluster's centre to the flip-flop centroid of every unit and of every band segment.
 
 Reset tree
 ~~~~~~~~~~
@@ -523,8 +566,9 @@ The stage prints the plan and the nets that leave their range (``build/reports/6
 Outline and floorplan
 ---------------------
 
-The outline is a 3:1 strip at 45% utilization on the routed database, with the logic column at the west end,
-four columns of two SRAM macros to the east of it, and a band between the macro rows. Utilization is
+The outline is a 3:1 strip at 45% utilization on the routed database, with four columns of two SRAM macros,
+the logic column between the second and the third (``logic_column_after``; at the west end until release
+2.0), and a band between the macro rows. Utilization is
 standard-cell area over the core area left once the macros and their halos are taken out.
 
 The core is fixed in the settings (``frozen_core``) at 3,165.26 x 1,052.64 um. It was derived from the routed
@@ -545,24 +589,30 @@ Without ``frozen_core`` the floorplan derives the core itself, from the synthesi
 (scan 12%, and the tree, repair and taps about 10 points of the 45), full halos round every macro, the target
 utilization and the aspect. The run *Placement at the measured outline* gave 3,157.4 x 1,052.6 um that way.
 
-The other sizes follow from the core and the macro (683.1 x 416.54 um):
+The other sizes follow from the core and the macro (683.1 x 416.54 um). The end columns stand flush with the
+core's west and east edges, and each other column one channel from its neighbour, rounded outward to whole
+sites:
 
 .. code-block:: none
 
-   column span     4 x 683.1 + 3 x 60 (channels) + 2 x 10 (end halos)    = 2,932.4 um
-   logic column    3,165.26 - 2,932.4                                    =   232.9 um
-   band            1,052.64 - 2 x 416.54                                 =   219.6 um
+   macro columns   4 x 683.1 + 2 x 60.26 (channels)                      = 2,852.92 um
+   logic column    3,165.26 - 2,852.92                                   =   312.34 um
+   band            1,052.64 - 2 x 416.54                                 =   219.56 um
+
+Release 2.0's columns ran east of a 232.9 um logic column at the west end, with halos at both ends.
 
 A channel of 60 um holds the halos of the two columns beside it and 40 um of rows between them. Port 0 has
 its clock, chip select, write enable and upper address pins on the macro's west edge, on met3, so the strong
-drivers of those pins of the east column stand in that gap, and their nets run through it. Halos are hard
+drivers of those pins stand in the channel or in the logic column beside them, and their nets run there. Halos are hard
 blockages. The channels get soft blockages, which keep global placement out and let repair buffers in. The
 floorplan stops if the logic column or the band falls under four halos.
 
-The north row is placed in R0 and the south row in MX, so that both port-0 edges face the band. Signals route
+``macro_orientations`` gives each column's rows: R0 north and MX south, so that both port-0 bottom edges face
+the band, but for the point buffer's column, which is mirrored (MY north, R180 south) so that its port-0
+side pins face the channel rather than the core's west edge (design review LC-3). Signals route
 on met1 to met4, the clocks on met3 and met4, and nothing crosses a macro. The control port, the interrupt,
 clocks and resets are placed on the north edge and the depth stream on the south edge, on met2 and within the
-logic column, and the scan ports on the west edge, on met3.
+logic column, and the scan ports on the west edge, on met3. North and south pins keep a halo's width from the macros.
 
 Power grid
 ~~~~~~~~~~
@@ -597,9 +647,11 @@ and sign-off read 0.52% (9.41 mV) on VPWR and 0.60% (10.8 mV) on VGND on release
 stacks from rail to rail (build H6) cleared the strap columns from the congestion map, but left the final
 overflow about the same and was not kept. At a 10 ns core period the band's west mouth, where every net
 between the logic column and the band crosses about 700 tracks, held 560 of 797 overflowed gcells in the
-columns of the first kept straps (x 280 and 340 um), so the kept straps now start at the third of each net,
-and the last strap of each net keeps its stacks too, so that the band's east end is not fed from one side
-only. The mouth's overflow fell to 136 gcells (builds T10 and A10 of *100 MHz grade*).
+columns of the first kept straps (x 280 and 340 um), so the kept straps start at the third of each net, and
+the last strap of each net keeps its stacks too, so that the band's end is not fed from one side only. The
+mouth's overflow fell to 136 gcells (builds T10 and A10 of *100 MHz grade*). From release 2.1 the band has a
+mouth on each side of the logic column, so each band segment counts its straps from the column outward, and
+the logic column, which holds most of the current, keeps every strap's stacks.
 
 Speed grades
 ------------

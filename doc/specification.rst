@@ -712,15 +712,132 @@ and their 10 um halos are taken out, and it is 45% on the routed database.
 Scan, the clock tree, repair and taps grow the synthesized cell area by about a quarter, so the core is
 planned for 1.25 x 312,497 = 390,622 um2 of cells. At 45% that needs 868,049 um2 of rows. Each macro with
 its halo takes 703.1 x 436.54 um = 306,931 um2, so the core is 3,323,500 um2, or 3,157.4 x 1,052.6 um at
-3:1. The four macro columns, three 60 um channels and the two end halos take 2,932.4 um of the length, which
-leaves a logic column of 225.0 um at the west end. The two macro rows take 833.1 um of the height and leave a
-central band of 219.5 um.
+3:1. Until release 2.0 the four macro columns, three 60 um channels and the two end halos took 2,932.4 um of the
+length, which left a logic column of 225.0 um at the west end. The two macro rows take 833.1 um of the height
+and leave a central band of 219.5 um.
 
 The outline was fixed at RTL freeze from the routed cell area of a build at that outline (run *Sign-off
 closure*, B4): 419,753 um2 of cells, 45.4% of that core. At 45% the cells need 932,784 um2, and the halos
 inside the core take 2,399,096 um2, so the core is 3,165.26 x 1,052.64 um (3,331,879 um2) at 3:1. With the
 10.12 um and 10.88 um margins to the die on whole sites and rows, the die is 3,185.50 x 1,074.40 um, or
 3,422,501 um2. The routed build at the fixed outline holds 417,113 um2 of cells, or 44.7%.
+
+Columns from release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.1 the logic column stands in the middle of the strip, where the data flow's two ends meet:
+the point buffer and the index west of it, the banks east of it. The outline stays as fixed. The west and
+east macro columns sit flush with the core's west and east edges, as the macro rows sit flush with its north
+and south edges, so no halo lies between a macro and the core edge:
+
+.. code-block:: none
+
+   column 0 (point buffer)  x    10.12 to   693.22 um   (flush with the core's west edge)
+   channel                        693.22 to   753.48 um   (60.26 um: 60 um rounded up to sites)
+   column 1 (index)               753.48 to 1,436.58 um
+   logic column                 1,436.58 to 1,748.92 um   (312.34 um; 292.34 um of rows inside the halos)
+   column 2 (banks 0, 2)        1,748.92 to 2,432.02 um
+   channel                      2,432.02 to 2,492.28 um   (60.26 um)
+   column 3 (banks 1, 3)        2,492.28 to 3,175.38 um   (flush with the core's east edge)
+
+The free core is the core less the macros with their halos inside it. An end column's macro loses the halo
+on its edge side in x, and every macro the one on its core-edge side in y:
+
+.. code-block:: none
+
+   core                      3,165.26 x 1,052.64                            = 3,331,879 um2
+   end-column macros         4 x 693.1 x 426.54                             = 1,182,541 um2
+   inner-column macros       4 x 703.1 x 426.54                             = 1,199,601 um2
+   free core                                                                  =   949,737 um2
+
+The flush end columns add 4 x 10 x 426.54 = 17,062 um2 of rows to release 2.0's free core of 932,677 um2
+(the floorplan check reads 949,739 um2 on the routed database, whole sites and rows). The floorplan check's
+bound of one point over 45% is then 46% x 949,739 = 436,880 um2 of cells.
+
+The logic column's rows hold the units of the logic column (the solver, accumulator, gate, control,
+register block, bridge and bus slave, 229,175 um2 as synthesized) at 73.5%, before scan, the tree and repair
+grow them. Release 2.1's trials (run record *Logic column layouts*) found that the column alone leaves the
+global route over what detailed routing can fill in the column at band height, so the logic region reaches
+700 um into the east band (``logic_band_reach``), where the banks' traffic leaves room, and the placer holds
+every region to a density of 0.55. The west band holds the intake and the transform (85,879 um2 with the
+point buffer's and the index's own cells, 30.1% of its 285,470 um2 of rows) and the east band the search
+lanes and the nearest merge (44,215 um2, 15.5%).
+
+Cut plan
+~~~~~~~~
+
+The band is the only way between the columns where a macro column stands north and south of it. Its
+horizontal signal layers are met1 and met3, so across a cut under a macro column the router counts
+199.56 um / 0.34 um x 0.80 + 199.56 um / 0.68 um x 0.85 = 718 tracks after its adjustments, and a cut is
+planned for at most two thirds of them, 478 nets. ``make cut-plan`` counts the nets between units from the
+synthesized netlist's hierarchy in the floorplan, each unit at the middle of its region, a unit with macros
+at their middle, the top's own cells in the logic column and the ports on their edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 46
+
+   * - Interface
+     - Nets
+     - Unit pairs (nets that join the pair)
+   * - Pose into the transform
+     - 261
+     - register block 247, solver 178, control 13 (the 240 pose register bits are read by the transform,
+       the solver and the register block's read path, so most nets join several pairs)
+   * - Transformed point into the search
+     - 36
+     - transform to index 36, transform to search 3
+   * - Correspondence out of the search
+     - 338
+     - search to nearest 249, nearest to gate 92
+   * - Table write bus to the index and the banks
+     - 246
+     - bridge to search 226, bridge to index 110, register block to index 41 and to search 41
+   * - Index entry to the banks
+     - 138
+     - index to search
+   * - Accumulator into the solver
+     - 384
+     - within the logic column, across no cut
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Cut
+     - x, um
+     - Planned nets
+     - Within 478
+   * - Under column 0 (point buffer)
+     - 351.7
+     - 10
+     - yes
+   * - Under column 1 (index)
+     - 1,095.0
+     - 455
+     - yes
+   * - Logic column, west edge
+     - 1,436.6
+     - 606
+     - no: the pose and the intake's configuration cross here with all that the index sends east and the
+       table write bus brings west
+   * - Logic column, east edge
+     - 1,748.9
+     - 405
+     - yes
+   * - Under column 2 (banks 0, 2)
+     - 2,090.5
+     - 405
+     - yes
+   * - Under column 3 (banks 1, 3)
+     - 2,833.8
+     - 0
+     - yes
+
+The logic column's west edge is over the plan's share. Every net between the west band and the rest must
+cross it in the band, and no arrangement of the units named for the regions takes the pose or the intake's
+configuration off it, so it is planned at 84% of the band's tracks and the global route's count and
+congestion there are read on every layout (``make cut-counts``, run record *Logic column layouts*).
 
 Area ledger
 ~~~~~~~~~~~
@@ -775,29 +892,51 @@ points over the bound; this stays open, with the attempts recorded in the run re
 
 .. code-block:: none
 
-    north: ahb_*, irq_pose_done, clocks, resets
-    +--------+--------+--+--------+--+--------+--+--------+
-    | ahb    | point  |  | index  |  | bank 0 |  | bank 1 |
-    | regs   | buf xy |  | 0      |  |        |  |        |
-    | bridge +--------+--+--------+--+--------+--+--------+
-    | solver | transform  voxel   search lanes  nearest   |
-    | intake | accumulator, gate  (central band)          |
-    |        +--------+--+--------+--+--------+--+--------+
-    | scan   | point  |  | index  |  | bank 2 |  | bank 3 |
-    | west   | buf z  |  | 1      |  |        |  |        |
-    +--------+--------+--+--------+--+--------+--+--------+
-    south: depth_* at the logic column
+     north:                 ahb_*, irq_pose_done, clocks, resets
+    +--------+--+--------+--------+--------+--+--------+
+    | point  |  | index  | ahb    | bank 0 |  | bank 1 |
+    | buf xy |  | 0      | bridge |        |  |        |
+    +--------+--+--------+ regs   +--------+--+--------+
+    | intake, transform  | solver | search lanes,      |
+    | (west band)        | accum. | nearest (east band)|
+    +--------+--+--------+ gate   +--------+--+--------+
+    | point  |  | index  |control | bank 2 |  | bank 3 |
+    | buf z  |  | 1      |        |        |  |        |
+    +--------+--+--------+--------+--------+--+--------+
+     west: scan_*           south:  depth_*
 
-The columns follow the data flow from west to east. Each holds two macros flush with the north and south core
-edges, the north one in R0 and the south one in MX, so that both port-0 edges face the band. The four banks
-form a 2 x 2 cluster, so the merge spans at most one column pitch and the band. Soft blockages keep cells out
-of the channels between the columns. Signals route on met1 to met4 and cannot cross a macro.
+From release 2.1 the columns run point buffer, index, logic column, bank, bank from west to east. Each macro
+column holds two macros flush with the north and south core edges, and the end columns are flush with the
+west and east edges. The point buffer's macros are mirrored, MY north and R180 south, so that their port 0
+side pins face the channel; the other columns' north macros are in R0 and their south ones in MX. Every
+port-0 bottom edge faces the band. The four banks form a 2 x 2 cluster east of the logic column, so the merge
+spans at most one column pitch and the band. Soft blockages keep cells out of the two channels. The logic
+region reaches 700 um into the east band (section Columns from release 2.1). Signals route on met1 to met4
+and cannot cross a macro. The control port, the interrupt, the clocks and the resets stand on the north edge
+and the depth stream on the south edge, within the logic column, and the scan ports on the west edge.
 
 The grid has met1 rails, met4 vertical straps and met5 horizontal straps on ``VPWR`` and ``VGND``. The met5
 straps cross the macros and join each macro's met4 ring. The chip feeds the block only at the west and east
 ends of the met5 straps, which are the block's supply pins. Static drop is held within 2% per rail, 1% along
 met5 and 1% through met4, the vias and the rails. About 52 mA per rail fed from both ends of the strip needs
 at least 50 um of met5 per net across the height for the first 1%, and the grid has 104 um.
+
+From release 2.1 the logic column stands at the middle of the strip, the point farthest from both supply
+ends. A current I spread evenly along a met5 strap of length L and total width W, fed at both ends, drops
+I R L / (8 W) at the middle; the same current drawn at the middle drops I R L / (4 W), twice as much. With
+met5's 0.0387 ohm/sq at the max corner, L = 3,185.5 um and W = 104 um, R L / W = 1.185 ohm. At 80 MHz release
+2.0's sign-off read 91.3 mW, of which the eight macros take 64 mW along the strip (40 mA at 1.60 V) and the
+logic 27.3 mW (17 mA). Taking all of the logic's current at the middle, as a bound:
+
+.. code-block:: none
+
+   macros, spread      0.040 A x 1.185 ohm / 8  =  5.9 mV
+   logic, at the middle 0.017 A x 1.185 ohm / 4  =  5.0 mV
+   along met5                                    = 10.9 mV, 0.68% of 1.60 V (1% allowed)
+
+At 100 MHz (96.9 mW, 20.6 mA of logic) the bound is 12.0 mV, 0.75%. The band rails keep their feeds from
+every fourth strap, and the logic column keeps every strap's via stack. Sign-off's static drop on the release
+build is given in the run record *Release 2.1*.
 
 Both clocks enter at the north edge of the logic column. ``core_clk`` has one tree over the whole strip.
 Each SRAM's port 0 clock pin is the only load of its gate, which is placed in the row slot facing the pin, and
@@ -809,7 +948,7 @@ flip-flop.
 Spare cells
 ~~~~~~~~~~~
 
-Clusters of spare gates and spare scan flip-flops stand in free sites of the logic column and the central
+Clusters of spare gates and spare scan flip-flops stand in free sites of the logic column and the
 band, so that a late change can be made in metal alone. The mix of a cluster covers the changes that a block
 like this one usually needs after freeze:
 
@@ -837,10 +976,10 @@ read term uses the multiplexers of up to 8 bits and the a21o_1 of up to 7. Each 
 tied and the gates are held from repair. The flip-flops are scan flip-flops on the chains, clocked from
 ``core_clk`` and reset by the core reset, with D tied low. They are not held, since the clock tree builder
 must take them as sinks, and the chains stay within two flip-flops of each other. Three clusters stand in
-the middle of the logic column at one sixth, one half and five sixths of its height, and one in the middle
-of the band under each macro column, seven in all (3,355 um2). That puts a cluster within 300 um of the
-flip-flop centroid of every unit in the logic column and of every band segment, and the area ledger leaves
-no room for more. The floorplan and scan check reports the count and the reach.
+the middle of the logic column at one sixth, one half and five sixths of its height, and one in the band
+under each macro column, at the centroid of the flip-flops there, seven in all (3,355 um2). That puts a
+cluster within 300 um of the flip-flop centroid of every unit and of every band segment, and the area ledger
+leaves no room for more. The floorplan and scan check reports the count and the reach.
 
 Timing budget
 -------------

@@ -59,7 +59,12 @@ set unit_regions {
     east {u_search u_nearest u_cg_search}
 }
 # The logic region reaches this far into the band west and east of the
-# column, for logic that the column's rows cannot hold.
+# column, for logic that the column's rows cannot hold. With none, the
+# global route stopped on the column's west half at band height (build A
+# of Logic column layouts); reaching west put the logic where the west
+# band's nets cross (B); reaching east, where the banks' traffic is light,
+# took the first global route's overflow from 3,112 (250 um, C) to 2,749
+# tracks (700 um, E).
 set logic_band_reach {west 0.0 east 700.0}
 # The regions stop this far from the core edges where ports enter (the
 # logic column's north and south ends, the band's west end), because the
@@ -125,8 +130,12 @@ set sync_stage_pattern {^(.*)\Wstage_q\\?\[([0-9]+)\\?\]}
 # from it, up to 0.9 ns from scan_in to the first flip-flops of the intake
 # chains. Repair keeps 1.0 ns spare, as synthesis does.
 set place_setup_margin 1.0
-# The logic column's units fill three quarters of its rows, and the placer
-# holds every region to this density.
+# The placer holds every region to this density. The logic column's units
+# fill three quarters of its rows, so the logic region reaches into the east
+# band (logic_band_reach) and spreads over it at the density that release
+# 2.0 placed at; denser (0.65 with 450 um of reach, builds D and H of Logic
+# column layouts) gave 2,100 um2 back but detoured the pose paths at the
+# column's west mouth (-0.6 ns at 10.5 ns).
 set place_density 0.55
 set sram_capture_pins {^dout0\[}
 set capture_reach 6.0
@@ -180,9 +189,14 @@ set detail_setup_margin 1.0
 # route's overflow tripled, so repair keeps 0.5 ns. Release 2.0's layout
 # draws the solver into the crowded band, where its paths at 10 ns came out
 # of the ECO stage at +0.11 ns (build C3), which the stage's repair on the
-# routed wires could not raise (+0.12 ns with 0.5 ns in both rounds, A1).
-# With 0.8 ns here and at the global route sign-off read +0.308 ns (A3),
-# for 0.6 points more utilization. Hold gets 0.1 ns over the derates.
+# routed wires could not raise (+0.12 ns with 0.5 ns in both rounds, A1),
+# so release 2.0 kept 0.8 ns here and at the global route (+0.308 ns at
+# sign-off, A3), for 0.6 points more utilization. Release 2.1's column
+# takes the solver out of the band, and its worst paths are the pose into
+# the transform across the column's west mouth; with 0.8 ns sign-off read
+# +0.403 ns at 10 ns (build F of Logic column layouts) and with 0.5 ns
+# +0.465 ns (G), 946 um2 less, since the ECO stage repairs against 10 ns
+# on the extracted wires either way. Hold gets 0.1 ns over the derates.
 set clock_max_skew 0.15
 set clock_setup_margin 0.5
 set clock_hold_margin 0.1
@@ -247,8 +261,10 @@ set route_cap_margin 20
 # endpoints under 1 ns of slack lost at most 0.157 ns from here to
 # extraction, at 10 ns (A10) 0.164 ns, and at 12.5 ns (R12A) those within
 # 1.5 ns of critical 0.329 ns. As at the clock tree, the margin also bounds the resizing for area
-# (R12B), so repair kept 0.5 ns until release 2.0, which keeps 0.8 ns here
-# and at the clock tree (A3; with 0.8 ns here alone, A2, +0.298 ns).
+# (R12B), so repair kept 0.5 ns until release 2.0, which kept 0.8 ns here
+# and at the clock tree (A3; with 0.8 ns here alone, A2, +0.298 ns) for its
+# solver paths in the overflowing band. Release 2.1 keeps 0.5 ns again, as
+# at the clock tree (builds F and G of Logic column layouts).
 set route_setup_margin 0.5
 set route_hold_margin 0.05
 

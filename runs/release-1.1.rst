@@ -14,15 +14,16 @@ Sign-off
 --------
 
 The clone lay outside the folder that holds the specification's locked limits, so the sign-off of ``make
-signoff`` could not compare them and marked the lock as not applicable. The release run was made with them
-in place, and compared them:
+signoff`` could not compare them and marked the lock as not applicable; its lock line below gives that
+reason in the project's words, not as the command printed it, since the printed line named the folder. The
+release run was made with the limits in place, and compared them:
 
 .. code-block:: none
 
    PASS  design, size, structure, grid, bench, crossings, macros, antenna, placement, parasitics,
          electrical, corners, slack, equiv, coverage, clocks, constrained, exceptions, sdc, gatesim, routing,
          power, mutants, ir, lvs, rtl, drc, goals
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (the locked limits were not beside the checkout, so nothing was compared)
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    figures: bench_point_interval_cycles=5 bench_iteration_cycles=2841 bench_pose_latency_cycles=56833
             synth_cells=32294 die_area_um2=3.4225e+06 core_area_um2=3.3319e+06 cell_area_um2=4.1341e+05
