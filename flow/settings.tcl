@@ -193,12 +193,12 @@ set detail_setup_margin 1.0
 # so release 2.0 kept 0.8 ns here and at the global route (+0.308 ns at
 # sign-off, A3), for 0.6 points more utilization. Release 2.1's column
 # takes the solver out of the band, and its worst paths are the pose into
-# the transform across the column's west mouth; with 0.8 ns sign-off read
-# +0.403 ns at 10 ns (build F of Logic column layouts) and with 0.5 ns
-# +0.465 ns (G), 946 um2 less, since the ECO stage repairs against 10 ns
-# on the extracted wires either way. Hold gets 0.1 ns over the derates.
+# the transform across the column's west mouth, which lose up to 0.789 ns
+# from here to extraction (build G of Logic column layouts, with 0.5 ns
+# here, where make stage-margins failed on 14 endpoints), so this stage
+# keeps 0.8 ns. Hold gets 0.1 ns over the derates.
 set clock_max_skew 0.15
-set clock_setup_margin 0.5
+set clock_setup_margin 0.8
 set clock_hold_margin 0.1
 set clock_gate_cells {dlclkp}
 # clocks, the asynchronous reset and the test controls that every mode holds
@@ -263,8 +263,10 @@ set route_cap_margin 20
 # 1.5 ns of critical 0.329 ns. As at the clock tree, the margin also bounds the resizing for area
 # (R12B), so repair kept 0.5 ns until release 2.0, which kept 0.8 ns here
 # and at the clock tree (A3; with 0.8 ns here alone, A2, +0.298 ns) for its
-# solver paths in the overflowing band. Release 2.1 keeps 0.5 ns again, as
-# at the clock tree (builds F and G of Logic column layouts).
+# solver paths in the overflowing band. Release 2.1's paths lose at most
+# 0.207 ns from here to extraction (build G), so this stage keeps 0.5 ns
+# again: with 0.8 ns here and at the tree sign-off read +0.403 ns at 10 ns
+# (F), with 0.5 ns in both +0.465 ns (G), 946 um2 less.
 set route_setup_margin 0.5
 set route_hold_margin 0.05
 
