@@ -153,6 +153,20 @@ cut-counts: $(BUILD)/6_groute.odb
 	$(PYTHON) scripts/cut_plan.py --def $(BUILD)/6_groute.def --measured $(CUT_PLAN_ARGS) \
 		> $(BUILD)/reports/6_groute_cuts.rpt; status=$$?; cat $(BUILD)/reports/6_groute_cuts.rpt; test $$status = 0
 
+# the integration notes' pin table, written from the routed DEF and checked
+# against it; a bad input moves one pin
+.PHONY: pin-table pin-table-check
+pin-table: $(BUILD)/9_final.odb
+	$(PYTHON) scripts/pin_table.py --def $(BUILD)/9_final.def --notes doc/integration.rst
+pin-table-check: $(BUILD)/9_final.odb
+	$(PYTHON) scripts/pin_table.py --def $(BUILD)/9_final.def --notes doc/integration.rst --check
+	sed -E '/^ *- core_clk \+ NET/,/PLACED/ s/PLACED \( ([0-9]+) /PLACED ( 1\1 /' $(BUILD)/9_final.def \
+		> $(BUILD)/reports/pin_moved.def
+	! cmp -s $(BUILD)/9_final.def $(BUILD)/reports/pin_moved.def
+	$(PYTHON) scripts/pin_table.py --def $(BUILD)/reports/pin_moved.def --notes doc/integration.rst --check \
+		> $(BUILD)/reports/pin_moved.rpt; test $$? = 1
+	grep -q "differs from the DEF" $(BUILD)/reports/pin_moved.rpt
+
 # what the clock tree costs on the global route and the final layout
 .PHONY: clock-measures
 CLOCK_MEASURES = $(BUILD)/reports/6_groute_clock_measures.rpt $(BUILD)/reports/9_final_clock_measures.rpt

@@ -3,20 +3,26 @@ Kearney-ICP integration notes
 
 Kearney-ICP sits in the strip between the lidar receiver and the control subsystem. The chip has one of it.
 These notes give what the chip around it must provide and what firmware must do. Ports and registers are
-given in *Kearney-ICP interface*, and the layout flow in *Kearney-ICP layout flow*. Figures come from
-release 1.1 (run record *Release 1.1*, commit fb11ecf) where they name it, and otherwise from the sign-off
-build B6 of the run record *Sign-off closure* (commit edf938a).
+given in *Kearney-ICP interface*, and the layout flow in *Kearney-ICP layout flow*. Figures come from the
+release that they name (the pin places and clock latencies from release 2.1, run record *Release 2.1*), and
+otherwise from the sign-off build B6 of the run record *Sign-off closure* (commit edf938a).
 
 Outline and pins
 ----------------
 
 The block is a 3:1 strip of 3,185.50 x 1,074.40 um with its origin at the south-west corner. Its long edges
-abut the neighbours to the north and south. Signal pins lie within the logic column at the west end: the
-control port, the interrupt, clocks and resets on the north edge, the depth stream on the south edge, and the
-scan ports on the west edge. North and south pins are met2 rectangles of 0.14 x 0.485 um at the die edge,
-west pins met3 rectangles of 0.8 x 0.3 um. Positions are the pin centres, read from the routed DEF of B6, whose pins release 1.0 keeps exactly. The
-flow places pins by order of connection, so bits of a bus are not in order along the edge. Bus positions are
+abut the neighbours to the north and south. From release 2.1 the logic column stands in the middle of the
+strip, from x = 1,436.58 to 1,748.92 um of the die, and the signal pins of the north and south edges lie
+within it, clear of the macros' halos: the control port,
+the interrupt, clocks and resets on the north edge, the depth stream on the south edge. The scan ports stay
+on the west edge. North and south pins are met2 rectangles of 0.14 x 0.485 um at the die edge, west pins met3
+rectangles of 0.8 x 0.3 um. Positions are the pin centres in die coordinates, written by
+``scripts/pin_table.py`` from the routed DEF of release 2.1 (``make pin-table``; ``make pin-table-check``
+compares the table with the DEF). The flow places pins by order of connection, so bits of a bus are not in
+order along the edge. Bus positions are
 listed from bit 0 upwards.
+
+.. pin table begin (written by scripts/pin_table.py from the routed DEF; do not edit)
 
 .. list-table::
    :header-rows: 1
@@ -28,136 +34,138 @@ listed from bit 0 upwards.
      - Layer
      - Position (x on north and south, y on west), um
    * - ``core_clk``
-     - in
+     - input
      - north
      - met2
-     - 152.49
+     - 1517.77
    * - ``core_rst_n``
-     - in
+     - input
      - north
      - met2
-     - 151.57
+     - 1446.93
    * - ``fabric_clk``
-     - in
+     - input
      - north
      - met2
-     - 158.01
+     - 1547.21
    * - ``fabric_rst_n``
-     - in
+     - input
      - north
      - met2
-     - 157.09
-   * - ``ahb_hsel``
-     - in
-     - north
-     - met2
-     - 154.33
+     - 1522.37
    * - ``ahb_haddr[15:0]``
-     - in
+     - input
      - north
      - met2
-     - 150.65, 149.73, 194.81, 182.85, 166.29, 165.37, 174.57, 173.65, 172.73, 178.25, 177.33, 168.13,
-       176.41, 175.49, 181.93, 167.21
-   * - ``ahb_htrans[1:0]``
-     - in
-     - north
-     - met2
-     - 20.93, 153.41 (bit 0 is not read)
-   * - ``ahb_hwrite``
-     - in
-     - north
-     - met2
-     - 158.93
-   * - ``ahb_hsize[2:0]``
-     - in
-     - north
-     - met2
-     - 148.81, 156.17, 147.89
-   * - ``ahb_hready``
-     - in
-     - north
-     - met2
-     - 155.25
-   * - ``ahb_hwdata[31:0]``
-     - in
-     - north
-     - met2
-     - 181.01, 188.37, 192.97, 164.45, 163.53, 162.61, 183.77, 161.69, 160.77, 159.85, 201.25, 200.33,
-       199.41, 198.49, 197.57, 196.65, 180.09, 171.81, 184.69, 195.73, 190.21, 170.89, 169.97, 169.05,
-       193.89, 179.17, 192.05, 191.13, 189.29, 187.45, 186.53, 185.61
-   * - ``ahb_hreadyout``
-     - out
-     - north
-     - met2
-     - 203.09
-   * - ``ahb_hresp``
-     - out
-     - north
-     - met2
-     - 202.17
+     - 1508.57, 1509.49, 1490.17, 1487.41, 1481.89, 1476.37, 1474.53, 1482.81, 1475.45, 1483.73, 1480.05,
+       1478.21, 1479.13, 1480.97, 1488.33, 1477.29
    * - ``ahb_hrdata[31:0]``
-     - out
+     - output
      - north
      - met2
-     - 219.65, 211.37, 207.69, 215.97, 206.77, 215.05, 214.13, 205.85, 204.93, 204.01, 223.33, 218.73,
-       213.21, 216.89, 210.45, 232.53, 226.09, 225.17, 212.29, 217.81, 222.41, 231.61, 224.25, 221.49,
-       208.61, 220.57, 228.85, 209.53, 230.69, 229.77, 227.93, 227.01
+     - 1514.09, 1516.85, 1518.69, 1614.37, 1610.69, 1607.01, 1561.01, 1616.21, 1611.61, 1612.53, 1530.65,
+       1513.17, 1615.29, 1613.45, 1535.25, 1527.89, 1502.13, 1515.93, 1506.73, 1505.81, 1500.29, 1501.21,
+       1512.25, 1503.97, 1497.53, 1492.93, 1515.01, 1493.85, 1489.25, 1492.01, 1511.33, 1491.09
+   * - ``ahb_hready``
+     - input
+     - north
+     - met2
+     - 1496.61
+   * - ``ahb_hreadyout``
+     - output
+     - north
+     - met2
+     - 1498.45
+   * - ``ahb_hresp``
+     - output
+     - north
+     - met2
+     - 1504.89
+   * - ``ahb_hsel``
+     - input
+     - north
+     - met2
+     - 1495.69
+   * - ``ahb_hsize[2:0]``
+     - input
+     - north
+     - met2
+     - 1510.41, 1503.05, 1507.65
+   * - ``ahb_htrans[1:0]``
+     - input
+     - north
+     - met2
+     - 1735.81, 1499.37
+   * - ``ahb_hwdata[31:0]``
+     - input
+     - north
+     - met2
+     - 1458.89, 1467.17, 1465.33, 1485.57, 1470.85, 1469.93, 1471.77, 1472.69, 1486.49, 1473.61, 1447.85,
+       1459.81, 1448.77, 1457.97, 1449.69, 1453.37, 1460.73, 1450.61, 1451.53, 1452.45, 1454.29, 1468.09,
+       1455.21, 1456.13, 1469.01, 1462.57, 1484.65, 1457.05, 1461.65, 1463.49, 1464.41, 1466.25
+   * - ``ahb_hwrite``
+     - input
+     - north
+     - met2
+     - 1494.77
    * - ``irq_pose_done``
-     - out
+     - output
      - north
      - met2
-     - 146.97
-   * - ``depth_valid``
-     - in
-     - south
-     - met2
-     - 190.21
+     - 1525.13
    * - ``depth_data[15:0]``
-     - in
+     - input
      - south
      - met2
-     - 181.01, 183.77, 175.49, 188.37, 192.97, 198.49, 205.85, 200.33, 210.45, 189.29, 182.85, 211.37,
-       212.29, 209.53, 201.25, 194.81
-   * - ``depth_flags[1:0]``
-     - in
-     - south
-     - met2
-     - 171.81, 173.65
-   * - ``depth_sof``
-     - in
-     - south
-     - met2
-     - 174.57
+     - 1446.93, 1456.13, 1448.77, 1452.45, 1457.05, 1457.97, 1458.89, 1450.61, 1459.81, 1460.73, 1453.37,
+       1449.69, 1447.85, 1454.29, 1455.21, 1451.53
    * - ``depth_eol``
-     - in
+     - input
      - south
      - met2
-     - 172.73
+     - 1461.65
+   * - ``depth_flags[1:0]``
+     - input
+     - south
+     - met2
+     - 1462.57, 1463.49
    * - ``depth_ready``
-     - out
+     - output
      - south
      - met2
-     - 187.45
+     - 1464.41
+   * - ``depth_sof``
+     - input
+     - south
+     - met2
+     - 1465.33
+   * - ``depth_valid``
+     - input
+     - south
+     - met2
+     - 1466.25
    * - ``scan_en``
-     - in
+     - input
      - west
      - met3
-     - 458.66
-   * - ``scan_mode``
-     - in
-     - west
-     - met3
-     - 970.02
+     - 511.70
    * - ``scan_in[7:0]``
-     - in
+     - input
      - west
      - met3
      - 11.22, 9.86, 8.50, 7.14, 5.78, 4.42, 3.06, 1.70
-   * - ``scan_out[7:0]``
-     - out
+   * - ``scan_mode``
+     - input
      - west
      - met3
-     - 536.18, 530.74, 540.26, 538.90, 533.46, 541.62, 532.10, 534.82
+     - 638.18
+   * - ``scan_out[7:0]``
+     - output
+     - west
+     - met3
+     - 542.98, 541.62, 545.70, 537.54, 544.34, 536.18, 538.90, 540.26
+
+.. pin table end
 
 The LEF abstract is the reference for pin shapes. A change of outline or pin placement changes this table.
 
@@ -211,9 +219,10 @@ Clocks and resets
 asynchronous and need no phase relation. Both grades are the same layout, and a chip that clocks the block at
 100 MHz must hold ``core_rst_n`` and the crossings to the 10 ns bounds below in place of 12.5 ns. Both enter at
 the north edge of the logic column, and each has its own tree in the block. The core tree spans the strip. Its
-insertion delay is 5.86 ns at ss at the registers' mean (5.62 to 6.02 ns), with 0.40 ns of skew, and 2.09 ns
-at ff (2.00 to 2.16 ns), on release 2.0 (the flow's clock report on the final database; release 1.4: 5.14 ns
-and 1.86 ns). The fabric tree inserts 0.94 ns at ss and 0.35 ns at ff. The timing models give these latencies, and the top's tree must allow for them.
+insertion delay is 4.01 ns at ss at the registers' mean (3.84 to 4.10 ns), with 0.27 ns of skew, and 1.45 ns
+at ff (1.38 to 1.49 ns), on release 2.1 (the flow's clock report on the final database; release 2.0: 5.86 ns
+and 2.09 ns). The fabric tree inserts 1.02 ns at ss and 0.38 ns at ff (release 2.0: 0.94 and
+0.35 ns). The timing models give these latencies, and the top's tree must allow for them.
 
 Inside the block 25 latch-based clock gates (``sky130_fd_sc_hd__sdlclkp``) stop ``core_clk`` to the units,
 register groups and SRAM macros that have no work, and the fabric logic is not gated. Every gate takes
@@ -301,8 +310,8 @@ and outputs for a 10 fF load.
 In the func mode ``scan_en`` and ``scan_mode`` are held at 0 and the scan inputs are unused. In the shift mode
 both clock ports take one 20 MHz tester clock, ``scan_en`` and ``scan_mode`` are 1, and both resets must be
 held high, since ``scan_mode`` takes ``core_rst_n`` past the reset synchronizer straight to the core
-flip-flops. The tester drives ``scan_in`` and samples ``scan_out`` within 5 ns of the shift edge. In release 2.0
-seven of the 8 chains hold 731 flip-flops and one holds 730, with 16 lockup latches where the chains change
+flip-flops. The tester drives ``scan_in`` and samples ``scan_out`` within 5 ns of the shift edge. In release 2.1, as in
+release 2.0, seven of the 8 chains hold 731 flip-flops and one holds 730, with 16 lockup latches where the chains change
 clock; the 63 spare flip-flops are among them. A
 chain may start or end in either clock domain, and the block's constraints time a chain port into the other domain only within the
 12.5 ns crossing bound, so a later tester edge is not covered.

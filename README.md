@@ -167,7 +167,7 @@ Each commit rebuilds its release from a clean checkout with `make signoff`; each
 | `flow/` | technology set-up and one script per layout stage, stage settings with their margins |
 | `eco/` | the cone finder and the ECO stage for a functional change on the routed database |
 | `tools/` | everything that names a particular tool: synthesis script, tool commands, versions |
-| `scripts/` | the floorplan and scan check, the chain length reader, RC correlation and fit, stage margins, route demand and congestion map, the views, timing model and abstract checks, the power breakdown |
+| `scripts/` | the floorplan and scan check, the cut plan, the pin table, the chain length reader, RC correlation and fit, stage margins, route demand and congestion map, the views, timing model and abstract checks, the power breakdown |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -192,6 +192,13 @@ which is the project's sign-off.
     make ci            # the CI checks
     make rc-correlation stage-margins route-demand congestion-map
                        # requirements 6 and 7, the router's demand and the overflow picture
+    make cut-plan cut-counts
+                       # nets between units and across the band's cuts, planned and at global route
+    make long-paths clock-measures
+                       # the index entry and pose paths at placement at both periods; insertion,
+                       # OCV cost and hold buffers of the global route and the final layout
+    make pin-table pin-table-check
+                       # the integration notes' pin table from the routed DEF, and its check
     make mutant-formal # model-checking proofs of the three surviving mutants (outside CI)
     make eco-gds       # a functional ECO from the patches placed in eco/ (none at this release)
 
@@ -206,7 +213,8 @@ function sign-off (lock, design, bench with the budget phases, mutants, coverage
 100 MHz grade's period), the technology set-up refusing a macro whose views the kit lacks or holds several
 of, the floorplan refusing a second macro master, the iteration timing check of every bench run and the bad
 inputs of the performance registers, the pass end and the iteration limit, the flow through detailed
-placement with the floorplan and scan check (spare cells included) and its bad inputs, the four-state X check
+placement with the floorplan and scan check (spare cells and the units' shares of their regions
+included) and its bad inputs, the placement report of the paths that the logic column lengthens, the four-state X check
 and the scan shift simulation with their bad inputs, the SRAM wrapper and core reset benches with their bad
 inputs, the constraint check refusing an SRAM port 1 clock fed from a data net, the clock and reset reports
 refusing a database without their trees, the power breakdown on a small run and its bad inputs, equivalence
