@@ -765,18 +765,20 @@ is not checked.
      - 0.8 ns, hold 0.1 ns
      - Routing and extraction are still to come. Repair also resizes cells that meet timing, for area, down
        to the margin, and 0.4 ns here with 0.35 ns at the global route cost 0.19 ns of routed slack and
-       tripled the global route's overflow (R12B). Release 2.0 raised it and the global route's from 0.5 ns,
-       since its solver paths in the crowded band reached sign-off at +0.11 ns at 10 ns with 0.5 ns (C3)
-       and +0.308 ns with 0.8 ns (A3)
-     - 0.285 ns under 1 ns of slack at the 10.5 ns aim (R13A), 0.421 ns at 10 ns (A10); 0.372 ns within 1.5
-       ns of critical at 12.5 ns (R12A); 0.486 ns (R5)
+       tripled the global route's overflow (R12B). Release 2.0 raised it and the global route's from 0.5 ns
+       for its solver paths in the crowded band (C3, A3). Release 2.1's worst paths are the pose into the
+       transform across the logic column's west mouth, which lost up to 0.789 ns from here to extraction
+       with 0.5 ns (build G of *Logic column layouts*), so it stays 0.8 ns
+     - 0.285 ns under 1 ns of slack at the 10.5 ns aim (R13A), 0.421 ns at 10 ns (A10); 0.486 ns (R5); 0.789
+       ns with 0.5 ns (G); on release 2.1 no endpoint under 1 ns of slack
    * - Global route
-     - 0.8 ns, hold 0.05 ns
+     - 0.5 ns, hold 0.05 ns
      - The estimate foretells extraction from the rules, with the layer plan holding the long nets' layers,
        but does not see the vias of the detailed router's track changes. As at the clock tree, the margin
-       also bounds the resizing for area, and release 2.0 raised it from 0.5 ns with the clock tree's
-     - 0.157 ns under 1 ns of slack at the 10.5 ns aim (R13A), 0.164 ns at 10 ns (A10); 0.329 ns within 1.5
-       ns of critical at 12.5 ns (R12A); before the forecast -0.651 ns (1.1), 0.473 ns (D)
+       also bounds the resizing for area. Release 2.0 kept 0.8 ns; release 2.1's endpoints lose at most
+       0.367 ns here, so it is 0.5 ns again
+     - 0.157 ns under 1 ns of slack at the 10.5 ns aim (R13A), 0.164 ns at 10 ns (A10); 0.496 ns with 0.8 ns
+       (release 2.0); 0.207 ns (G) and 0.367 ns (release 2.1)
    * - Detailed route
      - none
      - No repair in this stage

@@ -219,9 +219,9 @@ Clocks and resets
 asynchronous and need no phase relation. Both grades are the same layout, and a chip that clocks the block at
 100 MHz must hold ``core_rst_n`` and the crossings to the 10 ns bounds below in place of 12.5 ns. Both enter at
 the north edge of the logic column, and each has its own tree in the block. The core tree spans the strip. Its
-insertion delay is 4.01 ns at ss at the registers' mean (3.84 to 4.10 ns), with 0.27 ns of skew, and 1.45 ns
-at ff (1.38 to 1.49 ns), on release 2.1 (the flow's clock report on the final database; release 2.0: 5.86 ns
-and 2.09 ns). The fabric tree inserts 1.02 ns at ss and 0.38 ns at ff (release 2.0: 0.94 and
+insertion delay is 4.01 ns at ss at the registers' mean (3.83 to 4.12 ns), with 0.29 ns of skew, and 1.45 ns
+at ff (1.38 to 1.50 ns), on release 2.1 (the flow's clock report on the final database; release 2.0: 5.86 ns
+and 2.09 ns). The fabric tree inserts 1.03 ns at ss and 0.39 ns at ff (release 2.0: 0.94 and
 0.35 ns). The timing models give these latencies, and the top's tree must allow for them.
 
 Inside the block 25 latch-based clock gates (``sky130_fd_sc_hd__sdlclkp``) stop ``core_clk`` to the units,

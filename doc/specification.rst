@@ -890,6 +890,50 @@ band, whose global route overflows by about 7,100 tracks, and the repair of the 
 whose leaves serve about half as many flip-flops, and hold repair between them add 22,337 um2. The routed utilization is 48.90%, 2.9
 points over the bound; this stays open, with the attempts recorded in the run record *Area ledger*.
 
+Release 2.1 keeps release 2.0's netlist and spare cells and lays them out with the logic column at the centre
+of the strip (section Columns from release 2.1), on a free core of 949,739 um2 as the floorplan check reads
+it, where the bound of one point over 45% is 436,880 um2. The planned column starts from release 1.4's growth
+(design review LC-1); the measured one is release 2.1's clean rebuild (run record *Release 2.1*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Item
+     - Planned, um2
+     - Measured, um2
+   * - Release 1.4, routed cells
+     - 428,920
+     -
+   * - Release 2.0's RTL, as synthesized
+     - 1,469
+     - 324,549 synthesized, the same netlist as release 2.0's
+   * - Spare cells (seven clusters)
+     - 3,354
+     - 3,354
+   * - Release 2.0's netlist and spares at release 1.4's growth
+     - 433,743 (45.67%)
+     -
+   * - Tap cells in the rows that the flush end columns add
+     -
+     - 15,688 of taps in all, 594 more than release 2.0's
+   * - Clock tree and hold buffers
+     -
+     - 12,936 (release 2.0: 21,069), of which hold delay cells 158 (833)
+   * - Repair buffers and inverters
+     -
+     - 44,086 (release 2.0: 55,911)
+   * - The 0.8 ns clock tree margin (0.5 ns at the global route)
+     - none planned
+     - not separated; G with 0.5 ns at both stages routed 438,627 um2
+   * - Release 2.1, routed cells
+     -
+     - 436,724 (45.98%, within the bound by 156 um2)
+
+The routed figure comes within the bound, but only by 156 um2, and the trials of run record *Logic column
+layouts* spread over 1,900 um2 between builds that differ in the tree's margin alone, so any later addition
+to the netlist has to be paid for by area that the flow gives back.
+
 .. code-block:: none
 
      north:                 ahb_*, irq_pose_done, clocks, resets

@@ -97,6 +97,14 @@ Builds
      - 435,259
      - routed -0.001, final +0.331 at 10.6 ns; 434,741 um2 routed, 45.77%, within the bound; but sign-off
        reads -0.218 ns at 10 ns, so the 100 MHz goal fails and I is not taken
+   * - J
+     - G with the clock tree's margin at 0.8 ns again (the global route's stays 0.5 ns): the release build,
+       a clean clone of commit 0d55ee4
+     - 2,780
+     - -0.257
+     -
+     - routed -0.260, final +0.981; 436,724 um2 routed, 45.98%, within the bound; ``make stage-margins``
+       passes (the global route's worst loss 0.367 ns against 0.5 ns); sign-off in run record *Release 2.1*
 
 Reading the builds
 ------------------
@@ -120,8 +128,13 @@ which gives 2,100 um2 more back at global route but detours the pose paths at th
 G's 0.215 ns of sign-off slack over the 100 MHz goal on area, by aiming the layout stages 0.1 ns later
 while synthesis keeps its netlist: the routed utilization comes within the bound (45.77%), but the ECO
 stage's repair at 10 ns cannot win back what the earlier stages no longer aimed at, and sign-off misses by
-0.218 ns. The release is built as G, over the bound by 1,747 um2 (46.18%), and the routed utilization stays
-open with F, G and I as its attempts.
+0.218 ns. G itself fails the project's stage margin check: its pose paths lose up to 0.789 ns from the clock
+tree to extraction, over that stage's 0.5 ns (14 endpoints). J keeps 0.8 ns at the clock tree and 0.5 ns at
+the global route, where the most that any endpoint loses is 0.207 ns on G and 0.367 ns on J. J comes out
+smaller than G (436,724 um2 routed, 45.98%, within the floorplan check's bound by 156 um2), although it keeps
+more margin at the tree; the builds do not show why (the trees are alike, and the difference lies in the
+repair buffers and sizes of the later stages), so the 156 um2 of room is a measurement of this layout, not a
+margin to plan with. The release is built as J.
 
 Clock and hold
 --------------
@@ -153,8 +166,16 @@ endpoints, and the hold buffers), on the same scripts for both:
      - 4.003 ns
      - 0.568 / 0.745 ns
      - 164 (761 um2)
+   * - J (release 2.1), global route
+     - 3.890 ns
+     - 0.676 / 0.792 ns
+     - 159 (746 um2)
+   * - J (release 2.1), final
+     - 4.008 ns
+     - 0.520 / 0.761 ns
+     - 164 (764 um2)
 
-G's tree has 10.9 levels on average and 14 at most (release 2.0: 14.4 and 17). The mean OCV cost of the 100
+G's and J's trees have 10.9 levels on average and 14 at most (release 2.0: 14.4 and 17). The mean OCV cost of the 100
 worst endpoints is higher on G because its worst endpoints are longer data paths (the pose into the
 transform's multipliers), whose own delay the 5% derate scales; the most on any one endpoint is lower. The
 move is credited with none of this in the plan (design review LC-2): these are measurements.
@@ -162,18 +183,18 @@ move is credited with none of this in the plan (design review LC-2): these are m
 Cut counts
 ----------
 
-``make cut-counts`` on G's global route, against the plan (``make cut-plan``, specification section Cut
+``make cut-counts`` on G's and J's global routes, against the plan (``make cut-plan``, specification section Cut
 plan), each against the 718 tracks across the band and the plan's share of 478:
 
 .. code-block:: none
 
-   cut                        x um     planned   G, global route
-   under column 0              351.7        10        40
-   under column 1            1,095.0       455       335
-   logic column, west edge   1,436.6       606       605
-   logic column, east edge   1,748.9       405       717
-   under column 2            2,090.5       405       492
-   under column 3            2,833.8         0       296
+   cut                        x um     planned   G, global route   J, global route
+   under column 0              351.7        10        40                40
+   under column 1            1,095.0       455       335               335
+   logic column, west edge   1,436.6       606       605               604
+   logic column, east edge   1,748.9       405       717               719
+   under column 2            2,090.5       405       492               490
+   under column 3            2,833.8         0       296               296
 
 The west edge carries what the plan gave it. The east edge carries 312 nets more, of which 378 are the
 solver's own nets between its cells in the column and those in the east reach, so the reach that relieves
@@ -183,7 +204,8 @@ Placement of the paths that the move lengthens
 ----------------------------------------------
 
 ``make long-paths`` times the index entry into the bank address and the pose into the transform on the
-detailed placement at both grades' periods (G; release 2.0's detailed placement through the same script):
+detailed placement at both grades' periods (G, whose detailed placement J shares byte for byte; release
+2.0's detailed placement through the same script):
 
 .. code-block:: none
 

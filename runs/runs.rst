@@ -579,6 +579,51 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - 0
      - 440,985
      - c8341ec
+   * - `Logic column layouts`_ (A)
+     - logic column at the centre, the column alone as the logic region
+     - global route stops on congestion (159% at the column's band height)
+     - n/a
+     - n/a
+     - stopped
+     - n/a
+     - n/a
+     - working tree before 15fb0cb
+   * - `Logic column layouts`_ (E, F)
+     - logic region 700 um into the east band, density 0.55; F with routability-driven placement, the same
+     - +0.809 at 10.5 ns (flow, final); +0.403 at 10 ns (sign-off ss, F)
+     - 0 / 0
+     - n/a
+     - 2,749 tracks
+     - n/a
+     - 46.28% routed
+     - working tree before 15fb0cb
+   * - `Logic column layouts`_ (G)
+     - E with 0.5 ns margins at the clock tree and global route; stage margins fail at the clock tree
+     - +0.465 at 10 ns (sign-off ss)
+     - 0 / 0
+     - n/a
+     - 2,949 tracks
+     - n/a
+     - 46.18% routed
+     - 15fb0cb
+   * - `Logic column layouts`_ (I)
+     - G with the layout aiming at 10.6 ns
+     - -0.218 at 10 ns (sign-off ss): the 100 MHz goal fails
+     - n/a
+     - n/a
+     - 3,062 tracks
+     - n/a
+     - 45.77% routed
+     - working tree after 1bc4a6e
+   * - `Release 2.1`_ (J)
+     - clean clone, the clock tree at 0.8 ns and the global route at 0.5 ns; SIGNOFF PASS at 80 MHz{J100ROW}
+     - +2.985 at 12.5 ns{J100SLACK} (sign-off ss); 88.9 mW at 80 MHz
+     - 0 / 0
+     - +0.094
+     - 2,780 tracks
+     - 0
+     - 45.98% routed
+     - 0d55ee4
 
 .. _Synthesis cell count: synthesis-cell-count.rst
 .. _Placement at the estimated outline: placement-estimated-outline.rst
@@ -604,5 +649,7 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
 .. _Release 1.5: release-1.5.rst
 .. _Area ledger: area-ledger.rst
 .. _Release 2.0: release-2.0.rst
+.. _Logic column layouts: logic-column-layouts.rst
+.. _Release 2.1: release-2.1.rst
 .. _Spare cells and port 1 ties: spare-cells.rst
 .. _Registered read select: registered-read-select.rst

@@ -11,62 +11,63 @@ alone.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed layout of release 2.0 at the fixed outline (`make picture`): the logic column at the west end,
-four columns of two SRAM macros, and the central band between the macro rows.
+The routed layout of release 2.1 at the fixed outline (`make picture`): the point buffer and index columns
+west of the logic column in the middle of the strip, the four banks east of it, and the band between the
+macro rows.
 
 ![Spare cell clusters](doc/images/spare_cells.png)
 
 The same layout with the seven spare cell clusters in green: three up the logic column and one in the band
 under each macro column.
 
-**Release 2.0. Status: not signed off.** Release 2.0 takes release 1.5's track cycle budget into the RTL, registers the
-read select, adds spare cells and lays the block out again from synthesis in the same outline. A clean
-rebuild of commit 05d1ded from a fresh clone, beside the specification's locked limits, gives **SIGNOFF PASS
-at both grades** (and with the release bars at 80 MHz), and a rebuild of commit c8341ec on another machine gives the
-same figures with the release bars at both grades (run record *Release 2.0*); the sign-off command's every check
-passes, the setup, power and interrupt goals of both grade files among them. The block is still not signed
-off as a whole, because two of the project's own checks fail and stay open as pending rows: the routed
-utilization is 48.90% against the floorplan check's bound of 46.00% (the new placement crowds the central
-band), and the RC correlation of requirement 6 misses as in every release. Later commits change only
-records, documents and the mutant proofs' harness, which neither the build nor the sign-off reads.
+**Release 2.1. Status: not signed off.** Release 2.1 lays release 2.0's netlist out again with the logic
+column at the centre of the strip, the end columns flush with the core edges, the point buffer mirrored and
+the units placed by region. A clean rebuild of commit 0d55ee4 from a fresh clone, beside the specification's
+locked limits and bench, gives {VERDICT} (run record *Release 2.1*). The routed utilization is 45.98%, within
+the floorplan check's bound of 46.00% (release 2.0: 48.90%), and the global route's overflow is 2,780 tracks
+(release 2.0: 7,141). The block is still not signed off as a whole, because the RC correlation of
+requirement 6 misses its wire delay limits, as in every release (its setup gap is now met), and the global
+route overflow stays above release 1.4's 752 tracks. Later commits change only records, documents, the pin
+table's script and make targets that the build does not run.
 
 ## Targets and results
 
-Figures come from the release 2.0 run (*Release 2.0*, `runs/signoff.csv`, commit 05d1ded). The 100 MHz
+Figures come from the release 2.1 run (*Release 2.1*, `runs/signoff.csv`, commit 0d55ee4). The 100 MHz
 grade keeps every target of the specification but the core period. The power, setup and interrupt bounds
 are the implementation's own goals, set in both grade files.
 
-| Target | Specification (80 MHz) | Release 2.0 at 80 MHz | 100 MHz grade | Release 2.0 at 100 MHz |
+| Target | Specification (80 MHz) | Release 2.1 at 80 MHz | 100 MHz grade | Release 2.1 at 100 MHz |
 |---|---|---|---|---|
-| Core clock, setup at ss | 12.5 ns, 0.4 ns uncertainty, 5% OCV; goal +2.5 ns | +2.808 ns (release 1.4: +2.795); tt +5.005, ff +5.115 | 10.0 ns; goal +0.25 ns | +0.308 ns (release 1.4: +0.295, 1.5: +0.136); tt +3.235, ff +3.729 |
+| Core clock, setup at ss | 12.5 ns, 0.4 ns uncertainty, 5% OCV; goal +2.5 ns | +2.985 ns (release 2.0: +2.808); tt +4.995, ff +5.133 | 10.0 ns; goal +0.25 ns | {S100} (release 2.0: +0.308); {TTFF100} |
 | Fabric clock, setup | 20 ns, 0.6 ns uncertainty | met at every corner | the same | met |
-| Hold at ss and ff | met, 0.05 ns uncertainty | +0.098 ns worst (ff) | the same | +0.098 ns |
-| Shift mode (20 MHz) | met | setup +4.184 ns at ss | the same | setup +1.684 ns at ss |
-| Power on the workload | at most 95 mW (own goal) | 91.3 mW (release 1.4: 88.9), of which 64 mW is the 8 mW per macro taken | at most 102 mW | 96.9 mW (release 1.4: 94.0) |
-| Track at ITER_LIMIT 31 | the guidance loop's 1 ms; interrupt within 80,000 cycles (goal) | `TRACK_BUDGET` 79,995: interrupt 79,561 cycles after the frame (0.995 ms); without a budget 88,084 cycles (1.101 ms, `make perf-limit`) | `TRACK_BUDGET` 99,993; within 100,000 cycles | limit stop after 31 iterations, 88,084 cycles (0.881 ms) |
-| Point interval, iteration, 20 iterations | 5 cycles; 3,000; 60,000 | 5; 2,841; 56,833 | the same | 5; 2,841; 56,834 |
+| Hold at ss and ff | met, 0.05 ns uncertainty | +0.094 ns worst (ff) | the same | {H100} |
+| Shift mode (20 MHz) | met | setup +3.887 ns at ss | the same | {SH100} |
+| Power on the workload | at most 95 mW (own goal) | 88.9 mW (release 2.0: 91.3), of which 64 mW is the 8 mW per macro taken | at most 102 mW | {P100} mW (release 2.0: 96.9) |
+| Track at ITER_LIMIT 31 | the guidance loop's 1 ms; interrupt within 80,000 cycles (goal) | `TRACK_BUDGET` 79,995: interrupt 79,561 cycles after the frame (0.995 ms); without a budget 88,084 cycles (1.101 ms, `make perf-limit`) | `TRACK_BUDGET` 99,993; within 100,000 cycles | {IRQ100} |
+| Point interval, iteration, 20 iterations | 5 cycles; 3,000; 60,000 | 5; 2,841; 56,833 | the same | {BENCH100} |
 | Size | at most 76,000 cells by the limits | 35,037 cells synthesized | the same | same layout |
-| Outline | 3:1 strip, 45% utilization routed (within a point) | die 3,185.50 x 1,074.40 um; 44.99% placed; **48.90% routed (open)** | the same | same layout |
-| Spare cells | a cluster within 300 um of every unit and band segment | 7 clusters, 63 flip-flops and 175 gates, 3,354 um2; farthest 186 um | the same | same layout |
-| Static IR drop | 2% per rail, met5 strap ends as sources, 8 mW a macro | 0.34% (6.06 mV) | at the grade's own workload | 0.40% (7.13 mV) |
+| Outline | 3:1 strip, 45% utilization routed (within a point) | die 3,185.50 x 1,074.40 um; 43.34% placed; 45.98% routed | the same | same layout |
+| Spare cells | a cluster within 300 um of every unit and band segment | 7 clusters, 63 flip-flops and 175 gates, 3,354 um2; farthest 252 um | the same | same layout |
+| Static IR drop | 2% per rail, met5 strap ends as sources, 8 mW a macro | 0.38% (6.9 mV) | at the grade's own workload | {IR100} |
 | Scan | 8 chains within two flip-flops | 7 x 731 and 1 x 730 flip-flops, 16 lockup latches; shift simulation of the final netlist passes | the same | same layout |
-| Clock tree | port registers near the mean arrival | core 5.86 ns mean insertion at ss, 0.40 ns skew; port registers within 0.098 ns of the mean | the same | passes |
+| Clock tree | port registers near the mean arrival | core 4.01 ns mean insertion at ss (release 2.0: 5.86); port registers within 0.194 ns of the mean | the same | passes |
 | Electrical | Liberty's and the SDC's limits | met; the macros' 0.04 ns address limit is held to 1.5 ns as listed macro pins | the same | met |
-| Bench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 12 runs pass (budget phases in 5); 100% lines, 99.26% branches; 27 of 30 and 19 of 20 by the design's bench | bench at 10 ns | 12 runs pass at 10 ns; 27 of 30 and 19 of 20 |
+| Bench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 100% lines, 99.26% branches; 27 of 30 and 20 of 20 by the design's bench | bench at 10 ns | {MUT100} |
 | Gate-level simulation, equivalence, structure, crossings | pass | pass | the same | pass |
-| RC correlation after global route (requirement 6) | 10% median, 25% 95th percentile, 0.3 ns WNS gap | 12.8% median, 56.6% 95th percentile, -0.772 ns gap: **fail (open)** | the same | same layout |
-| Stage margins against extraction (requirement 7) | no loss above each stage's margin | pass (worst 0.496 ns against 0.8 ns at the global route) | the same | same layout |
+| RC correlation after global route (requirement 6) | 10% median, 25% 95th percentile, 0.3 ns WNS gap | 13.3% median, 40.3% 95th percentile: **fail (open)**; WNS gap +0.003 ns, met | the same | same layout |
+| Stage margins against extraction (requirement 7) | no loss above each stage's margin | pass (worst 0.367 ns against 0.5 ns at the global route) | the same | same layout |
 | Routing, antennas, LVS, DRC | clean | clean | the same | clean |
 | Hand-off views | GDS, LEF, Liberty ss/tt/ff, netlist, SPEF, SDC | built and checked (`make views`) | | |
 
 Figures through the SRAM macros rest on their typical-only timing view and are estimates, and so does the
 power, since the macros carry no power model beyond their clock pins.
 
-![Global route congestion](runs/images/congestion_release_2_0.png)
+![Global route congestion](runs/images/congestion_release_2_1.png)
 
-Global route overflow of release 2.0 (`make congestion-map`): the macros in grey, overflowed gcells in
-yellow to red, 3,416 edges and 7,350 tracks over capacity in the band under the first two macro columns, where
-the placer draws the solver. Release 1.4's global route overflowed by 752 tracks
+Global route overflow of release 2.1 (`make congestion-map`): the macros in grey, overflowed gcells in yellow
+to red, 1,343 edges and 2,031 tracks over capacity on the final global route, at the logic column's mouths
+and in its north part. Release 2.0's overflowed in the band under the first two macro columns
+(`runs/images/congestion_release_2_0.png`), release 1.4's by 752 tracks
 (`runs/images/congestion_release_1_4.png`).
 
 ## What is closed and what is open
@@ -94,31 +95,39 @@ adds release 1.5's budget phases to it unchanged, and its generated budget cases
 that the budget stops with its count above 2^16, which catches a mutant of the count's top bit that the
 100 MHz grade's own budget never reaches.
 
+Release 2.1 moves the logic column to the centre of the strip, between the index column and the banks,
+with the end macro columns flush with the core edges (17,062 um2 more rows), the point buffer's macros
+mirrored so that their port 0 side pins face the channel, and the units placed by region: the floorplan sets
+the regions from the synthesized netlist's unit names, the placer holds the units in them, and the floorplan
+check reports each unit's share in its region (96.8% for the search, 99.8% or more for every other judged
+unit on the release). The
+routed utilization is 45.98%, within the bound, the clock tree has 10.9 levels and 4.01 ns of mean insertion
+(release 2.0: 14.4 and 5.86 ns), hold repair adds 164 buffers (777), and the global route's setup estimate is
+within 0.003 ns of extraction (release 2.0: -0.772 ns). The cut plan, the placement report of the index entry
+and pose paths, and the clock measurements are in the specification's section Floorplan and the run records
+*Logic column layouts* and *Release 2.1*.
+
 Open:
 
-- **Routed utilization** (own floorplan check, pending row `check_floorplan_routed`): 48.90% of the free
-  core, 456,080 um2 of cells, against the bound of 46.00% (one point over the 45% target); release 1.4
-  routed 45.99%. The RTL and the spare cells add no more than was planned (1,469 and 3,354 um2), but from an empty
-  start the placer draws the release 2.0 netlist with the register block and the transform in the logic
-  column and the solver in the band, whose global route then overflows by about 7,000 tracks. Repair of the
-  detoured nets, a clock tree with smaller leaves and hold repair between them add 22,337 um2 over release
-  1.4's growth, and the clock tree and global route keep 0.8 ns of setup margin, 0.6 points of it, for the
-  100 MHz goal. Six attempts on the placement are recorded (*Area ledger*); none kept release 1.4's
-  arrangement with a routable band. The outline is fixed, so the die stays as it is.
-- **Requirement 6** (RC correlation, pending row `rc_correlation`): 12.8% median and 56.6% 95th percentile
-  wire delay error against limits of 10% and 25%, and the WNS gap, met in release 1.4 (-0.061 ns), misses at
-  -0.772 ns against 0.3 ns. The global route's detours in the overflowed band are estimated far longer than
-  the routed wire. Five attempts on earlier releases are recorded (*Forecast of extraction*); none was made
-  for this release, whose cause is the placement above.
-- The clock tree has 14.4 levels on average and 17 at most, and 5.86 ns of insertion at ss (release 1.4:
-  13 and 5.1 ns). It was not reduced.
-- Mutants: survivors 21, 23 and 30 are proved harmless by model checking (`make mutant-formal`, run on this
-  RTL), which the sign-off command does not read. Survivor 97 (the configuration block's write condition) is
-  caught only by the extra bench of a core reset after a register write, which the release bars do not
-  count. The equivalence checker's mutant proofs (`make mutant-proofs`) end without an answer on all three
-  (*Mutant proofs*).
-- The SRAMs' port 1 address pins: 22 of them lie beyond the reach of their macro's own tie cell and keep the
-  shared tie net, with slews up to 0.24 ns at ss; they are listed as macro pins.
+- **Global route overflow**: 2,780 tracks on the first global route (release 2.0: 7,141), against release
+  1.4's 752. Every layout tried keeps a hot spot at one of the logic column's mouths: the column's units fill
+  three quarters of its rows, the logic that spills into the east band puts 719 nets across the column's
+  east edge against the band's 718 tracks, and the west edge carries 604 (the pose and the intake's
+  configuration cannot leave it). Nine layouts are recorded (*Logic column layouts*).
+- **Requirement 6** (RC correlation, pending row `rc_correlation`): 13.3% median and 40.3% 95th percentile
+  wire delay error against limits of 10% and 25%; the WNS gap is met at +0.003 ns (release 2.0: -0.772 ns).
+  Five attempts on earlier releases are recorded (*Forecast of extraction*); none was made for this release.
+- The routed utilization is within the bound by 156 um2 only; builds that differ in one stage margin spread
+  over 1,900 um2, so a later addition must be paid for (specification, section Area ledger).
+- The cut plan's west edge of the logic column is planned at 606 nets, over its share of two thirds of the
+  band's 718 tracks, and the east edge measures 719 at global route against 405 planned.
+- Mutants: survivors 21, 23 and 30 are proved harmless by model checking (`make mutant-formal`, run on release
+  2.0's RTL, which release 2.1 keeps), which the sign-off command does not read. Survivor 97 is caught only by
+  the extra bench of a core reset after a register write. The equivalence checker's mutant proofs end without
+  an answer on all three (*Mutant proofs*).
+- The SRAMs' port 1 address pins beyond the reach of their macro's own tie cell keep the shared tie net
+  (60 of the 88 port 1 pins, against 22 in release 2.0, by the detailed placement stage's log); they are
+  listed as macro pins. Why the new floorplan leaves more of them beyond reach was not analysed.
 - The global route stage repairs hold on the fast corner's rules, under which the slow corner also reads the
   fast corner's wires, so the setup that hold buffers take there is read optimistically until the ECO stage
   repairs on extraction (*Forecast of extraction*).
@@ -149,6 +158,7 @@ What the sign-off's own notes leave short of a full check, on the release run:
 | 1.4 | power recovery at both grades | 00d4e9b |
 | 1.5 | the track cycle budget as a functional ECO on release 1.4's database | 589342f |
 | 2.0 | the budget in the RTL, registered read select, spare cells, a new layout from synthesis | 05d1ded |
+| 2.1 | the logic column at the centre of the strip, units placed by region, flush end columns | 0d55ee4 |
 
 Each commit rebuilds its release from a clean checkout with `make signoff`; each release's run record in
 `runs/` names its build and figures.
