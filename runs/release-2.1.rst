@@ -5,7 +5,7 @@ Release 2.1 was built from a fresh clone of commit 0d55ee4 with an empty build f
 specification's locked limits and bench so that the sign-off compares them. ``make gds`` rebuilt every stage
 from the technology set-up to GDS (4 layout threads) in about 10 minutes. ``signoff run
 signoff/kearney_icp.toml --record`` then signed it off at 80 MHz (25.6 minutes, at most 7.4 GB), and ``signoff
-run signoff/kearney_icp.toml -D grade=100 --record`` at the 100 MHz grade. The release runs,
+run signoff/kearney_icp.toml -D grade=100 --record`` at the 100 MHz grade (20.7 minutes). The release runs,
 ``signoff run signoff/kearney_icp.toml --release`` and the same with ``-D grade=100``, ran on the same build,
 each with its own output folder, against those records. The project's own checks ran on the same build
 (``make xcheck scan-shift-final check-floorplan check-floorplan-routed clocks rc-correlation stage-margins
@@ -41,7 +41,24 @@ At 80 MHz, with ``--record``:
             excepted_endpoints=3116 max_delays_ns=12.5
    SIGNOFF PASS kearney_icp-80: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-{GRADE100}
+At 100 MHz, with ``--record``:
+
+.. code-block:: none
+
+   PASS  slack        setup/func/ss_100C_1v60  0.48459 ns, u_control.busy_q to u_voxel_index.u_ram_0.u_cg_macro GATE
+                      setup/func/tt +3.2406, ff +3.7237; hold ff +0.093567 ns; setup/shift/ss +1.3867 ns
+   PASS  ir           drop/VPWR 0.45611 % (8.21 mV), drop/VGND 0.39278 % (7.07 mV)
+   PASS  mutants      all 27 of 30, control 20 of 20
+   figures: bench_point_interval_cycles=5 bench_iteration_cycles=2841 bench_pose_latency_cycles=56834
+            bench_budget_irq_cycles=88084 synth_cells=35037 die_area_um2=3.4225e+06 core_area_um2=3.3319e+06
+            cell_area_um2=4.2104e+05 wire_length_um=2.4177e+06 power_mw=93.997 period_ns=10
+            setup_slack_ns=0.48459 hold_slack_ns=0.093567 timed_endpoints=26555 exceptions=8
+            excepted_endpoints=3116 max_delays_ns=10
+   SIGNOFF PASS kearney_icp-100: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+At 100 MHz the budget figure is the limit stop after 31 iterations (88,084 cycles, 0.881 ms), since the
+grade's own budget of 99,993 cycles is never reached; ``make perf-limit`` gives 88,084 cycles at 12.5 and at
+10 ns.
 
 {RELEASE_RUNS}
 
@@ -91,19 +108,19 @@ Figures
    * - Setup at ss, 100 MHz (goal +0.25 ns)
      - +0.295 ns
      - +0.308 ns
-     - {S100}
+     - +0.485 ns
    * - Power, 80 / 100 MHz (goals 95 / 102 mW)
      - 88.95 / 94.01 mW
      - 91.3 / 96.9 mW
-     - 88.91 / {P100} mW
+     - 88.91 / 94.00 mW
    * - Static drop on VPWR, 80 / 100 MHz
      - 0.41% / 0.48%
      - 0.34% / 0.40%
-     - 0.38% / {IR100}
+     - 0.38% / 0.46%
    * - Interrupt after the frame with the budget, 80 / 100 MHz (goals 80,000 / 100,000)
      -
      - 79,561 / 88,084 cycles
-     - 79,561 / {IRQ100} cycles
+     - 79,561 / 88,084 cycles
 
 The floorplan check on the routed database: 436,724 um2 of cells, 45.98%; the logic column 312.34 um wide
 (x 1,436.58 to 1,748.92 um) and the band 219.56 um high; each judged unit's share of its cells in its region

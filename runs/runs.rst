@@ -616,8 +616,8 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - 45.77% routed
      - working tree after 1bc4a6e
    * - `Release 2.1`_ (J)
-     - clean clone, the clock tree at 0.8 ns and the global route at 0.5 ns; SIGNOFF PASS at 80 MHz{J100ROW}
-     - +2.985 at 12.5 ns{J100SLACK} (sign-off ss); 88.9 mW at 80 MHz
+     - clean clone, the clock tree at 0.8 ns and the global route at 0.5 ns; SIGNOFF PASS at 80 MHz and 100 MHz
+     - +2.985 at 12.5 ns, +0.485 at 10 ns (sign-off ss); 88.9 and 94.0 mW
      - 0 / 0
      - +0.094
      - 2,780 tracks

@@ -23,7 +23,7 @@ under each macro column.
 **Release 2.1. Status: not signed off.** Release 2.1 lays release 2.0's netlist out again with the logic
 column at the centre of the strip, the end columns flush with the core edges, the point buffer mirrored and
 the units placed by region. A clean rebuild of commit 0d55ee4 from a fresh clone, beside the specification's
-locked limits and bench, gives {VERDICT} (run record *Release 2.1*). The routed utilization is 45.98%, within
+locked limits and bench, gives **SIGNOFF PASS at both grades** (run record *Release 2.1*; the release runs are below there). The routed utilization is 45.98%, within
 the floorplan check's bound of 46.00% (release 2.0: 48.90%), and the global route's overflow is 2,780 tracks
 (release 2.0: 7,141). The block is still not signed off as a whole, because the RC correlation of
 requirement 6 misses its wire delay limits, as in every release (its setup gap is now met), and the global
@@ -38,21 +38,21 @@ are the implementation's own goals, set in both grade files.
 
 | Target | Specification (80 MHz) | Release 2.1 at 80 MHz | 100 MHz grade | Release 2.1 at 100 MHz |
 |---|---|---|---|---|
-| Core clock, setup at ss | 12.5 ns, 0.4 ns uncertainty, 5% OCV; goal +2.5 ns | +2.985 ns (release 2.0: +2.808); tt +4.995, ff +5.133 | 10.0 ns; goal +0.25 ns | {S100} (release 2.0: +0.308); {TTFF100} |
+| Core clock, setup at ss | 12.5 ns, 0.4 ns uncertainty, 5% OCV; goal +2.5 ns | +2.985 ns (release 2.0: +2.808); tt +4.995, ff +5.133 | 10.0 ns; goal +0.25 ns | +0.485 ns (release 2.0: +0.308); tt +3.241, ff +3.724 |
 | Fabric clock, setup | 20 ns, 0.6 ns uncertainty | met at every corner | the same | met |
-| Hold at ss and ff | met, 0.05 ns uncertainty | +0.094 ns worst (ff) | the same | {H100} |
-| Shift mode (20 MHz) | met | setup +3.887 ns at ss | the same | {SH100} |
-| Power on the workload | at most 95 mW (own goal) | 88.9 mW (release 2.0: 91.3), of which 64 mW is the 8 mW per macro taken | at most 102 mW | {P100} mW (release 2.0: 96.9) |
-| Track at ITER_LIMIT 31 | the guidance loop's 1 ms; interrupt within 80,000 cycles (goal) | `TRACK_BUDGET` 79,995: interrupt 79,561 cycles after the frame (0.995 ms); without a budget 88,084 cycles (1.101 ms, `make perf-limit`) | `TRACK_BUDGET` 99,993; within 100,000 cycles | {IRQ100} |
-| Point interval, iteration, 20 iterations | 5 cycles; 3,000; 60,000 | 5; 2,841; 56,833 | the same | {BENCH100} |
+| Hold at ss and ff | met, 0.05 ns uncertainty | +0.094 ns worst (ff) | the same | +0.094 ns |
+| Shift mode (20 MHz) | met | setup +3.887 ns at ss | the same | setup +1.387 ns at ss |
+| Power on the workload | at most 95 mW (own goal) | 88.9 mW (release 2.0: 91.3), of which 64 mW is the 8 mW per macro taken | at most 102 mW | 94.0 mW (release 2.0: 96.9) |
+| Track at ITER_LIMIT 31 | the guidance loop's 1 ms; interrupt within 80,000 cycles (goal) | `TRACK_BUDGET` 79,995: interrupt 79,561 cycles after the frame (0.995 ms); without a budget 88,084 cycles (1.101 ms, `make perf-limit`) | `TRACK_BUDGET` 99,993; within 100,000 cycles | limit stop after 31 iterations, 88,084 cycles (0.881 ms) |
+| Point interval, iteration, 20 iterations | 5 cycles; 3,000; 60,000 | 5; 2,841; 56,833 | the same | 5; 2,841; 56,834 |
 | Size | at most 76,000 cells by the limits | 35,037 cells synthesized | the same | same layout |
 | Outline | 3:1 strip, 45% utilization routed (within a point) | die 3,185.50 x 1,074.40 um; 43.34% placed; 45.98% routed | the same | same layout |
 | Spare cells | a cluster within 300 um of every unit and band segment | 7 clusters, 63 flip-flops and 175 gates, 3,354 um2; farthest 252 um | the same | same layout |
-| Static IR drop | 2% per rail, met5 strap ends as sources, 8 mW a macro | 0.38% (6.9 mV) | at the grade's own workload | {IR100} |
+| Static IR drop | 2% per rail, met5 strap ends as sources, 8 mW a macro | 0.38% (6.9 mV) | at the grade's own workload | 0.46% (8.21 mV) |
 | Scan | 8 chains within two flip-flops | 7 x 731 and 1 x 730 flip-flops, 16 lockup latches; shift simulation of the final netlist passes | the same | same layout |
 | Clock tree | port registers near the mean arrival | core 4.01 ns mean insertion at ss (release 2.0: 5.86); port registers within 0.194 ns of the mean | the same | passes |
 | Electrical | Liberty's and the SDC's limits | met; the macros' 0.04 ns address limit is held to 1.5 ns as listed macro pins | the same | met |
-| Bench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 100% lines, 99.26% branches; 27 of 30 and 20 of 20 by the design's bench | bench at 10 ns | {MUT100} |
+| Bench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 100% lines, 99.26% branches; 27 of 30 and 20 of 20 by the design's bench | bench at 10 ns | 12 runs pass at 10 ns; 27 of 30 and 20 of 20 |
 | Gate-level simulation, equivalence, structure, crossings | pass | pass | the same | pass |
 | RC correlation after global route (requirement 6) | 10% median, 25% 95th percentile, 0.3 ns WNS gap | 13.3% median, 40.3% 95th percentile: **fail (open)**; WNS gap +0.003 ns, met | the same | same layout |
 | Stage margins against extraction (requirement 7) | no loss above each stage's margin | pass (worst 0.367 ns against 0.5 ns at the global route) | the same | same layout |
