@@ -60,7 +60,16 @@ At 100 MHz the budget figure is the limit stop after 31 iterations (88,084 cycle
 grade's own budget of 99,993 cycles is never reached; ``make perf-limit`` gives 88,084 cycles at 12.5 and at
 10 ns.
 
-{RELEASE_RUNS}
+The release runs, with the release bars, on the same build, each in its own output folder:
+
+.. code-block:: none
+
+   signoff run signoff/kearney_icp.toml --release --out .../release80                     (19.1 minutes)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS kearney_icp-80: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+{RELEASE100}
 
 Figures
 -------

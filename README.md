@@ -132,9 +132,9 @@ Open:
   fast corner's wires, so the setup that hold buffers take there is read optimistically until the ECO stage
   repairs on extraction (*Forecast of extraction*).
 
-What the sign-off's own notes leave short of a full check, on the release run:
+What the sign-off's own notes leave short of a full check, on release 2.1's record runs:
 
-- rtl: not a full proof; 462 of 17,868 compare points rest on 20,000 random cycles (`u_accumulator.cross_q`
+- rtl: not a full proof; 514 of 17,868 compare points at 80 MHz (463 at 100 MHz) rest on 20,000 random cycles (`u_accumulator.cross_q`
   bits among them). Equivalence of the synthesized and final netlists is a full proof.
 - Timing through the SRAM macros uses their typical-only view at every corner, and the macros' power is the
   8 mW each that the requirements take plus their Liberty's clock-pin power, so power and IR drop are
