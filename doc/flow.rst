@@ -108,7 +108,7 @@ logic region reach into the band on either side of the column. The layout tool's
 floorplan gave its behaviour:
 
 - The global placer keeps a region's members in its boxes and closes every region to cells of no region
-  (its GPL-9040 note), which must find rows outside all of them; a region fuller than its target density
+  (its note says so), which must find rows outside all of them; a region fuller than its target density
   stops it. So every cell that placement starts with joins a region: a cell of the top (inverters and ties
   between units) joins the region whose units its nets reach most, and the regions stop 20 um
   (``region_port_margin``) from the core edges where ports enter, for the buffers that the placer puts on

@@ -36,7 +36,10 @@ Builds
      - 455,202
      - routed 456,080 um2 (48.90% of its free core), sign-off +0.308 ns at 10 ns
    * - A
-     - the column alone, density 0.85, margins 0.8 ns
+     - the column alone, density 0.85, margins 0.8 ns; its first trial, L1, kept the regions after global
+       placement and stopped at the legalizer's check (8,589 cells of no region inside regions, the taps
+       among them), left 2.4% of the solver's cells outside its region, and ended chain 7 at the core reset
+       synchronizer
      - stopped
      - (0.984 at the tree)
      -
