@@ -69,7 +69,12 @@ The release runs, with the release bars, on the same build, each in its own outp
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS kearney_icp-80: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-{RELEASE100}
+   signoff run signoff/kearney_icp.toml -D grade=100 --release --out .../release100      (about 21 minutes)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS kearney_icp-100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+CI (``.ci/run``) passes on clean clones of commits 32d17f0 and e7edb82.
 
 Figures
 -------

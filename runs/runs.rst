@@ -616,7 +616,7 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - 45.77% routed
      - working tree after 1bc4a6e
    * - `Release 2.1`_ (J)
-     - clean clone, the clock tree at 0.8 ns and the global route at 0.5 ns; SIGNOFF PASS at 80 MHz and 100 MHz
+     - clean clone, the clock tree at 0.8 ns and the global route at 0.5 ns; SIGNOFF PASS at 80 and 100 MHz, release runs record 19 of 19 at each
      - +2.985 at 12.5 ns, +0.485 at 10 ns (sign-off ss); 88.9 and 94.0 mW
      - 0 / 0
      - +0.094

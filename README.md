@@ -23,7 +23,7 @@ under each macro column.
 **Release 2.1. Status: not signed off.** Release 2.1 lays release 2.0's netlist out again with the logic
 column at the centre of the strip, the end columns flush with the core edges, the point buffer mirrored and
 the units placed by region. A clean rebuild of commit 0d55ee4 from a fresh clone, beside the specification's
-locked limits and bench, gives **SIGNOFF PASS at both grades** (run record *Release 2.1*; the release runs are below there). The routed utilization is 45.98%, within
+locked limits and bench, gives **SIGNOFF PASS at both grades, with the release bars at each** (run record *Release 2.1*). The routed utilization is 45.98%, within
 the floorplan check's bound of 46.00% (release 2.0: 48.90%), and the global route's overflow is 2,780 tracks
 (release 2.0: 7,141). The block is still not signed off as a whole, because the RC correlation of
 requirement 6 misses its wire delay limits, as in every release (its setup gap is now met), and the global
