@@ -111,8 +111,8 @@ their ``+test=`` argument.
        overwrites the point buffer from address 0, so later iterations match a mixture of two frames, and the
        writes collide with the tracker's reads. No error is reported.
      - serious
-     - ``depth_ready`` is low from the end of a tracked frame until the track ends. The one or two pixels
-       taken before it falls are held and processed after the track.
+     - ``depth_ready`` is low from the end of a tracked frame until the track ends. At most one pixel is
+       taken before it falls, and it is held and processed after the track.
      - ``workload`` (second frame sent during the first frame's track)
    * - SR-2
      - A one-cycle fabric reset while the core serves read A clears ``req``. The master starts read B at

@@ -480,7 +480,7 @@ Firmware
 --------
 
 1. After a reset of either domain, wait until ``LINK.CORE_READY`` is set before a core register or table is
-   accessed.
+   accessed. After a core reset, wait 5 ``fabric_clk`` cycles before polling.
 2. With ``CTRL`` clear, load the voxel index and model banks, and program the intrinsics, frame size,
    stride, depth range, gate and solver parameters, the track budget, and an initial pose.
 3. Set ``IRQ_ENABLE.POSE_DONE``, then ``CTRL.INTAKE_EN`` and ``CTRL.TRACK_EN``.

@@ -116,11 +116,13 @@ Depth stream
 
 A pixel is transferred on a rising edge of ``core_clk`` at which ``depth_valid`` and ``depth_ready`` are both
 high. ``depth_data``, ``depth_flags``, ``depth_sof`` and ``depth_eol`` are qualified by ``depth_valid``.
-The receiver may hold ``depth_valid`` low between any two pixels.
+The receiver may hold ``depth_valid`` low between any two pixels. It may also drop ``depth_valid`` before the
+pixel is taken, and that pixel is then not transferred.
 
 Pixels are counted by column and line. ``depth_sof`` marks pixel (0, 0) of a frame and always restarts both
 counters. ``depth_eol`` marks the last pixel of a line. The next pixel is column 0 of the next line. A frame
-ends with the ``depth_eol`` of line ``FRAME.LAST_LINE``. Columns past 1023 are dropped.
+ends with the ``depth_eol`` of line ``FRAME.LAST_LINE``. Columns past 1023 are dropped, but their ``depth_eol``
+still ends the line.
 
 .. list-table::
    :header-rows: 1
@@ -137,19 +139,24 @@ ends with the ``depth_eol`` of line ``FRAME.LAST_LINE``. Columns past 1023 are d
    * - More than 512 points in a frame
      - The first 512 are kept, the rest are dropped, ``EVENTS.OVERFLOW`` is set
    * - A frame ends while ``CTRL.TRACK_EN`` is set
-     - Tracking starts. ``depth_ready`` is low from the second rising edge after the transfer that ended the
-       frame at the latest, and stays low until the track has ended. Up to two pixels transferred after the
-       frame's last pixel are held and are processed, in order, as the first pixels after the track. A
-       ``depth_sof`` among them starts the next frame as usual
+     - Tracking starts. ``depth_ready`` is low at every rising edge from the second after the transfer that
+       ended the frame until the track has ended, so at most one more pixel is transferred. It is held and
+       processed as the first pixel after the track, and a ``depth_sof`` on it starts the next frame as
+       usual. ``depth_ready`` rises on the first edge after the edge that writes the result registers,
+       unless the held pixel ends a tracked frame
    * - A frame ends while ``CTRL.TRACK_EN`` is clear
      - The frame is kept in the point buffer, and the next frame overwrites it
    * - ``CTRL.INTAKE_EN`` clear
      - ``depth_ready`` is high and every pixel is dropped. Clearing it abandons a frame in progress with no
-       event, and any pixel held for the next frame
+       event, and any pixel held for the next frame. Cleared during a track, it raises ``depth_ready`` on the
+       ``core_clk`` edge after the one that writes ``CTRL``, and set again during the same track, it lowers
+       ``depth_ready`` in the same way until the track ends
    * - ``core_rst_n`` asserted
      - ``depth_ready`` is low from the assertion until the second ``core_clk`` rising edge after the reset
        synchronizer releases the core logic, or after the release of ``core_rst_n`` itself while
        ``scan_mode`` is 1
+
+Otherwise ``depth_ready`` is high.
 
 A pixel is valid when ``depth_flags`` is 0, ``depth_data[15]`` is 0, and ``DEPTH.MIN`` <= ``depth_data`` <=
 ``DEPTH.MAX``. Valid pixels on the sampling grid (``STRIDE``) become points, numbered from 0 in the order of
@@ -221,7 +228,9 @@ others core side).
      - ``LINK``
      - RO
      - 0x00000002
-     - [0] ``CORE_READY``: the core side is out of reset and the crossing is idle-synchronized.
+     - [0] ``CORE_READY``: the core side is out of reset and the crossing is idle-synchronized. After
+       ``core_rst_n`` is asserted it reads 1 until the reset has crossed, through two synchronizer stages and
+       the link state, and clears within 4 ``fabric_clk`` cycles.
        [1] ``FLUSH``: the reset handshake of the crossing is in progress. The handshake starts with the
        fabric reset, so ``FLUSH`` reads 1 after it. It clears within 3 ``fabric_clk`` cycles if the core side
        is in reset
@@ -235,10 +244,14 @@ others core side).
      - RO
      - 0
      - [0] ``BUSY``: a track is running. It is set at most 12 ``core_clk`` cycles after the transfer
-       that ends a tracked frame. [1] ``IN_FRAME``: the intake is inside a frame.
+       that ends a tracked frame, counted as for ``PERF_TRACK``, and clears on the edge that writes the
+       result registers. [1] ``IN_FRAME``: the intake is inside a frame.
        [12:8] ``ITERATION``: index of the running iteration, or of the last iteration run while no track
-       runs. [25:16] ``POINTS``: points of the last frame
-       that ended (0 to 512)
+       runs. It steps on the edge that ends the solve, so it reads the next iteration's index from that
+       iteration's first cycle. [25:16] ``POINTS``: points of the last frame that ended (0 to 512).
+       ``IN_FRAME``, ``POINTS`` and the events ``SHORT_FRAME`` and ``OVERFLOW`` reflect a pixel within 8
+       ``core_clk`` cycles of its transfer (``IN_FRAME`` after 1, the events after 2, ``POINTS`` after 6),
+       or of its processing if it was held
    * - 0x0018
      - ``EVENTS``
      - W1C
@@ -260,7 +273,8 @@ others core side).
      - RO
      - 0
      - [7:0] Longest interval, in ``core_clk`` cycles, between two points issued to the search in one
-       iteration of the last track
+       iteration of the last track. ``PERF_POINT``, ``PERF_ITER`` and ``PERF_TRACK`` are written with the
+       result registers, and keep the previous track's values while a track runs
    * - 0x0028
      - ``PERF_ITER``
      - RO
@@ -271,7 +285,8 @@ others core side).
      - ``PERF_TRACK``
      - RO
      - 0
-     - [19:0] Cycles of ``core_clk`` from the transfer that ended the frame to the end of the last track
+     - [19:0] Cycles of ``core_clk`` from the transfer that ended the frame to the end of the last track.
+       For a frame ended by a held pixel, counts start when that pixel is processed
    * - 0x0040
      - ``FRAME``
      - RW
@@ -447,7 +462,8 @@ Requests that meet
      - Stalled by ``depth_ready`` as stated under Depth stream. No pixel is lost
    * - Write to ``CTRL``, ``FRAME``, ``STRIDE``, ``DEPTH``, ``CENTER`` or ``FOCAL`` inside a frame
      - Takes effect at once. The points of that frame are undefined, so firmware changes them with
-       ``CTRL.INTAKE_EN`` clear
+       ``CTRL.INTAKE_EN`` clear. A write that changes only ``TRACK_EN`` leaves the points defined, and the
+       frame is tracked when ``TRACK_EN`` is set as its last pixel is processed
    * - Write to a tracking parameter while a track runs
      - Takes effect at once. The results of that track are undefined
    * - Write to ``TRACK_BUDGET`` while a track runs
@@ -498,7 +514,9 @@ Each domain can be reset alone. No port takes a transfer while the logic behind 
    * - First access after ``fabric_rst_n`` is released
      - A local register answers at once. A bridged access waits (``ahb_hreadyout`` low) until the crossing's
        reset handshake has confirmed that the core side has finished any earlier access, then completes
-       normally. If the core side is in reset, it ends instead with a two-cycle ERROR, which starts at the
-       latest at the third rising edge of ``fabric_clk`` after the release, and later accesses get ERROR until
-       ``LINK.CORE_READY`` is set. ``irq_pose_done`` shows the core's pending event again within 3
+       normally. With the core side up, ``LINK.CORE_READY`` is set, and the waiting access is taken, within
+       12 ``fabric_clk`` cycles of the release at the rated clocks, even with an access of the core half
+       still in progress. If the core side is in reset, it ends instead with a two-cycle ERROR, which starts
+       at the latest at the third rising edge of ``fabric_clk`` after the release, and later accesses get
+       ERROR until ``LINK.CORE_READY`` is set. ``irq_pose_done`` shows the core's pending event again within 3
        ``fabric_clk`` cycles

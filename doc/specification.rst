@@ -331,8 +331,9 @@ first point issued to the first point of the next iteration. That is ``5 (Np - 1
 from the last point to the end of the pass, one to start the solve, the solve, one to start the next
 iteration and 11 to its first point. The last iteration, counted to the cycle in which the track ends and
 the result registers are written, takes ``5 Np + S + 20`` cycles, or ``5 Np + 19`` when it stops with few
-pairs. The first point of a track is issued 19 cycles after the transfer that ends its frame. The
-performance registers of a track therefore read
+pairs. The first point of a track is issued 19 cycles after the transfer that ends its frame, counted as
+for ``PERF_TRACK`` (*Kearney-ICP interface*, section Register map). The performance registers of a track
+therefore read
 
 .. code-block:: none
 
@@ -685,7 +686,7 @@ Memories
      - 2,048 entries
    * - Model bank k
      - 1 per lane
-     - {VALID, 0, Z, Y, X}
+     - {VALID, unused, Z, Y, X}, the unused bit stored and read back
      - candidate k of each of 512 rows
 
 Only port 0 (read and write) of each macro is used. Port 1 is tied inactive and its clock is held low. Read data is valid after
