@@ -57,7 +57,7 @@ GDS_INPUTS = flow/gds.py $(BUILD)/9_final.def $(GDS_LEFS) $(GDS_CELLS)
 digest = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: long-paths clock-measures all tech tech-cases floorplan-cases floorplan-data-clock-case sram-wrapper sram-wrapper-cases reset-write reset-write-cases synth floorplan place detail cts groute route eco final gds ci equiv check-floorplan check-floorplan-cases clean \
+.PHONY: long-paths chain-crossings chain-crossings-final chain-crossings-cases clock-measures all tech tech-cases floorplan-cases floorplan-data-clock-case sram-wrapper sram-wrapper-cases reset-write reset-write-cases synth floorplan place detail cts groute route eco final gds ci equiv check-floorplan check-floorplan-cases clean \
 	clocks clock-cases reset-cases scan-shift-final check-floorplan-routed signoff signoff-100 check-tools \
 	model-check function early picture xcheck xcheck-cases scan-shift scan-shift-cases FORCE
 .DELETE_ON_ERROR:
@@ -294,6 +294,37 @@ function: $(BUILD)/grade_100/design.json
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/3_place.def
 
+# A hold and a setup check at every place where a scan chain passes between
+# the clocks, in the shift mode of each grade and in the layout constraints.
+chain_crossings = CHAIN_STAGE=$(1) CHAIN_MODE=$(2) CHAIN_SDC=$(3) \
+	$(call run_layout,chain_crossings_$(2)_$(1),flow/chain_crossings.tcl)
+
+chain-crossings: $(BUILD)/3_place.odb
+	$(call chain_crossings,3_place,shift,constraints/shift.sdc)
+	$(call chain_crossings,3_place,shift_100,constraints/shift_100.sdc)
+	$(call chain_crossings,3_place,layout,constraints/flow.sdc)
+
+# the same on the routed design, with the clocks' trees and the extraction
+# of each corner
+chain-crossings-final: $(BUILD)/9_final.odb
+	$(call chain_crossings,9_final,shift,constraints/shift.sdc)
+	$(call chain_crossings,9_final,shift_100,constraints/shift_100.sdc)
+	$(call chain_crossings,9_final,layout,constraints/flow.sdc)
+	grep -h 'scan_in\|scan_out\|corner' $(BUILD)/reports/chain_crossings_shift*_9_final.rpt
+
+# The functional mode's exceptions in the shift mode, with a hold false path
+# between the clocks, must fail every row.
+CHAIN_CASE = $(BUILD)/cases/chain_crossings
+
+chain-crossings-cases: $(BUILD)/3_place.odb
+	rm -rf $(CHAIN_CASE) && mkdir -p $(CHAIN_CASE)
+	sed -f tests/cases/constraints/shift_hold_false_path.sed constraints/$(DESIGN_TOP).sdc > $(CHAIN_CASE)/$(DESIGN_TOP).sdc
+	! cmp -s constraints/$(DESIGN_TOP).sdc $(CHAIN_CASE)/$(DESIGN_TOP).sdc
+	sed 's|constraints/$(DESIGN_TOP).sdc|$(CHAIN_CASE)/$(DESIGN_TOP).sdc|' constraints/shift.sdc > $(CHAIN_CASE)/shift.sdc
+	! cmp -s constraints/shift.sdc $(CHAIN_CASE)/shift.sdc
+	$(call chain_crossings,3_place,shift_case,$(CHAIN_CASE)/shift.sdc) > $(CHAIN_CASE)/check.out 2>&1; test $$? = 1
+	grep -q 'FLOW-FAIL: chain crossings: 64 of 64 in shift_case have no hold check' $(BUILD)/logs/chain_crossings_shift_case_3_place.log
+
 # four-state run of the RTL: no control output is unknown once reset has acted
 xcheck:
 	mkdir -p $(BUILD)/reports
@@ -381,7 +412,7 @@ check-tools:
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
-ci: long-paths model-check function sram-wrapper sram-wrapper-cases reset-write reset-write-cases tech-cases floorplan-cases perf-cases xcheck xcheck-cases check-floorplan check-floorplan-cases scan-shift scan-shift-cases clock-cases \
+ci: long-paths chain-crossings chain-crossings-cases model-check function sram-wrapper sram-wrapper-cases reset-write reset-write-cases tech-cases floorplan-cases perf-cases xcheck xcheck-cases check-floorplan check-floorplan-cases scan-shift scan-shift-cases clock-cases \
 	reset-cases power-breakdown-cases equiv early
 
 # skew, insertion delay and the port registers' distance from the mean

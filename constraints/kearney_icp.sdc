@@ -61,12 +61,12 @@ set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 
 # scan ports
 # A chain may start or end in either domain, so each scan port is timed
-# against both clocks, at a fifth of the core period but at most 5 ns. A
-# chain port that meets the other clock's flip-flop is a crossing and keeps
-# only the crossing bound of one functional core period, so the cap leaves
-# the wire and the flop at least 5 ns in shift. The layout constraints name
-# the shift period as scan_period, and the chain ports then carry the shift
-# budget.
+# against both clocks, at a fifth of the core period but at most 5 ns. In
+# the func mode and the layout a chain port that meets the other clock's
+# flip-flop keeps only the crossing bound of one functional core period, so
+# the cap leaves the wire and the flop at least 5 ns. The layout constraints
+# name the shift period as scan_period, and the chain ports then carry the
+# shift budget.
 set scan_budget [expr {min(0.2 * $core_period, 5.0)}]
 set chain_budget $scan_budget
 if {[info exists scan_period]} { set chain_budget [expr {min(0.2 * $scan_period, 5.0)}] }
@@ -95,10 +95,52 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # crossings
-# core_clk and fabric_clk are asynchronous. Every crossing passes a two-flop
-# synchronizer or a held request/acknowledge handshake, so each path is only
-# bounded, to one functional core period, and has no hold relation.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# In the func mode core_clk and fabric_clk are asynchronous. Every crossing
+# passes a two-flop synchronizer or a held request/acknowledge handshake, so
+# each path is only bounded, to one functional core period, and has no hold
+# relation. The layout bounds every crossing alike.
+set crossing_bound $functional_core_period
+if {$scan_case ne 1} {
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+}
+if {$scan_case eq 0} {
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+    set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+}
+
+# In shift one tester clock drives both clock ports, so a scan chain's
+# crossings are synchronous paths and keep their hold checks: a lockup latch
+# into the next flop's scan input, and a scan port against the other clock.
+# Every other crossing ends at a pin that shift leaves unused, since scan_en
+# selects each scan input and opens the clock gates and scan_mode holds the
+# resets, so it keeps the functional bound and no hold relation. Before
+# the flow swaps in the scan flops there is no chain to time.
+if {$scan_case ne 0 && [llength [get_pins -quiet */SCD]]} {
+    set clock_gates [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*" *]
+    foreach {launch capture} {core_clk fabric_clk fabric_clk core_clk} {
+        set unused {}
+        foreach pin [concat [all_registers -clock $capture -data_pins] [all_registers -clock $capture -async_pins]] {
+            if {[get_property $pin lib_pin_name] ne "SCD"} { lappend unused $pin }
+        }
+        foreach gate $clock_gates {
+            set gate_clock [get_pins -of_objects $gate -filter "name == CLK"]
+            if {[get_full_name [get_property $gate_clock clocks]] eq $capture} {
+                lappend unused {*}[get_pins -of_objects $gate -filter "direction == input && name != CLK"]
+            }
+        }
+        if {$scan_case eq 1} {
+            set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $launch] -to $unused
+        }
+        set_false_path -hold -from [get_clocks $launch] -to $unused
+    }
+}
+
+# A lockup latch opens on its clock's falling edge, half a shift period
+# after the next flop's capture edge. On the layout's functional clocks the
+# two edges can meet, so the layout holds the handoff one capture period
+# earlier, still short of the half period that the shift mode times.
+set lockups [get_cells -quiet scan_lockup_*]
+if {$scan_case eq "" && [llength $lockups]} {
+    set_multicycle_path -hold 1 -end -from $lockups
+}

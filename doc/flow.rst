@@ -142,6 +142,17 @@ synchronizers whole. The core reset synchronizer's last stage never ends a chain
 output net as feeding the scan bypass alone, so where a chain would end at it, it changes place with the unit
 before it (chain 7 on build L1).
 
+In the shift mode one tester clock drives both clock ports, so the places where a chain passes between the
+clocks are synchronous paths with hold checks: each scan port against the other clock's reference, and each
+lockup latch into the next flip-flop's scan input. The layout constraints time both modes at once on the
+functional clocks and keep these hold checks, so hold repair pads the scan inputs, whose first flip-flops
+are clocked later than the fabric clock's mean. A lockup latch's handoff is held one capture period earlier
+than the functional clocks' edges would put it, since in shift its latch opens half a shift period after the
+capture edge. Every other crossing keeps the functional bound and no hold check. ``make chain-crossings``
+finds the crossings in the placed netlist and lists each with its hold and setup slack in both grades' shift
+modes and in the layout constraints, failing on one without a hold check, and ``make chain-crossings-final``
+does the same on the routed design with its extraction.
+
 SRAM pins
 ~~~~~~~~~
 

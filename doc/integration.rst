@@ -313,8 +313,9 @@ held high, since ``scan_mode`` takes ``core_rst_n`` past the reset synchronizer 
 flip-flops. The tester drives ``scan_in`` and samples ``scan_out`` within 5 ns of the shift edge. In release 2.1, as in
 release 2.0, seven of the 8 chains hold 731 flip-flops and one holds 730, with 16 lockup latches where the chains change
 clock; the 63 spare flip-flops are among them. A
-chain may start or end in either clock domain, and the block's constraints time a chain port into the other domain only within the
-12.5 ns crossing bound, so a later tester edge is not covered.
+chain may start or end in either clock domain. In the shift mode the two clock ports take one clock, so the
+block's constraints time each chain port against both references and each lockup latch into the next
+flip-flop as synchronous paths, hold included, at ss and ff.
 
 Depth stream
 ------------

@@ -1082,8 +1082,9 @@ setup margin over the uncertainty, for what the later stages will cost:
      - 1.0 ns
      - still no clock tree
    * - Clock tree
-     - 0.5 ns
-     - routing and extraction are still to come, and a long net's layers are only known once it is routed
+     - 0.8 ns
+     - routing and extraction are still to come, and a long net's layers are only known once it is routed.
+       With 0.5 ns the pose paths into the transform lost up to 0.79 ns from here to extraction
    * - Global route
      - 0.5 ns
      - the router picks each net's layers itself, and met1 and met2 have seven times the resistance of met3

@@ -128,7 +128,7 @@ set sync_stage_pattern {^(.*)\Wstage_q\\?\[([0-9]+)\\?\]}
 # No clock tree yet. Once it is built, port budgets count from the
 # registers' mean arrival, and a register off the mean loses its distance
 # from it, up to 0.9 ns from scan_in to the first flip-flops of the intake
-# chains. Repair keeps 1.0 ns spare, as synthesis does.
+# chains. Repair keeps 1.0 ns spare to cover it, where synthesis keeps 0.5 ns.
 set place_setup_margin 1.0
 # The placer holds every region to this density. The logic column's units
 # fill three quarters of its rows, so the logic region reaches into the east

@@ -1,0 +1,1 @@
+s/^if {\$scan_case eq 0} {$/if {1} {/

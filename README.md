@@ -204,6 +204,8 @@ which is the project's sign-off.
                        # requirements 6 and 7, the router's demand and the overflow picture
     make cut-plan cut-counts
                        # nets between units and across the band's cuts, planned and at global route
+    make chain-crossings-final
+                       # hold and setup where the scan chains pass between the clocks, routed
     make long-paths clock-measures
                        # the index entry and pose paths at placement at both periods; insertion,
                        # OCV cost and hold buffers of the global route and the final layout
@@ -225,7 +227,8 @@ of, the floorplan refusing a second macro master, the iteration timing check of 
 inputs of the performance registers, the pass end and the iteration limit, the flow through detailed
 placement with the floorplan and scan check (spare cells and the units' shares of their regions
 included) and its bad inputs, the placement report of the paths that the logic column lengthens, the four-state X check
-and the scan shift simulation with their bad inputs, the SRAM wrapper and core reset benches with their bad
+and the scan shift simulation with their bad inputs, the check that every place where a chain passes
+between the clocks has a hold check in shift and in the layout constraints, with its bad input, the SRAM wrapper and core reset benches with their bad
 inputs, the constraint check refusing an SRAM port 1 clock fed from a data net, the clock and reset reports
 refusing a database without their trees, the power breakdown on a small run and its bad inputs, equivalence
 of the placed netlist with the RTL, and the early sign-off on the placed DEF.
