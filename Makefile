@@ -310,7 +310,7 @@ chain-crossings-final: $(BUILD)/9_final.odb
 	$(call chain_crossings,9_final,shift,constraints/shift.sdc)
 	$(call chain_crossings,9_final,shift_100,constraints/shift_100.sdc)
 	$(call chain_crossings,9_final,layout,constraints/flow.sdc)
-	grep -h 'scan_in\|scan_out\|corner' $(BUILD)/reports/chain_crossings_shift*_9_final.rpt
+	grep 'scan_in\|scan_out\|corner' $(BUILD)/reports/chain_crossings_shift_9_final.rpt
 
 # The functional mode's exceptions in the shift mode, with a hold false path
 # between the clocks, must fail every row.

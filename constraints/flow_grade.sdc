@@ -5,5 +5,5 @@ set functional_core_period 10.0
 set core_period $functional_core_period
 set fabric_period 20.0
 set scan_case ""
-set scan_period 50.0
+set scan_port_period 12.5
 source constraints/kearney_icp.sdc

@@ -61,15 +61,11 @@ set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 
 # scan ports
 # A chain may start or end in either domain, so each scan port is timed
-# against both clocks, at a fifth of the core period but at most 5 ns. In
-# the func mode and the layout a chain port that meets the other clock's
-# flip-flop keeps only the crossing bound of one functional core period, so
-# the cap leaves the wire and the flop at least 5 ns. The layout constraints
-# name the shift period as scan_period, and the chain ports then carry the
-# shift budget.
+# against both clocks, at a fifth of the core period but at most 5 ns. The
+# layout constraints name the period whose budget the ports carry as
+# scan_port_period.
 set scan_budget [expr {min(0.2 * $core_period, 5.0)}]
-set chain_budget $scan_budget
-if {[info exists scan_period]} { set chain_budget [expr {min(0.2 * $scan_period, 5.0)}] }
+if {[info exists scan_port_period]} { set scan_budget [expr {min(0.2 * $scan_port_period, 5.0)}] }
 set scan_controls [get_ports {scan_en scan_mode}]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
@@ -77,13 +73,13 @@ set_input_delay {*}$core_outside -max $scan_budget $scan_controls
 set_input_delay {*}$core_outside -min 0.0 $scan_controls
 set_input_delay {*}$fabric_outside -add_delay -max $scan_budget $scan_controls
 set_input_delay {*}$fabric_outside -add_delay -min 0.0 $scan_controls
-set_input_delay {*}$core_outside -max $chain_budget $scan_inputs
+set_input_delay {*}$core_outside -max $scan_budget $scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $scan_inputs
-set_input_delay {*}$fabric_outside -add_delay -max $chain_budget $scan_inputs
+set_input_delay {*}$fabric_outside -add_delay -max $scan_budget $scan_inputs
 set_input_delay {*}$fabric_outside -add_delay -min 0.0 $scan_inputs
-set_output_delay {*}$core_outside -max $chain_budget $scan_outputs
+set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_outputs
-set_output_delay {*}$fabric_outside -add_delay -max $chain_budget $scan_outputs
+set_output_delay {*}$fabric_outside -add_delay -max $scan_budget $scan_outputs
 set_output_delay {*}$fabric_outside -add_delay -min 0.0 $scan_outputs
 
 # core reset

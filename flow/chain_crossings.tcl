@@ -25,11 +25,21 @@ proc clock_pin {inst} {
     get_pins -of_objects $inst -filter "direction == input && is_register_clock"
 }
 
+# register pins that a pin reaches, past the antenna diodes and loads that
+# end a net
+proc register_loads {pin} {
+    set loads {}
+    foreach end [get_fanout -from $pin -endpoints_only -flat] {
+        if {[llength [clock_pin [get_cells -of_objects $end]]]} { lappend loads $end }
+    }
+    return $loads
+}
+
 # crossings: {start clock, start, end, end clock}
 set clocks [lmap clock [all_clocks] { get_full_name $clock }]
 set crossings {}
 foreach latch [get_cells -quiet scan_lockup_*] {
-    set ends [get_fanout -from [get_pins -of_objects $latch -filter "name == Q"] -endpoints_only -flat]
+    set ends [register_loads [get_pins -of_objects $latch -filter "name == Q"]]
     if {[llength $ends] != 1} { fail "chain crossings: [get_full_name $latch] reaches [llength $ends] endpoints" }
     set end [lindex $ends 0]
     set launch [clock_at [clock_pin $latch]]
@@ -39,7 +49,7 @@ foreach latch [get_cells -quiet scan_lockup_*] {
 }
 set lockups [llength $crossings]
 foreach port [get_ports scan_in*] {
-    set ends [get_fanout -from $port -endpoints_only -flat]
+    set ends [register_loads $port]
     if {[llength $ends] != 1} { fail "chain crossings: [get_full_name $port] reaches [llength $ends] endpoints" }
     set end [lindex $ends 0]
     set capture [clock_at [clock_pin [get_cells -of_objects $end]]]
