@@ -45,7 +45,8 @@ CTS_INPUTS = flow/clock_tree.tcl flow/reset_tree.tcl flow/clock_report.tcl $(FLO
 GROUTE_INPUTS = flow/global_route.tcl flow/layer_plan.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/5_cts.odb
 ROUTE_INPUTS = flow/detail_route.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/6_groute.odb
 ECO_INPUTS = flow/eco.tcl constraints/flow_grade.sdc $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/7_route.odb
-FINAL_INPUTS = flow/final.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/8_eco.odb
+METAL_HOLES = $(BUILD)/8_eco_holes.tcl
+FINAL_INPUTS = flow/final.tcl flow/clock_report.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) $(TECH) $(BUILD)/8_eco.odb $(METAL_HOLES)
 GDS_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	$(BUILD)/tech/cells.lef $(MACRO_LEFS)
 GDS_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(MACRO_GDS)
@@ -129,6 +130,15 @@ $(BUILD)/7_route.odb: $(BUILD)/digests/7_route
 
 $(BUILD)/8_eco.odb: $(BUILD)/digests/8_eco
 	$(call run_layout,8_eco,flow/eco.tcl)
+
+# holes in the routed metal under the PDK's minimum hole area, found on the
+# ECO stage's DEF, for the final stage to fill
+$(BUILD)/8_eco.def: $(BUILD)/8_eco.odb
+$(METAL_HOLES): scripts/metal_holes.py $(BUILD)/8_eco.def $(GDS_LEFS)
+	$(PYTHON_EXE) scripts/metal_holes.py --def $(BUILD)/8_eco.def $(addprefix --lef ,$(GDS_LEFS)) \
+		--top $(SYNTH_TOP) --map $(BUILD)/reports/metal_holes.map $@ > $(BUILD)/logs/8_eco_holes.log 2>&1 \
+		|| (tail -5 $(BUILD)/logs/8_eco_holes.log; exit 1)
+	grep '^metal_holes:' $(BUILD)/logs/8_eco_holes.log
 
 $(BUILD)/9_final.odb: $(BUILD)/digests/9_final
 	$(call run_layout,9_final,flow/final.tcl)

@@ -61,8 +61,10 @@ Stages
        drive) and routes again, until extraction leaves none
    * - Final
      - ``9_final``
-     - Checkpoint written before extraction, then extraction at each corner (``9_final_slow.spef``,
-       ``9_final_fast.spef``) and the final reports
+     - Each hole in the routed met1 to met4 under the PDK's minimum hole area (rules m1.7 to m4.7), which
+       the router's own check passes, filled with the metal of the net round it (``scripts/metal_holes.py``
+       finds them on the ECO stage's DEF); checkpoint written before extraction, then extraction at each
+       corner (``9_final_slow.spef``, ``9_final_fast.spef``) and the final reports
    * - GDS
      - ``9_final.gds``
      - The final DEF streamed with the layouts of the cells and the SRAM macros

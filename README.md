@@ -177,7 +177,7 @@ Each commit rebuilds its release from a clean checkout with `make signoff`; each
 | `flow/` | technology set-up and one script per layout stage, stage settings with their margins |
 | `eco/` | the cone finder and the ECO stage for a functional change on the routed database |
 | `tools/` | everything that names a particular tool: synthesis script, tool commands, versions |
-| `scripts/` | the floorplan and scan check, the cut plan, the pin table, the chain length reader, RC correlation and fit, stage margins, route demand and congestion map, the views, timing model and abstract checks, the power breakdown |
+| `scripts/` | the floorplan and scan check, the metal hole finder, the cut plan, the pin table, the chain length reader, RC correlation and fit, stage margins, route demand and congestion map, the views, timing model and abstract checks, the power breakdown |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 
