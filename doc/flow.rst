@@ -769,7 +769,7 @@ is not checked.
      - No clock tree yet. Once it is built, port budgets count from the registers' mean arrival, and the
        first flip-flops of the intake chains sit up to 0.9 ns off it
      - 0.026 ns under 1 ns of slack at the 10.5 ns aim (R13A); none under 1 ns at 10 ns (A10); 0.764 ns
-       (R10), none under 1 ns (B6)
+       (R10), none under 1 ns (B6); 0.371 ns (release 2.2)
    * - Detailed placement
      - 1.0 ns
      - Still no clock tree
@@ -783,7 +783,7 @@ is not checked.
        transform across the logic column's west mouth, which lost up to 0.789 ns from here to extraction
        with 0.5 ns (build G of *Logic column layouts*), so it stays 0.8 ns
      - 0.285 ns under 1 ns of slack at the 10.5 ns aim (R13A), 0.421 ns at 10 ns (A10); 0.486 ns (R5); 0.789
-       ns with 0.5 ns (G); on release 2.1 no endpoint under 1 ns of slack
+       ns with 0.5 ns (G); on release 2.1 no endpoint under 1 ns of slack; 0.351 ns (release 2.2)
    * - Global route
      - 0.5 ns, hold 0.05 ns
      - The estimate foretells extraction from the rules, with the layer plan holding the long nets' layers,
@@ -791,7 +791,7 @@ is not checked.
        also bounds the resizing for area. Release 2.0 kept 0.8 ns; release 2.1's endpoints lose at most
        0.367 ns here, so it is 0.5 ns again
      - 0.157 ns under 1 ns of slack at the 10.5 ns aim (R13A), 0.164 ns at 10 ns (A10); 0.496 ns with 0.8 ns
-       (release 2.0); 0.207 ns (G) and 0.367 ns (release 2.1)
+       (release 2.0); 0.207 ns (G), 0.367 ns (release 2.1) and 0.225 ns (release 2.2)
    * - Detailed route
      - none
      - No repair in this stage

@@ -4,7 +4,8 @@ Kearney-ICP integration notes
 Kearney-ICP sits in the strip between the lidar receiver and the control subsystem. The chip has one of it.
 These notes give what the chip around it must provide and what firmware must do. Ports and registers are
 given in *Kearney-ICP interface*, and the layout flow in *Kearney-ICP layout flow*. Figures come from the
-release that they name (the pin places and clock latencies from release 2.1, run record *Release 2.1*), and
+release that they name (the pin places from release 2.1, which release 2.2 keeps, and the clock latencies
+from release 2.2, run record *Release 2.2*), and
 otherwise from the sign-off build B6 of the run record *Sign-off closure* (commit edf938a).
 
 Outline and pins
@@ -216,13 +217,14 @@ Clocks and resets
 -----------------
 
 ``core_clk`` (80 MHz, or 100 MHz in the block's 100 MHz grade) and ``fabric_clk`` (50 MHz) are
-asynchronous and need no phase relation. Both grades are the same layout, and a chip that clocks the block at
+asynchronous and need no phase relation, except in the shift mode, where both take one tester clock (section
+Port timing). Both grades are the same layout, and a chip that clocks the block at
 100 MHz must hold ``core_rst_n`` and the crossings to the 10 ns bounds below in place of 12.5 ns. Both enter at
 the north edge of the logic column, and each has its own tree in the block. The core tree spans the strip. Its
-insertion delay is 4.01 ns at ss at the registers' mean (3.83 to 4.12 ns), with 0.29 ns of skew, and 1.45 ns
-at ff (1.38 to 1.50 ns), on release 2.1 (the flow's clock report on the final database; release 2.0: 5.86 ns
-and 2.09 ns). The fabric tree inserts 1.03 ns at ss and 0.39 ns at ff (release 2.0: 0.94 and
-0.35 ns). The timing models give these latencies, and the top's tree must allow for them.
+insertion delay is 3.98 ns at ss at the registers' mean (3.82 to 4.12 ns), with 0.30 ns of skew, and 1.42 ns
+at ff (1.37 to 1.48 ns), on release 2.2 (the flow's clock report on the final database; release 2.1: 4.01 ns
+and 1.45 ns). The fabric tree inserts 1.02 ns at ss and 0.38 ns at ff (release 2.1: 1.03 and
+0.39 ns). The timing models give these latencies, and the top's tree must allow for them.
 
 Inside the block 25 latch-based clock gates (``sky130_fd_sc_hd__sdlclkp``) stop ``core_clk`` to the units,
 register groups and SRAM macros that have no work, and the fabric logic is not gated. Every gate takes
@@ -310,12 +312,13 @@ and outputs for a 10 fF load.
 In the func mode ``scan_en`` and ``scan_mode`` are held at 0 and the scan inputs are unused. In the shift mode
 both clock ports take one 20 MHz tester clock, ``scan_en`` and ``scan_mode`` are 1, and both resets must be
 held high, since ``scan_mode`` takes ``core_rst_n`` past the reset synchronizer straight to the core
-flip-flops. The tester drives ``scan_in`` and samples ``scan_out`` within 5 ns of the shift edge. In release 2.1, as in
-release 2.0, seven of the 8 chains hold 731 flip-flops and one holds 730, with 16 lockup latches where the chains change
+flip-flops. The tester drives ``scan_in`` and samples ``scan_out`` within 5 ns of the shift edge. In release 2.2, as in
+releases 2.0 and 2.1, seven of the 8 chains hold 731 flip-flops and one holds 730, with 16 lockup latches where the chains change
 clock; the 63 spare flip-flops are among them. A
 chain may start or end in either clock domain. In the shift mode the two clock ports take one clock, so the
 block's constraints time each chain port against both references and each lockup latch into the next
-flip-flop as synchronous paths, hold included, at ss and ff.
+flip-flop as synchronous paths, hold included, at ss and ff. A change of ``scan_en`` or ``scan_mode``
+between the modes is timed by neither mode.
 
 Depth stream
 ------------

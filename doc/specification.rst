@@ -474,9 +474,10 @@ Clocks, resets and modes
 The clocks are asynchronous. ``core_rst_n`` is asserted asynchronously and released through a two-stage
 reset synchronizer. ``fabric_rst_n`` is released by the system on a ``fabric_clk`` edge, so the fabric
 logic takes it directly and leaves reset on the same edge as the bus master; it is timed as a clocked
-input. In the ``shift`` mode both clocks run at 20 MHz, ``scan_en`` and ``scan_mode`` are 1, every clock
-gate passes its clock and ``scan_mode`` routes ``core_rst_n`` past the reset synchronizer. In the ``func``
-mode both are 0.
+input. In the ``shift`` mode both clock ports take one 20 MHz tester clock, so the places where a scan chain
+passes from one clock to the other are synchronous paths. ``scan_en`` and ``scan_mode`` are then 1, every
+clock gate passes its clock and ``scan_mode`` routes ``core_rst_n`` past the reset synchronizer. In the
+``func`` mode both are 0.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -934,6 +935,11 @@ it, where the bound of one point over 45% is 436,880 um2. The planned column sta
 The routed figure comes within the bound, but only by 156 um2, and the trials of run record *Logic column
 layouts* spread over 1,900 um2 between builds that differ in the tree's margin alone, so any later addition
 to the netlist has to be paid for by area that the flow gives back.
+
+Release 2.2 keeps release 2.1's netlist and floorplan and changes only the layout constraints: the scan inputs
+are padded for hold against the other clock in the shift mode, and the layout holds the scan ports to a 2.5 ns
+budget in place of 5 ns (run record *Release 2.2*). It routes 436,277 um2 (45.94%, within the bound by 603
+um2), with 209 hold buffers of 1,057 um2 against release 2.1's 164 of 764 um2.
 
 .. code-block:: none
 

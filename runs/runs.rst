@@ -624,6 +624,42 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - 0
      - 45.98% routed
      - 0d55ee4
+   * - `Release 2.2`_ (release 2.1 rebuilt)
+     - release 2.1's layout under the mended shift constraints (``--only slack``)
+     - +2.985 at 12.5 ns (sign-off ss); hold in shift -2.252 at ss, -0.861 at ff on the scan inputs
+     - 0 / 0
+     - -2.252
+     - 2,780 tracks
+     - n/a
+     - 45.98% routed
+     - b5cdac5 with a169f52's constraints
+   * - `Release 2.2`_ (S1)
+     - the mended exceptions, the scan ports' 5 ns budget in the layout; stopped in the detailed route
+     - -0.470 at 10.5 ns (flow, global route)
+     - n/a
+     - +0.002 (flow, clock tree)
+     - 2,949 tracks
+     - n/a
+     - 1,872 um2 over release 2.1 at the global route
+     - a169f52
+   * - `Release 2.2`_ (S2)
+     - the scan ports' functional budget in the layout
+     - +2.097 at 12.5 ns, +0.097 at 10 ns (sign-off ss): both goals fail on the scan inputs
+     - 0 / 0
+     - +0.094
+     - 2,874 tracks
+     - n/a
+     - 45.57% routed
+     - working tree after a169f52
+   * - `Release 2.2`_ (S3)
+     - the scan ports' 2.5 ns budget in the layout and the ECO stage; sign-off at 80 MHz fails DRC alone (m3.7)
+     - +2.701 at 12.5 ns, +0.371 at 10 ns (sign-off ss); 89.1 mW
+     - 0 / 0
+     - +0.092
+     - 3,116 tracks
+     - 1 (sign-off)
+     - 45.94% routed
+     - 19e37ce
 
 .. _Synthesis cell count: synthesis-cell-count.rst
 .. _Placement at the estimated outline: placement-estimated-outline.rst
@@ -651,5 +687,6 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
 .. _Release 2.0: release-2.0.rst
 .. _Logic column layouts: logic-column-layouts.rst
 .. _Release 2.1: release-2.1.rst
+.. _Release 2.2: release-2.2.rst
 .. _Spare cells and port 1 ties: spare-cells.rst
 .. _Registered read select: registered-read-select.rst

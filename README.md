@@ -11,7 +11,7 @@ alone.
 
 ![Routed layout](doc/images/layout.png)
 
-The routed layout of release 2.1 at the fixed outline (`make picture`): the point buffer and index columns
+The routed layout of release 2.2 at the fixed outline (`make picture`): the point buffer and index columns
 west of the logic column in the middle of the strip, the four banks east of it, and the band between the
 macro rows.
 
@@ -20,55 +20,55 @@ macro rows.
 The same layout with the seven spare cell clusters in green: three up the logic column and one in the band
 under each macro column.
 
-**Release 2.1. Status: not signed off.** Release 2.1 lays release 2.0's netlist out again with the logic
-column at the centre of the strip, the end columns flush with the core edges, the point buffer mirrored and
-the units placed by region. A clean rebuild of commit 0d55ee4 from a fresh clone, beside the specification's
-locked limits and bench, gives **SIGNOFF PASS at both grades, with the release bars at each** (run record *Release 2.1*). The routed utilization is 45.98%, within
-the floorplan check's bound of 46.00% (release 2.0: 48.90%), and the global route's overflow is 2,780 tracks
-(release 2.0: 7,141). The block is still not signed off as a whole, because the RC correlation of
-requirement 6 misses its wire delay limits, as in every release (its setup gap is now met), and the global
-route overflow stays above release 1.4's 752 tracks. Later commits change only records, documents, the pin
-table's script and make targets that the build does not run.
+**Release 2.2. Status: not signed off.** Release 2.2 times the scan chains' crossings between the two clocks
+in the shift mode, where one tester clock drives both clock ports, with their hold, and lays release 2.1's
+netlist out again under the mended constraints, with each chain's scan input padded for hold against the
+other clock's reference. A clean rebuild of commit cca4e7e from a fresh clone, beside the specification's
+locked limits and bench, gives **SIGNOFF PASS at both grades, with the release bars at each** (run record
+*Release 2.2*). The routed utilization is 45.94%, within the floorplan check's bound of 46.00%. The block is
+still not signed off as a whole, because the RC correlation of requirement 6 misses its wire delay limits, as
+in every release (its setup gap is met), and the global route overflow, 3,116 tracks, stays above release
+1.4's 752. Later commits change only records and documents.
 
 ## Targets and results
 
-Figures come from the release 2.1 run (*Release 2.1*, `runs/signoff.csv`, commit 0d55ee4). The 100 MHz
+Figures come from the release 2.2 run (*Release 2.2*, `runs/signoff.csv`, commit cca4e7e). The 100 MHz
 grade keeps every target of the specification but the core period. The power, setup and interrupt bounds
 are the implementation's own goals, set in both grade files.
 
-| Target | Specification (80 MHz) | Release 2.1 at 80 MHz | 100 MHz grade | Release 2.1 at 100 MHz |
+| Target | Specification (80 MHz) | Release 2.2 at 80 MHz | 100 MHz grade | Release 2.2 at 100 MHz |
 |---|---|---|---|---|
-| Core clock, setup at ss | 12.5 ns, 0.4 ns uncertainty, 5% OCV; goal +2.5 ns | +2.985 ns (release 2.0: +2.808); tt +4.995, ff +5.133 | 10.0 ns; goal +0.25 ns | +0.485 ns (release 2.0: +0.308); tt +3.241, ff +3.724 |
+| Core clock, setup at ss | 12.5 ns, 0.4 ns uncertainty, 5% OCV; goal +2.5 ns | +2.701 ns on a scan input's crossing into its first flip-flop (release 2.1: +2.985); tt +5.018, ff +5.142 | 10.0 ns; goal +0.25 ns | +0.371 ns (release 2.1: +0.485); tt +3.168, ff +3.679 |
 | Fabric clock, setup | 20 ns, 0.6 ns uncertainty | met at every corner | the same | met |
-| Hold at ss and ff | met, 0.05 ns uncertainty | +0.094 ns worst (ff) | the same | +0.094 ns |
-| Shift mode (20 MHz) | met | setup +3.887 ns at ss | the same | setup +1.387 ns at ss |
-| Power on the workload | at most 95 mW (own goal) | 88.9 mW (release 2.0: 91.3), of which 64 mW is the 8 mW per macro taken | at most 102 mW | 94.0 mW (release 2.0: 96.9) |
+| Hold at ss and ff | met, 0.05 ns uncertainty | +0.092 ns worst (ff) | the same | +0.092 ns |
+| Shift mode (20 MHz) | met | setup +6.278 ns at ss; hold where the chains pass between the clocks: scan inputs +0.408 ns, scan outputs +1.422 ns, lockup latches +24.2 ns (ff) | the same | setup +3.778 ns at ss; the same hold |
+| Power on the workload | at most 95 mW (own goal) | 89.1 mW (release 2.1: 88.9), of which 64 mW is the 8 mW per macro taken | at most 102 mW | 94.2 mW (release 2.1: 94.0) |
 | Track at ITER_LIMIT 31 | the guidance loop's 1 ms; interrupt within 80,000 cycles (goal) | `TRACK_BUDGET` 79,995: interrupt 79,561 cycles after the frame (0.995 ms); without a budget 88,084 cycles (1.101 ms, `make perf-limit`) | `TRACK_BUDGET` 99,993; within 100,000 cycles | limit stop after 31 iterations, 88,084 cycles (0.881 ms) |
 | Point interval, iteration, 20 iterations | 5 cycles; 3,000; 60,000 | 5; 2,841; 56,833 | the same | 5; 2,841; 56,834 |
 | Size | at most 76,000 cells by the limits | 35,037 cells synthesized | the same | same layout |
-| Outline | 3:1 strip, 45% utilization routed (within a point) | die 3,185.50 x 1,074.40 um; 43.34% placed; 45.98% routed | the same | same layout |
-| Spare cells | a cluster within 300 um of every unit and band segment | 7 clusters, 63 flip-flops and 175 gates, 3,354 um2; farthest 252 um | the same | same layout |
-| Static IR drop | 2% per rail, met5 strap ends as sources, 8 mW a macro | 0.38% (6.9 mV) | at the grade's own workload | 0.46% (8.21 mV) |
+| Outline | 3:1 strip, 45% utilization routed (within a point) | die 3,185.50 x 1,074.40 um; 43.14% placed; 45.94% routed | the same | same layout |
+| Spare cells | a cluster within 300 um of every unit and band segment | 7 clusters, 63 flip-flops and 175 gates, 3,354 um2; farthest 254 um | the same | same layout |
+| Static IR drop | 2% per rail, met5 strap ends as sources, 8 mW a macro | 0.34% (6.19 mV) | at the grade's own workload | 0.41% (7.30 mV) |
 | Scan | 8 chains within two flip-flops | 7 x 731 and 1 x 730 flip-flops, 16 lockup latches; shift simulation of the final netlist passes | the same | same layout |
-| Clock tree | port registers near the mean arrival | core 4.01 ns mean insertion at ss (release 2.0: 5.86); port registers within 0.194 ns of the mean | the same | passes |
+| Clock tree | port registers near the mean arrival | core 3.98 ns mean insertion at ss (release 2.1: 4.01); port registers within 0.207 ns of the mean | the same | passes |
 | Electrical | Liberty's and the SDC's limits | met; the macros' 0.04 ns address limit is held to 1.5 ns as listed macro pins | the same | met |
 | Bench, coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 100% lines, 99.26% branches; 27 of 30 and 20 of 20 by the design's bench | bench at 10 ns | 12 runs pass at 10 ns; 27 of 30 and 20 of 20 |
 | Gate-level simulation, equivalence, structure, crossings | pass | pass | the same | pass |
-| RC correlation after global route (requirement 6) | 10% median, 25% 95th percentile, 0.3 ns WNS gap | 13.3% median, 40.3% 95th percentile: **fail (open)**; WNS gap +0.003 ns, met | the same | same layout |
-| Stage margins against extraction (requirement 7) | no loss above each stage's margin | pass (worst 0.367 ns against 0.5 ns at the global route) | the same | same layout |
+| RC correlation after global route (requirement 6) | 10% median, 25% 95th percentile, 0.3 ns WNS gap | 12.8% median, 40.0% 95th percentile: **fail (open)**; WNS gap -0.021 ns, met | the same | same layout |
+| Stage margins against extraction (requirement 7) | no loss above each stage's margin | pass (worst 0.225 ns against 0.5 ns at the global route, 0.351 ns against 0.8 ns at the clock tree) | the same | same layout |
 | Routing, antennas, LVS, DRC | clean | clean | the same | clean |
 | Hand-off views | GDS, LEF, Liberty ss/tt/ff, netlist, SPEF, SDC | built and checked (`make views`) | | |
 
 Figures through the SRAM macros rest on their typical-only timing view and are estimates, and so does the
 power, since the macros carry no power model beyond their clock pins.
 
-![Global route congestion](runs/images/congestion_release_2_1.png)
+![Global route congestion](runs/images/congestion_release_2_2.png)
 
-Global route overflow of release 2.1 (`make congestion-map`): the macros in grey, overflowed gcells in yellow
-to red, 1,343 edges and 2,031 tracks over capacity on the final global route, at the logic column's mouths
-and in its north part. Release 2.0's overflowed in the band under the first two macro columns
-(`runs/images/congestion_release_2_0.png`), release 1.4's by 752 tracks
-(`runs/images/congestion_release_1_4.png`).
+Global route overflow of release 2.2 (`make congestion-map`): the macros in grey, overflowed gcells in yellow
+to red, 1,376 edges and 2,100 tracks over capacity on the final global route, at the logic column's mouths
+and in its north part, as in release 2.1 (`runs/images/congestion_release_2_1.png`). Release 2.0's overflowed
+in the band under the first two macro columns (`runs/images/congestion_release_2_0.png`), release 1.4's by
+752 tracks (`runs/images/congestion_release_1_4.png`).
 
 ## What is closed and what is open
 
@@ -107,22 +107,40 @@ within 0.003 ns of extraction (release 2.0: -0.772 ns). The cut plan, the placem
 and pose paths, and the clock measurements are in the specification's section Floorplan and the run records
 *Logic column layouts* and *Release 2.1*.
 
+Release 2.2 times the places where a scan chain passes between the clocks in the shift mode as the
+synchronous paths of the one tester clock: each lockup latch into the next flip-flop and each scan port
+against the other clock's reference, with their hold, at every corner of both grades. The func mode keeps its
+crossing exceptions, and in shift and in the layout a hold false path stays only into the pins that shift
+leaves unused. `make chain-crossings` (in CI, with a bad input) fails on a chain crossing without a hold
+check, and the sign-off's shift reports list every one of them. On release 2.1's layout the mended
+constraints fail hold at the 8 scan inputs by up to 2.252 ns at ss; release 2.2's layout pads them and meets
+it, holds the layout's scan port budget at 2.5 ns so that the padding leaves the setup goals met, and its
+final stage fills holes in the routed metal under the PDK's minimum area, which its router leaves.
+
 Open:
 
-- **Global route overflow**: 2,780 tracks on the first global route (release 2.0: 7,141), against release
-  1.4's 752. Every layout tried keeps a hot spot at one of the logic column's mouths: the column's units fill
+- **Global route overflow**: 3,116 tracks on the first global route (release 2.1: 2,780; release 2.0: 7,141),
+  against release 1.4's 752. Every layout tried keeps a hot spot at one of the logic column's mouths: the column's units fill
   three quarters of its rows, the logic that spills into the east band puts 719 nets across the column's
   east edge against the band's 718 tracks, and the west edge carries 604 (the pose and the intake's
   configuration cannot leave it). Nine layouts are recorded (*Logic column layouts*).
-- **Requirement 6** (RC correlation, pending row `rc_correlation`): 13.3% median and 40.3% 95th percentile
-  wire delay error against limits of 10% and 25%; the WNS gap is met at +0.003 ns (release 2.0: -0.772 ns).
-  Five attempts on earlier releases are recorded (*Forecast of extraction*); none was made for this release.
-- The routed utilization is within the bound by 156 um2 only; builds that differ in one stage margin spread
+- **Requirement 6** (RC correlation, pending row `rc_correlation`): 12.8% median and 40.0% 95th percentile
+  wire delay error against limits of 10% and 25%; the WNS gap is met at -0.021 ns (release 2.1: +0.003 ns).
+  Five attempts on earlier releases are recorded (*Forecast of extraction*); none was made for releases 2.1
+  and 2.2.
+- The routed utilization is within the bound by 603 um2 only; builds that differ in one stage margin spread
   over 1,900 um2, so a later addition must be paid for (specification, section Area ledger).
+- The 80 MHz setup figure, +2.701 ns against the goal of +2.5 ns, is set by the scan inputs' hold padding on
+  their crossing into the core clock, which the func mode times although the scan inputs are then unused.
+  The padding is sized for hold at ff and costs about 3.5 times as much at ss.
+- A change of `scan_en` or `scan_mode` is timed by no mode, since each is constant in both. The core tree's
+  mean arrival lies 3.0 ns after the fabric tree's at ss and 1.1 ns after it at ff (sign-off's clock
+  arrival figures), so such a change made at the fabric clock's reference reaches the core flip-flops before
+  their edge.
 - The cut plan's west edge of the logic column is planned at 606 nets, over its share of two thirds of the
   band's 718 tracks, and the east edge measures 719 at global route against 405 planned.
 - Mutants: survivors 21, 23 and 30 are proved harmless by model checking (`make mutant-formal`, run on release
-  2.0's RTL, which release 2.1 keeps), which the sign-off command does not read. Survivor 97 is caught only by
+  2.0's RTL, which releases 2.1 and 2.2 keep), which the sign-off command does not read. Survivor 97 is caught only by
   the extra bench of a core reset after a register write. The equivalence checker's mutant proofs end without
   an answer on all three (*Mutant proofs*).
 - The SRAMs' port 1 address pins beyond the reach of their macro's own tie cell keep the shared tie net
@@ -132,9 +150,9 @@ Open:
   fast corner's wires, so the setup that hold buffers take there is read optimistically until the ECO stage
   repairs on extraction (*Forecast of extraction*).
 
-What the sign-off's own notes leave short of a full check, on release 2.1's record runs:
+What the sign-off's own notes leave short of a full check, on release 2.2's record runs:
 
-- rtl: not a full proof; 514 of 17,868 compare points at 80 MHz (463 at 100 MHz) rest on 20,000 random cycles (`u_accumulator.cross_q`
+- rtl: not a full proof; 463 of 17,868 compare points at each grade rest on 20,000 random cycles (`u_accumulator.cross_q`
   bits among them). Equivalence of the synthesized and final netlists is a full proof.
 - Timing through the SRAM macros uses their typical-only view at every corner, and the macros' power is the
   8 mW each that the requirements take plus their Liberty's clock-pin power, so power and IR drop are
@@ -159,6 +177,7 @@ What the sign-off's own notes leave short of a full check, on release 2.1's reco
 | 1.5 | the track cycle budget as a functional ECO on release 1.4's database | 589342f |
 | 2.0 | the budget in the RTL, registered read select, spare cells, a new layout from synthesis | 05d1ded |
 | 2.1 | the logic column at the centre of the strip, units placed by region, flush end columns | 0d55ee4 |
+| 2.2 | the scan chains' crossings between the clocks timed in shift, their hold padded, metal holes filled | cca4e7e |
 
 Each commit rebuilds its release from a clean checkout with `make signoff`; each release's run record in
 `runs/` names its build and figures.
