@@ -127,6 +127,22 @@ false paths between the clocks now name the pins that shift leaves unused. The s
    ff      u_intake.s4_depth_q[14]$_DFF_P_/Q to scan_out[1] (fabric reference)     +1.422 ns
    ff      scan_lockup_15/Q to u_bridge.reg_wdata_q[28]$_DFFE_PP_/SCD              +24.173 ns
 
+The release runs, with the release bars, on the same build, each in its own output folder:
+
+.. code-block:: none
+
+   signoff run signoff/kearney_icp.toml --release --out .../release80                     (13.9 minutes)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS kearney_icp-80: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff run signoff/kearney_icp.toml -D grade=100 --release --out .../release100      (12.4 minutes)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS kearney_icp-100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+CI (``.ci/run``) passes on a clean clone of commit c93302b.
+
 ``make chain-crossings-final`` lists the same 32 crossings on the flow's own extraction in both grades'
 shift modes and the layout constraints, and finds a hold check on each.
 

@@ -660,6 +660,15 @@ tree is not repaired and is shown for reference. Area is the synthesized standar
      - 1 (sign-off)
      - 45.94% routed
      - 19e37ce
+   * - `Release 2.2`_ (S4)
+     - clean clone, S3 with its metal hole filled; SIGNOFF PASS at 80 and 100 MHz, release runs record 19 of 19 at each
+     - +2.701 at 12.5 ns, +0.371 at 10 ns (sign-off ss); 89.1 and 94.2 mW
+     - 0 / 0
+     - +0.092
+     - 3,116 tracks
+     - 0
+     - 45.94% routed
+     - cca4e7e
 
 .. _Synthesis cell count: synthesis-cell-count.rst
 .. _Placement at the estimated outline: placement-estimated-outline.rst

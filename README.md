@@ -146,6 +146,8 @@ Open:
 - The SRAMs' port 1 address pins beyond the reach of their macro's own tie cell keep the shared tie net
   (60 of the 88 port 1 pins, against 22 in release 2.0, by the detailed placement stage's log); they are
   listed as macro pins. Why the new floorplan leaves more of them beyond reach was not analysed.
+- The bench masks a model bank word's bit 30 and an index entry's bits [15:12] on read-back, so it checks
+  neither. A directed simulation outside the bench showed both stored and read back, as the interface says.
 - The global route stage repairs hold on the fast corner's rules, under which the slow corner also reads the
   fast corner's wires, so the setup that hold buffers take there is read optimistically until the ECO stage
   repairs on extraction (*Forecast of extraction*).
